@@ -69,3 +69,8 @@ min = 2.0
 [[goal]]
 figure = "bench_tone_latency_cycles"
 max = 16
+
+# outline, frozen with the RTL: a 233.28 x 116.64 um die at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27210
