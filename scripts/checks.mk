@@ -18,19 +18,37 @@ check_corner_libs = $(foreach flavour,LVT SLVT RVT,$(addprefix $(LIB_DIR)/asap7s
   INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz OA_$(flavour)_$(1)_nldm_211120.lib.gz \
   SEQ_$(flavour)_$(1)_nldm_220123.lib SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz))
 
-.PHONY: checks checks-final scan-sim fourstate bench-fourstate slvt-share regfile-report
+# Sign-off output of the layout under check, whose timing tables the path classes are compared with;
+# no comparison when empty
+CHECK_SIGNOFF ?=
+
+.PHONY: checks checks-final scan-sim fourstate bench-fourstate slvt-share regfile-report path-classes final-report
 
 # The checks run one after the other, each with its own threads.
 .NOTPARALLEL: checks
-checks: scan-sim fourstate bench-fourstate slvt-share regfile-report
+checks: scan-sim fourstate bench-fourstate slvt-share regfile-report path-classes
 
-# The routed block, as sign-off takes it. ASAP7 has one set of extraction rules, so the slow
-# corner's hand-off SPEF serves every corner.
+# The routed block, as sign-off takes it, with the hand-off SPEF of each corner and the sign-off's
+# own tables
 PROJECT_CHECKS += checks-final
 
 checks-final:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks CHECK_NETLIST=build/layout/final.v CHECK_DEF=build/layout/final.def \
-	  CHECK_LAYOUT=build/layout/final.odb CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef
+	  CHECK_LAYOUT=build/layout/final.odb CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef \
+	  CHECK_SPEF_TT=$(HANDOFF_DIR)/$(TOP)_typical.spef CHECK_SPEF_FF=$(HANDOFF_DIR)/$(TOP)_fast.spef \
+	  CHECK_SIGNOFF=build/signoff/$(TOP)
+
+# Timer sessions
+# $(1): corner (SS, TT or FF), $(2): layout, $(3): SPEF, or nothing for placement estimates. Each
+# session reads one corner, because several corners in one session share the slow clock latencies.
+CHECK_CORNERS := SS TT FF
+timing_session = echo "timer at $(1): $(2) $(3)"; TIMING_CORNER=$(1) TIMING_DESIGN=$(2) TIMING_SPEF=$(3) TIMING_SDC=$(SDC) \
+  TIMING_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" TIMING_LIBS="$(call check_corner_libs,$(1)) $(MACRO_LIBS)" \
+  TIMING_RC=$(PLATFORM_DIR)/setRC.tcl
+
+# A corner takes the SPEF that CHECK_SPEF_SS, CHECK_SPEF_TT or CHECK_SPEF_FF names, else CHECK_SPEF.
+check_spef = $(or $(CHECK_SPEF_$(1)),$(CHECK_SPEF))
+CHECK_SPEFS = $(foreach corner,$(CHECK_CORNERS),$(call check_spef,$(corner)))
 
 # Scan shift
 SCAN_DIR := $(CHECK_DIR)/scan
@@ -85,19 +103,47 @@ slvt-share: $(CHECK_DEF)
 
 # Register-file slack and area
 # A routed layout is timed with its extracted parasitics (CHECK_SPEF), a placed one with estimates.
-regfile-report: export REGFILE_DESIGN = $(CHECK_LAYOUT)
-regfile-report: export REGFILE_SPEF = $(CHECK_SPEF)
-regfile-report: export REGFILE_SDC = $(SDC)
-regfile-report: export REGFILE_LEFS = $(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)
-regfile-report: export REGFILE_SS_LIBS = $(call check_corner_libs,SS)
-regfile-report: export REGFILE_TT_LIBS = $(call check_corner_libs,TT)
-regfile-report: export REGFILE_FF_LIBS = $(call check_corner_libs,FF)
-regfile-report: export REGFILE_MACRO_LIBS = $(MACRO_LIBS)
-regfile-report: export REGFILE_RC = $(PLATFORM_DIR)/setRC.tcl
-regfile-report: export REGFILE_REPORT = $(CHECK_DIR)/regfile_report.txt
+REGFILE_DIR := $(CHECK_DIR)/regfile
 
-regfile-report: $(CHECK_LAYOUT) $(CHECK_SPEF) $(SDC)
-	@mkdir -p $(CHECK_DIR)
-	rm -f $(CHECK_DIR)/regfile_report.txt
-	$(call run_timer,scripts/regfile_report.tcl,$(CHECK_DIR)/regfile_report.log)
-	cat $(CHECK_DIR)/regfile_report.txt
+regfile-report: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(SDC) scripts/timing_session.tcl
+	@mkdir -p $(REGFILE_DIR)
+	rm -f $(REGFILE_DIR)/*.tsv $(CHECK_DIR)/regfile_report.txt
+	@$(foreach corner,$(CHECK_CORNERS),$(call timing_session,$(corner),$(CHECK_LAYOUT),$(call check_spef,$(corner))) \
+	  REGFILE_TABLE=$(REGFILE_DIR)/$(corner).tsv $(call run_timer,scripts/regfile_report.tcl,$(REGFILE_DIR)/$(corner).log);)
+	python3 scripts/regfile_report.py $(foreach corner,$(CHECK_CORNERS),$(REGFILE_DIR)/$(corner).tsv) \
+	  --report $(CHECK_DIR)/regfile_report.txt
+
+# Timing by path class
+PATH_CLASSES_DIR := $(CHECK_DIR)/path_classes
+
+path-classes: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(SDC) scripts/timing_session.tcl
+	@mkdir -p $(PATH_CLASSES_DIR)
+	rm -f $(PATH_CLASSES_DIR)/*.tsv $(CHECK_DIR)/path_classes.txt
+	@$(foreach corner,$(CHECK_CORNERS),$(call timing_session,$(corner),$(CHECK_LAYOUT),$(call check_spef,$(corner))) \
+	  PATH_CLASSES_OUTPUT=$(PATH_CLASSES_DIR)/$(corner).tsv \
+	  PATH_CLASSES_SIGNOFF=$(if $(CHECK_SIGNOFF),$(CHECK_SIGNOFF)/timing/func/$(corner)/sta.tsv) \
+	  $(call run_timer,scripts/path_classes.tcl,$(PATH_CLASSES_DIR)/$(corner).log);)
+	python3 scripts/path_classes.py $(foreach corner,$(CHECK_CORNERS),$(PATH_CLASSES_DIR)/$(corner).tsv) \
+	  $(if $(CHECK_SIGNOFF),--signoff $(CHECK_SIGNOFF) --def $(CHECK_DEF)) --report $(CHECK_DIR)/path_classes.txt
+
+# Hand-off figures
+# The layout being handed off, with its own SPEF at each corner and the sign-off of the same layout.
+FINAL_LAYOUT ?= $(LAYOUT_DIR)/final.odb
+FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+FINAL_SPEF_SS ?= $(HANDOFF_DIR)/$(TOP)_slow.spef
+FINAL_SPEF_TT ?= $(HANDOFF_DIR)/$(TOP)_typical.spef
+FINAL_SPEF_FF ?= $(HANDOFF_DIR)/$(TOP)_fast.spef
+FINAL_SIGNOFF ?= build/signoff/$(TOP)
+FINAL_REPORT ?= $(CHECK_DIR)/final_report.txt
+FINAL_DIR := $(CHECK_DIR)/final_report
+
+final-report: $(FINAL_LAYOUT) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_SS) $(FINAL_SPEF_TT) $(FINAL_SPEF_FF) \
+    $(FINAL_SIGNOFF)/report.json signoff/$(TOP).limits.toml $(SDC) scripts/timing_session.tcl
+	@mkdir -p $(FINAL_DIR) $(dir $(FINAL_REPORT))
+	rm -f $(FINAL_DIR)/*.tsv $(FINAL_REPORT)
+	@$(foreach corner,$(CHECK_CORNERS),$(call timing_session,$(corner),$(FINAL_LAYOUT),$(FINAL_SPEF_$(corner))) \
+	  LATENCY_TABLE=$(FINAL_DIR)/$(corner).tsv $(call run_timer,scripts/clock_latency.tcl,$(FINAL_DIR)/$(corner).log);)
+	python3 scripts/final_report.py --latency $(foreach corner,$(CHECK_CORNERS),$(FINAL_DIR)/$(corner).tsv) \
+	  --signoff $(FINAL_SIGNOFF) --def $(FINAL_DEF) --limits signoff/$(TOP).limits.toml --netlist $(FINAL_NETLIST) \
+	  --lef $(CHECK_CELL_LEFS) $(MACRO_LEFS) --report $(FINAL_REPORT)

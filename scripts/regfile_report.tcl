@@ -1,62 +1,7 @@
 # Register-file slack and area report
 
-proc fail {message} {
-  puts stderr "ERROR regfile report: $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
-
-# Libraries, one set per corner
-# The SRAM models have a single typical view, which serves every corner.
-set corners {ss tt ff}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach library [concat [setting REGFILE_[string toupper $corner]_LIBS] [setting REGFILE_MACRO_LIBS]] {
-    read_liberty -corner $corner $library
-  }
-}
-
-# Layout
-set design [setting REGFILE_DESIGN]
-if {![file exists $design]} {
-  fail "no layout $design"
-}
-if {[file extension $design] eq ".odb"} {
-  read_db $design
-} else {
-  foreach lef [setting REGFILE_LEFS] {
-    read_lef $lef
-  }
-  read_def $design
-}
-set block [ord::get_db_block]
-
-# Parasitics and constraints
-# On a routed layout the constraints measure the port budgets from the built clock tree, so the
-# extracted parasitics are read first.
-set ::env(SLIC_MODE) func
-set spef [setting REGFILE_SPEF none]
-if {$spef eq "none"} {
-  read_sdc [setting REGFILE_SDC]
-  source [setting REGFILE_RC]
-  estimate_parasitics -placement
-  set parasitics "placement estimates, ideal clocks"
-} else {
-  read_spef $spef
-  set ::clock_tree_built 1
-  read_sdc [setting REGFILE_SDC]
-  set_propagated_clock [all_clocks]
-  set parasitics "extracted parasitics from $spef, propagated clocks"
-}
+set check_name "regfile report"
+source [file join [file dirname [info script]] timing_session.tcl]
 
 # Read ports
 # Ports 0 and 1 take their address from the lanes' entry copies at edge 1 and are captured at
@@ -80,9 +25,8 @@ proc registers {patterns} {
   return $cells
 }
 
-proc worst_slack {from to corner} {
-  set paths [find_timing_paths -from $from -to $to -path_delay max -corner $corner \
-    -group_path_count 1 -sort_by_slack]
+proc worst_slack {from to delay} {
+  set paths [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return ""
   }
@@ -90,20 +34,22 @@ proc worst_slack {from to corner} {
 }
 
 set capture_names {}
-set slack [dict create]
+set slack {}
 foreach {port lane address captures} $ports {
   set capture_patterns [lmap name $captures {string cat $lane . $name *}]
   set address_cells [registers [list $address*]]
   set capture_cells [registers $capture_patterns]
   lappend capture_names {*}[lmap cell $capture_cells {[sta::sta_to_db_inst $cell] getName}]
-  foreach corner $corners {
-    set read [worst_slack $address_cells $capture_cells $corner]
-    set bypass [worst_slack $staging $capture_cells $corner]
+  set row [list $port [string index $lane end]]
+  foreach delay {max min} {
+    set read [worst_slack $address_cells $capture_cells $delay]
+    set bypass [worst_slack $staging $capture_cells $delay]
     if {$read eq "" || $bypass eq ""} {
-      fail "no timed read or bypass path into port $port at corner $corner"
+      fail "no timed read or bypass path into port $port at corner $corner ([dict get {max setup min hold} $delay])"
     }
-    dict set slack $corner $port [list [string index $lane end] $read $bypass]
+    lappend row $read $bypass
   }
+  lappend slack $row
 }
 
 # Area by unit
@@ -210,40 +156,13 @@ foreach unit {register_file read_ports lane_0 lane_1} {
   }
 }
 
-# Report
-set report [open [setting REGFILE_REPORT] w]
-proc line {text} {
-  upvar report report
-  puts $report $text
-  puts $text
+# Table for the report
+set table [open [setting REGFILE_TABLE] w]
+puts $table [join [list source $corner $design $parasitics] \t]
+foreach row $slack {
+  puts $table [join [list slack $corner {*}[lrange $row 0 1] {*}[lmap value [lrange $row 2 end] {format %.1f $value}]] \t]
 }
-
-line "Register file of $design, $parasitics, mode func"
-line ""
-line "Worst setup slack (ps)"
-line [format "%-6s %-4s %-4s %9s %9s" corner port lane read bypass]
-foreach corner $corners {
-  dict for {port row} [dict get $slack $corner] {
-    lassign $row lane read bypass
-    line [format "%-6s %-4s %-4s %9.1f %9.1f" [string toupper $corner] $port $lane $read $bypass]
-  }
+foreach unit {register_file read_ports lane_0 lane_1 shared unassigned} {
+  puts $table [join [list area $unit $cells($unit) [format %.1f $area($unit)]] \t]
 }
-line ""
-line "Placed area"
-line [format "%-38s %7s %10s" unit cells um2]
-set rows {
-  register_file "register file, storage and writes"
-  read_ports "register file, read ports and bypass"
-  lane_0 "lane 0"
-  lane_1 "lane 1"
-  shared "shared by several units"
-  unassigned "feeding no register data input"
-}
-foreach {unit label} $rows {
-  line [format "%-38s %7d %10.1f" $label $cells($unit) $area($unit)]
-}
-set register_file_area [expr {$area(register_file) + $area(read_ports)}]
-set lane_area [expr {$area(lane_0) + $area(lane_1)}]
-line [format "register file over both lanes %.2f (%.1f um2 against %.1f um2)" \
-  [expr {$register_file_area / $lane_area}] $register_file_area $lane_area]
-close $report
+close $table
