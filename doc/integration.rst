@@ -47,7 +47,9 @@ its arrival at one register's clock pin (``-reference_pin``), the register neare
 at SS, which is named as in ``slic.v``. The reasons for the exceptions are kept, as ``-comment`` or as a
 comment line above the case analysis. Before hand-off each file is read back on the routed block,
 and it must give the same clocks, the same port delays and the same worst setup slack at SS,
-within 1 ps, as the block's own constraints.
+within 1 ps, as the block's own constraints. Written out again by the timer, it must also give
+exactly the lines that were written from the block's own constraints, comments aside, so that a
+damaged line off the worst path is caught as well.
 
 
 Placement and pins

@@ -69,12 +69,13 @@ set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-set written $::env(HANDOFF_MODE_SDC).written
+# The constraints as the timer holds them are kept next to the reference figures, and the
+# read-back must write exactly these lines again.
+set written [file rootname $::env(HANDOFF_REFERENCE)].sdc
 write_sdc -no_timestamp $written
 set channel [open $written]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
-file delete $written
 
 # Each port delay counts once for every edge and side that it sets.
 set port_delays 0

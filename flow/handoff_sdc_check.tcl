@@ -73,6 +73,29 @@ if {$warnings} {
   puts "FAIL read_sdc gave $warnings warnings"
   set failed 1
 }
+
+# Constraints line by line
+# A damaged line that leaves the figures alone (a lost driving cell, a hold margin, a bound off
+# the worst path) shows only here. Comment lines are left out on both sides.
+set channel [open [file rootname $::env(HANDOFF_REFERENCE)].sdc]
+set expected_lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*(#|$)}]
+close $channel
+set found_lines [lsearch -all -inline -not -regexp [split $written \n] {^\s*(#|$)}]
+if {![llength $expected_lines]} {
+  puts "Error: the reference constraints are empty"
+  exit 1
+}
+set index 0
+while {$index < [llength $expected_lines] && [lindex $expected_lines $index] eq [lindex $found_lines $index]} {
+  incr index
+}
+if {$index < [llength $expected_lines] || [llength $found_lines] != [llength $expected_lines]} {
+  puts "FAIL constraints: [llength $found_lines] lines read back, [llength $expected_lines] written, first differing at\
+    line [expr {$index + 1}]: '[lindex $found_lines $index]' read back, '[lindex $expected_lines $index]' written"
+  set failed 1
+} else {
+  puts "ok constraints: [llength $found_lines] lines read back as written"
+}
 if {$failed} {
   exit 1
 }
