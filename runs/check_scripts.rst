@@ -5,8 +5,9 @@ The sign-off command does not shift the scan chains, start the block from an unk
 count SLVT cells or look at the register file on its own, so we keep short checks of our own for
 these. Each one runs from make, reads the layout named by the variables below, and fails on a
 failure, on a missing input and on any line or section that it cannot read. ``make checks`` runs
-the first four one after the other. The floorplan check belongs to the placement scripts and is
-listed here because it is the fifth of our own checks.
+all of them but the floorplan check and the hand-off figures one after the other. The floorplan
+check belongs to the placement scripts, and the hand-off figures need the sign-off of the same
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +46,29 @@ listed here because it is the fifth of our own checks.
        LEF class ``CORE``, tie cells included, are counted. Taps, fill and decap (``CORE
        SPACER``), antenna cells and the SRAM macros are left out and listed.
    * - ``regfile-report``
-     - ``scripts/regfile_report.tcl``
-     - Worst setup slack at SS, TT and FF of the read paths of ports 0 to 3 (the lane's entry
-       register through the read multiplexer to the lane's capture registers) and of the bypass
-       paths (the staged words, entries and pending bits to the same capture registers), in
-       mode ``func`` with OpenROAD's timer. Also the placed area of the register file against
-       each lane. It fails if a register group matches nothing or a path is not timed.
+     - ``scripts/regfile_report.tcl``, ``scripts/regfile_report.py``
+     - Worst setup and hold slack at SS, TT and FF of the read paths of ports 0 to 3 (the lane's
+       entry register through the read multiplexer to the lane's capture registers) and of the
+       bypass paths (the staged words, entries and pending bits to the same capture registers), in
+       mode ``func`` with the router's timer, one session per corner. Also the placed area of the
+       register file against each lane. It fails if a register group matches nothing or a path is
+       not timed for setup or hold.
+   * - ``path-classes``
+     - ``scripts/path_classes.tcl``, ``scripts/path_classes.py``
+     - Worst setup and hold slack at SS, TT and FF of each path class (register to register, each
+       interface in and out, SRAM reads and writes, clock-gate enables, crossing bounds), the ten
+       worst setup paths at SS with what limits them, and, given the sign-off's output of the same
+       layout (``CHECK_SIGNOFF``), a comparison with its timing tables. It fails on a class without
+       a path that is not listed as empty with its reason, on a port in no interface, on an
+       endpoint whose worst path falls in no class, when the classes miss the block's worst slack,
+       and when the sign-off's report names another DEF.
+   * - ``final-report``
+     - ``scripts/clock_latency.tcl``, ``scripts/final_report.py``
+     - The figures of the layout being handed off, written to ``build/checks/final_report.txt``:
+       clock latency at the registers of ``clk`` and ``pclk`` per corner, the power split between
+       SRAMs and standard cells from the sign-off's report, and the scan chain lengths traced in
+       the netlist. It fails on a missing input or figure, and when the sign-off's report names
+       another DEF than the one handed off.
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py``
      - Utilization, outline, keep-outs, macro orientation, pin sides and order, chains and
@@ -60,15 +78,26 @@ Flat timing across a hierarchy, which the requirements ask of a hierarchical des
 apply here, since the block is one level.
 
 The defaults are the placed views. ``make checks-final`` runs the same checks on
-``build/layout/final.*`` with the slow corner's hand-off SPEF, and ``make signoff`` runs it after
-the sign-off command. Any other layout is checked by setting the variables, for example::
+``build/layout/final.*`` with the hand-off SPEF of each corner and the sign-off's output in
+``build/signoff/slic``, and ``make signoff`` runs it after the sign-off command. Any other layout is
+checked by setting the variables, for example::
 
     make checks CHECK_NETLIST=build/layout/final.v CHECK_DEF=build/layout/final.def \
         CHECK_LAYOUT=build/layout/final.odb CHECK_SPEF=build/handoff/slic_slow.spef
 
-``CHECK_LAYOUT`` takes a database or a DEF. Without ``CHECK_SPEF`` the report uses placement
+``CHECK_LAYOUT`` takes a database or a DEF. Without ``CHECK_SPEF`` the timing checks use placement
 estimates and ideal clocks, and with it the extracted parasitics and propagated clocks. ASAP7 has
-one set of extraction rules, so one SPEF serves all three corners.
+one set of extraction rules, so one SPEF serves all three corners, but ``CHECK_SPEF_TT`` and
+``CHECK_SPEF_FF`` (and ``CHECK_SPEF_SS``) take a file of their own where one exists. Each corner is
+timed in a session of its own, because a session with several corners mixes their clock latencies.
+
+``make final-report`` has its own variables, whose defaults are the layout being handed off:
+``FINAL_LAYOUT``, ``FINAL_DEF`` and ``FINAL_NETLIST`` (``build/layout/final.*``), ``FINAL_SPEF_SS``,
+``FINAL_SPEF_TT`` and ``FINAL_SPEF_FF`` (the hand-off SPEF of each corner), ``FINAL_SIGNOFF``
+(``build/signoff/slic``) and ``FINAL_REPORT``. The clock latency of a register is taken midway
+between its early and late arrival, with the derates of the constraints, as the port budgets count
+it. The power comes from the sign-off's ``report.json`` and its ``power/instances.tsv``, which
+splits it by instance, and the SRAMs' specified power from the locked limits.
 
 The scan netlist runs with the kit's RVT cell models, which ``scripts/cell_models.py`` copies at
 run time into ``build/checks/cells/`` under the LVT and SLVT names as well, since the flavours
@@ -194,11 +223,106 @@ The register file takes 1,067 um2 against 2,527 um2 for both lanes, a ratio of 0
 after placement (1,058 against 2,490 um2).
 
 
+Register-file hold and the new reports on route-4
+-------------------------------------------------
+
+The register-file report with hold, the path classes and the hand-off figures were run on copies
+of route-4's final database, DEF and netlist, its hand-off SPEF of each corner and its sign-off
+output. Each target took 13 to 22 seconds on 4 threads. The register file's setup figures are the
+same as those of the earlier report, which read the three corners in one session.
+
+.. list-table:: Register-file slack in ps, route-4, mode func
+   :header-rows: 1
+
+   * - Corner
+     - Port
+     - Read setup
+     - Bypass setup
+     - Read hold
+     - Bypass hold
+   * - SS
+     - 0, 1, 2, 3
+     - 145.5, 187.2, 224.5, 219.3
+     - 269.2, 238.6, 270.9, 207.4
+     - 189.3, 188.8, 216.0, 187.6
+     - 143.8, 132.0, 182.2, 143.5
+   * - TT
+     - 0, 1, 2, 3
+     - 396.9, 401.4, 445.9, 441.6
+     - 470.2, 441.6, 478.2, 437.9
+     - 125.7, 126.1, 151.6, 125.2
+     - 94.9, 86.6, 122.3, 93.9
+   * - FF
+     - 0, 1, 2, 3
+     - 531.2, 522.6, 569.4, 560.8
+     - 582.1, 558.3, 594.9, 562.7
+     - 89.9, 88.4, 113.2, 89.6
+     - 67.7, 58.8, 88.7, 65.4
+
+Hold on these paths is no concern. The thinnest is 58.8 ps at FF, on the bypass into lane 1's
+combine read (port 1), so the one-cycle bypassed read leaves hold margin at every corner. The
+register file takes 1,066 um2 against 2,551 um2 for both lanes, a ratio of 0.42.
+
+The path classes of route-4 are in the run record *Timing of route-4 by path class*. The hand-off
+figures of route-4 are these:
+
+.. list-table:: Clock latency at the registers in ps, route-4 (minimum, mean, maximum)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 7,315 flip-flops
+     - ``pclk``, 439 flip-flops
+   * - SS
+     - 244.9, 272.7, 294.3
+     - 116.5, 119.8, 123.0
+   * - TT
+     - 184.2, 200.3, 216.1
+     - 85.8, 88.6, 91.5
+   * - FF
+     - 148.6, 159.4, 172.6
+     - 67.6, 70.9, 73.7
+
+The mean lies within 1.3 ps of the mean clock arrival that the sign-off records at every corner.
+
+.. list-table:: Power in mW, route-4 sign-off, sustained workload at SS
+   :header-rows: 1
+
+   * - Group
+     - Internal
+     - Switching
+     - Leakage
+     - Specified
+     - Total
+   * - SRAMs (7)
+     - 18.84
+     - 0.04
+     - 0.90
+     - 38.00
+     - 57.78
+   * - Standard cells
+     - 8.50
+     - 4.80
+     - 0.55
+     - 0
+     - 13.85
+   * - Block
+     - 27.34
+     - 4.85
+     - 1.45
+     - 38.00
+     - 71.63
+
+The SRAMs' internal, switching and leakage power comes from their typical Liberty view, and the
+sign-off adds the specification's 6 mW for each tone SRAM and 2 mW for the channel store on top, so
+the SRAM figures are estimates. Scan chains 0 to 6 hold 1,044 flops each on ``clk`` and chain 7
+holds 439 on ``pclk``, 7,747 in all.
+
 Failing on bad inputs
 ---------------------
 
 Each check was run once on an input broken on purpose, made from the same copies under
-``build/checks/bad/``. Every one exited non-zero.
+``build/checks/bad/``, or for the last three checks from the route-4 copies. Every one exited
+non-zero.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +358,30 @@ Each check was run once on an input broken on purpose, made from the same copies
    * - ``regfile-report``
      - placed database with constraints that define ``pclk`` only
      - ``ERROR regfile report: no timed read or bypass path into port 0 at corner ss``
+   * - ``regfile-report``
+     - route-4 with constraints that add a hold false path to lane 0's combine-read capture
+       registers
+     - ``ERROR regfile report: no timed read or bypass path into port 0 at corner SS (hold)``
+   * - ``path-classes``
+     - route-4 with constraints that add a false path to every input pin of the channel store
+     - ``ERROR path classes: class channel_store_write has no setup path``
+   * - ``path-classes``
+     - route-4's sign-off output against the placed DEF
+     - ``ERROR path classes: build/ref/route4_signoff/report.json is of another layout: its DEF
+       build/layout/final.def differs from build/layout/placed.def``
+   * - ``final-report``
+     - the same, with ``FINAL_DEF`` the placed DEF
+     - the same message from ``final report``
+   * - ``final-report``
+     - a copy of route-4's sign-off report without its power check
+     - ``ERROR final report: ... report.json has no passed power check``
+   * - ``final-report``
+     - route-4's netlist with the scan input of one chain-7 flop cut
+     - ``ERROR final report: chain 7: u_apb_config.g_staging[3].mask[2][5]$_DFFE_PP_ reaches
+       nothing``
+   * - ``final-report``
+     - a SPEF name that does not exist for TT
+     - make stopped with ``No rule to make target``
 
 Two other bad inputs passed the four-state check. With the reset term taken off the egress
 head's clock gate, the gate's enable is unknown in the first reset cycle, and the simulator takes
@@ -248,7 +396,7 @@ are known from the fourth edge as required.
 Not covered
 -----------
 
-Hold slack on the register-file paths is not reported. The scan shift runs without delays, so it shows connectivity and the shift order,
+The scan shift runs without delays, so it shows connectivity and the shift order,
 not shift timing, which sign-off times in mode ``shift``. Capture through the functional paths is
 not exercised. The four-state check covers power-up only, and each reset alone in mid-traffic is
 left to the testbench. It checks that outputs are known, not their values.
