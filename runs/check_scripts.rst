@@ -270,19 +270,24 @@ figures of route-4 are these:
    :header-rows: 1
 
    * - Corner
-     - ``clk``, 7,315 flip-flops
+     - ``clk``, 7,308 flip-flops
+     - ``clk``, 7 SRAM clock pins
      - ``pclk``, 439 flip-flops
    * - SS
-     - 244.9, 272.7, 294.3
+     - 258.5, 272.7, 294.3
+     - 244.9, 252.5, 260.5
      - 116.5, 119.8, 123.0
    * - TT
-     - 184.2, 200.3, 216.1
+     - 188.6, 200.3, 216.1
+     - 184.2, 190.0, 194.1
      - 85.8, 88.6, 91.5
    * - FF
      - 148.6, 159.4, 172.6
+     - 148.9, 154.7, 159.4
      - 67.6, 70.9, 73.7
 
-The mean lies within 1.3 ps of the mean clock arrival that the sign-off records at every corner.
+The mean over the flip-flops lies within 1.3 ps of the mean clock arrival that the sign-off records
+at every corner. The SRAM clocks arrive about 20 ps before the mean of the flip-flops at SS.
 
 .. list-table:: Power in mW, route-4 sign-off, sustained workload at SS
    :header-rows: 1

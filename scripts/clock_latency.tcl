@@ -12,8 +12,9 @@ set table [open [setting LATENCY_TABLE] w]
 puts $table [join [list source $corner $design $parasitics] \t]
 foreach clock {clk pclk} {
   set groups [dict create registers {} srams {}]
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set group [expr {[get_property [get_property $pin instance] is_macro] ? "srams" : "registers"}]
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set master [[sta::sta_to_db_inst [get_property $pin instance]] getMaster]
+    set group [expr {[$master isBlock] ? "srams" : "registers"}]
     dict lappend groups $group [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
   }
   dict for {group values} $groups {

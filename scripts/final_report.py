@@ -9,8 +9,7 @@ import os
 import sys
 import tomllib
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import scan_chains  # noqa: E402
+import scan_chains
 
 CORNERS = ["SS", "TT", "FF"]
 MACROS = ("fakeram_256x128", "fakeram7_128x64")
