@@ -92,3 +92,84 @@ reason = "registers are word-aligned, and no writable register has a field in bi
 # Power
 [power]
 workload = "test=workload"
+
+# Planted faults for the project's own checks
+# The layout checks name the placed DEF with make's -o. The stage hashes hold absolute paths, so in
+# the copy they would otherwise rebuild the layout from synthesis.
+[[fault]]
+name = "scan_gate_tied"
+build = "python3 tests/faults/plant.py scan_gate_tied"
+command = "make -o build/layout/placed.def scan-sim"
+says = "SCAN SHIFT FAIL"
+needs = ["build/layout/placed.v"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/plant.py scan_flop_skipped"
+command = "make -o build/layout/placed.def scan-sim"
+says = "scan flops on no chain"
+needs = ["build/layout/placed.v"]
+
+[[fault]]
+name = "skid_count_unreset"
+patch = "tests/faults/skid_count_unreset.patch"
+command = "make fourstate"
+says = "FOURSTATE FAIL"
+
+[[fault]]
+name = "ready_bits_unreset"
+patch = "tests/faults/ready_bits_unreset.patch"
+command = "make bench-fourstate"
+says = "no BENCH PASS"
+
+[[fault]]
+name = "slvt_library"
+build = "python3 tests/faults/plant.py slvt_library"
+command = "make -o build/layout/placed.def slvt-share"
+says = "FAIL SLVT share"
+needs = ["build/layout/placed.def"]
+
+[[fault]]
+name = "sram_turned"
+build = "python3 tests/faults/plant.py sram_turned"
+command = "make -o build/layout/placed.def check-floorplan"
+says = "FAIL SRAM orientation"
+needs = ["build/layout/placed.def", "build/synth/slic.v"]
+
+[[fault]]
+name = "pins_swapped"
+build = "python3 tests/faults/plant.py pins_swapped"
+command = "make -o build/layout/placed.def check-floorplan"
+says = "FAIL north pins"
+needs = ["build/layout/placed.def", "build/synth/slic.v"]
+
+[[fault]]
+name = "signal_layer_raised"
+patch = "tests/faults/signal_layer_raised.patch"
+command = "make -o build/layout/placed.def check-floorplan"
+says = "FAIL routing layers"
+needs = ["build/layout/placed.def", "build/synth/slic.v"]
+
+# The report reads the DEF here, since the database can't be edited outside the router.
+[[fault]]
+name = "regfile_entry_cut"
+build = "python3 tests/faults/plant.py regfile_entry_cut"
+command = "make -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
+says = "no timed read or bypass path into port 0"
+needs = ["build/layout/placed.def"]
+
+# -B remakes the hand-off SDC of mode func, which runs its read-back, from the routed database
+# and the slow SPEF as they stand.
+[[fault]]
+name = "sdc_comment_unmarked"
+patch = "tests/faults/sdc_comment_unmarked.patch"
+command = "make -B -o build/layout/final.odb -o build/handoff/slic_slow.spef build/handoff/slic_func.sdc LAYOUT_THREADS=4"
+says = "does not read back"
+needs = ["build/layout/final.odb", "build/handoff/slic_slow.spef"]
+
+[[fault]]
+name = "sdc_line_overwritten"
+patch = "tests/faults/sdc_line_overwritten.patch"
+command = "make -B -o build/layout/final.odb -o build/handoff/slic_slow.spef build/handoff/slic_func.sdc LAYOUT_THREADS=4"
+says = "FAIL constraints"
+needs = ["build/layout/final.odb", "build/handoff/slic_slow.spef"]
