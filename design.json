@@ -68,7 +68,8 @@
       "+test=apb_reset",
       "+test=errors",
       "+test=config",
-      "+test=ingress_delay"
+      "+test=ingress_delay",
+      "+test=config_edge"
     ]
   },
   "spec": "doc/specification.rst",

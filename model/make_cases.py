@@ -354,6 +354,50 @@ def config_run():
     return Case("config", [seg0, seg1])
 
 
+def edge_configs():
+    """The configurations of the config_edge run: the first, then one more for each segment."""
+    masks = ((0xFFF, 0xFFF, 0xFFF, 0xFFF), (0xF3C, 0xFFF, 0x000, 0x000),
+             (0xFFF, 0xDB7, 0x000, 0x000), (0xFFF, 0xFFF, 0xFFF, 0xFFF))
+    configs = [Config((True, False, True, True), (4, 4, 1, 4), masks)]
+
+    # carrier 1 is switched on and off, then carrier 2's region is grown and shrunk
+    for n in range(6):
+        old = configs[-1]
+        if n < 3:
+            enable = list(old.enable)
+            enable[1] = not enable[1]
+            configs.append(Config(tuple(enable), old.length, masks))
+        else:
+            length = list(old.length)
+            length[2] = 3 - length[2]
+            configs.append(Config(old.enable, tuple(length), masks))
+    return configs
+
+
+def config_edge():
+    # Each segment holds a symbol open while a commit waits, then lets it close. The core
+    # copies at the second edge after the closing word is taken, and the probe symbol's first
+    # word is taken one edge before that copy, at it, and one edge after it, so offset -1, 0
+    # and +1. Up to and including the copy edge the probe keeps the old configuration.
+    source = Source(10)
+    configs = edge_configs()
+    segments = []
+    for n in range(6):
+        old, new = configs[n], configs[n + 1]
+        offset = n % 3 - 1
+        probe = (1, 0, 6) if n < 3 else (2, 1, 6)
+        changed = [entry for entry in new.registers() if entry not in old.registers()]
+        apb = (old.registers() + COMMIT if n == 0 else []) + changed + COMMIT
+        seg = segment(source, [(0, 2, 6), probe], old, apb)
+        seg.configs[1] = old if offset <= 0 else new
+
+        # the probe must tell the two configurations apart
+        if old.cancel_mask(*probe[:2]) == new.cancel_mask(*probe[:2]):
+            raise ValueError(f"config_edge segment {n} does not change the probe's mask")
+        segments.append(seg)
+    return Case("config_edge", segments)
+
+
 # Files
 
 def tone_entry(word):
@@ -413,7 +457,7 @@ def write_case(case):
 
 def main():
     cases = [workload(), mixed(), late_channel(), backpressure(), core_reset(), apb_reset(),
-             errors(), config_run(), ingress_delay()]
+             errors(), config_run(), ingress_delay(), config_edge()]
     for case in cases:
         write_case(case)
     return 0

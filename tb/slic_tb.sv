@@ -7,7 +7,7 @@ module slic_tb;
   localparam int CHAN_DEPTH = 4096;
   localparam int APB_DEPTH = 64;
   localparam int STATUS_DEPTH = 8;
-  localparam int MAX_SEGMENTS = 5;
+  localparam int MAX_SEGMENTS = 6;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int WAIT_CYCLES = 20000;
   localparam int APB_WAIT_EDGES = 40;
@@ -299,29 +299,37 @@ module slic_tb;
   int tone_jumps_seen = 0;
   int tone_lasts = 0;
   int tone_gap_percent = 0;
+  int tone_pause_at = -1;
+  int tone_pause_cycles = 0;
+  int tone_idle = 0;
   bit tone_hold = 1'b0;
   logic [31:0] tone_random = 32'h1234_5678;
 
   always @(posedge clk) begin : tone_driver
     int next;
+    int idle;
     bit accepted;
     bit offer;
     accepted = tone_in_valid === 1'b1 && tone_in_ready === 1'b1;
     next = tone_pos;
+    idle = tone_idle > 0 ? tone_idle - 1 : 0;
     if (accepted) begin
       in_edge[tone_pos] <= cycle;
       tone_lasts <= tone_lasts + int'(tone_in_last);
       next = tone_pos + 1;
+      if (next == tone_pause_at)
+        idle = tone_pause_cycles;
     end
     if (tone_jump_count != tone_jumps_seen) begin
       next = tone_jump_to;
       tone_jumps_seen <= tone_jump_count;
     end
     tone_random <= xorshift(tone_random);
-    offer = !tone_hold && next < tone_limit;
+    offer = !tone_hold && next < tone_limit && idle == 0;
     if (offer && !(tone_in_valid && !accepted && next == tone_pos))
       offer = tone_gap_percent == 0 || tone_random % 100 >= tone_gap_percent;
     tone_pos <= next;
+    tone_idle <= idle;
     tone_in_valid <= #(clk_skew) offer;
     if (offer)
       {tone_in_symbol, tone_in_carrier, tone_in_last, tone_in_first, tone_in_data} <= #(clk_skew) tone_mem[next];
@@ -585,13 +593,25 @@ module slic_tb;
     wait_commit_done(4);
   endtask
 
-  task automatic apply_registers(input int segment);
-    for (int i = apb_start[segment]; i < apb_start[segment + 1]; i++)
+  task automatic apply_register_list(input int from, input int limit);
+    for (int i = from; i < limit; i++)
       if (apb_mem[i][43:32] == COMMIT_ADDR && apb_mem[i][0])
         commit();
       else
         apb_write_check(apb_mem[i][43:32], apb_mem[i][31:0], 1'b0);
   endtask
+
+  task automatic apply_registers(input int segment);
+    apply_register_list(apb_start[segment], apb_start[segment + 1]);
+  endtask
+
+  function automatic int last_commit(input int segment);
+    int found = apb_start[segment + 1];
+    for (int i = apb_start[segment]; i < apb_start[segment + 1]; i++)
+      if (apb_mem[i][43:32] == COMMIT_ADDR && apb_mem[i][0])
+        found = i;
+    return found;
+  endfunction
 
   // Reads back the last value written to each register of the segment's list.
   task automatic check_registers(input int segment);
@@ -1029,6 +1049,52 @@ module slic_tb;
     check_registers(1);
   endtask
 
+  // The core copies a waiting commit at the second edge after a closing word is taken, when the
+  // ingress is at a symbol boundary. The probe symbol's first word follows that closing word
+  // after 0, 1 or 2 idle cycles, which puts it one edge before the copy, at it, or one after.
+  task automatic run_config_edge();
+    logic pending;
+    for (int s = 0; s < segments; s++) begin
+      int held;
+      int closing;
+      int probe;
+      int commit_at;
+      commit_at = last_commit(s);
+      if (commit_at == apb_start[s + 1])
+        fail($sformatf("segment %0d has no commit to hold", s));
+      apply_register_list(apb_start[s], commit_at);
+
+      // commit while the first symbol is open
+      held = tone_symbol_start(s, 0) + 12;
+      closing = tone_symbol_end(s, 0);
+      probe = tone_symbol_start(s, 1);
+      chan_limit <= chan_start[s + 1];
+      out_end <= out_start[s + 1];
+      tone_limit <= held;
+      wait_tone_sent(held);
+      apb_write_check(COMMIT_ADDR, 32'h1, 1'b0);
+      read_pending(pending);
+      if (pending !== 1'b1)
+        report("PENDING is not set while a symbol is open");
+      repeat (4) @(posedge pclk);
+      read_pending(pending);
+      if (pending !== 1'b1)
+        report("PENDING cleared while the symbol is still open");
+
+      // close it, then the probe symbol
+      tone_pause_at <= probe;
+      tone_pause_cycles <= s % 3;
+      tone_limit <= tone_start[s + 1];
+      wait_out(out_start[s + 1]);
+      if (in_edge[probe] - in_edge[closing] != s % 3 + 1)
+        report($sformatf("segment %0d: probe first word taken %0d edges after the closing word, expected %0d",
+                         s, in_edge[probe] - in_edge[closing], s % 3 + 1));
+      wait_commit_done(40);
+      tone_pause_at <= -1;
+      repeat (20) @(posedge clk);
+    end
+  endtask
+
   task automatic run_ingress_delay();
     int symbols;
     apply_registers(0);
@@ -1061,6 +1127,7 @@ module slic_tb;
     case (test)
       "workload", "backpressure", "errors", "ingress_delay": segments = 1;
       "config": segments = 2;
+      "config_edge": segments = 6;
       "mixed", "apb_reset": segments = 3;
       "late_channel": segments = 4;
       "core_reset": segments = 5;
@@ -1081,6 +1148,7 @@ module slic_tb;
       "errors": run_errors();
       "config": run_config();
       "ingress_delay": run_ingress_delay();
+      "config_edge": run_config_edge();
       default: fail("no sequence");
     endcase
     finish_run();
