@@ -150,12 +150,26 @@ command = "make -o build/layout/placed.def check-floorplan"
 says = "FAIL routing layers"
 needs = ["build/layout/placed.def", "build/synth/slic.v"]
 
-# The report reads the DEF here, since the database can't be edited outside the router.
+# The timer reads the placed DEF here, since the database can't be edited outside the router.
 [[fault]]
 name = "regfile_entry_cut"
 build = "python3 tests/faults/plant.py regfile_entry_cut"
 command = "make -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
-says = "no timed read or bypass path into port 0"
+says = "no timed read or bypass path into port 0 at corner SS (setup)"
+needs = ["build/layout/placed.def"]
+
+[[fault]]
+name = "hold_false_path_widened"
+patch = "tests/faults/hold_false_path_widened.patch"
+command = "make -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
+says = "port 0 at corner SS (hold)"
+needs = ["build/layout/placed.def"]
+
+[[fault]]
+name = "store_false_path"
+patch = "tests/faults/store_false_path.patch"
+command = "make -o build/layout/placed.def path-classes CHECK_LAYOUT=build/layout/placed.def"
+says = "class channel_store_write has no setup path"
 needs = ["build/layout/placed.def"]
 
 # -B remakes the hand-off SDC of mode func, which runs its read-back, from the routed database
