@@ -328,8 +328,8 @@ Failing on bad inputs
 Each check was run once on an input broken on purpose, made from the same copies under
 ``build/checks/bad/``, or for the last three checks from the route-4 copies. Every one exited
 non-zero. The sign-off's fault check plants faults of the same kinds in a copy of the project in
-every sign-off run, as *Planted faults for our own checks* describes. ``path-classes`` and
-``final-report`` have no planted fault there yet.
+every sign-off run, as *Planted faults for our own checks* describes. ``final-report`` has no
+planted fault there yet.
 
 .. list-table::
    :header-rows: 1

@@ -65,7 +65,17 @@ Faults
      - ``regfile-report``
      - the outputs of the lane-0 entry copy (``u_tone_buffer.lane0_entry_1``) left off their
        nets, so read port 0 has no address path
-     - ``no timed read or bypass path into port 0``
+     - ``no timed read or bypass path into port 0 at corner SS (setup)``
+   * - ``hold_false_path_widened``
+     - ``regfile-report``
+     - the hold false path from ``pclk`` to ``clk`` without its ``-from``, so that it takes hold
+       off every path into ``clk``
+     - ``no timed read or bypass path into port 0 at corner SS (hold)``
+   * - ``store_false_path``
+     - ``path-classes``
+     - a false path to the channel store's write data written with a wildcard that matches
+       every input pin of the store
+     - ``ERROR path classes: class channel_store_write has no setup path``
    * - ``sdc_comment_unmarked``
      - hand-off SDC, mode ``func``
      - the writer puts the case-analysis comments in without their ``#``
@@ -122,9 +132,9 @@ A missing reference file ends the read-back with an error.
 Time
 ----
 
-``signoff run signoff/slic.toml --only faults -j 1`` took 79 s for the eleven faults, each command
-between 1 and 7 s, the rest being the copies. No fault is marked ``release``, so a release run
-plants the same eleven and its fault check should take about as long. A release run can't be
+``signoff run signoff/slic.toml --only faults -j 1`` took 104 s for the thirteen faults, each
+command between 1 and 12 s, the rest being the copies. No fault is marked ``release``, so a release
+run plants the same thirteen and its fault check should take about as long. A release run can't be
 limited to one check, so that was not timed. The copies hold the built files under 1 MB and the
 files that the entries name in ``needs``: the placed netlist and DEF, the synthesized netlist, the
 routed database and the slow SPEF.
@@ -133,10 +143,12 @@ routed database and the slow SPEF.
 Not covered
 -----------
 
-The layout faults are planted in the placed views of route-4 only. The same checks on the routed
-views (``make checks-final``) and the register-file report on a database were not planted. The
-fault copies take the working tree as it stands, uncommitted edits included. The floorplan check
-has no rule that every macro lies inside the core. An SRAM moved off the outline is caught only
-through the edge and gap rules (the channel store moved 98 um west gave ``FAIL macro gap: 98.080 um
-after u_chan_store.u_ram without a placement blockage``). The register-file report has no slack
-bar, so a slower read path is reported but does not fail.
+The layout faults are planted in the placed views of route-4 only. No fault was planted in the
+routed views that ``make checks-final`` checks, nor in a database for the timer's reports, and
+``final-report`` has no planted fault, since it needs a sign-off report of the same layout. The
+fault copies take the working tree as it stands, uncommitted edits included.
+
+The floorplan check has no rule that every macro lies inside the core. An SRAM moved off the
+outline is caught only through the edge and gap rules (the channel store moved 98 um west gave
+``FAIL macro gap: 98.080 um after u_chan_store.u_ram without a placement blockage``). The
+register-file report has no slack bar, so a slower read path is reported but does not fail.
