@@ -15,3 +15,7 @@ simulate_netlist = timeout $(CHECK_TIME_LIMIT) $(SIMULATOR) sim --top $(1) --thr
 # $(1): Tcl script, $(2): log
 run_timer = timeout $(CHECK_TIME_LIMIT) $(ROUTER) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
   $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+
+# Timing models
+# The router's timer reads a Liberty output pin without arcs (a constant port) with this warning.
+TIMER_ARCLESS_PIN_WARNING := STA-9716
