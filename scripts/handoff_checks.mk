@@ -1,0 +1,96 @@
+# Checks of the hand-off views as the chip reads them, after make handoff
+
+# Views under check
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_LAYOUT ?= $(LAYOUT_DIR)/final.odb
+HANDOFF_CHECK_SIGNOFF ?= build/signoff/$(TOP)/timing/func
+HANDOFF_CHECK_DIR ?= build/checks/handoff
+HANDOFF_CHECK_CLOCKS := clk pclk
+
+# Port slack of the timing model against the sign-off, in ps
+# The views carry the router's extraction and the sign-off extracts the layout again, which on
+# route-4 moved a port's slack by up to 10 ps, and the model departs from the routed block by up to
+# 7 ps more. The model then lay between 8.3 ps above and 18.2 ps below the sign-off. A model above
+# the sign-off would hide a miss from the chip, so it may exceed it by 10 ps and fall short by 20.
+HANDOFF_SLACK_OPTIMISM := 10
+HANDOFF_SLACK_PESSIMISM := 20
+
+HANDOFF_CHECK_PARTS := check-handoff-lef check-handoff-netlist check-handoff-sdc check-handoff-liberty handoff-budgets
+HANDOFF_ARRIVAL_RUNS := $(addprefix handoff-arrivals-,$(HANDOFF_CORNERS))
+HANDOFF_MODEL_CHECKS := $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS))
+
+.PHONY: check-handoff $(HANDOFF_CHECK_PARTS) $(HANDOFF_ARRIVAL_RUNS) $(HANDOFF_MODEL_CHECKS)
+
+PROJECT_CHECKS += check-handoff
+
+# Every part runs, and the target fails if any part failed.
+check-handoff:
+	status=0; for part in $(HANDOFF_CHECK_PARTS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$part || status=1; done; exit $$status
+
+# LEF abstract and pin order
+check-handoff-lef:
+	python3 scripts/check_handoff_views.py lef --lef $(HANDOFF_CHECK_VIEWS)/$(TOP).lef \
+	  --netlist $(HANDOFF_CHECK_VIEWS)/$(TOP).v --top $(TOP) --outline flow/outline.tcl \
+	  --pin-order flow/pin_order.txt --handoff-pin-order $(HANDOFF_CHECK_VIEWS)/$(TOP)_pin_order.txt
+
+# Netlist against each corner's parasitics
+check-handoff-netlist:
+	python3 scripts/check_handoff_views.py spef --netlist $(HANDOFF_CHECK_VIEWS)/$(TOP).v \
+	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_VIEWS)/$(TOP)_$(corner).spef)
+
+# Constraints
+# make handoff reads each mode's file back on the routed block when it writes it; this shows the
+# outcome that it logged.
+check-handoff-sdc:
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_CHECK_VIEWS)/logs/sdc_check_$$mode.log; \
+	  if [ ! -f $$log ]; then echo "FAIL $$mode: no read-back log $$log"; status=1; continue; fi; \
+	  grep -E '^(ok|FAIL) ' $$log | sed "s/^\(ok\|FAIL\) /\1 $$mode read-back /"; \
+	  if ! grep -q '^ok ' $$log || grep -q '^FAIL ' $$log; then status=1; fi; \
+	done; exit $$status
+
+# Clock arrival at the reference pins, on the routed block at each corner
+$(HANDOFF_ARRIVAL_RUNS): handoff-arrivals-%:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@ARRIVAL_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" ARRIVAL_LAYOUT=$(HANDOFF_CHECK_LAYOUT) \
+	  ARRIVAL_SDC=$(HANDOFF_CHECK_VIEWS)/$(TOP)_func.sdc ARRIVAL_SPEF=$(HANDOFF_CHECK_VIEWS)/$(TOP)_$*.spef \
+	  ARRIVAL_TABLE=$(HANDOFF_CHECK_DIR)/arrivals_$*.tsv \
+	  $(ROUTER) $(ROUTER_FLAGS) scripts/handoff_arrivals.tcl > $(HANDOFF_CHECK_DIR)/arrivals_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK_DIR)/arrivals_$*.log; exit 1; }
+
+# Port delays against the block's clock pins
+handoff-budgets: $(HANDOFF_ARRIVAL_RUNS)
+	@python3 scripts/handoff_timing.py budgets --sdc $(HANDOFF_CHECK_VIEWS)/$(TOP)_func.sdc \
+	  --arrivals $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_CHECK_DIR)/arrivals_$(corner).tsv)
+
+# Timing models
+# Each corner's model is timed as one cell, and the routed block as it stands, both under the
+# hand-off constraints with the port delays counted from the clock pins, and both are compared
+# with the sign-off's slack at each port.
+check-handoff-liberty:
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-handoff-liberty-$$corner || status=1; done; exit $$status
+
+$(HANDOFF_MODEL_CHECKS): check-handoff-liberty-%: handoff-arrivals-%
+	python3 scripts/handoff_timing.py pin-referred --sdc $(HANDOFF_CHECK_VIEWS)/$(TOP)_func.sdc \
+	  --arrivals $(HANDOFF_CHECK_DIR)/arrivals_$*.tsv --netlist $(HANDOFF_CHECK_VIEWS)/$(TOP).v \
+	  --wrapper $(HANDOFF_CHECK_DIR)/model_$*.v --model-sdc $(HANDOFF_CHECK_DIR)/model_$*.sdc \
+	  --block-sdc $(HANDOFF_CHECK_DIR)/block_$*.sdc
+	@BLOCK_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" BLOCK_LAYOUT=$(HANDOFF_CHECK_LAYOUT) \
+	  BLOCK_SDC=$(HANDOFF_CHECK_DIR)/block_$*.sdc BLOCK_SPEF=$(HANDOFF_CHECK_VIEWS)/$(TOP)_$*.spef \
+	  BLOCK_SLACKS=$(HANDOFF_CHECK_DIR)/block_slacks_$*.tsv \
+	  $(ROUTER) $(ROUTER_FLAGS) scripts/handoff_block.tcl > $(HANDOFF_CHECK_DIR)/block_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK_DIR)/block_$*.log; exit 1; }
+	@MODEL_CELL_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" MODEL_LIBERTY=$(HANDOFF_CHECK_VIEWS)/$(TOP)_$*.lib \
+	  MODEL_CORNER=$(CORNER_CODE_$*) MODEL_CELL=$(TOP) MODEL_CLOCKS="$(HANDOFF_CHECK_CLOCKS)" \
+	  MODEL_ARCLESS_WARNING="$(TIMER_ARCLESS_PIN_WARNING)" \
+	  MODEL_WRAPPER=$(HANDOFF_CHECK_DIR)/model_$*.v MODEL_TOP=model_top MODEL_SDC=$(HANDOFF_CHECK_DIR)/model_$*.sdc \
+	  MODEL_SLACKS=$(HANDOFF_CHECK_DIR)/model_slacks_$*.tsv \
+	  $(ROUTER) $(ROUTER_FLAGS) scripts/handoff_model.tcl > $(HANDOFF_CHECK_DIR)/model_$*.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL) ' $(HANDOFF_CHECK_DIR)/model_$*.log; \
+	  if [ $$status -ne 0 ]; then grep -v -E '^(ok|FAIL) ' $(HANDOFF_CHECK_DIR)/model_$*.log | tail -3; exit 1; fi
+	python3 scripts/handoff_timing.py compare --corner $(CORNER_CODE_$*) --optimism $(HANDOFF_SLACK_OPTIMISM) \
+	  --pessimism $(HANDOFF_SLACK_PESSIMISM) \
+	  --model $(HANDOFF_CHECK_DIR)/model_slacks_$*.tsv --block $(HANDOFF_CHECK_DIR)/block_slacks_$*.tsv \
+	  --signoff $(HANDOFF_CHECK_SIGNOFF)/$(CORNER_CODE_$*)/sta.tsv
