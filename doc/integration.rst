@@ -111,6 +111,128 @@ latency at SS was last recorded on route-3, at 288 ps. The timing models carry t
 latencies.
 
 
+Port delays against the clock pins
+==================================
+
+The hand-off SDC counts the port delays of each clock from the clock pin of one register inside
+the block (``-reference_pin``). On route-4 these are ``u_lane_1.tone_6[19]$_SDFF_PP0_/CLK`` for
+``clk`` and ``u_apb_config.g_staging[3].enable$_DFFE_PP_/CLK`` for ``pclk``. A chip timer that
+reads the block's netlist and SPEF finds these pins, and the port delays keep their meaning. With
+the Liberty models the pins do not exist, so the chip budgets against the clock at the block's own
+``clk`` and ``pclk`` pins instead. That clock reaches the reference register later by the block's
+clock latency ``L``, which we take from the pin (driven by ``BUFx2_ASAP7_75t_L``, as the
+constraints assume) to the reference pin, with the block's 5% on-chip variation.
+
+The block's sign-off takes the late arrival at the reference pin for setup checks and the early
+arrival for hold checks, on inputs and outputs alike. The same port delays against the clock pin
+are therefore:
+
+* input, max: the budget plus ``L`` max
+* input, min: zero plus ``L`` min
+* output, max: the budget less ``L`` max
+* output, min: zero less ``L`` min
+
+.. list-table:: Clock latency from the block's clock pin to the reference pin, ps, min / max
+   :header-rows: 1
+   :widths: 20 26 18 18 18
+
+   * - Clock
+     - Reference register
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - ``u_lane_1.tone_6[19]``
+     - 248.5 / 284.4
+     - 184.8 / 211.0
+     - 148.7 / 169.5
+   * - ``pclk``
+     - ``u_apb_config.g_staging[3].enable``
+     - 106.1 / 123.7
+     - 78.9 / 91.7
+     - 63.4 / 73.3
+
+.. list-table:: Port delays against the block's clock pin in mode func, ps, max / min
+   :header-rows: 1
+   :widths: 22 22 8 16 16 16
+
+   * - Interface
+     - Ports
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - Tone input
+     - inputs ``tone_in_*``
+     - ``clk``
+     - 734.4 / 248.5
+     - 661.0 / 184.8
+     - 619.5 / 148.7
+   * - Tone input
+     - ``tone_in_ready``
+     - ``clk``
+     - 165.6 / -248.5
+     - 239.0 / -184.8
+     - 280.5 / -148.7
+   * - Channel input
+     - inputs ``chan_in_*``
+     - ``clk``
+     - 784.4 / 248.5
+     - 711.0 / 184.8
+     - 669.5 / 148.7
+   * - Channel input
+     - ``chan_in_ready``
+     - ``clk``
+     - 215.6 / -248.5
+     - 289.0 / -184.8
+     - 330.5 / -148.7
+   * - Tone output
+     - ``tone_out_ready``
+     - ``clk``
+     - 684.4 / 248.5
+     - 611.0 / 184.8
+     - 569.5 / 148.7
+   * - Tone output
+     - outputs ``tone_out_*``
+     - ``clk``
+     - 115.6 / -248.5
+     - 189.0 / -184.8
+     - 230.5 / -148.7
+   * - APB
+     - inputs ``apb_*``
+     - ``pclk``
+     - 4123.7 / 106.1
+     - 4091.7 / 78.9
+     - 4073.3 / 63.4
+   * - APB
+     - outputs ``apb_*``
+     - ``pclk``
+     - 3876.3 / -106.1
+     - 3908.3 / -78.9
+     - 3926.7 / -63.4
+
+For example, at SS the FFT's tone words must reach the ``tone_in_*`` pins no later than 734.4 ps
+after the ``clk`` edge at the block's pin and must hold until 248.5 ps after it. The FFT
+captures ``tone_in_ready`` with an output delay of 165.6 ps, so the block must drive it within
+834.4 ps of the edge at its pin, and the min delay of -248.5 ps means that it must not change
+before 248.5 ps after that edge. The figures come from route-4 and are renewed from the final
+layout by ``make handoff-budgets``, which times the routed block at each corner with that
+corner's SPEF.
+
+Timers differ in which arrival they take at the reference pin. One that treats the reference pin
+as the capturing clock of an output takes its early arrival for setup and its late arrival for
+hold, and on route-4 it shows the block's outputs about 27 ps worse in both at SS than the
+sign-off does (18 ps on the APB). The figures above follow the sign-off. The clock-to-output arcs
+of the timing models carry no on-chip variation, so the chip must derate them as it derates its
+own cells, or the models show the outputs about 20 ps better than they are at SS.
+
+``make check-handoff`` times each corner's model as one cell under these figures and compares
+the slack at every port with the sign-off. The models and SPEF files carry the router's
+extraction, while the sign-off extracts the layout again. On route-4, wherever the sign-off's
+report gives the port's path, the model's slack is at most 8.3 ps above the sign-off's and at most
+18.2 ps below it, and the worst hold on ``chan_in_*`` at FF reads +6.5 ps in the model against
++4.1 ps at sign-off.
+
 Clocks and resets
 =================
 
