@@ -45,78 +45,122 @@ proc clock_arrival {net} {
   return 0.0
 }
 
-# The ungated net nearest in arrival to the target, with 0.3 ps for each
-# micron of distance to the pin
-proc choose_sram_source {root target pin_x pin_y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set best ""
-  foreach net [ungated_tree_nets $root] {
-    set distance Inf
-    foreach iterm [$net getITerms] {
-      lassign [pin_location $iterm] x y
-      set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
-    }
-    set cost [expr {abs([clock_arrival $net] - $target) + 0.3 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $distance]
+# Each ungated net that arrives early enough is tried as the source of an
+# SRAM clock driver, which stands beside the net's own buffer so that the
+# long wire to the SRAMs hangs on the driver. A trial costs the SRAMs' mean
+# arrival off its target, plus twice the largest delay that the hookup adds
+# at any register below the net, since that delay is skew against the rest
+# of the tree.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  return [lrange $best 1 2]
+  return ""
+}
+
+proc choose_sram_source {root driver sram_pins register_pins target} {
+  set input [$driver findITerm A]
+  set baseline [lmap pin $register_pins {get_property $pin arrival_max_rise}]
+  set best ""
+  foreach net [ungated_tree_nets $root] {
+    set tree_buffer [net_driver $net]
+    if {$tree_buffer eq "" || [clock_arrival $net] > $target - 30.0} {
+      continue
+    }
+    $driver setLocation {*}[$tree_buffer getLocation]
+    $input connect $net
+    estimate_parasitics -placement
+    set arrivals [lmap pin $sram_pins {get_property $pin arrival_max_rise}]
+    set error [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target)}]
+    set shift 0.0
+    foreach pin $register_pins before $baseline {
+      set shift [expr {max($shift, [get_property $pin arrival_max_rise] - $before)}]
+    }
+    $input disconnect
+    set cost [expr {$error + 2.0 * $shift}]
+    utl::info FLW 875 [format "%s from %s: SRAMs %.1f ps off target, registers up to %.1f ps later" \
+      [$driver getName] [$net getName] $error $shift]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $tree_buffer]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 876 "No clock net arrives early enough for [$driver getName]."
+  }
+  lassign $best cost net tree_buffer
+  $driver setLocation {*}[$tree_buffer getLocation]
+  $input connect $net
+  detailed_placement
+  estimate_parasitics -placement
+  return $net
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
 # SRAM clock buffers
-# Each SRAM clock pin (25 fF) gets a buffer of its own beside it, fed from the
-# ungated net whose arrival, plus the buffer's delay, best matches the
-# registers' mean latency less an allowance. The SRAM is clocked a little
-# early on purpose, because its read data are the late side of its paths and
-# its inputs need hold margin. The buffer's delay is taken as 40 ps first.
-estimate_parasitics -placement
+# Each SRAM clock pin (25 fF) gets a buffer of its own beside it, and the
+# buffers of one clock share a driver on the tree. Hung on the tree
+# one by one, the buffers' wires delayed the registers below their trunk
+# net by 20 to 28 ps, the channel ingress's port registers among them, and
+# cost those ports their hold margin. The SRAMs are clocked a little early on
+# purpose, because their read data are the late side of their paths and
+# their inputs need hold margin.
 set early_allowance 30.0
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set buffers [dict create]
-set index 0
+set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_groups [dict create]
 dict for {name root_name} $::sram_clock_nets {
+  dict lappend sram_groups $root_name $name
+}
+set group_index 0
+set index 0
+dict for {root_name names} $sram_groups {
   set root [$block findNet $root_name]
   set clock [get_clocks [[lindex [$root getBTerms] 0] getName]]
-  set latencies {}
+  set register_pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    lappend latencies [get_property $pin arrival_max_rise]
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend register_pins $pin
+    }
   }
-  set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $early_allowance}]
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival $register_pins] - $early_allowance}]
 
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [pin_location $pin] pin_x pin_y
-  lassign [choose_sram_source $root [expr {$target - 40.0}] $pin_x $pin_y] source distance
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $source
-  set clock_net [odb::dbNet_create $block sram_clock_$index]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm Y] connect $clock_net
-  $pin connect $clock_net
-  dict set buffers $name [list $buffer $root $target $pin_x $pin_y]
-  incr index
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
+  set trunk [odb::dbNet_create $block sram_clock_trunk_$group_index]
+  $trunk setSigType CLOCK
+  foreach name $names {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [pin_location $pin] pin_x pin_y
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $trunk
+    set clock_net [odb::dbNet_create $block sram_clock_$index]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+    incr index
+  }
+  set driver [odb::dbInst_create $block $driver_master sram_clock_driver_$group_index]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm Y] connect $trunk
+  global_connect
 
-# second choice with each buffer's measured delay
-dict for {name entry} $buffers {
-  lassign $entry buffer root target pin_x pin_y
-  set input [$buffer findITerm A]
-  set delay [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [clock_arrival [$input getNet]]}]
-  lassign [choose_sram_source $root [expr {$target - $delay}] $pin_x $pin_y] source distance
-  $input disconnect
-  $input connect $source
-}
-estimate_parasitics -placement
-dict for {name entry} $buffers {
-  lassign $entry buffer root target
-  utl::info FLW 873 [format "%s clock from %s through %s arrives at %.1f ps for a target of %.1f ps" $name \
-    [[[$buffer findITerm A] getNet] getName] [$buffer getName] \
-    [get_property [get_pins $name/clk] arrival_max_rise] $target]
+  set sram_pins [lmap name $names {get_pins $name/clk}]
+  set source [choose_sram_source $root $driver $sram_pins $register_pins $target]
+  foreach name $names pin $sram_pins {
+    utl::info FLW 873 [format "%s clock from %s through %s arrives at %.1f ps for a target of %.1f ps" $name \
+      [$source getName] [$driver getName] [get_property $pin arrival_max_rise] $target]
+  }
+  incr group_index
 }
 
 # Port budgets now count from the tree's mean arrival, so the constraints
