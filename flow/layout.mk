@@ -37,16 +37,18 @@ CTS_INPUTS = $(LAYOUT_DIR)/placed.odb flow/config.mk flow/cts_prepare.tcl \
   flow/cts_repair.tcl flow/stage_figures.tcl
 GLOBAL_ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb flow/config.mk flow/global_route_figures.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/global_route.odb flow/config.mk
-FINAL_INPUTS = $(LAYOUT_DIR)/routed.odb flow/config.mk flow/final_prepare.tcl \
+ECO_INPUTS = $(LAYOUT_DIR)/routed.odb flow/config.mk flow/eco.tcl $(ECO_EDITS)
+FINAL_INPUTS = $(LAYOUT_DIR)/eco.odb flow/config.mk flow/final_prepare.tcl \
   flow/final_figures.tcl
 
-.PHONY: floorplan place cts global-route route final check-floorplan picture
+.PHONY: floorplan place cts global-route route eco final check-floorplan picture
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(PLACED_DEF)
 cts: $(LAYOUT_DIR)/cts.def
 global-route: $(LAYOUT_DIR)/global_route.def
 route: $(LAYOUT_DIR)/routed.def
+eco: $(LAYOUT_DIR)/eco.def
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 
 # A stage reruns when the content of its inputs or the flow's settings
@@ -55,6 +57,7 @@ final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
 $(LAYOUT_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(LAYOUT_SETTINGS)"; \
+	   $(if $(STAGE_SETTINGS_$*),echo "$(STAGE_SETTINGS_$*)";) \
 	   cat $($(STAGE_INPUTS_$*)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -63,6 +66,8 @@ STAGE_INPUTS_place = PLACE_INPUTS
 STAGE_INPUTS_cts = CTS_INPUTS
 STAGE_INPUTS_global_route = GLOBAL_ROUTE_INPUTS
 STAGE_INPUTS_route = ROUTE_INPUTS
+STAGE_INPUTS_eco = ECO_INPUTS
+STAGE_SETTINGS_eco = $(ECO_SETTINGS)
 STAGE_INPUTS_final = FINAL_INPUTS
 
 $(LAYOUT_DIR)/floorplan.hash: $(SYNTH_NETLIST) $(SYNTH_SDC)
@@ -70,7 +75,8 @@ $(LAYOUT_DIR)/place.hash: $(LAYOUT_DIR)/floorplan.def
 $(LAYOUT_DIR)/cts.hash: $(LAYOUT_DIR)/placed.def
 $(LAYOUT_DIR)/global_route.hash: $(LAYOUT_DIR)/cts.def
 $(LAYOUT_DIR)/route.hash: $(LAYOUT_DIR)/global_route.def
-$(LAYOUT_DIR)/final.hash: $(LAYOUT_DIR)/routed.def
+$(LAYOUT_DIR)/eco.hash: $(LAYOUT_DIR)/routed.def
+$(LAYOUT_DIR)/final.hash: $(LAYOUT_DIR)/eco.def
 
 $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.hash
 	rm -rf $(LAYOUT_WORK)
@@ -112,7 +118,29 @@ $(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/route.hash
 
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/routed.def
 
+# Engineering change on the routed block (flow/eco.tcl). ECO_EDITS names a
+# script of edits for a functional or metal-only change, empty for a repair
+# alone. Hold is repaired to 13 ps on the extracted parasitics: detailed
+# routing took 6 to 7 ps back from the 10 ps repaired on global routes, and
+# 3 ps over the 10 ps aimed for at sign-off allows for the wires that the
+# change itself moves. Setup repair aims at 75 ps at the slow corner, just
+# over the slack that the block is to keep, so that it works only on the
+# few paths that the clock tree or a change has made later than that.
+ECO_EDITS ?=
+ECO_SETTINGS = ECO_HOLD_MARGIN=13 ECO_SETUP_MARGIN=75 ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS)))
+
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.hash
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS) \
+	  ECO_INPUT=$(abspath $(LAYOUT_DIR)/routed.odb) ECO_OUTPUT=$(LAYOUT_RESULTS)/5_4_eco.odb \
+	  ECO_SPEF_BEFORE=$(LAYOUT_RESULTS)/5_4_eco_before.spef ECO_SPEF_AFTER=$(LAYOUT_RESULTS)/5_4_eco_after.spef \
+	  ECO_DRC_REPORT=$(LAYOUT_REPORTS)/5_4_eco_drc.rpt
+	$(call layout_views,5_4_eco,$(LAYOUT_DIR)/eco)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.def
+
+# The final stage takes the changed block in place of the routed one.
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.hash
+	cp $(LAYOUT_DIR)/eco.odb $(LAYOUT_RESULTS)/5_route.odb
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
