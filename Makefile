@@ -34,6 +34,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/handoff_checks.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
