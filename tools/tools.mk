@@ -16,6 +16,13 @@ ROUTER_PATH = $(or $(shell command -v $(ROUTER)),$(error $(ROUTER) is not on PAT
 ROUTER_FLAGS = -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 ORFS_TOOLS = OPENROAD_EXE=$(ROUTER_PATH) NUM_CORES=$(LAYOUT_THREADS)
 
+# Extraction
+# The hand-off parasitics are extracted in OpenROAD. The router's own extraction takes no via
+# resistance and, on route-5, read 13% more wire capacitance than the sign-off's, which left the
+# Liberty models up to 10 ps off the sign-off's port slacks.
+EXTRACTOR := openroad
+EXTRACTOR_FLAGS = -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
 # Clock tree
 # The tree builder spends skew on timing unless it is bounded, so the skew bound is the router's own option.
 CTS_TREE_OPTIONS := -max_skew 40
