@@ -1,15 +1,10 @@
-# Parasitics and timing model of the routed block at one corner
+# Timing model of the routed block at one corner
 
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
 read_db $::env(HANDOFF_ODB)
 
-# ASAP7 has one set of extraction rules, so every corner's file holds the
-# same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $::env(HANDOFF_SPEF)
 read_spef $::env(HANDOFF_SPEF)
 
 # The constraints are the functional mode's, read against the built tree.

@@ -201,14 +201,25 @@ $(HANDOFF_DIR)/views.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/views.sdc flow/handoff_timing.tcl
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/views.sdc \
+    flow/handoff_timing.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	HANDOFF_ODB=$(abspath $<) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" \
-	  HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/views.sdc) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/views.sdc) \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$*.spef) HANDOFF_LIBERTY=$(abspath $@) \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP)_%.lib ;
+# The parasitics are extracted once, with vias priced, by the extractor that
+# tools/tools.mk names, and copied for each corner.
+$(HANDOFF_DIR)/extract/$(TOP).spef: $(LAYOUT_DIR)/final.def flow/handoff_extract.tcl flow/via_resistance.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs $(@D)
+	HANDOFF_DEF=$(abspath $<) HANDOFF_LEFS="$(TECH_LEF) $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)" \
+	  HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$(abspath $@) \
+	  $(EXTRACTOR) $(EXTRACTOR_FLAGS) flow/handoff_extract.tcl > $(HANDOFF_DIR)/logs/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/extract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/extract/$(TOP).spef
+	cp $< $@
 
 # Each mode's constraints are written in a session of their own on the routed block with the SS
 # parasitics, so that the port delays against the mean clock arrival become numbers. The file is
