@@ -5,9 +5,10 @@ Runs place-1 to place-8 went from the synthesized netlist through floorplan,
 scan swap, global placement with scan stitching, repair of slew and
 capacitance, and detailed placement. Their slack is setup slack at the SS
 corner with the SDC's derates and uncertainty and placement wire estimates,
-and hold was not timed. Runs route-1 to route-4 took the ``RF_DEPTH`` = 24
+and hold was not timed. Runs route-1 to route-5 took the ``RF_DEPTH`` = 24
 netlist on through the clock tree, timing repair at the slow and fast corners,
-global and detailed routing, fill and the GDS. Their figures are the
+global and detailed routing, fill and the GDS; route-5 added the ECO stage on
+the routed block. Their figures are the
 sign-off's where it ran (extracted parasitics, one corner at a time), else the
 flow's. WNS and TNS are setup at the slow corner, and hold is the worst of the
 corners. Overflow counts the gcells that the global router left over capacity,
@@ -165,3 +166,14 @@ its sign-off recorded.
      - 41,031
      - 59.6%
      - `route_first_signoff.rst <route_first_signoff.rst>`__
+   * - route-5
+     - 7,747
+     - GDS after the ECO stage, whole sign-off
+     - +79.4
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 42,247
+     - 59.8%
+     - `eco_hold.rst <eco_hold.rst>`__
