@@ -8,6 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json
 
 # ASAP7 views
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 slow_libs = $(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(1)_SS_nldm_211120.lib.gz INVBUF_$(1)_SS_nldm_220122.lib.gz \
