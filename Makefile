@@ -62,8 +62,11 @@ early: $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 # runs the rest, and the target fails.
 PROJECT_CHECKS ?=
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 signoff: final handoff
-	status=0; signoff run $(CONFIG) || status=1; \
+	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
 # Continuous integration, in order, stopping at the first failure
