@@ -138,12 +138,23 @@ FINAL_SIGNOFF ?= build/signoff/$(TOP)
 FINAL_REPORT ?= $(CHECK_DIR)/final_report.txt
 FINAL_DIR := $(CHECK_DIR)/final_report
 
+FINAL_ACTIVITY = $(FINAL_SIGNOFF)/activity/activity.tcl
+
+# The power at each corner applies the activity of the sign-off's own power check, and must come
+# within a set tolerance of the sign-off's power at SS.
 final-report: $(FINAL_LAYOUT) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_SS) $(FINAL_SPEF_TT) $(FINAL_SPEF_FF) \
-    $(FINAL_SIGNOFF)/report.json signoff/$(TOP).limits.toml $(SDC) scripts/timing_session.tcl
+    $(FINAL_SIGNOFF)/report.json $(FINAL_ACTIVITY) signoff/$(TOP).limits.toml $(SDC) scripts/timing_session.tcl
 	@mkdir -p $(FINAL_DIR) $(dir $(FINAL_REPORT))
 	rm -f $(FINAL_DIR)/*.tsv $(FINAL_REPORT)
 	@$(foreach corner,$(CHECK_CORNERS),$(call timing_session,$(corner),$(FINAL_LAYOUT),$(FINAL_SPEF_$(corner))) \
 	  LATENCY_TABLE=$(FINAL_DIR)/$(corner).tsv $(call run_timer,scripts/clock_latency.tcl,$(FINAL_DIR)/$(corner).log);)
+	@$(foreach corner,$(CHECK_CORNERS),$(call timing_session,$(corner),$(FINAL_LAYOUT),$(FINAL_SPEF_$(corner))) \
+	  POWER_ACTIVITY=$(FINAL_ACTIVITY) POWER_TABLE=$(FINAL_DIR)/power_$(corner).tsv \
+	  $(call run_timer,scripts/corner_power.tcl,$(FINAL_DIR)/power_$(corner).log);)
 	python3 scripts/final_report.py --latency $(foreach corner,$(CHECK_CORNERS),$(FINAL_DIR)/$(corner).tsv) \
+	  --power $(foreach corner,$(CHECK_CORNERS),$(FINAL_DIR)/power_$(corner).tsv) \
 	  --signoff $(FINAL_SIGNOFF) --def $(FINAL_DEF) --limits signoff/$(TOP).limits.toml --netlist $(FINAL_NETLIST) \
 	  --lef $(CHECK_CELL_LEFS) $(MACRO_LEFS) --report $(FINAL_REPORT)
+
+# After the sign-off, whose output it reads
+PROJECT_CHECKS += final-report

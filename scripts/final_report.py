@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Prints the hand-off figures: clock latency, power split and scan chain lengths."""
+"""Prints the hand-off figures: clock latency, power split, power per corner and scan chain lengths."""
 
 import argparse
 import csv
 import hashlib
 import json
 import os
+import re
 import sys
 import tomllib
 
@@ -13,6 +14,9 @@ import scan_chains
 
 CORNERS = ["SS", "TT", "FF"]
 MACROS = ("fakeram_256x128", "fakeram7_128x64")
+
+# The timer's power at SS must come within this share of each of the sign-off's figures.
+POWER_TOLERANCE = 0.001
 
 
 class ReadError(Exception):
@@ -94,9 +98,58 @@ def read_instances(path, specified):
     return sums, count["srams"], fixed
 
 
+# Power per corner
+
+def read_power(path, corner):
+    source, activity, groups = None, None, {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "source" and len(fields) == 4 and fields[1] == corner:
+                source = fields[3]
+            elif fields[0] == "activity" and len(fields) == 5:
+                activity = (fields[1], *map(int, fields[2:]))
+            elif fields[0] == "power" and len(fields) == 6 and fields[1] in ("srams", "cells"):
+                groups[fields[1]] = (int(fields[2]), *map(float, fields[3:]))
+            else:
+                raise ReadError(f"{path}:{number}: unread line: {line.strip()}")
+    if source is None or activity is None or set(groups) != {"srams", "cells"}:
+        raise ReadError(f"{path}: no source, activity or power lines of the SRAMs and the cells")
+    if groups["srams"][0] != 7:
+        raise ReadError(f"{path} counts {groups['srams'][0]} SRAMs, not 7")
+    return source, activity, groups
+
+
+def power_activity(signoff):
+    """The activity file that the sign-off's power check applied, which must be the one in its own
+    output folder."""
+    path = os.path.join(signoff, "power", "power.tcl")
+    with open(path) as handle:
+        text = handle.read()
+    values = {}
+    for name in ("here", "annotate"):
+        found = re.findall(rf'^set ::so::{name} "([^"]+)"$', text, re.MULTILINE)
+        if len(found) != 1:
+            raise ReadError(f"{path} sets ::so::{name} {len(found)} times, not once")
+        values[name] = found[0]
+    folder = os.path.dirname(values["here"])
+    if os.path.relpath(values["annotate"], folder) != os.path.join("activity", "activity.tcl"):
+        raise ReadError(f"{path} applies the activity of {values['annotate']}, not activity/activity.tcl "
+                        f"of its own output folder {folder}")
+    return os.path.join(signoff, "activity", "activity.tcl")
+
+
+def corner_power(groups, fixed):
+    """SRAMs, standard cells, internal, switching, leakage, specified and total power in mW."""
+    srams, cells = groups["srams"][1:], groups["cells"][1:]
+    split = [srams[index] + cells[index] for index in range(3)]
+    return [sum(srams) + fixed, sum(cells), *split, fixed, sum(srams) + sum(cells) + fixed]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--latency", nargs=3, required=True, help="the timer's latency tables at SS, TT and FF")
+    parser.add_argument("--power", nargs=3, required=True, help="the timer's power tables at SS, TT and FF")
     parser.add_argument("--signoff", required=True, help="the sign-off's output folder of the layout")
     parser.add_argument("--def", dest="layout_def", required=True)
     parser.add_argument("--limits", required=True, help="the sign-off limits with each SRAM's specified power")
@@ -169,6 +222,38 @@ def main():
         lines.append(f"  split by instance: {instances_path}, where the SRAMs' internal, switching and leakage power")
         lines.append("  comes from their typical Liberty view")
         lines.append(f"  specified SRAM power: {arguments.limits} (power.macro_mw), which the sign-off adds to each SRAM")
+        lines.append("")
+
+        # Power per corner
+        activity = power_activity(arguments.signoff)
+        corners = {corner: read_power(path, corner) for corner, path in zip(CORNERS, arguments.power)}
+        for corner, (_, (used, names, pins, ports), _) in corners.items():
+            if os.path.realpath(used) != os.path.realpath(activity):
+                raise ReadError(f"the power at {corner} took the activity of {used}, not {activity}")
+        power = {corner: corner_power(groups, fixed) for corner, (_, _, groups) in corners.items()}
+        reference = [total["macro"], total["all"] - total["macro"], total["internal"], total["switching"],
+                     total["leakage"], fixed, total["all"]]
+        columns = ("SRAMs", "standard cells", "internal", "switching", "leakage", "specified", "total")
+        shares = [(abs(here - there) / there if there > 0 else float("inf"), name, here, there)
+                  for name, here, there in zip(columns, power["SS"], reference)]
+        share, name, here, there = max(shares)
+        if share > POWER_TOLERANCE:
+            raise ReadError(f"the {name} power at SS is {here:.3f} mW here and {there:.3f} mW in "
+                            f"{report_path}, more than {POWER_TOLERANCE:.1%} apart")
+        lines.append("Power per corner (mW), the sign-off's activity of the sustained workload")
+        lines.append(f"{'corner':<12} {'SRAMs':>7} {'std cells':>10} {'internal':>9} {'switching':>10} {'leakage':>8} "
+                     f"{'specified':>10} {'total':>8}")
+        for corner, values in [*power.items(), ("SS sign-off", reference)]:
+            lines.append(f"{corner:<12} {values[0]:>7.2f} {values[1]:>10.2f} {values[2]:>9.2f} {values[3]:>10.2f} "
+                         f"{values[4]:>8.2f} {values[5]:>10.2f} {values[6]:>8.2f}")
+        lines.append(f"  SS agrees with the sign-off within {share:.3%} ({name}), against a tolerance of "
+                     f"{POWER_TOLERANCE:.1%}")
+        for corner in CORNERS:
+            lines.append(f"  {corner}: router's timer on {corners[corner][0]}")
+        used, names, pins, ports = corners["SS"][1]
+        lines.append(f"  activity: {activity}, {pins} pins and {ports} ports, as the sign-off's power check")
+        lines.append("  applied it; the specified SRAM power is the same at every corner, and the SRAMs'")
+        lines.append("  Liberty power comes from their typical view at every corner")
         lines.append("")
 
         # Scan chains
