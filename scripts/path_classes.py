@@ -11,7 +11,8 @@ CORNERS = ["SS", "TT", "FF"]
 
 
 def read_corner(path):
-    corner = {"classes": {}, "endpoints": {}, "compared": {}, "worst": [], "source": None, "signoff": None}
+    corner = {"classes": {}, "endpoints": {}, "compared": {}, "moved": [], "worst": [], "source": None,
+              "signoff": None}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -28,8 +29,10 @@ def read_corner(path):
                 corner["endpoints"][fields[1]] = int(fields[2])
             elif kind == "signoff" and len(fields) == 4:
                 corner["signoff"] = fields[1]
-            elif kind == "endpoint" and len(fields) == 5:
-                corner["compared"][(fields[1], fields[2])] = (fields[3], fields[4])
+            elif kind == "endpoint" and len(fields) == 6:
+                corner["compared"][(fields[1], fields[2])] = (fields[3], fields[4], int(fields[5]))
+            elif kind == "moved" and len(fields) == 7:
+                corner["moved"].append(fields[1:])
             elif kind == "worst" and len(fields) == 11:
                 corner["worst"].append(fields[1:])
             else:
@@ -117,13 +120,14 @@ def main():
     lines.append("")
 
     # Sign-off comparison
-    # Both tables keep the worst path of each endpoint, so a class here is the worst of those
-    # endpoint paths that fall in it, which can be above the class's own worst.
+    # Both tables keep the worst path of each endpoint. A class is compared on the endpoints whose
+    # worst path the sign-off puts in it, so its figure can be above the class's own worst.
     if arguments.signoff:
         if not all(corners[name]["signoff"] for name in CORNERS):
             print("ERROR path classes: a corner was not compared with the sign-off's table")
             return 1
-        lines.append("Against the sign-off's tables, worst endpoint path of each class (ps, here - sign-off)")
+        lines.append("Against the sign-off's tables, worst slack on the endpoints whose worst path the sign-off")
+        lines.append("puts in each class (ps, here - sign-off)")
         lines.append(f"{'class':<20} {'check':<5} " + " ".join(f"{name + ' here':>9} {'sign-off':>9} {'diff':>6}"
                                                               for name in CORNERS))
         largest = {}
@@ -131,8 +135,8 @@ def main():
             for check in ("setup", "hold"):
                 row = [f"{key:<20} {check:<5}"]
                 for name in CORNERS:
-                    here, there = corners[name]["compared"][(key, check)]
-                    if (here == "none") != (there == "none"):
+                    here, there, count = corners[name]["compared"][(key, check)]
+                    if (here == "none") != (there == "none") or (here == "none") != (count == 0):
                         print(f"ERROR path classes: {key} {check} at {name} has paths on one side only")
                         return 1
                     if here == "none":
@@ -148,6 +152,18 @@ def main():
         for (group, check), value in sorted(largest.items()):
             lines.append(f"  largest {check} difference, {'classes ending at output ports' if group == 'ports' else 'other classes'}: "
                          f"{value:.1f} ps")
+        lines.append("  endpoints whose worst path falls in another class here than in the sign-off's table:")
+        for name in CORNERS:
+            moved = sorted(corners[name]["moved"], key=lambda row: -abs(float(row[3]) - float(row[5])))
+            if not moved:
+                lines.append(f"    {name}: none")
+                continue
+            gaps = [abs(float(here) - float(there)) for _, _, _, here, _, there in moved]
+            lines.append(f"    {name}: {len(moved)}, slack apart by at most {max(gaps):.1f} ps")
+            for check, endpoint, key_here, here, key_there, there in moved[:5]:
+                lines.append(f"      {check} {endpoint}: {key_here} {here} here, {key_there} {there} in the sign-off's")
+            if len(moved) > 5:
+                lines.append(f"      and {len(moved) - 5} more")
     else:
         lines.append("Not compared with the sign-off's tables: no table was given for every corner")
 

@@ -264,7 +264,9 @@ foreach {check delay} {setup max hold min} {
 
 # Every endpoint's worst path
 # The worst path of each timed endpoint must fall in a class, and never below that class's worst.
-# The sign-off lists the same paths, one for each endpoint, so its rows are grouped the same way.
+# The sign-off lists the worst path of the same endpoints. A class is compared on the endpoints whose
+# worst path the sign-off puts in it, because where two classes come within a few picoseconds at one
+# endpoint, the two timers can pick different ones.
 proc pin_object {name} {
   set object [get_pins -quiet $name]
   if {[llength $object] == 0} {
@@ -276,7 +278,7 @@ proc pin_object {name} {
   return $object
 }
 
-array set endpoint_worst {}
+array set endpoint_path {}
 foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
   if {[llength $paths] < 1000} {
@@ -285,24 +287,23 @@ foreach {check delay} {setup max hold min} {
   foreach path $paths {
     set key [classify [get_property $path startpoint] [get_property $path endpoint]]
     set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
     if {![info exists class_worst($key,$check)] || $slack < $class_worst($key,$check) - 0.05} {
-      fail "endpoint [get_full_name [get_property $path endpoint]] has a $check path in class $key with $slack ps,\
-        below the class's own worst"
+      fail "endpoint $endpoint has a $check path in class $key with $slack ps, below the class's own worst"
     }
-    if {![info exists endpoint_worst($key,$check)] || $slack < $endpoint_worst($key,$check)} {
-      set endpoint_worst($key,$check) $slack
+    if {![info exists endpoint_path($check,$endpoint)] || $slack < [lindex $endpoint_path($check,$endpoint) 0]} {
+      set endpoint_path($check,$endpoint) [list $slack $key]
     }
   }
   puts $output "endpoints\t$check\t[llength $paths]"
 }
 
 set signoff [setting PATH_CLASSES_SIGNOFF none]
-array set signoff_worst {}
-array set signoff_rows {}
 if {$signoff ne "none"} {
   if {![file exists $signoff]} {
     fail "no sign-off timing table $signoff"
   }
+  array set signoff_path {}
   set table [open $signoff]
   while {[gets $table line] >= 0} {
     set fields [split $line \t]
@@ -319,32 +320,88 @@ if {$signoff ne "none"} {
     set check [lindex $check end]
     set key [classify [pin_object $start] [pin_object $end]]
     set slack [expr {$slack * 1000.0}]
-    if {![info exists signoff_worst($key,$check)] || $slack < $signoff_worst($key,$check)} {
-      set signoff_worst($key,$check) $slack
+    if {![info exists signoff_path($check,$end)] || $slack < [lindex $signoff_path($check,$end) 0]} {
+      set signoff_path($check,$end) [list $slack $key]
     }
-    incr signoff_rows($check)
   }
   close $table
-  if {[array size signoff_rows] != 2} {
-    fail "no setup and hold rows in $signoff"
-  }
-  puts $output "signoff\t$signoff\t$signoff_rows(setup)\t$signoff_rows(hold)"
-}
 
-foreach {key label pairs empty} $classes {
+  # Both timers must time the same endpoints.
   foreach check {setup hold} {
-    set row [list endpoint $key $check]
-    foreach name {endpoint_worst signoff_worst} {
-      set value [lindex [array get $name $key,$check] 1]
-      lappend row [expr {$value eq "" ? "none" : [format %.1f $value]}]
+    set here [lsort [lmap name [array names endpoint_path $check,*] {string range $name [string length $check,] end}]]
+    set there [lsort [lmap name [array names signoff_path $check,*] {string range $name [string length $check,] end}]]
+    if {[llength $there] == 0} {
+      fail "no $check rows in $signoff"
     }
-    puts $output [join $row \t]
+    if {$here ne $there} {
+      set only_here {}
+      foreach name $here {
+        if {![info exists signoff_path($check,$name)]} {
+          lappend only_here $name
+        }
+      }
+      set only_there {}
+      foreach name $there {
+        if {![info exists endpoint_path($check,$name)]} {
+          lappend only_there $name
+        }
+      }
+      set parts {}
+      if {[llength $only_here]} {
+        lappend parts "[llength $only_here] here only, the first [lindex $only_here 0]"
+      }
+      if {[llength $only_there]} {
+        lappend parts "[llength $only_there] in $signoff only, the first [lindex $only_there 0]"
+      }
+      fail "the two timers time different $check endpoints: [join $parts { and }]"
+    }
+    set endpoints($check) [llength $there]
+  }
+  puts $output "signoff\t$signoff\t$endpoints(setup)\t$endpoints(hold)"
+
+  # Each class on the sign-off's endpoints, and the endpoints whose worst path the two timers put in
+  # different classes
+  array set compared {}
+  foreach name [lsort [array names signoff_path]] {
+    regexp {^(setup|hold),(.*)$} $name -> check endpoint
+    lassign $signoff_path($name) there key
+    lassign $endpoint_path($name) here own_key
+    if {![info exists compared($key,$check)]} {
+      set compared($key,$check) [list $here $there 0]
+    }
+    lassign $compared($key,$check) here_worst there_worst count
+    set compared($key,$check) [list [expr {min($here, $here_worst)}] [expr {min($there, $there_worst)}] [incr count]]
+    if {$own_key ne $key} {
+      puts $output [join [list moved $check $endpoint $own_key [format %.1f $here] $key [format %.1f $there]] \t]
+    }
+  }
+  foreach {key label pairs empty} $classes {
+    foreach check {setup hold} {
+      if {[info exists compared($key,$check)]} {
+        lassign $compared($key,$check) here there count
+        puts $output [join [list endpoint $key $check [format %.1f $here] [format %.1f $there] $count] \t]
+      } else {
+        puts $output [join [list endpoint $key $check none none 0] \t]
+      }
+    }
   }
 }
 
 # Ten worst setup paths
 # Skew is the capture register's early clock arrival less the launch register's late arrival, before
 # the reconvergence credit. Wire delay is the delay across the nets, counted from the launch clock.
+# The clock arrivals are read from report_arrival, because a pin's arrival properties give the
+# propagated arrival even where the clocks are ideal, about 3 ns on the unbuffered clock nets of a
+# placed block.
+proc clock_arrival {pin clock side} {
+  with_output_to_variable report [list report_arrival -digits 3 $pin]
+  set pattern "^\\([get_name $clock] \\^\\) r (\\S+):(\\S+) "
+  if {![regexp -line $pattern $report -> early late] || ![string is double -strict [set $side]]} {
+    fail "no rising $side arrival of [get_name $clock] at [get_full_name $pin]: $report"
+  }
+  return [set $side]
+}
+
 proc figures {path} {
   global clock_pin
   set points [get_property $path points]
@@ -355,7 +412,8 @@ proc figures {path} {
 
   set launch ""
   if {![get_property $start is_port]} {
-    set launch [get_property $clock_pin([get_full_name [get_property $start instance]]) arrival_max_rise]
+    set launch [clock_arrival $clock_pin([get_full_name [get_property $start instance]]) \
+      [get_property $path startpoint_clock] late]
     set begin $launch
   } else {
     set begin [get_property $first arrival]
@@ -388,7 +446,7 @@ proc figures {path} {
     set clock_to_output [format %.1f [expr {[get_property $first arrival] - $launch}]]
     set capture [get_property $path endpoint_clock_pin]
     if {$capture ne ""} {
-      set skew [format %.1f [expr {[get_property $capture arrival_min_rise] - $launch}]]
+      set skew [format %.1f [expr {[clock_arrival $capture [get_property $path endpoint_clock] early] - $launch}]]
     }
   }
   list [classify $start $end] [format %.1f [get_property $path slack]] [get_full_name $start] [get_full_name $end] \
