@@ -58,17 +58,21 @@ layout.
      - Worst setup and hold slack at SS, TT and FF of each path class (register to register, each
        interface in and out, SRAM reads and writes, clock-gate enables, crossing bounds), the ten
        worst setup paths at SS with what limits them, and, given the sign-off's output of the same
-       layout (``CHECK_SIGNOFF``), a comparison with its timing tables. It fails on a class without
-       a path that is not listed as empty with its reason, on a port in no interface, on an
-       endpoint whose worst path falls in no class, when the classes miss the block's worst slack,
-       and when the sign-off's report names another DEF.
+       layout (``CHECK_SIGNOFF``), a comparison with its timing tables. Each class is compared on
+       the endpoints whose worst path the sign-off puts in it, and the endpoints whose worst path
+       falls in another class here are listed. It fails on a class without a path that is not
+       listed as empty with its reason, on a port in no interface, on an endpoint whose worst path
+       falls in no class, when the classes miss the block's worst slack, when the two timers do
+       not time the same endpoints, and when the sign-off's report names another DEF.
    * - ``final-report``
-     - ``scripts/clock_latency.tcl``, ``scripts/final_report.py``
+     - ``scripts/clock_latency.tcl``, ``scripts/corner_power.tcl``, ``scripts/final_report.py``
      - The figures of the layout being handed off, written to ``build/checks/final_report.txt``:
        clock latency at the registers of ``clk`` and ``pclk`` per corner, the power split between
-       SRAMs and standard cells from the sign-off's report, and the scan chain lengths traced in
-       the netlist. It fails on a missing input or figure, and when the sign-off's report names
-       another DEF than the one handed off.
+       SRAMs and standard cells from the sign-off's report, the power at SS, TT and FF on the
+       sign-off's workload activity, and the scan chain lengths traced in the netlist. It fails on
+       a missing input or figure, when the sign-off's report names another DEF than the one handed
+       off, when a connected pin has no activity, and when the power at SS is more than 0.1% off
+       any of the sign-off's power figures.
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py``
      - Utilization, outline, keep-outs, macro orientation, pin sides and order, chains and
@@ -79,8 +83,9 @@ apply here, since the block is one level.
 
 The defaults are the placed views. ``make checks-final`` runs the same checks on
 ``build/layout/final.*`` with the hand-off SPEF of each corner and the sign-off's output in
-``build/signoff/slic``, and ``make signoff`` runs it after the sign-off command. Any other layout is
-checked by setting the variables, for example::
+``build/signoff/slic``. ``make signoff`` runs it after the sign-off command, and then
+``make final-report``, which reads the output that the sign-off command has just written. Any
+other layout is checked by setting the variables, for example::
 
     make checks CHECK_NETLIST=build/layout/final.v CHECK_DEF=build/layout/final.def \
         CHECK_LAYOUT=build/layout/final.odb CHECK_SPEF=build/handoff/slic_slow.spef
@@ -98,6 +103,17 @@ timed in a session of its own, because a session with several corners mixes thei
 between its early and late arrival, with the derates of the constraints, as the port budgets count
 it. The power comes from the sign-off's ``report.json`` and its ``power/instances.tsv``, which
 splits it by instance, and the SRAMs' specified power from the locked limits.
+
+The sign-off computes power at SS only. For each corner ``scripts/corner_power.tcl`` opens a
+timer session on the final database with that corner's libraries and SPEF and the constraints of
+mode ``func``. It applies the activity file that the sign-off's power check used,
+``activity/activity.tcl`` in the sign-off's output (``FINAL_ACTIVITY``), in the same way as that
+check does. Each value goes to the pin or input port of the same name, with the escapes dropped
+and ``/`` read as ``.``, and the density is given per second. The power of each instance is then
+summed for the SRAMs and for the standard cells, and each SRAM's specified power from the locked
+limits is added, as the sign-off adds it. ``final_report.py`` checks that the sign-off's
+``power/power.tcl`` took its activity from that file, and that the figures at SS match the
+sign-off's.
 
 The scan netlist runs with the kit's RVT cell models, which ``scripts/cell_models.py`` copies at
 run time into ``build/checks/cells/`` under the LVT and SLVT names as well, since the flavours
@@ -322,11 +338,117 @@ sign-off adds the specification's 6 mW for each tone SRAM and 2 mW for the chann
 the SRAM figures are estimates. Scan chains 0 to 6 hold 1,044 flops each on ``clk`` and chain 7
 holds 439 on ``pclk``, 7,747 in all.
 
+
+Power per corner and two path-class fixes on route-5
+-----------------------------------------------------
+
+``final-report`` and ``path-classes`` were run with the changes below on copies of route-5: its
+final database, DEF and netlist, its hand-off SPEF of each corner and its sign-off output. With 4
+threads ``final-report`` took 44 seconds, of which about 10 for each corner's power, and
+``path-classes`` 20 seconds. Both passed.
+
+.. list-table:: Power in mW, route-5, sustained workload (``test=workload``)
+   :header-rows: 1
+
+   * - Corner
+     - SRAMs
+     - Standard cells
+     - Internal
+     - Switching
+     - Leakage
+     - Specified
+     - Total
+   * - SS
+     - 57.78
+     - 13.81
+     - 27.28
+     - 4.87
+     - 1.45
+     - 38.00
+     - 71.59
+   * - TT
+     - 57.78
+     - 16.20
+     - 28.75
+     - 6.27
+     - 0.96
+     - 38.00
+     - 73.98
+   * - FF
+     - 57.78
+     - 21.24
+     - 31.98
+     - 8.10
+     - 0.94
+     - 38.00
+     - 79.02
+   * - SS, sign-off
+     - 57.78
+     - 13.81
+     - 27.28
+     - 4.87
+     - 1.45
+     - 38.00
+     - 71.59
+
+The SRAMs and standard cells add up to the total, and so do the internal, switching, leakage
+and specified power. At SS our figures agree with the sign-off's within 0.004%, the largest gap
+being 0.001 mW of internal power (27.279 against 27.278 mW). Summed by instance, they match the
+sign-off's ``power/instances.tsv`` everywhere but in the seven SRAMs and two clock gates, by at
+most 0.12 uW each. Our session reads the clocks of the constraints, so those clock pins take the
+clock's own two edges per nanosecond, where the sign-off, which defines no clock, applies the
+workload's 1.99991.
+
+The cells draw 17% more at TT and 54% more at FF than at SS. The ASAP7 corners raise the supply
+from 0.63 V at SS to 0.70 V at TT and 0.77 V at FF, and the cells' internal and switching power
+grow with it. Leakage is highest at SS, whose libraries are characterised at 100 C, against 25 C
+at TT and 0 C at FF. The SRAM figure is the same at every corner. Their models have a single typical view,
+and their specified power does not depend on the corner, so it is an estimate at every corner.
+
+``path-classes`` printed negative delays, clock-to-output times and skews on a placed layout (for
+example ``-2255.0 ... -3020.7 -1236.4`` on a copy of the placed views in ``build/layout``). On a
+placed block the clocks are ideal, and the timed path
+starts at a clock arrival of 0. The arrival properties of a pin, which the script took for the
+launch and capture clock, still give the propagated arrival through the unbuffered clock nets,
+3,104.7 ps late at the launch register of the worst path, with a slew of 1,278 ps. The script now
+reads the clock arrivals from ``report_arrival``, as the timed path has them. On route-5 the ten
+worst paths keep the same figures as before.
+
+.. list-table:: Worst setup path at SS on the placed block (``u_lane_1.combine_qi_3[0][7]`` to
+   ``u_lane_1.combine_q_4[15]``, 89.8 ps slack)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Delay (ps)
+     - -2,255.0
+     - 849.7
+   * - Wire share
+     - -0.1%
+     - 0.4%
+   * - Clock to output (ps)
+     - -3,020.7
+     - 83.9
+   * - Skew (ps)
+     - -1,236.4
+     - 0.0
+
+The stop of ``path-classes`` on route-5 came from the way the script compared the classes with the
+sign-off's table, which the layout change brought out. The run record *Timing of route-4 by path
+class*, section Agreement on route-5, gives the cause, the new comparison and the agreement on
+route-5.
+
+``make signoff`` now runs ``final-report`` after ``checks-final``, on the default views and the
+sign-off's output in ``build/signoff/slic``. That run was not made here, because the layout and
+its sign-off were being rebuilt.
+
 Failing on bad inputs
 ---------------------
 
 Each check was run once on an input broken on purpose, made from the same copies under
-``build/checks/bad/``, or for the last three checks from the route-4 copies. Every one exited
+``build/checks/bad/``, or for the last three checks from the route-4 copies. The endpoint check
+of ``path-classes`` and the power per corner were broken on the route-5 copies. Every one exited
 non-zero. The sign-off's fault check plants faults of the same kinds in a copy of the project in
 every sign-off run, as *Planted faults for our own checks* describes. ``final-report`` has no
 planted fault there yet.
@@ -376,6 +498,11 @@ planted fault there yet.
      - route-4's sign-off output against the placed DEF
      - ``ERROR path classes: build/ref/route4_signoff/report.json is of another layout: its DEF
        build/layout/final.def differs from build/layout/placed.def``
+   * - ``path-classes``
+     - route-5 with a copy of the sign-off's SS table that lacks the row of
+       ``u_tone_buffer.tone_1[78]``
+     - ``ERROR path classes: the two timers time different setup endpoints: 1 here only, the
+       first u_tone_buffer.tone_1[78]$_SDFF_PP0_/D``
    * - ``final-report``
      - the same, with ``FINAL_DEF`` the placed DEF
      - the same message from ``final report``
@@ -389,6 +516,15 @@ planted fault there yet.
    * - ``final-report``
      - a SPEF name that does not exist for TT
      - make stopped with ``No rule to make target``
+   * - ``final-report``
+     - route-5 with the router's own extraction as the SS SPEF, without via resistance
+     - ``ERROR final report: the switching power at SS is 5.028 mW here and 4.867 mW in
+       build/ref/route5_signoff/report.json, more than 0.1% apart``
+   * - ``final-report``
+     - a copy of route-5's sign-off output whose activity file lacks the line of
+       ``u_tone_buffer.u_tone_3.u_ram.clk``
+     - ``ERROR final report: connected pins without activity in ...activity.tcl: 1, the first
+       u_tone_buffer.u_tone_3.u_ram/clk``
 
 Two other bad inputs passed the four-state check. With the reset term taken off the egress
 head's clock gate, the gate's enable is unknown in the first reset cycle, and the simulator takes

@@ -352,6 +352,66 @@ delays' reference register for setup and the late one for hold, 254 and 291 ps a
 to the sign-off follows that spread. For those classes the sign-off's figure is the one of record,
 and ours is the more pessimistic.
 
+Agreement on route-5
+--------------------
+
+On route-5, ``make path-classes`` with the sign-off's output first stopped with
+``ERROR path classes: tone_sram_read setup at SS has paths on one side only``. The classification
+was right. What failed was the way the script compared the classes. It grouped each side's worst
+path of every endpoint by that side's own class, so a class that wins at a single endpoint by a
+near tie could show on one side and be missing on the other.
+
+Route-5 made that case real. It hangs the SRAM clocks on one driver beside a tree buffer, and the
+SRAM clock pins now see their clock about 18 ps earlier than on route-4 (234.1 ps against 252.5 ps
+at SS, on average). The reads therefore start earlier and their worst setup slack grew from 416.5
+to 445.9 ps. In the sign-off's SS table, the worst path into 54 of the 96 data pins of
+``u_tone_buffer.tone_1`` now comes from the read select (``u_read_control.read_select_0``) and
+into 41 from the core reset synchroniser. A tone SRAM read is the worst path of one endpoint only,
+``u_tone_buffer.tone_1[78]`` at 476.7 ps, where route-4 had 30. The run that failed used the
+hand-off SPEF of the router's own extraction. On it our timer found a register path 462.4 ps from
+the same pin, so the class had no endpoint on our side.
+
+The script now compares each class on the endpoints whose worst path the sign-off puts in it, and
+takes our own worst slack at those same endpoints, whatever class that path falls in. Endpoints
+whose worst path falls in another class on our side are listed with both slacks. It also fails
+unless both timers time exactly the same endpoints. With the router's own extraction the run
+now passes and lists 31, 10 and 9 such endpoints at SS, TT and FF.
+
+The hand-off SPEF now comes from OpenROAD's extraction with the via resistances, and it is the
+sign-off's own extraction, with the same content, but for the date line. On route-5 with that SPEF
+both timers time the same 16,666 setup and 16,437 hold endpoints at each corner, and the classes
+agree as follows (ps, our timer less the sign-off, largest over SS, TT and FF):
+
+.. list-table:: Agreement with the sign-off's tables, route-5, mode func
+   :header-rows: 1
+
+   * - Classes
+     - Setup
+     - Hold
+   * - register to register, scan input, input interfaces, SRAM reads, channel store write,
+       crossing bounds
+     - within 0.7
+     - within 0.7
+   * - tone SRAM write
+     - -9.7 at SS, -6.6 at TT, -5.2 at FF
+     - within 0.3
+   * - clock-gate enables
+     - -10.2 at SS, -6.6 at TT, -5.2 at FF
+     - within 0.1
+   * - classes ending at output ports, input to output
+     - -27.1 to -7.3
+     - -27.1 to -7.3
+
+The output-port classes differ for the reason given above. Our timer takes the reference
+register's early clock arrival for setup and its late one for hold. The tone SRAM write and the
+clock-gate enables end at an SRAM input or a clock gate's enable rather than at a flip-flop, and
+our timer is up to 10 ps lower there. We did not look for the cause. For all these classes the
+sign-off's figure is the one of record.
+At SS, 11 endpoints have their worst path in another class on our side, at most 15.7 ps apart
+(``u_tone_ingress.head_last``, a register path at 157.4 ps here, the tone input at 173.1 ps in the
+sign-off's table), and 9 at TT and 10 at FF, within 8.3 ps.
+
+
 Not covered
 -----------
 
