@@ -166,6 +166,19 @@ def read_netlist(path):
             "instances": instances, "pins_on_net": pins_on_net, "aliases": aliases}
 
 
+def read_components(path):
+    """Instances of a layout's DEF, by name without escapes, with their cells."""
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise CheckError(f"{path}: no COMPONENTS section")
+    components = {spef_name(name): cell for name, cell in re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)}
+    if len(components) != int(section.group(1)):
+        raise CheckError(f"{path}: {len(components)} components read, {section.group(1)} declared")
+    return components
+
+
 def spef_name(name):
     """A SPEF name with its escapes removed."""
     return re.sub(r"\\(.)", r"\1", name)
@@ -302,21 +315,30 @@ def check_lef(arguments):
 def check_spef(arguments):
     report = Report()
     netlist = read_netlist(arguments.netlist)
-    # Each net goes by its names, more than one where an assign joins a port to a wire. A net of
-    # one pin that is not a port has no wire to extract, so it is left out and counted.
+    # Each net goes by its names, more than one where an assign joins a port to a wire. A net with
+    # fewer than two terminals, counting a port as one, has no wire, and the extractor writes no
+    # D_NET for it, so it is left out and counted. These are single-pin wires and unread inputs.
     aliases = netlist["aliases"]
     ports = set(netlist["ports"])
     names_of = defaultdict(set)
     for name in (netlist["wires"] | ports) - netlist["supplies"] - POWER_NETS:
         names_of[aliases.get(name, name)].add(name)
-    single = {net for net, names in names_of.items()
-              if not names & ports and netlist["pins_on_net"].get(net, 0) < 2}
-    report.item("single-pin nets", True,
-                f"{len(single)} netlist nets with one pin, which carry no parasitics, are left out"
-                + (f" (such as {sample(single, 2)})" if single else ""))
-    for net in single:
+    all_names = set().union(*names_of.values())
+    open_ends = {net for net, names in names_of.items()
+                 if netlist["pins_on_net"].get(net, 0) + len(names & ports) < 2}
+    unloaded = sorted(name for net in open_ends for name in names_of[net] & ports)
+    report.item("nets without a wire", True,
+                f"{len(open_ends)} netlist nets with one terminal are left out: {len(unloaded)} ports"
+                + (f" ({sample(unloaded, len(unloaded))})" if unloaded else "")
+                + f" and {len(open_ends) - len(unloaded)} single-pin wires")
+    for net in open_ends:
         del names_of[net]
-    nets = set().union(*names_of.values())
+
+    # Physical-only cells (fill, decap, taps) are in the layout and not in the netlist. The SPEF's
+    # name map may list them, although no D_NET names them.
+    components = read_components(arguments.layout_def)
+    cells = set(netlist["instances"].values())
+    physical = {name for name, cell in components.items() if cell not in cells}
     for path in arguments.spef:
         spef = read_spef(path)
         name = path.rsplit("/", 1)[-1]
@@ -324,15 +346,17 @@ def check_spef(arguments):
                     f"*DESIGN {spef['design']}, netlist module {netlist['module']}")
         spef_nets = spef["nets"] - POWER_NETS
         missing = {net for net, names in names_of.items() if not names & spef_nets}
-        extra = spef_nets - nets
+        extra = spef_nets - all_names
         report.item(f"{name} nets", not missing and not extra,
-                    f"{len(spef_nets)} nets, {len(names_of)} in the netlist"
+                    f"{len(spef_nets)} nets, {len(names_of)} with a wire in the netlist"
                     + (f", missing {sample(missing)}" if missing else "")
                     + (f", not in the netlist {sample(extra)}" if extra else ""))
-        unmapped = spef["names"] - nets - set(spef["instances"]) - POWER_NETS
-        report.item(f"{name} name map", not unmapped,
-                    f"{len(spef['names'])} names, each a net or an instance of the netlist" if not unmapped
-                    else f"names in no netlist: {sample(unmapped)}")
+        unmapped = spef["names"] - all_names - set(netlist["instances"]) - POWER_NETS
+        stray = unmapped - physical
+        report.item(f"{name} name map", not stray,
+                    f"{len(spef['names'])} names, each a net or an instance of the netlist, or one of "
+                    f"{len(unmapped & physical)} physical-only cells of the layout" if not stray
+                    else f"names in no netlist and no physical-only cell: {sample(stray)}")
         absent = set(spef["instances"]) - set(netlist["instances"])
         unused = {instance for instance, cell in netlist["instances"].items()
                   if instance not in spef["instances"]}
@@ -364,6 +388,7 @@ def main():
     spef = commands.add_parser("spef")
     spef.add_argument("--netlist", required=True)
     spef.add_argument("--spef", nargs="+", required=True)
+    spef.add_argument("--layout-def", required=True)
     arguments = parser.parse_args()
 
     try:

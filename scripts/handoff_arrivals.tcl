@@ -24,7 +24,9 @@ if {![dict size $references]} {
 # Arrivals
 # The launch clock path of a path from the reference register gives both arrivals: at the clock
 # port, where the port's driver has already acted, and at the reference pin. Late paths give the
-# max arrivals and early paths the min.
+# max arrivals and early paths the min. Only the clock's own path group is searched, because the
+# register's worst path may be a crossing under set_max_delay -ignore_clock_latency, whose launch
+# clock path carries no latency (on route-5 that gave 0 ps at the pclk reference pin).
 proc launch_arrival {report name} {
   set quoted [regsub -all {[][$.()^*+?{}|\\]} $name {\\&}]
   set pattern [format {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+%s(\s|$)} $quoted]
@@ -48,10 +50,14 @@ dict for {clock pins} $references {
     set register [get_cells -of_objects [get_pins $pin]]
     foreach side {max min} {
       with_output_to_variable report {
-        report_checks -from $register -path_delay $side -format full_clock_expanded -digits 3
+        report_checks -from $register -path_delay $side -path_group $clock -format full_clock_expanded -digits 3
       }
       set at_pin($side) [launch_arrival $report $pin]
       set at_port($side) [launch_arrival $report "$port (in)"]
+      if {$at_pin($side) <= $at_port($side)} {
+        puts "Error: the $side arrival at $pin, $at_pin($side) ps, is not later than at $port, $at_port($side) ps"
+        exit 1
+      }
     }
     set row [list $clock $port $pin $at_pin(max) $at_pin(min) $at_port(max) $at_port(min)]
     puts $channel [join $row \t]

@@ -3,17 +3,24 @@
 # Views under check
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_LAYOUT ?= $(LAYOUT_DIR)/final.odb
+HANDOFF_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 HANDOFF_CHECK_SIGNOFF ?= build/signoff/$(TOP)/timing/func
 HANDOFF_CHECK_DIR ?= build/checks/handoff
 HANDOFF_CHECK_CLOCKS := clk pclk
 
-# Port slack of the timing model against the sign-off, in ps
-# The views carry the router's extraction and the sign-off extracts the layout again, which on
-# route-4 moved a port's slack by up to 10 ps, and the model departs from the routed block by up to
-# 7 ps more. The model then lay between 8.3 ps above and 18.2 ps below the sign-off. A model above
-# the sign-off would hide a miss from the chip, so it may exceed it by 10 ps and fall short by 20.
-HANDOFF_SLACK_OPTIMISM := 10
-HANDOFF_SLACK_PESSIMISM := 20
+# Port slack of the timing model against the sign-off, as ps above it and ps below it
+# The views carry the sign-off's own extraction, and on route-5 the routed block timed by the
+# router agrees with the sign-off within 0.4 ps at SS and 1.5 ps at TT and FF, where the sign-off
+# picks other reference registers. Two effects remain. The router's timer counts the inputs of a gate
+# that carry one signal as switching together and the sign-off's does not, which costs up to 9.7 ps
+# on some APB and channel paths. A Liberty pin also carries its net as one lumped load, so on the
+# longest input wires (tone_in_carrier, scan_in[5]) the model sees the input up to 9.3 ps later than
+# the routed block does. The model then lay between 0.5 ps above and 11.7 ps below the sign-off at
+# setup, and between 9.5 ps above and 9.2 ps below it at hold. A model above the sign-off would hide
+# a miss from the chip, so setup may exceed it by no more than the 1.5 ps of the reference registers
+# and some room.
+HANDOFF_SETUP_TOLERANCE := 3 12
+HANDOFF_HOLD_TOLERANCE := 10 10
 
 HANDOFF_CHECK_PARTS := check-handoff-lef check-handoff-netlist check-handoff-sdc check-handoff-liberty handoff-budgets
 HANDOFF_ARRIVAL_RUNS := $(addprefix handoff-arrivals-,$(HANDOFF_CORNERS))
@@ -34,10 +41,11 @@ check-handoff-lef:
 	  --netlist $(HANDOFF_CHECK_VIEWS)/$(TOP).v --top $(TOP) --outline flow/outline.tcl \
 	  --pin-order flow/pin_order.txt --handoff-pin-order $(HANDOFF_CHECK_VIEWS)/$(TOP)_pin_order.txt
 
-# Netlist against each corner's parasitics
+# Netlist against each corner's parasitics, with the layout's DEF for its physical-only cells
 check-handoff-netlist:
 	python3 scripts/check_handoff_views.py spef --netlist $(HANDOFF_CHECK_VIEWS)/$(TOP).v \
-	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_VIEWS)/$(TOP)_$(corner).spef)
+	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_VIEWS)/$(TOP)_$(corner).spef) \
+	  --layout-def $(HANDOFF_CHECK_DEF)
 
 # Constraints
 # make handoff reads each mode's file back on the routed block when it writes it; this shows the
@@ -90,7 +98,7 @@ $(HANDOFF_MODEL_CHECKS): check-handoff-liberty-%: handoff-arrivals-%
 	  $(ROUTER) $(ROUTER_FLAGS) scripts/handoff_model.tcl > $(HANDOFF_CHECK_DIR)/model_$*.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL) ' $(HANDOFF_CHECK_DIR)/model_$*.log; \
 	  if [ $$status -ne 0 ]; then grep -v -E '^(ok|FAIL) ' $(HANDOFF_CHECK_DIR)/model_$*.log | tail -3; exit 1; fi
-	python3 scripts/handoff_timing.py compare --corner $(CORNER_CODE_$*) --optimism $(HANDOFF_SLACK_OPTIMISM) \
-	  --pessimism $(HANDOFF_SLACK_PESSIMISM) \
+	python3 scripts/handoff_timing.py compare --corner $(CORNER_CODE_$*) \
+	  --setup-tolerance $(HANDOFF_SETUP_TOLERANCE) --hold-tolerance $(HANDOFF_HOLD_TOLERANCE) \
 	  --model $(HANDOFF_CHECK_DIR)/model_slacks_$*.tsv --block $(HANDOFF_CHECK_DIR)/block_slacks_$*.tsv \
 	  --signoff $(HANDOFF_CHECK_SIGNOFF)/$(CORNER_CODE_$*)/sta.tsv

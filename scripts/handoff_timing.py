@@ -259,8 +259,11 @@ def command_compare(arguments):
     ports, signoff = read_signoff_slacks(arguments.signoff)
     corner = arguments.corner
 
-    def agrees(found, reference):
-        return -arguments.pessimism <= found - reference <= arguments.optimism
+    tolerances = {"setup": arguments.setup_tolerance, "hold": arguments.hold_tolerance}
+
+    def agrees(check, found, reference):
+        optimism, pessimism = tolerances[check]
+        return -pessimism <= found - reference <= optimism
 
     # The sign-off lists the worst path of each end point only. Where an input's own worst path ends
     # at a register whose worst path starts elsewhere, its rows show a later path or none, and the
@@ -286,10 +289,10 @@ def command_compare(arguments):
                           f"{'no row' if reference is None else f'{reference:+.1f} ps'} at sign-off")
                     group["failed"].append(port)
                 continue
-            if reference is not None and agrees(found, reference):
+            if reference is not None and agrees(check, found, reference):
                 group["signoff"].append((found - reference, port))
-            elif (direction == "input" and agrees(found, routed)
-                  and (reference is None or routed < reference - arguments.pessimism)):
+            elif (direction == "input" and agrees(check, found, routed)
+                  and (reference is None or routed < reference - tolerances[check][1])):
                 group["block"].append((found - routed, port))
             else:
                 print(f"FAIL {corner} {port} {check}: {found:+.1f} ps from the model, "
@@ -353,8 +356,9 @@ def main():
     compare.add_argument("--block", required=True)
     compare.add_argument("--signoff", required=True)
     compare.add_argument("--corner", required=True)
-    compare.add_argument("--optimism", type=float, required=True, help="ps the model may exceed the reference by")
-    compare.add_argument("--pessimism", type=float, required=True, help="ps the model may fall short of the reference by")
+    for check in ("setup", "hold"):
+        compare.add_argument(f"--{check}-tolerance", type=float, nargs=2, required=True, metavar=("OPTIMISM", "PESSIMISM"),
+                             help=f"ps by which the model's {check} slack may exceed the reference and fall short of it")
 
     arguments = parser.parse_args()
     handlers = {"budgets": command_budgets, "pin-referred": command_pin_referred, "compare": command_compare}
