@@ -27,7 +27,7 @@ Hand-off views
      - timing models at SS, TT and FF, in mode ``func``, each written in a session of its own
        from the routed block with its extracted parasitics
    * - ``slic.v``
-     - final netlist of the routed block
+     - final netlist of the routed block, without the fill, decap and tap cells
    * - ``slic_slow.spef``, ``slic_typical.spef``, ``slic_fast.spef``
      - extracted parasitics of the routed block. ASAP7 has one set of extraction rules, so the
        three files carry the same parasitics.
@@ -50,6 +50,54 @@ and it must give the same clocks, the same port delays and the same worst setup 
 within 1 ps, as the block's own constraints. Written out again by the timer, it must also give
 exactly the lines that were written from the block's own constraints, comments aside, so that a
 damaged line off the worst path is caught as well.
+
+The parasitics are extracted once from the routed layout, with the same rules and via resistances
+as the sign-off uses. On route-5 the SPEF equals the sign-off's own extraction line for line, apart
+from its date. A net with one terminal has no wire, so the SPEF leaves it out. On route-5 these are
+the ten inputs that nothing reads (``apb_addr[1:0]``, ``apb_wdata[15:12]`` and
+``apb_wdata[31:28]``) and 222 single-pin wires inside the block. The SPEF's name map also lists the
+70,534 fill, decap and tap cells of the layout, which no D_NET refers to and the netlist leaves out.
+
+Checks of the views
+-------------------
+
+``make check-handoff`` reads the views as the chip will and compares them with the design's own
+files, the routed layout and the sign-off. ``make signoff`` runs it after the views are written.
+Every part runs, and any failure fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Views
+     - What is checked
+   * - ``slic.lef``, ``slic_pin_order.txt``
+     - The outline and class of the macro. One pin for each port of ``slic.v``, with its
+       direction. ``VDD`` and ``VSS`` on M9 only. Each pin on the edge and layer that the
+       pin-order file gives, in its order. The obstruction over the die on M1 to M9. The
+       pin-order file equals the design's own.
+   * - ``slic.v`` and each SPEF
+     - The design name. A D_NET for every net of the netlist that has a wire, and none for any
+       other net. Every name of the name map is a net or instance of the netlist or a fill, decap
+       or tap cell of the routed layout. Parasitics for every instance, with the netlist's cell.
+       Every port, with its direction.
+   * - ``slic_func.sdc``, ``slic_shift.sdc``
+     - The read-back logged by ``make handoff``, as described above.
+   * - ``slic_slow.lib``, ``slic_typical.lib``, ``slic_fast.lib``
+     - Each model reads without a dropped group or attribute, has ``clk`` and ``pclk`` as clock
+       inputs, and gives the worst setup and hold slack of every port within the tolerance of
+       the sign-off's (section Port delays against the clock pins).
+
+The checks leave some things out. The GDS is not read, so nothing compares it with the abstract
+or the layout. The SPEF is checked by its names, and its values only through the slack of the
+routed block and the models. The models are compared in mode ``func`` alone, and by the worst
+slack of each port, not arc by arc, so their pin capacitances, transition and capacitance limits
+and clock-pin latencies are not checked on their own. Where the sign-off lists no path that starts
+at an input, the model is compared with the routed block only. At setup on route-5 that holds for
+35 APB inputs, because the sign-off reports the paths into the staging registers from
+``apb_addr[4]``. Both count the port delays from the same clock arrivals, so an error in those
+arrivals cannot show there. The arrival step therefore fails if a clock reaches its reference pin
+no later than the block's clock pin.
 
 
 Placement and pins
@@ -115,10 +163,10 @@ Port delays against the clock pins
 ==================================
 
 The hand-off SDC counts the port delays of each clock from the clock pin of one register inside
-the block (``-reference_pin``). On route-4 these are ``u_lane_1.tone_6[19]$_SDFF_PP0_/CLK`` for
-``clk`` and ``u_apb_config.g_staging[3].enable$_DFFE_PP_/CLK`` for ``pclk``. A chip timer that
-reads the block's netlist and SPEF finds these pins, and the port delays keep their meaning. With
-the Liberty models the pins do not exist, so the chip budgets against the clock at the block's own
+the block (``-reference_pin``). On route-5 these are ``u_tone_ingress.length_q[1]$_DFF_P_/CLK``
+for ``clk`` and ``u_apb_config.u_config_commit.committed_mask[74]$_DFF_P_/CLK`` for ``pclk``. A
+chip timer that reads the block's netlist and SPEF finds these pins, and the port delays keep their
+meaning. With the Liberty models the pins do not exist, so the chip budgets against the clock at the block's own
 ``clk`` and ``pclk`` pins instead. That clock reaches the reference register later by the block's
 clock latency ``L``, which we take from the pin (driven by ``BUFx2_ASAP7_75t_L``, as the
 constraints assume) to the reference pin, with the block's 5% on-chip variation.
@@ -132,7 +180,7 @@ are therefore:
 * output, max: the budget less ``L`` max
 * output, min: zero less ``L`` min
 
-.. list-table:: Clock latency from the block's clock pin to the reference pin, ps, min / max
+.. list-table:: Clock latency from the block's clock pin to the reference pin on route-5, ps, min / max
    :header-rows: 1
    :widths: 20 26 18 18 18
 
@@ -142,17 +190,17 @@ are therefore:
      - TT
      - FF
    * - ``clk``
-     - ``u_lane_1.tone_6[19]``
-     - 248.5 / 284.4
-     - 184.8 / 211.0
-     - 148.7 / 169.5
+     - ``u_tone_ingress.length_q[1]``
+     - 243.7 / 280.3
+     - 180.4 / 206.8
+     - 144.5 / 165.1
    * - ``pclk``
-     - ``u_apb_config.g_staging[3].enable``
-     - 106.1 / 123.7
-     - 78.9 / 91.7
-     - 63.4 / 73.3
+     - ``u_apb_config.u_config_commit.committed_mask[74]``
+     - 104.5 / 122.6
+     - 77.8 / 90.8
+     - 62.9 / 72.9
 
-.. list-table:: Port delays against the block's clock pin in mode func, ps, max / min
+.. list-table:: Port delays against the block's clock pin in mode func on route-5, ps, max / min
    :header-rows: 1
    :widths: 22 22 8 16 16 16
 
@@ -165,73 +213,95 @@ are therefore:
    * - Tone input
      - inputs ``tone_in_*``
      - ``clk``
-     - 734.4 / 248.5
-     - 661.0 / 184.8
-     - 619.5 / 148.7
+     - 730.3 / 243.7
+     - 656.8 / 180.4
+     - 615.1 / 144.5
    * - Tone input
      - ``tone_in_ready``
      - ``clk``
-     - 165.6 / -248.5
-     - 239.0 / -184.8
-     - 280.5 / -148.7
+     - 169.7 / -243.7
+     - 243.2 / -180.4
+     - 284.9 / -144.5
    * - Channel input
      - inputs ``chan_in_*``
      - ``clk``
-     - 784.4 / 248.5
-     - 711.0 / 184.8
-     - 669.5 / 148.7
+     - 780.3 / 243.7
+     - 706.8 / 180.4
+     - 665.1 / 144.5
    * - Channel input
      - ``chan_in_ready``
      - ``clk``
-     - 215.6 / -248.5
-     - 289.0 / -184.8
-     - 330.5 / -148.7
+     - 219.7 / -243.7
+     - 293.2 / -180.4
+     - 334.9 / -144.5
    * - Tone output
      - ``tone_out_ready``
      - ``clk``
-     - 684.4 / 248.5
-     - 611.0 / 184.8
-     - 569.5 / 148.7
+     - 680.3 / 243.7
+     - 606.8 / 180.4
+     - 565.1 / 144.5
    * - Tone output
      - outputs ``tone_out_*``
      - ``clk``
-     - 115.6 / -248.5
-     - 189.0 / -184.8
-     - 230.5 / -148.7
+     - 119.7 / -243.7
+     - 193.2 / -180.4
+     - 234.9 / -144.5
    * - APB
      - inputs ``apb_*``
      - ``pclk``
-     - 4123.7 / 106.1
-     - 4091.7 / 78.9
-     - 4073.3 / 63.4
+     - 4122.6 / 104.5
+     - 4090.8 / 77.8
+     - 4072.9 / 62.9
    * - APB
      - outputs ``apb_*``
      - ``pclk``
-     - 3876.3 / -106.1
-     - 3908.3 / -78.9
-     - 3926.7 / -63.4
+     - 3877.4 / -104.5
+     - 3909.2 / -77.8
+     - 3927.1 / -62.9
 
-For example, at SS the FFT's tone words must reach the ``tone_in_*`` pins no later than 734.4 ps
-after the ``clk`` edge at the block's pin and must hold until 248.5 ps after it. The FFT
-captures ``tone_in_ready`` with an output delay of 165.6 ps, so the block must drive it within
-834.4 ps of the edge at its pin, and the min delay of -248.5 ps means that it must not change
-before 248.5 ps after that edge. The figures come from route-4 and are renewed from the final
-layout by ``make handoff-budgets``, which times the routed block at each corner with that
-corner's SPEF.
+For example, at SS the FFT's tone words must reach the ``tone_in_*`` pins no later than 730.3 ps
+after the ``clk`` edge at the block's pin and must hold until 243.7 ps after it. The FFT
+captures ``tone_in_ready`` with an output delay of 169.7 ps, so the block must drive it within
+830.3 ps of the edge at its pin, and the min delay of -243.7 ps means that it must not change
+before 243.7 ps after that edge. The figures come from route-5 and are renewed from the final
+layout by ``make handoff-budgets``, which times the routed block at each corner with the hand-off
+SPEF. Each arrival at a reference pin is read from a path in that clock's own group, because the
+register's worst path can be a crossing into the other clock. Such a path is bounded with
+``set_max_delay -ignore_clock_latency`` and counts no clock latency at all.
 
 Timers differ in which arrival they take at the reference pin. One that treats the reference pin
 as the capturing clock of an output takes its early arrival for setup and its late arrival for
-hold, and on route-4 it shows the block's outputs about 27 ps worse in both at SS than the
-sign-off does (18 ps on the APB). The figures above follow the sign-off. The clock-to-output arcs
+hold, and on route-5 it shows the block's outputs about 27 ps worse in both at SS than the
+sign-off does (19 ps on the APB). The figures above follow the sign-off. The clock-to-output arcs
 of the timing models carry no on-chip variation, so the chip must derate them as it derates its
 own cells, or the models show the outputs about 20 ps better than they are at SS.
 
 ``make check-handoff`` times each corner's model as one cell under these figures and compares
-the slack at every port with the sign-off. The models and SPEF files carry the router's
-extraction, while the sign-off extracts the layout again. On route-4, wherever the sign-off's
-report gives the port's path, the model's slack is at most 8.3 ps above the sign-off's and at most
-18.2 ps below it, and the worst hold on ``chan_in_*`` at FF reads +6.5 ps in the model against
-+4.1 ps at sign-off.
+the slack at every port with the sign-off. The routed block is timed the same way, with the
+port delays counted from the clock's source, and stands in where the sign-off lists another
+start point for an input. The SPEF is the sign-off's own extraction, and on route-5 the routed
+block agrees with the sign-off within 0.4 ps at SS and 1.5 ps at TT and FF. The small spread at TT
+and FF comes from the sign-off, which picks the reference registers again at each corner, while
+the hand-off SDC keeps those of SS. Two larger differences remain, and both are understood.
+
+* The router's timer, which writes the models, counts the inputs of a gate that carry one signal
+  as switching together, and OpenROAD's timer, which the sign-off runs, does not. On
+  ``apb_rdata[8]`` at SS, with the same SPEF and constraints, the ``OA332x1`` gate on the path
+  takes 71.7 ps in the router's timer and 62.6 ps in OpenROAD's, and 8.7 ps of the difference
+  before derating is that allowance. The models are therefore up to 9.7 ps lower than the
+  sign-off at such ports, in setup and in hold.
+* A Liberty pin carries its net as one lumped load. On the longest input wires
+  (``tone_in_carrier[1:0]``, ``scan_in[5]`` and ``chan_in_data[2]``) the driving cell charges
+  that load more slowly than the real wire, whose resistance hides part of it, so the model sees
+  the input up to 9.3 ps later than the routed block does. That makes the model's setup lower and
+  its hold higher than the sign-off's.
+
+On route-5 the models lay between 0.5 ps above and 11.7 ps below the sign-off's slack at setup,
+and between 9.5 ps above and 9.2 ps below it at hold. The check allows setup to exceed the
+sign-off by 3 ps and fall short by 12 ps, and hold to differ by 10 ps either way. A model above
+the sign-off would hide a miss from the chip, so the chip should keep 10 ps of hold margin at the
+``tone_in_*``, ``chan_in_*`` and ``scan_in`` pins where it times the block with the models, or
+time it with the netlist and SPEF.
 
 Clocks and resets
 =================
