@@ -9,11 +9,11 @@ HANDOFF_CHECK_DIR ?= build/checks/handoff
 HANDOFF_CHECK_CLOCKS := clk pclk
 
 # Port slack of the timing model against the sign-off, as ps above it and ps below it
-# The views carry the sign-off's own extraction, and on route-5 the routed block timed by the
-# router agrees with the sign-off within 0.4 ps at SS and 1.5 ps at TT and FF, where the sign-off
-# picks other reference registers. Two effects remain. The router's timer counts the inputs of a gate
-# that carry one signal as switching together and the sign-off's does not, which costs up to 9.7 ps
-# on some APB and channel paths. A Liberty pin also carries its net as one lumped load, so on the
+# The views carry the sign-off's own extraction. On route-5, wherever the sign-off reports a port's
+# own path, the routed block timed by the router agrees with it within 0.4 ps at SS and 1.5 ps at TT
+# and FF, where the sign-off picks other reference registers, but for two effects. The router's
+# timer counts the inputs of a gate that carry one signal as switching together and the sign-off's
+# does not, which costs up to 9.7 ps on some APB and channel paths. A Liberty pin also carries its net as one lumped load, so on the
 # longest input wires (tone_in_carrier, scan_in[5]) the model sees the input up to 9.3 ps later than
 # the routed block does. The model then lay between 0.5 ps above and 11.7 ps below the sign-off at
 # setup, and between 9.5 ps above and 9.2 ps below it at hold. A model above the sign-off would hide
