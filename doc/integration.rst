@@ -279,10 +279,11 @@ own cells, or the models show the outputs about 20 ps better than they are at SS
 ``make check-handoff`` times each corner's model as one cell under these figures and compares
 the slack at every port with the sign-off. The routed block is timed the same way, with the
 port delays counted from the clock's source, and stands in where the sign-off lists another
-start point for an input. The SPEF is the sign-off's own extraction, and on route-5 the routed
-block agrees with the sign-off within 0.4 ps at SS and 1.5 ps at TT and FF. The small spread at TT
-and FF comes from the sign-off, which picks the reference registers again at each corner, while
-the hand-off SDC keeps those of SS. Two larger differences remain, and both are understood.
+start point for an input. The SPEF is the sign-off's own extraction. On route-5, wherever the
+sign-off reports a port's own path, the routed block agrees with it within 0.4 ps at SS and 1.5 ps
+at TT and FF, but for two larger differences, which are both understood. The small spread at TT and
+FF comes from the sign-off, which picks the reference registers again at each corner, while the
+hand-off SDC keeps those of SS.
 
 * The router's timer, which writes the models, counts the inputs of a gate that carry one signal
   as switching together, and OpenROAD's timer, which the sign-off runs, does not. On
