@@ -1,0 +1,31 @@
+// Port lists of the kit cell and the SRAM macros, read as black boxes by the mutant proofs
+(* blackbox *)
+module ICGx1_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+endmodule
+
+(* blackbox *)
+module fakeram_256x128 (
+  output [127:0] rd_out,
+  input  [7:0]   addr_in,
+  input          we_in,
+  input  [127:0] wd_in,
+  input          clk,
+  input          ce_in
+);
+endmodule
+
+(* blackbox *)
+module fakeram7_128x64 (
+  output [63:0] rd_out,
+  input  [6:0]  addr_in,
+  input         we_in,
+  input  [63:0] wd_in,
+  input         clk,
+  input         ce_in
+);
+endmodule
