@@ -51,8 +51,9 @@ layout.
        entry register through the read multiplexer to the lane's capture registers) and of the
        bypass paths (the staged words, entries and pending bits to the same capture registers), in
        mode ``func`` with the router's timer, one session per corner. Also the placed area of the
-       register file against each lane. It fails if a register group matches nothing or a path is
-       not timed for setup or hold.
+       register file against each lane. It fails if a register group matches nothing, if a path is
+       not timed for setup or hold, and if any of these paths has negative setup or hold slack at
+       any corner, since a read, bypass included, must complete in one cycle.
    * - ``path-classes``
      - ``scripts/path_classes.tcl``, ``scripts/path_classes.py``
      - Worst setup and hold slack at SS, TT and FF of each path class (register to register, each
@@ -75,8 +76,8 @@ layout.
        any of the sign-off's power figures.
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py``
-     - Utilization, outline, keep-outs, macro orientation, pin sides and order, chains and
-       routing layers of the placed DEF.
+     - Utilization, outline, keep-outs, macros inside the core and their orientation, pin sides
+       and order, chains and routing layers of the placed DEF.
 
 Flat timing across a hierarchy, which the requirements ask of a hierarchical design, does not
 apply here, since the block is one level.

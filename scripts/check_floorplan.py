@@ -336,6 +336,15 @@ def check_macros(report, design, masters, core):
     fixed = all(components[name]["status"] == "FIXED" for name in srams + stores)
     report.check("macros fixed", fixed, "all FIXED" if fixed else "some macros may move")
 
+    outside = [name for name in srams + stores
+               if boxes[name][0] < core[0] or boxes[name][1] < core[1]
+               or boxes[name][2] > core[2] or boxes[name][3] > core[3]]
+    report.check("macros in core", not outside,
+                 f"all {len(boxes)} inside the core" if not outside else
+                 "outside the core: " + ", ".join(
+                     f"{unescape(name)} at {boxes[name][0] / dbu:.3f} {boxes[name][1] / dbu:.3f} to "
+                     f"{boxes[name][2] / dbu:.3f} {boxes[name][3] / dbu:.3f} um" for name in outside))
+
     tolerance = round(0.05 * dbu)
     south = all(abs(boxes[name][1] - core[1]) <= tolerance for name in srams + stores)
     east = boxes[srams[-1]][2] == core[2]

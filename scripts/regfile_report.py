@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prints the register-file report from the timer's tables of each corner."""
+"""Prints the register-file report from the timer's tables of each corner, and fails on negative slack."""
 
 import argparse
 import sys
@@ -13,6 +13,8 @@ UNITS = [
     ("shared", "shared by several units"),
     ("unassigned", "feeding no register data input"),
 ]
+
+PATHS = [("read", "setup"), ("bypass", "setup"), ("read", "hold"), ("bypass", "hold")]
 
 
 class ReadError(Exception):
@@ -78,11 +80,21 @@ def main():
     lines.append(f"register file over both lanes {register_file / lanes:.2f} "
                  f"({register_file:.1f} um2 against {lanes:.1f} um2)")
 
+    # A read, bypass included, must complete in one cycle, and no path may break hold.
+    negative = []
+    for corner in CORNERS:
+        for port, lane, *slacks in tables[corner][1]:
+            for (path, check), slack in zip(PATHS, slacks):
+                if slack < 0:
+                    negative.append(f"FAIL regfile slack: port {port} {path} {check} {slack:.1f} ps at {corner}")
+    lines.append("")
+    lines += negative or ["PASS regfile slack: every read and bypass path meets setup and hold at every corner"]
+
     text = "\n".join(lines) + "\n"
     with open(arguments.report, "w") as handle:
         handle.write(text)
     print(text, end="")
-    return 0
+    return 1 if negative else 0
 
 
 if __name__ == "__main__":
