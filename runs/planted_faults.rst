@@ -6,13 +6,15 @@ sign-off*, section Failing on bad inputs). The sign-off's fault check now repeat
 that includes it. Each ``[[fault]]`` entry of the sign-off configuration plants one mistake in a
 copy of the project and its build, and the entry passes only if its command passes on a clean copy,
 fails on the planted one and prints the expected text. The RTL, flow and constraint faults are
-patches in ``tests/faults/``. The layout faults are edits of the copy's placed netlist or DEF by
-``tests/faults/plant.py``, since the layout itself would take far too long to rebuild.
+patches in ``tests/faults/``. The layout and hand-off faults are edits of the copy's placed
+netlist or DEF, or of its hand-off views, by ``tests/faults/plant.py``, since the layout itself
+would take far too long to rebuild.
 
 The layout commands name the placed DEF (or the routed database) with make's ``-o``. The stage
 hashes hold absolute paths, so in the copy they would otherwise start the layout again from
 synthesis. The hand-off SDC rule is forced with ``-B`` because its target is a file, and its router
-session is held to four threads.
+session is held to four threads. The hand-off view checks have no prerequisites and read
+``build/handoff`` as it stands.
 
 
 Faults
@@ -85,9 +87,68 @@ Faults
      - the writer puts the comments in place of the line above ``set_case_analysis``, which
        drops the driving cell of ``tone_in_symbol[0]``
      - ``FAIL constraints: 1189 lines read back, 1190 written``
+   * - ``store_at_origin``
+     - ``check-floorplan``
+     - the channel store left by macro placement at the die's origin, fixed
+     - ``FAIL macros in core: outside the core: u_chan_store.u_ram at 0.000 0.000 to 16.720
+       21.600 um``, with the row edge and macro gap rules
+   * - ``setup_uncertainty_typo``
+     - ``regfile-report``
+     - the setup uncertainty of ``clk`` written as 300 ps in place of 30
+     - ``FAIL regfile slack: port 1 read setup -113.4 ps at SS`` and five more paths at SS
+   * - ``lef_pins_swapped``
+     - ``check-handoff-lef``
+     - ``apb_ready`` and ``apb_slverr`` in each other's places in the hand-off LEF
+     - ``FAIL west order: out of order: apb_slverr before apb_ready``
+   * - ``pin_order_stale``
+     - ``check-handoff-lef``
+     - the hand-off pin-order file with ``tone_in_valid`` and ``tone_in_ready`` swapped
+     - ``FAIL pin-order file: build/handoff/slic_pin_order.txt differs from flow/pin_order.txt``
+   * - ``spef_net_lost``
+     - ``check-handoff-netlist``
+     - the ``D_NET`` of ``tone_in_valid`` taken out of the slow SPEF
+     - ``FAIL slic_slow.spef nets: 45441 nets, 45442 with a wire in the netlist, missing
+       tone_in_valid``
 
 The ready bits fault is one that only four states show. With it, the sign-off's own bench, which
 runs in two states and starts every register at 0, passed all 13 of its items.
+
+The last five were planted on the views of route-5.
+
+
+Macros inside the core and the register-file slack bar
+------------------------------------------------------
+
+When the first faults were planted, two rules were missing. The floorplan check had no rule that
+every macro lies inside the core, so an SRAM moved off the outline was caught only through the
+row edge and gap rules. The register-file report printed its slack and never failed on it,
+although the specification requires a read, bypass included, to complete in one cycle.
+
+The floorplan check now fails when any of the seven macros reaches outside the core, which it
+takes as the bounding box of the rows. The register-file report now fails when any read or
+bypass path has negative setup slack, or any of them negative hold slack, at SS, TT or FF. Both
+pass on the placed views of route-5, whose worst register-file slack at SS is +156.6 ps (read,
+port 1, placement estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bad input
+     - Before
+     - After
+   * - channel store fixed at the origin (``store_at_origin``)
+     - ``FAIL SRAM row edges`` and ``FAIL macro gap``
+     - the same, and ``FAIL macros in core``
+   * - channel store moved 98 um west, off the outline
+     - ``FAIL macro gap: 98.080 um after u_chan_store.u_ram``
+     - the same, and ``FAIL macros in core: ... at -20.000 2.160 to -3.280 23.760 um``
+   * - ``clk`` setup uncertainty of 300 ps (``setup_uncertainty_typo``)
+     - report printed with -113.4 ps on the port 1 read at SS, exit 0
+     - six paths listed as ``FAIL regfile slack``, exit 1
+   * - the placed timer table at FF with the port 3 bypass hold set to -2.5 ps by hand
+     - report printed, exit 0
+     - ``FAIL regfile slack: port 3 bypass hold -2.5 ps at FF``, exit 1
 
 
 A gap in the SDC read-back
@@ -132,23 +193,52 @@ A missing reference file ends the read-back with an error.
 Time
 ----
 
-``signoff run signoff/slic.toml --only faults -j 1`` took 104 s for the thirteen faults, each
-command between 1 and 12 s, the rest being the copies. No fault is marked ``release``, so a release
-run plants the same thirteen and its fault check should take about as long. A release run can't be
-limited to one check, so that was not timed. The copies hold the built files under 1 MB and the
-files that the entries name in ``needs``: the placed netlist and DEF, the synthesized netlist, the
-routed database and the slow SPEF.
+``signoff run signoff/slic.toml --only faults -j 1`` took 160 and 167 s in two runs for the
+eighteen faults on route-5, each command between 1 and 15 s, the rest being the copies. No fault
+is marked ``release``, so a release run plants the same eighteen and its fault check should take
+about as long. A release run can't be limited to one check, so that was not timed. The copies hold the
+built files under 1 MB and the files that the entries name in ``needs``: the placed netlist and
+DEF, the synthesized netlist, the routed database and DEF, the hand-off netlist and the SPEF of
+each corner.
 
 
 Not covered
 -----------
 
-The layout faults are planted in the placed views of route-4 only. No fault was planted in the
-routed views that ``make checks-final`` checks, nor in a database for the timer's reports, and
-``final-report`` has no planted fault, since it needs a sign-off report of the same layout. The
-fault copies take the working tree as it stands, uncommitted edits included.
+The layout faults of the fault check are planted in the placed views, and its hand-off faults
+in the LEF, pin-order file and SPEF. None is planted in the routed views that ``make
+checks-final`` checks. The fault copies take the working tree as it stands, uncommitted edits
+included.
 
-The floorplan check has no rule that every macro lies inside the core. An SRAM moved off the
-outline is caught only through the edge and gap rules (the channel store moved 98 um west gave
-``FAIL macro gap: 98.080 um after u_chan_store.u_ram without a placement blockage``). The
-register-file report has no slack bar, so a slower read path is reported but does not fail.
+``final-report`` and the timing-model part of ``check-handoff`` read tables from the sign-off's
+output folder, such as ``power/instances.tsv`` and ``timing/func/SS/sta.tsv``. The sign-off's
+fault copies keep only ``report.json`` of such a folder. A probe entry that named these files in ``needs`` found none of them in its copy, so
+these two checks have no entry and are not repeated on sign-off runs. Their faults were planted
+by hand instead, with ``tests/faults/plant.py`` in a scratch copy of the route-5 views, and each
+check was run on the damaged file and on the clean one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Planted
+     - Target
+     - Result
+   * - ``scan_input_cut``: the scan input of
+       ``u_apb_config.g_staging[3].mask[2][5]$_DFFE_PP_`` on chain 7 tied low in the routed
+       netlist
+     - ``final-report``
+     - ``ERROR final report: chain 7: u_apb_config.g_staging[3].mask[0][5]$_DFFE_PP_ reaches
+       nothing``, clean run passed
+   * - ``filler_removed_after_signoff``: the first decap taken out of the routed DEF after the
+       sign-off
+     - ``final-report``
+     - ``ERROR final report: build/signoff/slic/report.json is of another layout``, clean run
+       passed
+   * - ``liberty_fast_as_slow``: the slow timing model a copy of the fast one
+     - ``check-handoff-liberty-slow``
+     - every interface failed at SS, with 724 port checks off the sign-off (for example
+       ``FAIL SS tone output setup: no port compared``), clean run passed
+
+``check-handoff-sdc`` and ``handoff-budgets`` have no planted fault. The first only shows the
+outcome that the hand-off SDC rule logged, which the two SDC writer faults exercise.

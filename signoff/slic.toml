@@ -187,3 +187,44 @@ patch = "tests/faults/sdc_line_overwritten.patch"
 command = "make -B -o build/layout/final.odb -o build/handoff/slic_slow.spef build/handoff/slic_func.sdc LAYOUT_THREADS=4"
 says = "FAIL constraints"
 needs = ["build/layout/final.odb", "build/handoff/slic_slow.spef"]
+
+[[fault]]
+name = "store_at_origin"
+build = "python3 tests/faults/plant.py store_at_origin"
+command = "make -o build/layout/placed.def check-floorplan"
+says = "FAIL macros in core"
+needs = ["build/layout/placed.def", "build/synth/slic.v"]
+
+[[fault]]
+name = "setup_uncertainty_typo"
+patch = "tests/faults/setup_uncertainty_typo.patch"
+command = "make -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
+says = "FAIL regfile slack"
+needs = ["build/layout/placed.def"]
+
+# Hand-off views
+# The view checks have no prerequisites, so they read build/handoff as it stands.
+[[fault]]
+name = "lef_pins_swapped"
+build = "python3 tests/faults/plant.py lef_pins_swapped"
+command = "make check-handoff-lef"
+says = "FAIL west order"
+needs = ["build/handoff/slic.v"]
+
+[[fault]]
+name = "pin_order_stale"
+build = "python3 tests/faults/plant.py pin_order_stale"
+command = "make check-handoff-lef"
+says = "differs from flow/pin_order.txt"
+needs = ["build/handoff/slic.v"]
+
+[[fault]]
+name = "spef_net_lost"
+build = "python3 tests/faults/plant.py spef_net_lost"
+command = "make check-handoff-netlist"
+says = "FAIL slic_slow.spef nets"
+needs = ["build/handoff/slic.v", "build/handoff/slic_slow.spef", "build/handoff/slic_typical.spef",
+         "build/handoff/slic_fast.spef", "build/layout/final.def"]
+
+# final-report and the timing-model part of check-handoff read the sign-off's tables, and the fault
+# copies hold only report.json of a sign-off output folder, so they have no entry here.

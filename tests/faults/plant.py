@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Deliberate test bugs: plants one named fault in the placed views of a copy of the build."""
+"""Deliberate test bugs: plants one named fault in the placed, routed or hand-off views of a copy of
+the build."""
 
 import argparse
 import os
@@ -8,6 +9,9 @@ import sys
 
 NETLIST = "build/layout/placed.v"
 DEF = "build/layout/placed.def"
+FINAL_NETLIST = "build/layout/final.v"
+FINAL_DEF = "build/layout/final.def"
+HANDOFF = "build/handoff/slic"
 SL_LEF = "platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 
 
@@ -31,7 +35,7 @@ def instance_span(text, name):
     """Start and end of one instance statement, found by its escaped name."""
     found = list(re.finditer(rf"^\s*\w+ \\{re.escape(name)} +\(.*?\);", text, re.M | re.S))
     if len(found) != 1:
-        raise PlantError(f"{len(found)} instances named {name} in {NETLIST}")
+        raise PlantError(f"{len(found)} instances named {name} in the netlist")
     return found[0].span()
 
 
@@ -79,7 +83,7 @@ def scan_flop_skipped():
 def replace_once(text, pattern, replacement, what):
     text, count = re.subn(pattern, replacement, text, flags=re.M)
     if count != 1:
-        raise PlantError(f"{what}: {count} matches in {DEF}")
+        raise PlantError(f"{what}: {count} matches")
     return text
 
 
@@ -139,8 +143,86 @@ def regfile_entry_cut():
     write(DEF, text)
 
 
+def store_at_origin():
+    """Macro placement misses the channel store, which stays fixed at the die's origin, outside
+    the core."""
+    text = read(DEF)
+    text = replace_once(text, r"^(\s*- u_chan_store\.u_ram fakeram7_128x64 \+ FIXED )\( \d+ \d+ \) N ;",
+                        r"\1( 0 0 ) N ;", "u_chan_store placed N")
+    write(DEF, text)
+
+
+# Routed views
+
+def scan_input_cut():
+    """An edit of the routed netlist leaves one flop of chain 7 with its scan input tied low, so
+    the chain ends at the flop before it."""
+    text = read(FINAL_NETLIST)
+    text = connect(text, "u_apb_config.g_staging[3].mask[2][5]$_DFFE_PP_", "SI", "1'b0")
+    write(FINAL_NETLIST, text)
+
+
+def filler_removed_after_signoff():
+    """A fill edit after the sign-off takes the first decap out of the routed DEF, so the
+    sign-off's power report is of another layout than the one handed off."""
+    text = read(FINAL_DEF)
+    decap = re.search(r"^\s*- (FILLER\S*) DECAP\S+ [^;]*;\n", text, re.M)
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    if not decap or not count:
+        raise PlantError(f"no decap filler or no COMPONENTS count in {FINAL_DEF}")
+    text = text[:decap.start()] + text[decap.end():]
+    text = replace_once(text, r"^COMPONENTS \d+ ;", f"COMPONENTS {int(count.group(1)) - 1} ;", "COMPONENTS line")
+    write(FINAL_DEF, text)
+
+
+# Hand-off views
+
+def lef_pins_swapped():
+    """The abstract puts apb_ready where apb_slverr belongs on the west edge and the other way
+    round."""
+    path = f"{HANDOFF}.lef"
+    text = read(path)
+    ports = {}
+    for pin in ("apb_ready", "apb_slverr"):
+        found = re.findall(rf"^  PIN {re.escape(pin)}\n.*?^    PORT\n(.*?)^    END\n", text, re.M | re.S)
+        if len(found) != 1:
+            raise PlantError(f"pin {pin}: {len(found)} ports in {path}")
+        ports[pin] = found[0]
+    for pin, other in (("apb_ready", "apb_slverr"), ("apb_slverr", "apb_ready")):
+        text = replace_once(text, rf"^(  PIN {re.escape(pin)}\n(?s:.*?)^    PORT\n)(?s:.*?)(^    END\n)",
+                            lambda match: match.group(1) + ports[other] + match.group(2), f"pin {pin}")
+    write(path, text)
+
+
+def pin_order_stale():
+    """The hand-off carries a pin-order file with tone_in_valid and tone_in_ready in each other's
+    places."""
+    path = f"{HANDOFF}_pin_order.txt"
+    text = read(path)
+    text = replace_once(text, r"^tone_in_valid\ntone_in_ready$", "tone_in_ready\ntone_in_valid", "tone_in_valid line")
+    write(path, text)
+
+
+def spef_net_lost():
+    """The slow corner's parasitics lose the net of tone_in_valid."""
+    path = f"{HANDOFF}_slow.spef"
+    text = read(path)
+    number = re.findall(r"^(\*\d+) tone_in_valid$", text, re.M)
+    if len(number) != 1:
+        raise PlantError(f"{len(number)} name map entries of tone_in_valid in {path}")
+    text = replace_once(text, rf"^\*D_NET {re.escape(number[0])} (?s:.*?)^\*END\n\n?", "", "D_NET of tone_in_valid")
+    write(path, text)
+
+
+def liberty_fast_as_slow():
+    """The hand-off's slow timing model is a copy of the fast one."""
+    write(f"{HANDOFF}_slow.lib", read(f"{HANDOFF}_fast.lib"))
+
+
 FAULTS = {function.__name__: function for function in
-          (scan_gate_tied, scan_flop_skipped, sram_turned, pins_swapped, slvt_library, regfile_entry_cut)}
+          (scan_gate_tied, scan_flop_skipped, sram_turned, pins_swapped, slvt_library, regfile_entry_cut,
+           store_at_origin, scan_input_cut, filler_removed_after_signoff, lef_pins_swapped, pin_order_stale,
+           spef_net_lost, liberty_fast_as_slow)}
 
 
 def main():
