@@ -47,3 +47,75 @@ Three survivors remain, and we could not find a port behaviour that they change 
 These are arguments, not proofs. A random-traffic run of 150,000 cycles that compared the port
 outputs of each mutant with the design (a scratch bench, not kept in the project) saw no
 difference for 2 and 95 over 22 seeds and for 25 over 4 seeds, while 103 and 29 differed.
+
+Both draws were run again after the config_edge run joined the bench, with the same verdicts for
+every mutant (29 of 30 and 19 of 20 for seed 1, 29 of 30 and 20 of 20 for seed 2, the same
+survivors). That run checks configuration timing, which none of the three survivors touches.
+
+
+Proofs
+------
+
+``scripts/mutant_proof.py`` tries to prove each survivor equal to the design. It copies the RTL
+that ``design.json`` lists, writes the sign-off's change into the copy at the line that the
+mutant check gives, and reads both versions with the same cut. Instances outside the part around
+the mutant are cut away, so their outputs become inputs that both copies share, and their inputs
+become outputs that are compared. The pool cut keeps the core-reset synchroniser,
+``tone_ingress``, ``tone_buffer`` and ``read_control``. The core cut keeps every ``clk`` unit and
+leaves out only the APB side. The SRAM macros are cut at their pins in the same way, so their
+addresses, enables and write data are compared and their read data are shared. A proof over a
+cut holds for any behaviour of what was cut away, which is more than the block needs, while a
+difference may need inputs that the rest of the block never gives.
+
+Each flip-flop behind a clock gate is clocked from the gate's clock with the gate's enable, which
+holds ``scan_en`` at 0. Both copies start from zeros, so the synchroniser keeps the core in reset
+for the first two cycles and every trace starts with a reset. Undefined values (an index out of
+range) are 0 in both copies. The miter of the two copies then goes to ABC as an AIG, first
+through ``dprove`` and then through ``pdr`` with a limit of 900 seconds, and when neither
+answers, through a bounded search with ``bmc3`` under the same limit. Mutant 25, whose miter is
+nearly six times larger, was run with a limit of 300 seconds (``--seconds 300``), which stops the
+unbounded step as a whole after 1,200 seconds.
+
+The flow was seen to fail on a bad input. On the pool cut, ``dprove`` finds mutant 103, which
+the late-channel run catches, different eight cycles after the start, and it proves the unchanged
+design equal to itself in under a minute. The proofs of the three
+survivors did not finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Draw
+     - Cut
+     - Unbounded proof
+     - Bounded search from reset
+   * - 2
+     - seed 1
+     - pool, 2,460 flip-flops in the miter
+     - ``dprove`` undecided after 215 s, ``pdr`` undecided in frame 12 after 900 s
+     - no difference in 13 cycles, ``bmc3`` stopped at 900 s
+   * - 95
+     - seed 1
+     - pool, 2,459 flip-flops in the miter
+     - ``dprove`` undecided after 215 s, ``pdr`` undecided in frame 12 after 900 s
+     - no difference in 13 cycles, ``bmc3`` stopped at 900 s
+   * - 25
+     - seed 2
+     - core, 14,128 flip-flops in the miter
+     - ``dprove`` stopped at 1,200 s without an answer, ``pdr`` not reached
+     - no difference in 11 cycles, ``bmc3`` stopped at 300 s (19 cycles in ``dprove``'s own check)
+
+So 2, 95 and 25 stay open, each with its argument above. The bounded searches reach only a few
+cycles past the reset, which is far short of the 1,536 cycles that the writer needs to fill the
+pool, so they add little to the random-traffic runs. For mutant 2 we also checked by hand the
+condition under which the change can act at all, the reader claiming the writer's SRAM while a
+word waits and no SRAM is free, on the design alone (about 350 flip-flops in its cone of influence).
+``pdr`` reached frame 11 in 600 seconds without an answer, and ``bmc3`` found no such state in
+19 cycles from reset. That check is not kept. A proof of these mutants will need invariants of
+the pool written out by hand, such as that the SRAMs in use are exactly the chain from the
+reader's SRAM to the writer's.
+
+``scripts/formal.mk`` gives the proofs the make target ``mutant-proofs``, which CI does not run.
+Each proof writes its copies, logs and AIG under ``build/formal/mutant_N``. The target fails while
+any survivor is unproved, and also when mutant 103 is not found different or the unchanged design
+is not proved.
