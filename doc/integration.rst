@@ -2,11 +2,15 @@
 Upwelling-SLIC integration notes
 ================================
 
-Upwelling-SLIC is delivered to the modem as a hard macro, ``slic``, of 233.28 x 116.64 um. The
-Makefile builds the hand-off views from a clean checkout (``make handoff``) and writes them under
-``build/handoff/``. The block is signed off on the routed layout route-4, whose whole sign-off
-ends in ``SIGNOFF PASS``, and the figures below come from that run unless they name another (see
-*Upwelling-SLIC specification*, section Measured figures).
+Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um.
+It takes tones from the FFT and the interferer channel from the channel estimator on the north
+edge, sends the cleaned tones to the demodulator on the same edge, and is configured over APB from
+the west edge. Release 1.0 is the routed layout route-5, whose whole sign-off ends in
+``SIGNOFF PASS`` (30 checks passed, four not applicable). Every figure below comes from route-5,
+either from that sign-off or from the project's own reports on the same layout, and says which.
+The Makefile builds the hand-off views from a clean checkout (``make handoff``) and writes them
+under ``build/handoff/``. The design itself is described in *Upwelling-SLIC specification*, and
+what is seen at the ports and registers in *Upwelling-SLIC interface*.
 
 
 Hand-off views
@@ -44,9 +48,9 @@ Each SDC file holds one mode and reads on its own, with no variables and no othe
 written from the routed block with its SS parasitics, after the block's constraints have been read
 as the sign-off reads them, so every value is a number. The port delays of each clock count from
 its arrival at one register's clock pin (``-reference_pin``), the register nearest the mean arrival
-at SS, which is named as in ``slic.v``. The reasons for the exceptions are kept, as ``-comment`` or as a
-comment line above the case analysis. Before hand-off each file is read back on the routed block,
-and it must give the same clocks, the same port delays and the same worst setup slack at SS,
+at SS, which is named as in ``slic.v``. The reasons for the exceptions are kept, as ``-comment`` or
+as a comment line above the case analysis. Before hand-off each file is read back on the routed
+block, and it must give the same clocks, the same port delays and the same worst setup slack at SS,
 within 1 ps, as the block's own constraints. Written out again by the timer, it must also give
 exactly the lines that were written from the block's own constraints, comments aside, so that a
 damaged line off the worst path is caught as well.
@@ -63,7 +67,7 @@ Checks of the views
 
 ``make check-handoff`` reads the views as the chip will and compares them with the design's own
 files, the routed layout and the sign-off. ``make signoff`` runs it after the views are written.
-Every part runs, and any failure fails the target.
+Every part runs, and any failure fails the target. On the views of route-5 every item passes.
 
 .. list-table::
    :header-rows: 1
@@ -100,19 +104,69 @@ arrivals cannot show there. The arrival step therefore fails if a clock reaches 
 no later than the block's clock pin.
 
 
-Placement and pins
-==================
+Outline and pins
+================
 
-The macro is a 2:1 rectangle of 233.28 x 116.64 um (27,210 um2). Its north edge abuts the FFT,
-the channel estimator and the demodulator. From west to east it carries ``tone_out_*``,
-``chan_in_*`` and ``tone_in_*``, 286 pins on M5 spread evenly over the core's width at about
-0.80 um pitch, each group in the port order of *Upwelling-SLIC interface* with buses in ascending
-bit order. The west edge carries scan, APB, the clocks and the resets, 102 pins on M4 at about
-1.10 um pitch. Each pin sits on a routing track of its layer. The pin-order file gives the exact
-order on both edges, and once issued it does not change.
+The macro is a 2:1 rectangle of 233.28 x 116.64 um (27,210 um2), with its origin at the south-west
+corner. Its north edge abuts the FFT, the channel estimator and the demodulator. The west edge
+carries scan, APB, the clocks and the resets. The east and south edges have no pins. The table
+lists the groups from west to east on the north edge and from south to north on the west edge. Each
+pin is a shape of 0.024 x 0.4 um on a routing track, reaching 0.4 um into the die, and the
+pin-order file gives the exact order on both edges. Once issued that order does not change, because
+the neighbors' own pins follow it.
+
+.. list-table:: Signal pins of ``slic.lef`` on route-5
+   :header-rows: 1
+   :widths: 26 10 10 10 44
+
+   * - Group
+     - Edge
+     - Layer
+     - Pins
+     - Span along the edge
+   * - ``tone_out_*``
+     - north
+     - M5
+     - 106
+     - x = 2.544 to 86.592 um
+   * - ``chan_in_*``
+     - north
+     - M5
+     - 74
+     - x = 87.408 to 145.824 um
+   * - ``tone_in_*``
+     - north
+     - M5
+     - 106
+     - x = 146.640 to 230.688 um
+   * - ``scan_out``, ``scan_in``, ``scan_en``
+     - west
+     - M4
+     - 17
+     - y = 2.688 to 20.304 um
+   * - ``apb_slverr``, ``apb_ready``, ``apb_rdata``
+     - west
+     - M4
+     - 34
+     - y = 21.408 to 57.744 um
+   * - ``rst_n``, ``clk``, ``presetn``, ``pclk``
+     - west
+     - M4
+     - 4
+     - y = 58.848 to 62.160 um
+   * - ``apb_wdata``, ``apb_write``, ``apb_enable``, ``apb_sel``, ``apb_addr``
+     - west
+     - M4
+     - 47
+     - y = 63.216 to 113.904 um
+
+The 286 north pins sit at a pitch of about 0.80 um and the 102 west pins at about 1.10 um. Within
+each stream group the order is that of *Upwelling-SLIC interface*, section Ports, with buses in
+ascending bit order. ``VDD`` and ``VSS`` are pins on M9 (section Power grid connection).
 
 Signals inside the macro use M2 to M7, and M8 and M9 carry its power mesh. The abstract blocks
-every layer over the whole die, so the chip cannot route over the macro.
+every layer from M1 to M9 over the whole die, so the chip cannot route over the macro on those
+layers.
 
 
 Boundary timing
@@ -128,7 +182,7 @@ must meet the same figure on its side.
 
    * - Ports
      - Clock
-     - Outside budget
+     - Outside budget in ``func``
    * - ``tone_in_*``
      - ``clk``
      - 450 ps
@@ -146,30 +200,32 @@ must meet the same figure on its side.
      - 4 ns
    * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - 4 ns in ``shift``, 400 ps in ``func``
+     - 400 ps
 
-The constraints assume ``BUFx2_ASAP7_75t_L`` driving each input and clock, and 4 fF on each
-output. The block times ``clk`` at 1.0 ns and ``pclk`` at 10 ns in ``func``, and both at 10 ns in
-``shift``. The two clocks are asynchronous, and the block synchronises the signals that cross
-between them. ``rst_n`` and ``presetn`` are asynchronous at the pins and need no timing from the
-chip. Inside the block their path to the synchroniser is bounded to 1 ns.
+The block times ``clk`` at 1.0 ns and ``pclk`` at 10 ns in ``func``, and both at 10 ns in
+``shift``, where every stream and scan port on ``clk`` gets 4 ns. The constraints assume
+``BUFx2_ASAP7_75t_L`` driving each input and clock, and 4 fF on each output. The two clocks are
+asynchronous, and the block synchronises the signals that cross between them. ``rst_n`` and
+``presetn`` are asynchronous at the pins and need no timing from the chip. Inside the block their
+path to the synchroniser is bounded to 1 ns.
 
-On route-4 the port registers see the clock within 19.2 ps of its mean arrival. The mean
-latency at SS was last recorded on route-3, at 288 ps. The timing models carry the block's clock
-latencies.
-
+Note that ``apb_rdata`` also depends on ``apb_addr`` and ``apb_write`` within the cycle, so a read
+of the chip's APB master passes through the block from its input budget into its output budget.
+On route-5 the sign-off gives this path (``apb_addr[4]`` to ``apb_rdata[1]``) 1.48 ns of setup
+slack at SS between the two 4 ns budgets, and it sets the worst setup slack of the APB outputs.
 
 Port delays against the clock pins
-==================================
+----------------------------------
 
 The hand-off SDC counts the port delays of each clock from the clock pin of one register inside
 the block (``-reference_pin``). On route-5 these are ``u_tone_ingress.length_q[1]$_DFF_P_/CLK``
 for ``clk`` and ``u_apb_config.u_config_commit.committed_mask[74]$_DFF_P_/CLK`` for ``pclk``. A
-chip timer that reads the block's netlist and SPEF finds these pins, and the port delays keep their
-meaning. With the Liberty models the pins do not exist, so the chip budgets against the clock at the block's own
-``clk`` and ``pclk`` pins instead. That clock reaches the reference register later by the block's
-clock latency ``L``, which we take from the pin (driven by ``BUFx2_ASAP7_75t_L``, as the
-constraints assume) to the reference pin, with the block's 5% on-chip variation.
+chip timer that reads the block's netlist and SPEF finds these pins, and the port delays keep
+their meaning. With the Liberty models the pins do not exist, so the chip budgets against the
+clock at the block's own ``clk`` and ``pclk`` pins instead. That clock reaches the reference
+register later by the block's clock latency ``L``, which we take from the pin (driven by
+``BUFx2_ASAP7_75t_L``, as the constraints assume) to the reference pin, with the block's 5%
+on-chip variation.
 
 The block's sign-off takes the late arrival at the reference pin for setup checks and the early
 arrival for hold checks, on inputs and outputs alike. The same port delays against the clock pin
@@ -263,11 +319,16 @@ For example, at SS the FFT's tone words must reach the ``tone_in_*`` pins no lat
 after the ``clk`` edge at the block's pin and must hold until 243.7 ps after it. The FFT
 captures ``tone_in_ready`` with an output delay of 169.7 ps, so the block must drive it within
 830.3 ps of the edge at its pin, and the min delay of -243.7 ps means that it must not change
-before 243.7 ps after that edge. The figures come from route-5 and are renewed from the final
-layout by ``make handoff-budgets``, which times the routed block at each corner with the hand-off
-SPEF. Each arrival at a reference pin is read from a path in that clock's own group, because the
-register's worst path can be a crossing into the other clock. Such a path is bounded with
-``set_max_delay -ignore_clock_latency`` and counts no clock latency at all.
+before 243.7 ps after that edge. The scan ports follow the same rule with their own budgets.
+In ``func`` the ``clk`` scan inputs and ``scan_en`` have the figures of ``tone_out_ready`` and the
+``clk`` scan outputs those of ``tone_out_*``, and ``scan_in[7]`` and ``scan_out[7]`` have those of
+APB. In ``shift`` the 4 ns budget takes the place of the ``func`` budget, with the same ``L``.
+
+The figures are renewed from the final layout by ``make handoff-budgets``, which times the routed
+block at each corner with the hand-off SPEF. Each arrival at a reference pin is read from a path
+in that clock's own group, because the register's worst path can be a crossing into the other
+clock. Such a path is bounded with ``set_max_delay -ignore_clock_latency`` and counts no clock
+latency at all.
 
 Timers differ in which arrival they take at the reference pin. One that treats the reference pin
 as the capturing clock of an output takes its early arrival for setup and its late arrival for
@@ -280,10 +341,10 @@ own cells, or the models show the outputs about 20 ps better than they are at SS
 the slack at every port with the sign-off. The routed block is timed the same way, with the
 port delays counted from the clock's source, and stands in where the sign-off lists another
 start point for an input. The SPEF is the sign-off's own extraction. On route-5, wherever the
-sign-off reports a port's own path, the routed block agrees with it within 0.4 ps at SS and 1.5 ps
-at TT and FF, but for two larger differences, which are both understood. The small spread at TT and
-FF comes from the sign-off, which picks the reference registers again at each corner, while the
-hand-off SDC keeps those of SS.
+sign-off reports a port's own path, the routed block agrees with it within 0.4 ps at SS and
+1.5 ps at TT and FF, but for two larger differences, which are both understood. The small spread
+at TT and FF comes from the sign-off, which picks the reference registers again at each corner,
+while the hand-off SDC keeps those of SS.
 
 * The router's timer, which writes the models, counts the inputs of a gate that carry one signal
   as switching together, and OpenROAD's timer, which the sign-off runs, does not. On
@@ -304,14 +365,141 @@ the sign-off would hide a miss from the chip, so the chip should keep 10 ps of h
 ``tone_in_*``, ``chan_in_*`` and ``scan_in`` pins where it times the block with the models, or
 time it with the netlist and SPEF.
 
-Clocks and resets
-=================
+Slack at the ports
+------------------
 
-Both clocks must run whenever a reset is applied and whenever configuration is committed,
-because the resets are synchronised and the commit is a handshake between the domains.
-``rst_n`` and ``presetn`` are active low and may be asserted and released at any time, in
-mid-traffic too. Their minimum widths, the power-up sequence, the windows in edges and what each
-reset alone does are given in *Upwelling-SLIC interface*, section Resets.
+The block meets its budgets with the worst slack below, from the sign-off's timing of route-5 in
+mode ``func``. An input counts here where the worst path into a register starts at it, and an
+output where the worst path ends at it.
+
+.. list-table:: Worst slack at the ports on route-5, sign-off, ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - tone inputs to registers
+     - 154.4
+     - 39.4
+     - 20.7
+   * - channel inputs to registers
+     - 143.0
+     - 42.7
+     - 19.2
+   * - ``tone_out_ready`` to registers
+     - 263.3
+     - 49.9
+     - 22.1
+   * - registers to ``tone_out_*``
+     - 219.7
+     - 84.5
+     - 39.8
+   * - registers to ``tone_in_ready``
+     - 209.3
+     - 203.7
+     - 117.4
+   * - registers to ``chan_in_ready``
+     - 206.3
+     - 186.9
+     - 92.1
+   * - APB inputs to registers
+     - 5,318.4
+     - 42.4
+     - 17.5
+   * - APB outputs
+     - 1,476.7
+     - 91.3
+     - 41.8
+   * - scan inputs to registers
+     - 382.2
+     - 26.9
+     - 13.0
+   * - registers to scan outputs
+     - 416.0
+     - 85.2
+     - 40.3
+
+The reset pins have no hold check, and their paths to the synchronisers meet the 1 ns bound with
+936.5 ps (``rst_n``) and 953.9 ps (``presetn``) to spare at SS.
+
+
+Clocks
+======
+
+``clk`` and ``pclk`` enter on the west edge and each drives a tree of LVT buffers of its own.
+The seven SRAM clock pins hang on one driver of their own, fed from the ``clk`` tree, and they are
+clocked about 30 ps ahead of the registers on purpose, because their read data are the late side
+of their paths. The timing models carry the block's clock latencies.
+
+.. list-table:: Clock latency at the sinks on route-5, mode func, ps, min / mean / max
+   :header-rows: 1
+   :widths: 12 22 10 18 18 18
+
+   * - Clock
+     - Sinks
+     - Count
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - flip-flops
+     - 7,308
+     - 257.7 / 267.8 / 276.2
+     - 188.0 / 197.3 / 204.4
+     - 148.3 / 157.3 / 164.9
+   * - ``clk``
+     - SRAM clock pins
+     - 7
+     - 215.2 / 234.1 / 241.7
+     - 159.9 / 177.8 / 184.9
+     - 128.8 / 145.7 / 152.5
+   * - ``pclk``
+     - flip-flops
+     - 439
+     - 115.3 / 118.2 / 121.2
+     - 85.0 / 87.5 / 90.3
+     - 67.0 / 70.0 / 72.9
+
+The latencies run from the block's clock pin to each sink, midway between the early and the late
+arrival, as the project's final report on route-5 gives them with the hand-off SPEF. Their means
+equal the sign-off's clock arrivals at every corner. The skew among the ``clk`` flip-flops is
+therefore 18.5 ps at SS, 16.4 ps at TT and 16.6 ps at FF, and among the ``pclk`` flip-flops
+5.9 ps, 5.3 ps and 5.9 ps. The port budgets count from the mean, so the port registers must lie
+within 30 ps of it. The sign-off measured them at most 9.5 ps (SS), 8.8 ps (TT) and 8.6 ps (FF)
+from the mean on ``clk``, and at most 3.0 ps on ``pclk``. The clock-pin slew at TT is at most
+23.0 ps, against a limit of 60 ps.
+
+
+Resets and power-up
+===================
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and
+asynchronous at the pins. Each passes through a two-flop synchroniser and then resets its domain
+synchronously, so a reset needs its clock running, and no transfer is accepted on a port while the
+logic behind it is in reset. ``tone_in_ready``, ``chan_in_ready`` and ``tone_out_valid`` are low
+from the edge at which the core enters reset, and ``apb_ready`` is low while the APB logic is in
+reset. A reset may be asserted and released at any time, in mid-traffic too. To be sure of a
+reset, its pin must be held low for at least three cycles of its own clock (3 ns for ``rst_n`` in
+``func``, 30 ns for ``presetn``). What each reset alone does, and the windows in edges, are given
+in *Upwelling-SLIC interface*, section Resets.
+
+At power-up the chip must:
+
+#. bring up the supply with both resets low, and start both clocks,
+#. hold both resets low for at least three edges of each clock,
+#. release them in either order, after which the first stream transfer completes three or four
+   ``clk`` edges after ``rst_n`` rises, and the first APB access three or four ``pclk`` edges
+   after ``presetn`` rises,
+#. keep ``scan_en`` low for functional use,
+#. wait until COMMIT reads 0, then write the CARRIER registers and commit them.
+
+After a later reset of either domain, software again waits until COMMIT reads 0 before it writes
+the CARRIER registers. Cancellation is off until the first configuration is committed and taken by
+the core, so tones sent before that leave uncancelled. STATUS is valid within 12 ``pclk`` cycles
+after both resets end. Both clocks must also run whenever configuration is committed, because the
+commit is a handshake between the domains.
 
 
 Streams and software
@@ -321,36 +509,148 @@ The channel estimator sends one channel symbol for each tone symbol, in the same
 the same carrier and symbol tags, whether or not that symbol is to be cancelled. How far each
 stream may run ahead of the other, and what blocks them, is given in *Upwelling-SLIC interface*,
 section Flow between the streams. Software configures the block as given in the same document,
-section Registers, and waits until COMMIT reads 0 after either reset before it writes the CARRIER
-registers. PAIR_ERR and LEN_ERR in STATUS report streams that do not match or symbols of a wrong
-length.
+section Registers. PAIR_ERR and LEN_ERR in STATUS report streams that do not match or symbols of a
+wrong length.
 
 
 Power
 =====
 
-The macro has one supply pair, ``VDD`` and ``VSS``, whose pins are the vertical M9 straps, 1.6 um
-wide every 10.8 um. On the sustained workload at SS the block draws 71.6 mW (route-4, whole
-sign-off). The split was last recorded on route-3, which drew 71.5 mW, of which 57.8 mW in the
-SRAM macros and 13.7 mW in the standard cells. The macro figure includes the 6 mW for each tone
-SRAM and 2 mW for the channel store that the analysis assumes, and it rests on the SRAMs'
-typical-only models, so it is an estimate.
+The power below is that of the sustained workload (``test=workload`` of the testbench, 6,919 ns
+at 1.0 GHz), whose switching activity the sign-off's power check records from a run of the
+testbench on the routed netlist and applies to its 170,672 pins, all of which it annotates. The
+run has no cell delays, so glitch power is left out. The sign-off gives 71.6 mW at SS. The
+project's final report on route-5 applies the same activity at each corner with the hand-off
+SPEF, and at SS it agrees with the sign-off within 0.004%.
 
-The block holds its static IR drop within 12.6 mV, 2% of 0.63 V, on each rail at SS. On route-4
-the worst drop was 3.7 mV (0.58%), with the supply fed at the M9 pin shapes. The chip's bumps and
-its grid down to our pins are not modelled, and the drop there adds to ours, so the modem's own
-budget for the rail must leave room for both.
+.. list-table:: Power on the sustained workload on route-5, mW
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - SRAMs, internal (typical Liberty)
+     - 18.84
+     - 18.84
+     - 18.84
+   * - SRAMs, switching (typical Liberty)
+     - 0.04
+     - 0.04
+     - 0.04
+   * - SRAMs, leakage (typical Liberty)
+     - 0.90
+     - 0.90
+     - 0.90
+   * - SRAMs, fixed power of the specification
+     - 38.00
+     - 38.00
+     - 38.00
+   * - **SRAMs, all seven**
+     - **57.78**
+     - **57.78**
+     - **57.78**
+   * - standard cells, internal
+     - 8.44
+     - 9.91
+     - 13.14
+   * - standard cells, switching
+     - 4.83
+     - 6.23
+     - 8.06
+   * - standard cells, leakage
+     - 0.55
+     - 0.06
+     - 0.04
+   * - **standard cells**
+     - **13.81**
+     - **16.20**
+     - **21.24**
+   * - **block**
+     - **71.59**
+     - **73.98**
+     - **79.02**
+
+At SS the standard cells split into 2.65 mW in the clock network, 5.70 mW in the flip-flops and
+5.46 mW in combinational logic.
+
+The SRAM figure needs care. It is the SRAMs' typical Liberty power (19.8 mW) plus the
+specification's fixed 6 mW for each 256x128 SRAM and 2 mW for the 128x64 SRAM, which the sign-off
+adds on top. The SRAM row therefore reads 57.8 mW, where the specification's own figure for the
+seven SRAMs is 38 mW. A chip budget that takes the specification's figure as the SRAMs' whole
+power should use 51.8 mW for the block at SS. The SRAM models exist at the typical corner only,
+so the SRAM rows are the same at every corner and are estimates (section SRAM models).
+
+
+Power grid connection
+=====================
+
+The macro has one supply pair. Its pins are vertical straps on M9, 1.6 um wide, which run from
+y = 2.151 um to y = 114.489 um, so they stop 2.151 um short of the south and north edges.
+
+.. list-table:: Supply pins of ``slic.lef``
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - Net
+     - Layer
+     - Straps
+     - x of the strap's west edge
+   * - ``VDD``
+     - M9
+     - 21
+     - 8.34 um, then every 10.8 um up to 224.34 um
+   * - ``VSS``
+     - M9
+     - 21
+     - 5.74 um, then every 10.8 um up to 221.74 um
+
+Each ``VSS`` strap lies 2.6 um west of a ``VDD`` strap, with 1.0 um between them. The
+obstruction covers M9 over the whole die apart from the pin shapes, so the chip cannot reach the
+straps in M9 from outside the block. Its grid must come down onto them from the layer above
+(Pad in the ASAP7 technology LEF) through V9 vias, on every one of the 42 straps, with horizontal
+straps that cross the block at a pitch that the chip's own analysis sets.
+
+The sign-off analysed static IR drop at SS (0.63 V) with the power of each instance on the
+sustained workload, the SRAMs' fixed power included (71.6 mW), and with each net held ideally at
+its supply over all 21 of its M9 pin shapes.
+
+.. list-table:: Static IR drop on route-5, sign-off, SS
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Net
+     - Worst drop
+     - Mean drop
+     - Where
+   * - ``VDD``
+     - 3.07 mV (0.49%)
+     - 0.16 mV
+     - ``u_chan_store.u_ram`` at (86.44, 12.96) um
+   * - ``VSS``
+     - 3.68 mV (0.58%)
+     - 0.22 mV
+     - ``u_chan_store.u_ram`` at (86.44, 12.58) um
+
+The block's limit is 2% of 0.63 V, 12.6 mV on each rail, measured from its M9 pins. The drop in the
+chip's grid up to those pins, and along our straps between the chip's vias, was not analysed, and
+it adds to ours. If the modem holds the whole path from its bumps to our cells to the same 2%, its
+share on the worst rail is 8.9 mV at this workload. The analysis also reports the largest current
+in one grid segment (1.27 mA on ``VDD``, 0.83 mA on ``VSS``), which no check compares with a limit.
+Dynamic drop was not analysed.
 
 
 Test
 ====
 
 Full scan uses eight chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends of chain ``i``
-and ``scan_en`` as the shift enable. Shift runs at 100 MHz on both clocks.
+and ``scan_en`` as the shift enable. Shift runs at 100 MHz on both clocks, and ``scan_en`` opens
+every clock gate.
 
-.. list-table::
+.. list-table:: Scan chains of the route-5 netlist, traced from ``scan_in`` to ``scan_out``
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 14 18 52
 
    * - Chains
      - Clock
@@ -366,17 +666,66 @@ and ``scan_en`` as the shift enable. Shift runs at 100 MHz on both clocks.
      - the input delayed by 439 shifts, inverted
 
 The stitch runs from each flip-flop's inverted output to the next scan input, so a chain of odd
-length inverts. Each chain ends in a buffer of its own that drives its ``scan_out`` port. The
-lengths are those recorded on route-3. The netlist of route-4 has the same 7,747 flip-flops, and
-the scan shift check passed through all eight of its chains. The SRAMs are not scanned and lose
-their contents during a shift, so both resets are applied before the block returns to functional
-use.
+length inverts. Each chain ends in a buffer of its own that drives its ``scan_out`` port. Every
+one of the 7,747 flip-flops is on a chain.
+
+The SRAMs are not on the chains, and their enables are not gated by ``scan_en``. Each tone SRAM's
+chip and write enables come from the tone ingress's write-select register and, through a little
+logic, from the read control's registers. The channel store's come from the channel ingress's
+skid-buffer and fill state and from the channel loader's read request. All of these registers are
+on the chains. While the chains shift, those registers hold scan data, so any SRAM can be enabled
+and written at any address in any shift cycle. The SRAM contents must therefore be taken as lost
+after a shift, and both resets must be applied before the block returns to ``func``. The read data
+reach only the data inputs of flip-flops and the enables of clock gates, which shift overrides, so
+they cannot disturb the chains. The power drawn in shift was not measured.
+
+``make scan-sim`` traces the chains in the route-5 netlist and simulates it with the kit's cell
+models, without delays, and the SRAM models. It shifts each clock's chains on their own clock, with
+the other clock stopped and both resets inactive, and checks that 96 random bits leave every
+chain after exactly its length, inverted where the chain inverts. On route-5 it passes on all
+eight chains. The sign-off times mode ``shift`` with extracted parasitics, at +852.9 ps of setup
+slack at SS and +13.0 ps of hold at FF. Nothing here checks capture, a pattern set or fault
+coverage, the SRAMs' behaviour during shift, or shift with both clocks running together.
 
 
 SRAM models
 ===========
 
-The SRAM macros come with typical-only timing and power models. Sign-off derates their timing by
-10%. Every figure that depends on their timing or power is therefore an estimate. That covers the
-slack of paths to and from the SRAMs, the arcs of the timing models that pass through them, the
-macro power and with it the block's total power, and the IR drop.
+The SRAM macros come with typical-only timing and power models. The sign-off derates their
+timing by 10%. Every figure that depends on their timing or power is therefore an estimate:
+
+* the slack of paths to and from the SRAMs, and the timing models' arcs that pass through them,
+* the SRAMs' clock pins, whose load sets their latency,
+* the SRAM power, and with it the block's power at every corner,
+* the static IR drop, whose worst point lies at the channel store.
+
+The SRAMs are black boxes in the sign-off's DRC and LVS, which take them as their LEF pins.
+
+
+Runs behind these notes
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run on route-5
+     - Result
+   * - whole sign-off
+     - ``SIGNOFF PASS``, 30 checks passed. Frozen, antenna, rebuilt and levels do not apply
+       (the configuration freezes nothing, the kit has no antenna rules, no rebuilt view is
+       listed and no sub-block is hardened).
+   * - ``make checks-final`` on the final netlist and layout
+     - scan shift, four-state start in both release orders, the testbench's ten runs in four
+       states, SLVT share (1.3%), register-file slack and path classes all pass
+   * - ``make final-report``
+     - clock latencies, power per corner and scan chains, as quoted above
+   * - ``make check-handoff``, ``make handoff-budgets`` on the hand-off views
+     - every item passes, and the port delays are as quoted above
+
+Some checks are narrower than their names suggest. The sign-off's KLayout DRC deck ran on 58 of
+the die's 288 windows, and it leaves unjudged 79,213 markers in the 12 rules that stock ASAP7
+blocks break too. ASAP7 has no LVS deck, so the sign-off traced the GDS's metal and vias to the
+cells' pins and extracted no devices. Not run at all: a read of the GDS against the abstract, the
+timing models in mode ``shift``, electromigration against a limit, dynamic IR drop and power in
+``shift``.
