@@ -95,8 +95,8 @@ Units
 Kit cells and macros are instantiated only inside the wrappers ``clock_gate``, ``sync_cell``,
 ``tone_sram`` and ``chan_store``. Each SRAM wrapper holds its macro as ``u_ram``. The regions are
 where the floorplan plans each unit. They are not fenced, and the timing-driven placer decides
-where the cells go. In the routed block the logic sits west of the SRAM row as planned (see the
-layout picture of route-4 in the run records).
+where the cells go. On route-5 the logic sits west of the SRAM row as planned (see
+`Floorplan`_).
 
 
 Number formats
@@ -482,12 +482,137 @@ so ``6 * RF_DEPTH`` must be at least 29. Five entries would do, so every legal d
 tones a cycle.
 
 The read path (address register, decode, a 24-to-1 multiplexer, the bypass select and the wire to
-the lane register) must complete in one cycle and cannot be pipelined. On the routed block
-(route-4, extracted parasitics) its worst setup slack at SS is +145.5 ps on a read path (port 0,
-lane 0's combine read) and +207.4 ps on a bypass path (port 3). The record of route-4 gives SS
-only. On route-3 the worst was +405 ps at TT and +525 ps at FF. The register file takes
-1,066 um2 of placed cells against 2,551 um2 for both lanes (route-4). Hold slack on these paths
-was not reported separately.
+the lane register) must complete in one cycle and cannot be pipelined. The project's register-file
+report times the read path from each port's address register and the bypass path from the register
+file's staged writes, both on the routed block of route-5 with its extracted parasitics, in one
+timer session for each corner, and every read and bypass path meets setup and hold at every corner.
+Port 1, lane 1's combine read, is the worst at SS with +177.1 ps of setup slack, and it also has
+the least hold slack, +50.4 ps on its bypass path at FF.
+
+.. list-table:: Worst slack of the register-file read ports on route-5, mode func, ps
+   :header-rows: 1
+   :widths: 12 10 10 17 17 17 17
+
+   * - Corner
+     - Port
+     - Lane
+     - Read setup
+     - Bypass setup
+     - Read hold
+     - Bypass hold
+   * - SS
+     - 0
+     - 0
+     - 190.4
+     - 306.6
+     - 185.4
+     - 131.1
+   * - SS
+     - 1
+     - 1
+     - 177.1
+     - 251.8
+     - 182.7
+     - 115.6
+   * - SS
+     - 2
+     - 0
+     - 231.7
+     - 294.8
+     - 216.5
+     - 165.7
+   * - SS
+     - 3
+     - 1
+     - 230.0
+     - 283.2
+     - 181.1
+     - 124.1
+   * - TT
+     - 0
+     - 0
+     - 420.3
+     - 497.3
+     - 123.2
+     - 86.2
+   * - TT
+     - 1
+     - 1
+     - 398.7
+     - 456.6
+     - 121.4
+     - 75.1
+   * - TT
+     - 2
+     - 0
+     - 448.5
+     - 493.5
+     - 150.7
+     - 111.6
+   * - TT
+     - 3
+     - 1
+     - 446.8
+     - 490.6
+     - 121.4
+     - 80.1
+   * - FF
+     - 0
+     - 0
+     - 544.8
+     - 604.6
+     - 88.4
+     - 61.0
+   * - FF
+     - 1
+     - 1
+     - 523.4
+     - 571.5
+     - 84.9
+     - 50.4
+   * - FF
+     - 2
+     - 0
+     - 567.1
+     - 605.5
+     - 110.9
+     - 80.4
+   * - FF
+     - 3
+     - 1
+     - 564.9
+     - 601.2
+     - 86.8
+     - 53.5
+
+The same report splits the placed cells of route-5 by the register data inputs that each cell
+feeds. The register file takes 1,061.0 um2, which is 0.41 of the 2,558.7 um2 of both lanes.
+
+.. list-table:: Placed area of the register file and the lanes on route-5
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - register file, storage and writes
+     - 2,038
+     - 633.2
+   * - register file, read ports and bypass
+     - 3,170
+     - 427.8
+   * - lane 0
+     - 8,430
+     - 1,277.9
+   * - lane 1
+     - 8,452
+     - 1,280.8
+   * - shared by several of these units
+     - 194
+     - 17.6
+   * - feeding no register data input (clock tree, ties, port buffers)
+     - 6,125
+     - 527.1
 
 
 Depth and size
@@ -524,9 +649,9 @@ Each step of four entries adds about 800 cells, because the lanes, at about 8,00
 dominate the block and not the register file. The first placement at depth 16 (place-1) held
 about 38,400 cells, so no depth in range comes near 50,000 placed cells. We took the largest
 depth, 24, and corrected the planned size to about 33,000 synthesized and 40,000 placed cells.
-The design was neither padded nor cut to reach the old figure. The signed-off netlist of route-4
-has 32,881 cells with 7,747 registers, and its routed block has 41,031 placed cells. The sign-off
-limits carry a ceiling of 100,000 cells.
+The design was neither padded nor cut to reach the old figure. The synthesized netlist of
+route-5 has 32,881 cells with 7,747 registers, and the routed block of route-5 has 42,247 placed
+cells. The sign-off limits carry a ceiling of 100,000 cells.
 
 
 Channel store and pairing
@@ -671,18 +796,27 @@ SRAM clock pins are taken off ``clk`` before the tree is built, because the tree
 otherwise give the seven macros a tree of their own and clock them well ahead of the registers.
 Joining each pin to the leaf net of the nearest ungated register (route-1) clocked the SRAMs
 about 500 ps after the registers that drive them. So after the tree is built, each SRAM clock pin
-gets a ``BUFx8`` of its own beside it, fed from the ungated tree net whose arrival plus the
-buffer's delay best matches the registers' mean latency less 30 ps, with a penalty on the
-distance. The SRAMs are clocked a little early on purpose, because their read data are the late
-side of their paths and their inputs need hold margin. The constraints are then read again
-against the built tree, and timing is repaired at the slow and fast corners together with a hold
-margin of 10 ps.
+gets a ``BUFx8`` of its own beside it, and the seven buffers share one ``BUFx12`` driver
+(``sram_clock_driver_0``). The driver stands beside the tree buffer of the ungated net that feeds
+it, so that the long wire to the SRAMs hangs on the driver and not on the tree. Hung on the tree
+one by one, those wires delayed the registers below their trunk net by 20 to 28 ps, and the
+channel ingress's port registers lost their hold margin (see the run record *Hold at the ports
+and the ECO stage*). The feeding net is chosen by trial among the ungated nets that arrive early
+enough. A trial costs the SRAMs' mean arrival off its target, the registers' mean latency less
+30 ps, plus twice the largest delay that the hookup adds at any register. The SRAMs are clocked a
+little early on purpose, because their read data are the late side of their paths and their
+inputs need hold margin. The constraints are then read again against the built tree, and timing
+is repaired at the slow and fast corners together with a hold margin of 10 ps. After routing, an
+ECO stage repairs the routed block again on its extraction, to 75 ps of setup and 13 ps of hold
+margin at the slow and fast corners, and routes only the nets that it changed.
 
 The registers on port paths must see the clock within 30 ps of its mean arrival, because the port
 budgets count from that mean, and the clock-pin slew at the typical corner must stay at or below
-60 ps. On route-4 the sign-off measured a skew of 34.3 ps, 19.2 ps between the port registers
-and 22.9 ps of clock slew at the typical corner. The mean latency at SS was last recorded on
-route-3, at 288 ps.
+60 ps. On route-5 the sign-off measured a skew of 18.5 ps at SS, port registers within 9.5 ps of
+the mean, and 23.0 ps of clock slew at the typical corner. The mean latency at SS is 267.8 ps on
+``clk`` and 118.2 ps on ``pclk`` (sign-off). The SRAM clock pins arrive at 234.1 ps on average,
+33.7 ps ahead of the registers (the project's final report on route-5). The latencies at every
+corner are given in *Upwelling-SLIC integration notes*, section Clocks.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -762,9 +896,8 @@ Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flip-flops and chain
 ones, so no chain mixes clocks. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In the RTL
 ``scan_in`` is unused and ``scan_out`` is tied to 0. Every flip-flop is swapped for its scan twin
 after the floorplan, and the chains are stitched by location after global placement. The 7,747
-flip-flops of the netlist of route-3 gave chains 0 to 6 of 1,044 ``clk`` flip-flops each and
-chain 7 of 439 ``pclk`` flip-flops. The signed-off netlist of route-4 has the same 7,747
-flip-flops, and the scan shift check passed through all eight of its chains.
+flip-flops of the route-5 netlist form chains 0 to 6 of 1,044 ``clk`` flip-flops each and chain 7
+of 439 ``pclk`` flip-flops, and the scan shift check passed through all eight of them.
 
 Each chain takes one horizontal band of its flip-flops and runs east along the band's upper half
 and back west along its lower half, so that both ends lie near the scan ports on the west edge.
@@ -795,7 +928,8 @@ store of 16.72 x 21.60 um (361 um2). The cells of the synthesized netlist of rou
 5,112 um2 by their footprints, so at 54% the core needs (5,112 + 8,788) / 0.54 = 25,740 um2. A
 die of height ``H`` and width ``2H`` with the margins gives a core of
 ``(2H - 4.32) x (H - 4.32)``, which yields ``H`` = 116.69 um. Rounding the core height to whole
-row pairs of 0.54 um gives the outline below, with a starting utilization of 54.05%.
+row pairs of 0.54 um gives the outline below, with a starting utilization of 54.05%. The netlist
+that route-5 was built from starts at 54.09% in that outline (floorplan check).
 
 .. list-table::
    :header-rows: 1
@@ -860,8 +994,9 @@ that has no tap one at its west end.
 
 Nearly all of the standard-cell area lands in the logic region and the north strip. The placer
 runs at a target density of 0.50, because at 0.62 it packed the logic into clusters with empty
-bands between them (place-3). On place-7, a 16-entry netlist, the logic region placed at 41.3% and
-the north strip at 40.2%, and the channels hold only pin buffers, hold buffers and taps.
+bands between them (place-3). On route-5 after placement the logic region is 42.8% full and the
+north strip 41.7%, and in the three channels the cells other than taps take 0.5 to 1.2% of the
+area (floorplan check and placement figures).
 
 The north edge carries the three streams. From west to east come ``tone_out_*``, ``chan_in_*`` and
 ``tone_in_*``, each group in the port order of *Upwelling-SLIC interface*, with buses in ascending
@@ -943,10 +1078,11 @@ and M7 at 5.4 um to 7.0 and 7.4 mV. The power-grid sizing record in the run reco
 
 Static IR drop must stay within 2% of 0.63 V, 12.6 mV on each rail, at the SS corner, measured from
 the M9 pins. The sign-off analysis takes the power of the sustained workload on the final netlist,
-with 6 mW on each tone SRAM and 2 mW on the channel store. On route-4 the block drew 71.6 mW and the
-worst static drop was 3.7 mV (0.58%). The split of the power was last recorded on route-3, which
-drew 71.5 mW, of which 57.8 mW in the macros. The drop in the modem's grid up to our M9 pins is
-outside this budget (see *Upwelling-SLIC integration notes*).
+and it adds 6 mW to each tone SRAM and 2 mW to the channel store on top of their typical Liberty
+power. On route-5 the block drew 71.6 mW, of which 57.8 mW in the SRAMs (19.8 mW from Liberty and
+38 mW added), and the worst static drop was 3.68 mV (0.58%) on ``VSS`` and 3.07 mV (0.49%) on
+``VDD``, both at the channel store. The drop in the modem's grid up to our M9 pins is outside this
+budget (see *Upwelling-SLIC integration notes*, section Power grid connection).
 
 
 Threshold voltages
@@ -954,11 +1090,11 @@ Threshold voltages
 
 Synthesis maps to LVT, which is the flavour of the flip-flops, the clock tree and nearly all logic.
 SLVT is used only by timing repair on critical paths and must stay at or below 35% of cells. On
-route-4 it holds 0.8% of the cells. The plan gave RVT to the APB domain and other slow logic, but
-the layout flow loads LVT and SLVT only. With RVT loaded, the repair that the flow runs at the
-floorplan moved 22,653 cells to RVT to save power, and the lanes' rebuild adders then missed by
-377 ps (place-1). Without RVT, repair can only make a cell faster. No power recovery to RVT has been
-run.
+route-5 it holds 1.3% of the cells (533 of 42,247, SLVT share check). The plan gave RVT to the APB
+domain and other slow logic, but the layout flow loads LVT and SLVT only. With RVT loaded, the
+repair that the flow runs at the floorplan moved 22,653 cells to RVT to save power, and the lanes'
+rebuild adders then missed by 377 ps (place-1). Without RVT, repair can only make a cell faster. No
+power recovery to RVT has been run.
 
 
 Budgets
@@ -997,11 +1133,12 @@ These limits are the specification's, and the sign-off configuration holds the l
 Measured figures
 ================
 
-The block is signed off on the routed layout route-4. It was rebuilt by ``make signoff`` from a
-clean copy of the frozen RTL with ``RF_DEPTH`` = 24, and its whole sign-off ends in
-``SIGNOFF PASS``, with 28 checks passed and the others not applicable. The figures below come from
-that run wherever it recorded them, and each names the run and the check that made it. The sign-off
-timed route-4 with extracted parasitics, one corner at a time, and 5% OCV.
+Release 1.0 is the routed layout route-5, which adds the ECO stage to the routed block. Its whole
+sign-off ends in ``SIGNOFF PASS``, with 30 checks passed and four not applicable (the configuration
+freezes nothing, the kit has no antenna rules, no rebuilt view is listed and no sub-block is
+hardened). The sign-off timed route-5 with extracted parasitics, one corner at a time, and 5% OCV.
+The figures below come from that run wherever it recorded them, and from the project's own checks
+on the same layout otherwise, and each names the check that made it.
 
 .. list-table::
    :header-rows: 1
@@ -1009,88 +1146,112 @@ timed route-4 with extracted parasitics, one corner at a time, and 5% OCV.
 
    * - Figure
      - Value
-     - Run
+     - Source on route-5
    * - synthesized cells, registers
      - 32,881, 7,747
-     - route-4, sign-off
+     - sign-off
    * - placed cells, cell area
-     - 41,031, 6,444 um2
-     - route-4, sign-off
+     - 42,247, 6,481 um2
+     - sign-off
    * - macro area
      - 8,788 um2
      - the macros' footprints
    * - die, core
      - 233.28 x 116.64 um, 228.96 x 112.32 um
-     - route-4, sign-off
+     - sign-off
    * - starting utilization
-     - 54.05%
-     - route-3, floorplan check
+     - 54.09%
+     - floorplan check
    * - utilization after routing
-     - 59.6%
-     - route-4, sign-off
+     - 59.8%
+     - sign-off
    * - setup slack in ``func`` at SS, TT, FF
-     - +73.5, +268.4, +315.1 ps
-     - route-4, sign-off
-   * - setup slack in ``shift``
-     - +855 ps
-     - route-4, sign-off
-   * - hold slack at SS, TT, FF
-     - +10.8, +9.6, +4.1 ps
-     - route-4, sign-off
+     - +79.4, +238.4, +292.1 ps
+     - sign-off
+   * - setup slack in ``shift`` at SS, TT, FF
+     - +852.9, +900.4, +925.8 ps
+     - sign-off
+   * - hold slack at SS, TT, FF, both modes
+     - +26.9, +16.4, +13.0 ps
+     - sign-off
    * - total negative slack
      - 0
-     - route-4, sign-off
-   * - clock skew, port-register skew
-     - 34.3 ps, 19.2 ps
-     - route-4, sign-off
+     - sign-off
+   * - clock skew at SS, port registers off the mean at SS
+     - 18.5 ps, 9.5 ps
+     - sign-off
    * - clock slew at the typical corner
-     - 22.9 ps
-     - route-4, sign-off
-   * - clock latency at SS
-     - 288 ps
-     - route-3, sign-off
-   * - power on the sustained workload
+     - 23.0 ps
+     - sign-off
+   * - mean clock latency at SS, ``clk`` and ``pclk``
+     - 267.8 ps, 118.2 ps
+     - sign-off
+   * - power on the sustained workload at SS
      - 71.6 mW
-     - route-4, sign-off
-   * - power in the macros
-     - 57.8 mW of 71.5 mW
-     - route-3, sign-off
-   * - static IR drop, worst rail, fed at the M9 pins
-     - 3.7 mV (0.58%)
-     - route-4, sign-off
+     - sign-off
+   * - of which SRAMs, standard cells
+     - 57.8 mW (19.8 mW from Liberty, 38 mW added), 13.8 mW
+     - sign-off
+   * - power on the sustained workload at TT, FF
+     - 74.0 mW, 79.0 mW
+     - final report
+   * - static IR drop at SS, fed at the M9 pins, ``VSS`` and ``VDD``
+     - 3.68 mV (0.58%), 3.07 mV (0.49%)
+     - sign-off
    * - SLVT share
-     - 0.8%
-     - route-4, SLVT share check
-   * - register-file read and bypass slack at SS
-     - +145.5 ps, +207.4 ps
-     - route-4, register-file report
+     - 1.3%
+     - SLVT share check
+   * - register-file read and bypass setup slack at SS
+     - +177.1 ps, +251.8 ps
+     - register-file report
+   * - register-file read and bypass hold slack at FF
+     - +84.9 ps, +50.4 ps
+     - register-file report
    * - register-file area against both lanes
-     - 1,066 um2 against 2,551 um2
-     - route-4, register-file report
+     - 1,061 um2 against 2,559 um2
+     - register-file report
    * - scan shift through all eight chains
      - passed
-     - route-4, scan shift check
+     - scan shift check
    * - scan chain lengths
      - 7 x 1,044 on ``clk``, 1 x 439 on ``pclk``
-     - route-3, scan shift check
-   * - four-state runs, both release orders
-     - passed
-     - route-4, four-state check
+     - scan shift check
+   * - routed netlist against the synthesized netlist
+     - all 141 outputs, 7,747 registers and 908 SRAM inputs proved equal
+     - sign-off
+   * - routed netlist against the RTL
+     - 141 outputs proved, 6,990 of 7,747 register next states proved, the rest equal in 64
+       random runs of 20,000 cycles
+     - sign-off
+   * - testbench on the synthesized and the routed netlist
+     - all ten runs pass from four start states
+     - sign-off
+   * - line and branch coverage, mutants caught
+     - 100%, 99.8%, 29 of 30
+     - sign-off
    * - throughput, sustained workload
      - 2.0 tones per cycle
-     - ``test=workload``, in the route-4 sign-off
+     - ``test=workload``, in the sign-off
    * - latency, SRAM read to output
      - 12 cycles
-     - ``test=workload``, in the route-4 sign-off
+     - ``test=workload``, in the sign-off
+   * - length of the sustained run
+     - 6,919 cycles
+     - ``test=workload``, in the sign-off
    * - global-route overflow, router violations, DRC
      - 0, 0, 0
-     - route-4, flow and sign-off
+     - flow and sign-off
+
+The register-file slack at every corner and its area are given in `Working register file`_. The
+four-state start in both release orders and the testbench's ten runs in four states were run on
+the frozen RTL together with the checks of route-5, and all pass.
 
 The SRAM macros have typical-only timing and power models, which sign-off derates by 10%. The
-slack of every path that touches an SRAM and the macro power, which includes the 6 mW for each
+slack of every path that touches an SRAM and the SRAM power, which includes the 6 mW for each
 tone SRAM and 2 mW for the channel store given in `Power grid`_, are therefore estimates, and so
-are the total power and the IR drop that rest on them. The DRC count leaves out the markers of the
-13 rules that stock ASAP7 blocks break too, which sign-off does not judge.
-
-The earlier whole sign-off of route-3 failed three items, none of which lay in the design (see the
-run record *First routed layouts and their sign-off*).
+are the total power and the IR drop that rest on them. The equivalence checks compare the netlists
+with ``scan_en`` at 0 and leave the scan outputs out. The DRC deck ran on 58 of the die's 288
+windows, and its count leaves out the 79,213 markers of the 12 rules that stock ASAP7 blocks break
+too, which sign-off does not judge. ASAP7 has no LVS deck, so the sign-off traced the GDS's metal
+and vias to the cells' pins without extracting devices, and it takes the SRAMs as their LEF pins
+in both.
