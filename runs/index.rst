@@ -16,9 +16,11 @@ and DRC the router's violations (the sign-off's KLayout deck found none on
 route-3 and route-4 either). Utilization counts standard cells, taps and
 macros over the core. The floorplan check was also shown failing on a planted
 copy of place-8, in `check_floorplan_planted.rst
-<check_floorplan_planted.rst>`__. The picture of route-4 is `slic_layout.png
+<check_floorplan_planted.rst>`__. The picture of route-5 is `slic_layout.png
 <slic_layout.png>`__, and `signoff.csv <signoff.csv>`__ holds the figures that
-its sign-off recorded.
+its sign-off recorded. The timing of route-5 by path class is in
+`path_classes.rst <path_classes.rst>`__, and the planted faults of the
+project's own checks in `planted_faults.rst <planted_faults.rst>`__.
 
 .. list-table::
    :header-rows: 1
