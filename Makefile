@@ -67,6 +67,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final handoff
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
 # Continuous integration, in order, stopping at the first failure

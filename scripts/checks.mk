@@ -18,6 +18,24 @@ check_corner_libs = $(foreach flavour,LVT SLVT RVT,$(addprefix $(LIB_DIR)/asap7s
   INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz OA_$(flavour)_$(1)_nldm_211120.lib.gz \
   SEQ_$(flavour)_$(1)_nldm_220123.lib SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz))
 
+# Sign-off tables
+# The sign-off empties its output folder on every run, and its fault copies keep only report.json
+# of it, so make signoff copies the tables that our checks read into our own folder. final-report
+# and path-classes fail on a copy whose report.json names another DEF.
+SIGNOFF_OUTPUT ?= build/signoff/$(TOP)
+SIGNOFF_COPY := $(CHECK_DIR)/signoff
+SIGNOFF_TABLES := report.json power/power.tcl power/instances.tsv activity/activity.tcl \
+  $(foreach corner,SS TT FF,timing/func/$(corner)/sta.tsv)
+
+.PHONY: signoff-tables
+
+signoff-tables:
+	rm -rf $(SIGNOFF_COPY)
+	@for table in $(SIGNOFF_TABLES); do \
+	  mkdir -p $(SIGNOFF_COPY)/$$(dirname $$table) && cp $(SIGNOFF_OUTPUT)/$$table $(SIGNOFF_COPY)/$$table || exit 1; \
+	done
+	@echo "copied $(words $(SIGNOFF_TABLES)) sign-off tables from $(SIGNOFF_OUTPUT) to $(SIGNOFF_COPY)"
+
 # Sign-off output of the layout under check, whose timing tables the path classes are compared with;
 # no comparison when empty
 CHECK_SIGNOFF ?=
@@ -36,7 +54,7 @@ checks-final:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks CHECK_NETLIST=build/layout/final.v CHECK_DEF=build/layout/final.def \
 	  CHECK_LAYOUT=build/layout/final.odb CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef \
 	  CHECK_SPEF_TT=$(HANDOFF_DIR)/$(TOP)_typical.spef CHECK_SPEF_FF=$(HANDOFF_DIR)/$(TOP)_fast.spef \
-	  CHECK_SIGNOFF=build/signoff/$(TOP)
+	  CHECK_SIGNOFF=$(SIGNOFF_COPY)
 
 # Timer sessions
 # $(1): corner (SS, TT or FF), $(2): layout, $(3): SPEF, or nothing for placement estimates. Each
@@ -134,7 +152,7 @@ FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
 FINAL_SPEF_SS ?= $(HANDOFF_DIR)/$(TOP)_slow.spef
 FINAL_SPEF_TT ?= $(HANDOFF_DIR)/$(TOP)_typical.spef
 FINAL_SPEF_FF ?= $(HANDOFF_DIR)/$(TOP)_fast.spef
-FINAL_SIGNOFF ?= build/signoff/$(TOP)
+FINAL_SIGNOFF ?= $(SIGNOFF_COPY)
 FINAL_REPORT ?= $(CHECK_DIR)/final_report.txt
 FINAL_DIR := $(CHECK_DIR)/final_report
 

@@ -4,7 +4,7 @@
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_LAYOUT ?= $(LAYOUT_DIR)/final.odb
 HANDOFF_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
-HANDOFF_CHECK_SIGNOFF ?= build/signoff/$(TOP)/timing/func
+HANDOFF_CHECK_SIGNOFF ?= $(SIGNOFF_COPY)/timing/func
 HANDOFF_CHECK_DIR ?= build/checks/handoff
 HANDOFF_CHECK_CLOCKS := clk pclk
 
