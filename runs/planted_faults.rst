@@ -7,14 +7,15 @@ that includes it. Each ``[[fault]]`` entry of the sign-off configuration plants 
 copy of the project and its build, and the entry passes only if its command passes on a clean copy,
 fails on the planted one and prints the expected text. The RTL, flow and constraint faults are
 patches in ``tests/faults/``. The layout and hand-off faults are edits of the copy's placed
-netlist or DEF, or of its hand-off views, by ``tests/faults/plant.py``, since the layout itself
-would take far too long to rebuild.
+netlist or DEF, of its routed netlist or DEF, or of its hand-off views, by
+``tests/faults/plant.py``, since the layout itself would take far too long to rebuild.
 
 The layout commands name the placed DEF (or the routed database) with make's ``-o``. The stage
 hashes hold absolute paths, so in the copy they would otherwise start the layout again from
 synthesis. The hand-off SDC rule is forced with ``-B`` because its target is a file, and its router
 session is held to four threads. The hand-off view checks have no prerequisites and read
-``build/handoff`` as it stands.
+``build/handoff`` as it stands. ``final-report`` also names the routed views and the hand-off SPEF
+with ``-o``, because a planted DEF would otherwise start the extraction again.
 
 
 Faults
@@ -109,11 +110,25 @@ Faults
      - the ``D_NET`` of ``tone_in_valid`` taken out of the slow SPEF
      - ``FAIL slic_slow.spef nets: 45441 nets, 45442 with a wire in the netlist, missing
        tone_in_valid``
+   * - ``scan_input_cut``
+     - ``final-report``
+     - the scan input of ``u_apb_config.g_staging[3].mask[2][5]`` on chain 7 tied low in the
+       routed netlist
+     - ``ERROR final report: chain 7: u_apb_config.g_staging[3].mask[0][5]$_DFFE_PP_ reaches
+       nothing``
+   * - ``filler_removed_after_signoff``
+     - ``final-report``
+     - the first decap taken out of the routed DEF after the sign-off
+     - ``ERROR final report: build/checks/signoff/report.json is of another layout``
+   * - ``liberty_fast_as_slow``
+     - ``check-handoff-liberty-slow``
+     - the slow timing model replaced by a copy of the fast one
+     - 726 ``FAIL`` lines at SS, among them ``FAIL SS tone output setup: no port compared``
 
 The ready bits fault is one that only four states show. With it, the sign-off's own bench, which
 runs in two states and starts every register at 0, passed all 13 of its items.
 
-The last five were planted on the views of route-5.
+The last eight were planted on the views of route-5.
 
 
 Macros inside the core and the register-file slack bar
@@ -190,55 +205,93 @@ On the unchanged block both modes read back line for line, 1,190 lines each.
 A missing reference file ends the read-back with an error.
 
 
+The sign-off's tables
+---------------------
+
+``final-report`` and the timing-model part of ``check-handoff`` read tables from the sign-off's
+output folder, and the sign-off's fault copies keep only ``report.json`` of that folder, whatever
+``needs`` names. These checks, and ``path-classes`` in ``make checks-final``, now read a copy of
+the tables in ``build/checks/signoff``. ``make signoff-tables`` makes it from
+``build/signoff/slic``, and ``make signoff`` runs it after the sign-off and before the project
+checks. The rule empties the folder first and stops at the first missing file, so a failed copy
+leaves the checks nothing to read. The copy holds exactly the files that the checks read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - File
+     - Read by
+   * - ``report.json``
+     - ``final-report``, ``path-classes``
+   * - ``power/power.tcl``, ``power/instances.tsv``, ``activity/activity.tcl``
+     - ``final-report``
+   * - ``timing/func/SS/sta.tsv``, ``TT``, ``FF``
+     - ``path-classes``, ``check-handoff-liberty-slow``, ``-typical`` and ``-fast``
+
+For the runs below the copy was made from the sign-off of route-5, whose ``report.json`` was the
+same as the one in ``build/signoff/slic``. ``make signoff`` itself was not run with the copy step.
+The rule was also run from ``build/signoff/slic`` into a scratch folder, which came out equal,
+and from a folder that did not exist, where ``cp`` failed and make stopped.
+
+``final-report`` and ``path-classes`` compare the DEF that the copied ``report.json`` names with
+the DEF that they check, so a copy left from another layout fails. We showed that with a copy
+made from the sign-off of route-4, checked against the route-5 views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Check
+     - route-5 copy
+     - route-4 copy
+   * - ``final-report``
+     - pass
+     - ``ERROR final report: connected pins without activity in .../activity/activity.tcl:
+       5013, the first _36081_/A``
+   * - ``path-classes`` on the routed block
+     - pass
+     - ``ERROR path classes: .../report.json is of another layout: its DEF
+       build/layout/final.def differs from build/layout/final.def``
+   * - ``check-handoff-liberty-slow``
+     - pass
+     - 9 of the 10 interface groups ``FAIL`` at SS, for example ``FAIL SS tone output setup: 103
+       ports against the sign-off, ... 3 failed``
+
+The route-4 activity stops ``final-report`` before its DEF comparison, because it has no activity
+for 5,013 connected pins of route-5. ``filler_removed_after_signoff`` exercises that comparison on every
+fault run.
+
+The timing-model check has no such comparison. It reads only ``sta.tsv`` and failed on the
+route-4 copy only because the slacks had moved beyond its tolerances. A copy from a layout that differs
+in a way that moves no port's slack by more than those tolerances would pass it.
+
+
 Time
 ----
 
-``signoff run signoff/slic.toml --only faults -j 1`` took 160 and 167 s in two runs for the
-eighteen faults on route-5, each command between 1 and 15 s, the rest being the copies. No fault
-is marked ``release``, so a release run plants the same eighteen and its fault check should take
-about as long. A release run can't be limited to one check, so that was not timed. The copies hold the
-built files under 1 MB and the files that the entries name in ``needs``: the placed netlist and
-DEF, the synthesized netlist, the routed database and DEF, the hand-off netlist and the SPEF of
-each corner.
+``signoff run signoff/slic.toml --only faults -j 1`` took 308 and 286 s in two runs for the
+twenty-one faults on route-5. The ``final-report`` commands took 38 to 57 s, clean or planted,
+because they run six timer sessions on the routed block. ``check-handoff-netlist`` on the planted
+SPEF took 51 and 64 s, ``check-handoff-liberty-slow`` 45 s clean and 7 s planted, and every other
+command between 2 and 18 s. The rest is the copies. The eighteen faults without the routed ones took 160 and 167 s in two earlier runs. No
+fault is marked ``release``, so a release run plants the same twenty-one and its fault check
+should take about as long. A release run can't be limited to one check, so that was not timed.
+The copies hold the built files under 1 MB and the files that the entries name in ``needs``: the
+placed netlist and DEF, the synthesized netlist, the routed database, netlist and DEF, the
+hand-off netlist, the slow and fast timing models, the SPEF of each corner, and the copied
+sign-off tables.
 
 
 Not covered
 -----------
 
 The layout faults of the fault check are planted in the placed views, and its hand-off faults
-in the LEF, pin-order file and SPEF. None is planted in the routed views that ``make
-checks-final`` checks. The fault copies take the working tree as it stands, uncommitted edits
+in the LEF, pin-order file, SPEF and slow timing model. The two routed faults are planted in the
+routed netlist and DEF that ``final-report`` reads. None is planted in the routed views that
+``path-classes`` and the other parts of ``make checks-final`` check, and only the slow corner's
+model check has a fault. The fault copies take the working tree as it stands, uncommitted edits
 included.
-
-``final-report`` and the timing-model part of ``check-handoff`` read tables from the sign-off's
-output folder, such as ``power/instances.tsv`` and ``timing/func/SS/sta.tsv``. The sign-off's
-fault copies keep only ``report.json`` of such a folder. A probe entry that named these files in ``needs`` found none of them in its copy, so
-these two checks have no entry and are not repeated on sign-off runs. Their faults were planted
-by hand instead, with ``tests/faults/plant.py`` in a scratch copy of the route-5 views, and each
-check was run on the damaged file and on the clean one.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 22 54
-
-   * - Planted
-     - Target
-     - Result
-   * - ``scan_input_cut``: the scan input of
-       ``u_apb_config.g_staging[3].mask[2][5]$_DFFE_PP_`` on chain 7 tied low in the routed
-       netlist
-     - ``final-report``
-     - ``ERROR final report: chain 7: u_apb_config.g_staging[3].mask[0][5]$_DFFE_PP_ reaches
-       nothing``, clean run passed
-   * - ``filler_removed_after_signoff``: the first decap taken out of the routed DEF after the
-       sign-off
-     - ``final-report``
-     - ``ERROR final report: build/signoff/slic/report.json is of another layout``, clean run
-       passed
-   * - ``liberty_fast_as_slow``: the slow timing model a copy of the fast one
-     - ``check-handoff-liberty-slow``
-     - every interface failed at SS, with 724 port checks off the sign-off (for example
-       ``FAIL SS tone output setup: no port compared``), clean run passed
 
 ``check-handoff-sdc`` and ``handoff-budgets`` have no planted fault. The first only shows the
 outcome that the hand-off SDC rule logged, which the two SDC writer faults exercise.

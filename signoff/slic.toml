@@ -226,5 +226,35 @@ says = "FAIL slic_slow.spef nets"
 needs = ["build/handoff/slic.v", "build/handoff/slic_slow.spef", "build/handoff/slic_typical.spef",
          "build/handoff/slic_fast.spef", "build/layout/final.def"]
 
-# final-report and the timing-model part of check-handoff read the sign-off's tables, and the fault
-# copies hold only report.json of a sign-off output folder, so they have no entry here.
+# Routed views against the sign-off's tables
+# These checks read the tables that make signoff copies to build/checks/signoff, since the fault
+# copies keep only report.json of the sign-off's own folder. The routed views and the hand-off SPEF
+# are named with -o, or the planted DEF would start the extraction again.
+[[fault]]
+name = "scan_input_cut"
+build = "python3 tests/faults/plant.py scan_input_cut"
+command = "make -o build/layout/final.def -o build/layout/final.odb -o build/layout/final.v -o build/handoff/slic_slow.spef -o build/handoff/slic_typical.spef -o build/handoff/slic_fast.spef final-report"
+says = "chain 7: u_apb_config.g_staging[3].mask[0][5]$_DFFE_PP_ reaches nothing"
+needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final.v", "build/handoff/slic_slow.spef",
+         "build/handoff/slic_typical.spef", "build/handoff/slic_fast.spef", "build/checks/signoff/report.json",
+         "build/checks/signoff/power/power.tcl", "build/checks/signoff/power/instances.tsv",
+         "build/checks/signoff/activity/activity.tcl"]
+
+[[fault]]
+name = "filler_removed_after_signoff"
+build = "python3 tests/faults/plant.py filler_removed_after_signoff"
+command = "make -o build/layout/final.def -o build/layout/final.odb -o build/layout/final.v -o build/handoff/slic_slow.spef -o build/handoff/slic_typical.spef -o build/handoff/slic_fast.spef final-report"
+says = "build/checks/signoff/report.json is of another layout"
+needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final.v", "build/handoff/slic_slow.spef",
+         "build/handoff/slic_typical.spef", "build/handoff/slic_fast.spef", "build/checks/signoff/report.json",
+         "build/checks/signoff/power/power.tcl", "build/checks/signoff/power/instances.tsv",
+         "build/checks/signoff/activity/activity.tcl"]
+
+[[fault]]
+name = "liberty_fast_as_slow"
+build = "python3 tests/faults/plant.py liberty_fast_as_slow"
+command = "make check-handoff-liberty-slow LAYOUT_THREADS=4"
+says = "FAIL SS tone output setup: no port compared"
+needs = ["build/layout/final.odb", "build/handoff/slic.v", "build/handoff/slic_slow.lib", "build/handoff/slic_fast.lib",
+         "build/handoff/slic_slow.spef", "build/handoff/slic_func.sdc",
+         "build/checks/signoff/timing/func/SS/sta.tsv"]
