@@ -36,6 +36,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/handoff_checks.mk
+include scripts/formal.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
