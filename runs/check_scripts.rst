@@ -83,9 +83,10 @@ Flat timing across a hierarchy, which the requirements ask of a hierarchical des
 apply here, since the block is one level.
 
 The defaults are the placed views. ``make checks-final`` runs the same checks on
-``build/layout/final.*`` with the hand-off SPEF of each corner and the sign-off's output in
-``build/signoff/slic``. ``make signoff`` runs it after the sign-off command, and then
-``make final-report``, which reads the output that the sign-off command has just written. Any
+``build/layout/final.*`` with the hand-off SPEF of each corner and the sign-off's tables, which
+``make signoff-tables`` copies from the sign-off's output into ``build/checks/signoff``.
+``make signoff`` copies them after the sign-off command, then runs ``checks-final`` and
+``make final-report``, so both read the run that has just ended. Any
 other layout is checked by setting the variables, for example::
 
     make checks CHECK_NETLIST=build/layout/final.v CHECK_DEF=build/layout/final.def \
@@ -100,7 +101,7 @@ timed in a session of its own, because a session with several corners mixes thei
 ``make final-report`` has its own variables, whose defaults are the layout being handed off:
 ``FINAL_LAYOUT``, ``FINAL_DEF`` and ``FINAL_NETLIST`` (``build/layout/final.*``), ``FINAL_SPEF_SS``,
 ``FINAL_SPEF_TT`` and ``FINAL_SPEF_FF`` (the hand-off SPEF of each corner), ``FINAL_SIGNOFF``
-(``build/signoff/slic``) and ``FINAL_REPORT``. The clock latency of a register is taken midway
+(``build/checks/signoff``, the copy of the sign-off's tables) and ``FINAL_REPORT``. The clock latency of a register is taken midway
 between its early and late arrival, with the derates of the constraints, as the port budgets count
 it. The power comes from the sign-off's ``report.json`` and its ``power/instances.tsv``, which
 splits it by instance, and the SRAMs' specified power from the locked limits.
@@ -441,8 +442,7 @@ class*, section Agreement on route-5, gives the cause, the new comparison and th
 route-5.
 
 ``make signoff`` now runs ``final-report`` after ``checks-final``, on the default views and the
-sign-off's output in ``build/signoff/slic``. That run was not made here, because the layout and
-its sign-off were being rebuilt.
+copy of the sign-off's tables in ``build/checks/signoff``.
 
 Failing on bad inputs
 ---------------------
