@@ -1,12 +1,14 @@
-Timing of route-4 by path class
+Timing of route-5 by path class
 ===============================
 
 Sign-off gives one worst setup and one worst hold slack per corner, which says little about where
-the margin sits. We split every timed path of route-4 by where it starts and where it ends and
-looked at the worst slack of each class. All figures here come from ``make path-classes`` on
-route-4 in mode ``func``, with the router's timer in one session per corner, the hand-off SPEF of
-that corner and propagated clocks. Each of the 16,666 setup and 16,437 hold endpoints has its worst
-path in a class, and the classes together give the block's worst slack at each corner.
+the margin sits. We split every timed path of route-5, the layout that release 1.0 hands off, by
+where it starts and where it ends, and looked at the worst slack of each class. The figures come
+from ``make path-classes`` on copies of route-5: its final database and DEF, the hand-off SPEF of
+each corner and its sign-off output as ``CHECK_SIGNOFF``. The router's timer reads one corner per
+session in mode ``func`` with propagated clocks. The run took 20 s with 4 threads and passed. Each
+of the 16,666 setup and 16,437 hold endpoints has its worst path in a class, and the classes
+together give the block's worst slack at each corner.
 
 A class is defined by its start and end points:
 
@@ -24,7 +26,7 @@ A class is defined by its start and end points:
 Worst slack by class
 --------------------
 
-.. list-table:: Worst slack in ps, route-4, mode func
+.. list-table:: Worst slack in ps, route-5, mode func, router's timer
    :header-rows: 1
 
    * - Class
@@ -35,192 +37,250 @@ Worst slack by class
      - Hold TT
      - Hold FF
    * - register to register, ``clk``
-     - 65.6
-     - 335.9
-     - 475.6
-     - 32.0
-     - 17.6
-     - 10.5
-   * - register to register, ``pclk``
-     - 9,138.5
-     - 9,390.9
-     - 9,532.7
-     - 44.7
-     - 30.5
-     - 18.6
-   * - register to scan input (``SI``)
-     - 649.0
-     - 737.3
-     - 788.6
-     - 9.5
-     - 8.5
-     - 6.2
-   * - tone input to registers
-     - 164.8
-     - 263.5
-     - 318.0
-     - 54.9
-     - 29.2
-     - 15.7
-   * - channel input to registers
-     - 180.4
-     - 264.4
-     - 313.3
-     - 20.3
-     - 11.1
-     - 3.9
-   * - ``tone_out_ready`` to registers
-     - 256.7
-     - 347.3
-     - 396.7
-     - 55.6
-     - 34.7
+     - 79.3
+     - 343.5
+     - 481.4
+     - 35.8
      - 25.2
+     - 16.0
+   * - register to register, ``pclk``
+     - 9,153.3
+     - 9,401.1
+     - 9,540.5
+     - 50.7
+     - 34.5
+     - 21.0
+   * - register to scan input (``SI``)
+     - 695.1
+     - 777.6
+     - 823.9
+     - 30.2
+     - 21.7
+     - 14.0
+   * - tone input to registers
+     - 154.1
+     - 257.3
+     - 315.4
+     - 39.1
+     - 32.4
+     - 21.3
+   * - channel input to registers
+     - 142.7
+     - 238.5
+     - 292.8
+     - 42.0
+     - 28.6
+     - 19.9
+   * - ``tone_out_ready`` to registers
+     - 263.1
+     - 351.0
+     - 399.8
+     - 49.6
+     - 30.9
+     - 22.8
    * - APB input to registers
-     - 5,314.9
-     - 5,511.7
-     - 5,623.1
-     - 35.3
-     - 23.4
-     - 14.1
+     - 5,318.1
+     - 5,514.1
+     - 5,625.4
+     - 42.4
+     - 27.1
+     - 17.4
    * - scan input to registers
-     - 393.7
-     - 444.2
-     - 473.4
-     - 26.0
-     - 16.2
-     - 11.1
+     - 382.0
+     - 436.8
+     - 468.5
+     - 26.6
+     - 16.5
+     - 13.7
    * - input to output (APB)
-     - 1,459.8
-     - 1,613.9
-     - 1,699.0
-     - 84.3
-     - 57.3
-     - 41.9
+     - 1,453.1
+     - 1,603.6
+     - 1,687.2
+     - 76.1
+     - 51.8
+     - 38.6
    * - registers to tone output
-     - 130.6
-     - 267.5
-     - 339.5
-     - 55.2
-     - 34.4
-     - 22.5
+     - 192.6
+     - 302.6
+     - 370.1
+     - 65.5
+     - 35.6
+     - 24.0
    * - registers to ``tone_in_ready``
-     - 147.8
-     - 264.3
-     - 323.2
-     - 224.8
-     - 163.1
-     - 123.7
+     - 182.4
+     - 279.8
+     - 342.6
+     - 176.6
+     - 127.2
+     - 106.7
    * - registers to ``chan_in_ready``
-     - 159.7
-     - 255.7
-     - 306.9
-     - 163.0
-     - 114.3
-     - 80.9
+     - 179.2
+     - 259.2
+     - 311.6
+     - 159.9
+     - 106.9
+     - 81.4
    * - registers to APB output
-     - 5,272.3
-     - 5,478.4
-     - 5,597.8
-     - 67.7
-     - 44.9
-     - 31.7
+     - 5,276.8
+     - 5,481.7
+     - 5,598.2
+     - 77.6
+     - 50.8
+     - 34.5
    * - registers to scan output
-     - 387.6
-     - 439.9
-     - 470.7
-     - 65.6
-     - 46.2
-     - 32.8
+     - 389.0
+     - 445.1
+     - 473.4
+     - 58.3
+     - 35.6
+     - 29.5
    * - tone SRAM read
-     - 416.5
-     - 492.4
-     - 534.1
-     - 167.6
-     - 175.8
-     - 181.8
+     - 445.9
+     - 515.0
+     - 552.5
+     - 154.9
+     - 166.2
+     - 174.2
    * - channel store read
-     - 685.0
-     - 698.9
-     - 705.8
-     - 173.3
-     - 176.7
-     - 178.3
+     - 710.6
+     - 714.7
+     - 716.0
+     - 133.5
+     - 150.1
+     - 159.1
    * - tone SRAM write
-     - 257.5
-     - 462.8
-     - 577.5
-     - 64.4
-     - 29.7
-     - 9.5
+     - 289.5
+     - 484.1
+     - 593.1
+     - 79.8
+     - 38.3
+     - 14.7
    * - channel store write
-     - 307.4
-     - 490.4
-     - 593.5
-     - 71.9
-     - 36.9
-     - 16.1
+     - 269.7
+     - 466.4
+     - 576.3
+     - 91.4
+     - 45.7
+     - 18.9
    * - clock-gate enables
-     - 146.5
-     - 395.8
-     - 533.6
-     - 80.9
-     - 59.0
-     - 43.1
+     - 169.6
+     - 407.0
+     - 536.9
+     - 89.8
+     - 64.1
+     - 46.8
    * - crossing bound, ``clk`` to ``pclk``
-     - 873.7
-     - 916.0
-     - 937.3
+     - 877.6
+     - 917.6
+     - 939.2
      - no check
      - no check
      - no check
    * - crossing bound, ``pclk`` to ``clk``
-     - 854.4
-     - 901.4
-     - 926.5
+     - 852.9
+     - 900.4
+     - 925.8
      - no check
      - no check
      - no check
    * - crossing bound, reset pins
-     - 937.7
-     - 956.7
-     - 966.8
+     - 936.5
+     - 955.8
+     - 966.1
      - no check
      - no check
      - no check
 
 The crossing bounds have no hold check because the constraints declare hold on them a false path.
 Every other class has paths at every corner. The SRAM rows rest on the typical-only SRAM models,
-so they are estimates.
+so they are estimates. The output classes, the input to output class, the tone SRAM write and the
+clock-gate enables are lower here than in the sign-off, for the reasons given under the agreement
+below. For those the sign-off's figure is the one of record.
 
-Setup at SS is tight only in the datapath. The ports keep 130 ps or more, the SRAM reads more than
-400 ps and the clock-gate enables 146 ps. The three output classes at 130 to 160 ps all start at
-the second stage of the core reset synchroniser, ``u_core_reset_sync.second_stage``, which gates
-``tone_out_valid``, ``tone_in_ready`` and ``chan_in_ready``. It drives the whole core's reset
-through seven buffers and inverters before the port's AND gate, which take 265 ps of the 404 ps
-from its clock to ``tone_out_valid``.
+Setup at SS is tight only in the datapath, at 79.3 ps. Of the ports, the channel input is the
+thinnest at 142.7 ps, on ``chan_in_valid`` into the enable of ``u_chan_ingress.u_spill_gate``. The
+three output classes start at 179 to 193 ps. Two of them still start at the second stage of the
+core reset synchroniser, ``u_core_reset_sync.second_stage``, which drives the whole core's reset
+through two buffers and an inverter of fanout 15 to 30 before the port's AND gate. On
+``tone_out_valid`` those three take 184 ps of the 349 ps from its clock pin to the port. The SRAM
+reads keep more than 440 ps and the clock-gate enables 169.6 ps.
 
-Hold is thinnest at FF on the channel input (3.9 ps, ``chan_in_data[36]`` into the skid buffer's
-``spill_word[36]``, whose minimum input delay is zero), on the scan path from
-``u_lane_1.entry_4[3]`` into ``u_work_regfile.ready[3]`` (6.2 ps), on the tone SRAM write data
-(9.5 ps, against the typical SRAM model) and between registers (10.5 ps, ``cfg_length[5]`` into
-``u_tone_ingress.length_q[5]``).
+Hold is thinnest at FF on the scan paths. ``scan_in[4]`` into the ``SI`` pin of
+``u_word_pipe.g_stage[6].stage_side[2]`` keeps 13.7 ps (13.0 ps in the sign-off, the block's worst
+hold), and ``u_lane_1.tone_2[26]`` into ``u_lane_1.tone_2[27]`` keeps 14.0 ps. Then come the tone
+SRAM write data (14.7 ps, ``u_tone_ingress.write_data[42]`` into ``wd_in[42]`` of ``u_tone_0``,
+against the typical SRAM model) and register to register at 16.0 ps (``u_lane_1.tone_8[34]`` into
+``u_lane_1.tone_9[34]``).
+
+
+Changes from route-4
+--------------------
+
+Route-5 hangs the SRAM clocks on a driver of their own and adds the ECO stage, which repaired
+setup to 75 ps and hold to 13 ps on the router's own extraction (*Hold at the ports and the ECO
+stage (route-5)*). The figures that moved most are these, both from the router's timer on each
+layout's hand-off SPEF:
+
+.. list-table:: Worst slack in ps, mode func
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-5
+   * - setup SS, register to register ``clk``
+     - 65.6
+     - 79.3
+   * - setup SS, channel input to registers
+     - 180.4
+     - 142.7
+   * - setup SS, the three output classes
+     - 130.6 to 159.7
+     - 179.2 to 192.6
+   * - setup SS, tone SRAM read
+     - 416.5
+     - 445.9
+   * - hold FF, channel input to registers
+     - 3.9
+     - 19.9
+   * - hold FF, worst class
+     - 3.9 (channel input)
+     - 13.7 (scan input)
+
+On route-4 the ten worst setup paths were all multiplies, six of them the first combine multiply of
+lane 0, from 65.6 ps up. On route-5 the worst of those is 84.9 ps, and the worst paths are now in
+the scale unit, whose square registers see their clock before its input registers under the new
+tree.
+
+The channel input lost 37.7 ps, from three changes on its worst path that we read in one session
+on each layout. The spill gate's clock arrives 19.1 ps earlier (201.0 ps against 220.1 ps, early
+at SS), because the tree net above it, ``clkbuf_3_3__f_clk``, no longer carries the wires to the
+SRAM clock buffers (24.1 fF against 49.0 fF). The input inverter ``_36814_`` is now an ``INVx1`` of
+the standard threshold in place of an ``INVx2`` of the super-low one and takes 63.3 ps in place of
+35.9 ps, and the data path as a whole is 23.6 ps slower. The port delays' reference register
+arrives 4.7 ps earlier, which gives a little back.
+
+The tone SRAM reads gained 29.4 ps because the SRAM clock pins, now on their own driver, see
+their clock earlier than on route-4.
 
 
 Ten worst setup paths at SS
 ---------------------------
 
-Cells are those between the launch and capture registers, with the buffers and inverters among them
-in brackets. Delay runs from the launch register's clock pin to the capture pin. The wire share is
-the part of that delay spent across nets alone, since the load of a net is charged in the delay of
-the cell that drives it. Clock-to-output is the launch register's own delay. Skew is the capture
-register's early clock arrival less the launch register's late arrival, before the reconvergence
-credit.
+These are the ten endpoints with the least setup slack in ``make path-classes``, one path each. We
+read each of them again in full, with the clock paths expanded, in a session of the router's timer
+on the same SS inputs. Cells are those between the launch and capture registers, with the buffers
+and inverters among them in brackets. Delay runs from the launch register's clock pin to the
+capture pin. The wire share is the part of that delay spent across nets alone, since the load of a
+net is charged in the delay of the cell that drives it. Clock-to-output is the launch register's own
+delay. Skew is the capture register's early clock arrival less the launch register's late arrival,
+and the credit is the reconvergence credit that the timer gives back for the shared part of the two
+clock paths.
 
-.. list-table:: Worst setup paths at SS, route-4, one per endpoint
+.. list-table:: Worst setup paths at SS, route-5, one per endpoint
    :header-rows: 1
 
-   * - Slack (ps)
+   * - Path
+     - Slack (ps)
      - Launch
      - Capture
      - Cells
@@ -228,158 +288,183 @@ credit.
      - Wire share
      - Clock to output (ps)
      - Skew (ps)
-   * - 65.6
-     - ``u_lane_0.tone_2[39]``
-     - ``u_lane_0.combine_iq_3[1][22]``
-     - 22 (2)
-     - 856.8
-     - 0.7%
-     - 86.0
-     - -35.4
-   * - 68.7
-     - ``u_lane_0.tone_2[1]``
-     - ``u_lane_0.combine_ii_3[0][22]``
-     - 22 (3)
-     - 848.1
-     - 0.5%
-     - 89.6
-     - -39.1
-   * - 69.2
-     - ``u_lane_0.tone_2[1]``
-     - ``u_lane_0.combine_ii_3[0][21]``
-     - 22 (3)
-     - 853.9
-     - 0.5%
-     - 89.6
-     - -39.1
-   * - 70.8
-     - ``u_lane_0.tone_2[39]``
-     - ``u_lane_0.combine_iq_3[1][19]``
-     - 22 (3)
-     - 850.6
-     - 0.7%
-     - 86.0
-     - -35.7
-   * - 71.8
-     - ``u_lane_0.tone_2[39]``
-     - ``u_lane_0.combine_iq_3[1][20]``
-     - 22 (3)
-     - 849.7
-     - 0.8%
-     - 86.0
-     - -35.7
-   * - 72.0
-     - ``u_lane_1.scale_5[6]``
-     - ``u_lane_1.llr_product_q_6[16]``
-     - 21 (3)
-     - 861.2
-     - 0.6%
-     - 81.6
-     - -31.6
-   * - 72.9
-     - ``u_lane_0.soft_i_8[1]``
-     - ``u_lane_0.rebuild_ii_9[1][18]``
-     - 21 (2)
-     - 859.2
-     - 0.7%
-     - 81.1
-     - -36.6
-   * - 73.2
-     - ``u_lane_0.scale_5[2]``
-     - ``u_lane_0.llr_product_q_6[16]``
-     - 21 (2)
-     - 840.0
-     - 0.7%
-     - 71.2
-     - -43.4
-   * - 73.6
-     - ``u_lane_0.tone_2[1]``
-     - ``u_lane_0.combine_ii_3[0][20]``
-     - 21 (3)
-     - 844.1
-     - 0.5%
-     - 89.6
-     - -39.3
-   * - 73.9
+     - Credit (ps)
+   * - 1
+     - 79.3
      - ``u_scale_unit.input_h1[2]``
      - ``u_scale_unit.square[2][21]``
      - 21 (2)
-     - 857.1
+     - 851.9
      - 0.3%
-     - 78.3
-     - -40.7
+     - 77.7
+     - -39.3
+     - 25.6
+   * - 2
+     - 81.4
+     - ``u_scale_unit.input_h1[13]``
+     - ``u_scale_unit.square[3][21]``
+     - 19 (1)
+     - 852.3
+     - 0.4%
+     - 107.7
+     - -37.0
+     - 25.6
+   * - 3
+     - 84.7
+     - ``u_scale_unit.input_h1[13]``
+     - ``u_scale_unit.square[3][22]``
+     - 20 (2)
+     - 844.4
+     - 0.4%
+     - 107.7
+     - -37.6
+     - 25.6
+   * - 4
+     - 84.9
+     - ``u_lane_0.tone_2[25]``
+     - ``u_lane_0.combine_qi_3[1][22]``
+     - 22 (3)
+     - 837.8
+     - 0.5%
+     - 59.4
+     - -35.0
+     - 10.5
+   * - 5
+     - 85.1
+     - ``u_scale_unit.input_h0[1]``
+     - ``u_scale_unit.square[0][21]``
+     - 24 (3)
+     - 847.6
+     - 0.3%
+     - 99.1
+     - -38.1
+     - 25.6
+   * - 6
+     - 86.1
+     - ``u_scale_unit.input_h0[1]``
+     - ``u_scale_unit.square[0][22]``
+     - 25 (4)
+     - 843.2
+     - 0.3%
+     - 99.1
+     - -38.1
+     - 25.6
+   * - 7
+     - 87.1
+     - ``u_lane_1.scale_5[2]``
+     - ``u_lane_1.llr_product_q_6[11]``
+     - 26 (5)
+     - 851.4
+     - 1.0%
+     - 93.5
+     - -32.1
+     - 19.7
+   * - 8
+     - 88.7
+     - ``u_scale_unit.g_divide[4].g_carry.divisor_copy[1]``
+     - ``u_scale_unit.g_divide[5].g_carry.remainder[3]``
+     - 20 (1)
+     - 849.7
+     - 0.7%
+     - 93.0
+     - -34.2
+     - 19.5
+   * - 9
+     - 88.7
+     - ``u_scale_unit.g_divide[4].g_carry.divisor_copy[1]``
+     - ``u_scale_unit.g_divide[5].g_carry.remainder[6]``
+     - 20 (1)
+     - 849.4
+     - 0.7%
+     - 93.0
+     - -34.4
+     - 19.5
+   * - 10
+     - 88.7
+     - ``u_scale_unit.g_divide[4].g_carry.divisor_copy[1]``
+     - ``u_scale_unit.g_divide[5].g_carry.remainder[4]``
+     - 20 (1)
+     - 849.6
+     - 0.7%
+     - 93.0
+     - -34.2
+     - 19.5
 
-All ten are multiplier stages: the first combine multiply of lane 0 (edge 2 to 3, six of the ten),
-the LLR multiply of both lanes (edge 5 to 6), lane 0's first rebuild multiply (edge 8 to 9) and the
-scale unit's channel-power square. What limits them is logic depth. Each has 21 or 22 cells and
-840 to 861 ps from clock to capture pin. Only 2 or 3 of those cells are buffers or inverters, and
-less than 1% of the delay is spent on the nets. The launch scan flops add 71 to 90 ps from clock to ``QN``.
+The slack of path 1 adds up as 1,000 ps of period, less 30 ps of uncertainty, 25.2 ps of setup
+time, 13.7 ps of skew net of the credit and the 851.9 ps of delay. Every path here is limited by
+logic depth first. Each has 19 to 26 cells and 838 to 852 ps from clock to capture pin, of which at
+most 1.0% is spent on the nets, so wire is no limit. None starts at an SRAM, so the SRAM's
+clock-to-output limits none of them either. The derates of the constraints (5% on every cell and
+net, early on one path and late on the other) cost each of them 48 to 58 ps. Timed without them,
+the same ten paths keep 127.8 to 143.0 ps.
 
-Skew costs each of them 31 to 43 ps. Most of it is the derate of the constraints, 5% early on the
-capture branch and 5% late on the launch branch of a tree of about 270 ps, and only about 10 ps of
-that comes back as reconvergence credit. For the worst path the two branches part after the second
-buffer level, because launch and capture registers sit behind different stage clock gates
-(``u_lane_0.g_stage_gate[2]`` and ``[3]``). Without the derates the capture clock of that path
-arrives only 9 ps before the launch clock.
+Paths 8 to 10 stand 4.4 to 4.5 ps lower here than in the sign-off, which has them at 93.1 to 93.2
+ps. Gates on the divider's path have two inputs on one net (the ``AO32x1`` cells ``_55682_`` and
+``_59244_`` have ``A2`` and ``A3`` tied, for example), and the router's timer counts such inputs as
+switching together where the sign-off's timer does not (*Upwelling-SLIC integration notes*, section
+Port delays against the clock pins). Without that allowance the three keep 93.1 to 93.2 ps in our
+timer too. The sign-off's own eighth to tenth paths are three more LLR multiplies of lane 1 from
+``u_lane_1.scale_5[2]``, at 89.0, 89.2 and 89.9 ps.
 
-For more margin we would change these, in the order of what they gain:
+.. list-table:: What limits each path and what we would change
+   :header-rows: 1
+   :widths: 10 45 45
 
-- Deepen the combine and LLR multiplies by one stage each. The latency plan uses 12 of the 16
-  cycles the specification allows, so two stages fit, at one cycle of latency each.
-- Hang the stage clock gates of one lane on a common branch of the tree, so that more of the
-  launch and capture path is shared and the reconvergence credit grows towards the 27 ps lost to
-  the derate.
-- Launch the combine and LLR stages from stronger flops (``SDFHx3`` or ``SDFHx4`` in place of
-  ``x1`` and ``x2``), which would shorten the 80 to 90 ps clock-to-output.
+   * - Path
+     - Limit
+     - Change for more margin
+   * - 1
+     - Logic depth of the 12x12 square, with nine full adders in series. The input and square
+       registers hang on separate clock gates below one leaf buffer, and the square registers'
+       clock comes 13.7 ps early net of the credit (5.8 ps without the derates).
+     - Split the square over two stages. The scale unit's entry turnaround then grows from 29 to
+       30 edges, which five register-file entries still cover. Balancing the two gated branches
+       would give back about 6 ps.
+   * - 2, 3
+     - Logic depth, and the launch flop's clock-to-output. ``input_h1[13]`` is an ``SDFHx1``
+       driving 14 inputs (8.3 fF), which takes 107.7 ps.
+     - As for path 1, or a stronger flop on the input bits with a high fanout. An ``SDFHx4``
+       drives three loads in 59.4 ps on path 4 and 33 loads in 93.5 ps on path 7.
+   * - 4
+     - Logic depth of the first combine multiply, and skew. The stage gates ``[2]`` and ``[3]`` of
+       lane 0 part right below ``clkbuf_1_0__f_clk``, so the credit is only 10.5 ps and the skew
+       costs 24.5 ps, of which 18.2 ps is the derate on the two separate branches.
+     - Hang the stage gates of one lane on a common branch of the tree. Deepening the combine
+       multiply also fits, because the latency plan uses 12 of the 16 cycles allowed.
+   * - 5, 6
+     - Logic depth (24 and 25 cells) and a launch ``SDFHx2`` driving 15 loads (9.2 fF) in 99.1 ps.
+     - As for paths 2 and 3.
+   * - 7
+     - Logic depth and fanout. ``u_lane_1.scale_5[2]`` drives 33 loads (25.0 fF) in 93.5 ps, and
+       the ``AO21x2`` behind it drives 33 more in 66.3 ps with a 121 ps slew. The scale bit fans out
+       across the partial products of the LLR multiply.
+     - Keep two copies of the high scale bits, one for each half of the multiply, or deepen the
+       LLR multiply by a stage.
+   * - 8 to 10
+     - Logic depth of two restoring steps, and two nets of fanout 18, behind an ``XOR2x2`` and an
+       ``AO32x2`` at 68 and 70 ps. By their fanout they carry the two steps' quotient-bit
+       decisions to the 17 remainder bits.
+     - Duplicate the quotient-bit decision for each half of the remainder, so that each net drives
+       nine loads.
 
-For the ports, a copy of the core reset synchroniser's last stage next to the north pins, driving
-only the three port AND gates, would take most of the buffer chain off those paths.
+The RTL is frozen for release 1.0, so these are for a later release. None was tried here, and the
+gains named above are estimates from the figures of these paths.
 
 
-Agreement with sign-off
------------------------
+Agreement with the sign-off
+---------------------------
 
-The sign-off's timing tables of route-4 list the worst path of every endpoint with its start point.
-The script groups those rows into the same classes and compares them with the worst endpoint paths
-of its own session. Both sides count exactly 16,666 setup and 16,437 hold endpoints at every corner.
-Over all classes and corners setup agrees within 15 ps, the router's timer being lower in most
-classes (7.9 ps on register to register at SS, 14.8 ps on the tone SRAM write), and hold within
-4 ps.
+The sign-off's timing tables list the worst path of every endpoint with its start point. The
+script classifies each row and compares each class on the endpoints whose worst path the sign-off
+puts in it, taking our own worst slack at those same endpoints, whatever class our path falls in.
+Where two classes come within a few picoseconds at one endpoint, the two timers can pick
+different ones, and a class can then win an endpoint on one side only. The comparison by
+endpoint keeps such a class comparable, and the run fails unless both timers time exactly the same
+endpoints. That near tie is what first stopped the comparison on route-5, at the tone SRAM read,
+which since route-5's earlier SRAM clock is the worst path of a single endpoint
+(``u_tone_buffer.tone_1[78]``, 476.7 ps in the sign-off's SS table).
 
-The classes that end at output ports are the exception. There the router's timer is lower by 9 to
-34 ps on setup and 8 to 31 ps on hold, most at SS. It takes the early clock arrival of the port
-delays' reference register for setup and the late one for hold, 254 and 291 ps at SS, and the gap
-to the sign-off follows that spread. For those classes the sign-off's figure is the one of record,
-and ours is the more pessimistic.
-
-Agreement on route-5
---------------------
-
-On route-5, ``make path-classes`` with the sign-off's output first stopped with
-``ERROR path classes: tone_sram_read setup at SS has paths on one side only``. The classification
-was right. What failed was the way the script compared the classes. It grouped each side's worst
-path of every endpoint by that side's own class, so a class that wins at a single endpoint by a
-near tie could show on one side and be missing on the other.
-
-Route-5 made that case real. It hangs the SRAM clocks on one driver beside a tree buffer, and the
-SRAM clock pins now see their clock about 18 ps earlier than on route-4 (234.1 ps against 252.5 ps
-at SS, on average). The reads therefore start earlier and their worst setup slack grew from 416.5
-to 445.9 ps. In the sign-off's SS table, the worst path into 54 of the 96 data pins of
-``u_tone_buffer.tone_1`` now comes from the read select (``u_read_control.read_select_0``) and
-into 41 from the core reset synchroniser. A tone SRAM read is the worst path of one endpoint only,
-``u_tone_buffer.tone_1[78]`` at 476.7 ps, where route-4 had 30. The run that failed used the
-hand-off SPEF of the router's own extraction. On it our timer found a register path 462.4 ps from
-the same pin, so the class had no endpoint on our side.
-
-The script now compares each class on the endpoints whose worst path the sign-off puts in it, and
-takes our own worst slack at those same endpoints, whatever class that path falls in. Endpoints
-whose worst path falls in another class on our side are listed with both slacks. It also fails
-unless both timers time exactly the same endpoints. With the router's own extraction the run
-now passes and lists 31, 10 and 9 such endpoints at SS, TT and FF.
-
-The hand-off SPEF now comes from OpenROAD's extraction with the via resistances, and it is the
-sign-off's own extraction, with the same content, but for the date line. On route-5 with that SPEF
-both timers time the same 16,666 setup and 16,437 hold endpoints at each corner, and the classes
+Both timers time the same 16,666 setup and 16,437 hold endpoints at each corner, and the classes
 agree as follows (ps, our timer less the sign-off, largest over SS, TT and FF):
 
 .. list-table:: Agreement with the sign-off's tables, route-5, mode func
@@ -402,21 +487,27 @@ agree as follows (ps, our timer less the sign-off, largest over SS, TT and FF):
      - -27.1 to -7.3
      - -27.1 to -7.3
 
-The output-port classes differ for the reason given above. Our timer takes the reference
-register's early clock arrival for setup and its late one for hold. The tone SRAM write and the
-clock-gate enables end at an SRAM input or a clock gate's enable rather than at a flip-flop, and
-our timer is up to 10 ps lower there. We did not look for the cause. For all these classes the
-sign-off's figure is the one of record.
-At SS, 11 endpoints have their worst path in another class on our side, at most 15.7 ps apart
-(``u_tone_ingress.head_last``, a register path at 157.4 ps here, the tone input at 173.1 ps in the
-sign-off's table), and 9 at TT and 10 at FF, within 8.3 ps.
+The tone SRAM write and the clock-gate enables differ for the same reason as paths 8 to 10 above.
+We ran the three corners once more without the router's allowance for inputs that share a net,
+outside ``make path-classes``. Both classes then agree within 0.2 ps, every class but those ending
+at output ports agrees within 0.7 ps, and the ten worst paths at SS are the sign-off's own ten. The
+endpoints whose worst path falls in another class on our side drop from 11, 9 and 10 at SS, TT and
+FF (at most 15.7 ps apart, ``u_tone_ingress.head_last``) to none, none and one (0.2 ps apart).
+
+The output classes differ because our timer takes the port delays' reference register at its
+early clock arrival for setup and at its late one for hold, less the credit. On ``tone_out_valid``
+at SS that reference, ``u_tone_ingress.length_q[1]``, arrives at 248.9 ps early and 286.6 ps late,
+with 10.5 ps of credit, which is the 27.1 ps between the two timers. The input to output class
+carries both this and the allowance above.
 
 
 Not covered
 -----------
 
 Mode ``shift`` was not split into classes. The wire share counts net delay only, so it does not
-show how much of a cell's delay is its wire load. The SRAM classes rest on typical-only models. The
-comparison with sign-off is by endpoint, so a class whose worst path ends at an endpoint that a
-worse path of another class also reaches is compared on that endpoint's other paths only. The
-figures above are those of route-4 and will be renewed from the final layout.
+show how much of a cell's delay is its wire load. The SRAM classes rest on typical-only models. A
+class whose worst path ends at an endpoint that a worse path of another class also reaches is
+compared on that endpoint's other paths only. The full path reads, the session without the derates
+and the session without the allowance for shared inputs were made by hand in the router's timer on
+the same copies, not by a project script, and the causes of the channel input's loss rest on one
+read of that path on each layout. The changes proposed for the ten worst paths were not tried.
