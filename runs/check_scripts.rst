@@ -281,7 +281,7 @@ Hold on these paths is no concern. The thinnest is 58.8 ps at FF, on the bypass 
 combine read (port 1), so the one-cycle bypassed read leaves hold margin at every corner. The
 register file takes 1,066 um2 against 2,551 um2 for both lanes, a ratio of 0.42.
 
-The path classes of route-4 are in the run record *Timing of route-4 by path class*. The hand-off
+The path classes of route-5 are in the run record *Timing of route-5 by path class*. The hand-off
 figures of route-4 are these:
 
 .. list-table:: Clock latency at the registers in ps, route-4 (minimum, mean, maximum)
@@ -437,9 +437,9 @@ worst paths keep the same figures as before.
      - 0.0
 
 The stop of ``path-classes`` on route-5 came from the way the script compared the classes with the
-sign-off's table, which the layout change brought out. The run record *Timing of route-4 by path
-class*, section Agreement on route-5, gives the cause, the new comparison and the agreement on
-route-5.
+sign-off's table, which the layout change brought out. The run record *Timing of route-5 by path
+class*, section Agreement with the sign-off, gives the cause, the new comparison and the agreement
+on route-5.
 
 ``make signoff`` now runs ``final-report`` after ``checks-final``, on the default views and the
 copy of the sign-off's tables in ``build/checks/signoff``.
