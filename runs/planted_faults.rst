@@ -274,9 +274,14 @@ Time
 twenty-one faults on route-5. The ``final-report`` commands took 38 to 57 s, clean or planted,
 because they run six timer sessions on the routed block. ``check-handoff-netlist`` on the planted
 SPEF took 51 and 64 s, ``check-handoff-liberty-slow`` 45 s clean and 7 s planted, and every other
-command between 2 and 18 s. The rest is the copies. The eighteen faults without the routed ones took 160 and 167 s in two earlier runs. No
-fault is marked ``release``, so a release run plants the same twenty-one and its fault check
-should take about as long. A release run can't be limited to one check, so that was not timed.
+command between 2 and 18 s. The rest is the copies. The eighteen faults without the routed ones took 160 and 167 s in two earlier runs.
+
+The three faults that read the copied sign-off tables (``scan_input_cut``,
+``filler_removed_after_signoff`` and ``liberty_fast_as_slow``) are marked ``release``. In a clean
+checkout the tables exist only once ``make signoff`` has ended, and its own sign-off run is the one
+that writes them: that run stopped on these three, each failing without its fault for the missing
+tables. The release run, which follows ``make signoff``, plants all twenty-one, and ``make signoff``
+plants the other eighteen.
 The copies hold the built files under 1 MB and the files that the entries name in ``needs``: the
 placed netlist and DEF, the synthesized netlist, the routed database, netlist and DEF, the
 hand-off netlist, the slow and fast timing models, the SPEF of each corner, and the copied

@@ -229,7 +229,9 @@ needs = ["build/handoff/slic.v", "build/handoff/slic_slow.spef", "build/handoff/
 # Routed views against the sign-off's tables
 # These checks read the tables that make signoff copies to build/checks/signoff, since the fault
 # copies keep only report.json of the sign-off's own folder. The routed views and the hand-off SPEF
-# are named with -o, or the planted DEF would start the extraction again.
+# are named with -o, or the planted DEF would start the extraction again. The tables exist only
+# after a whole sign-off, which in a clean checkout is the run that make signoff itself makes, so
+# these faults run at the release, which follows make signoff.
 [[fault]]
 name = "scan_input_cut"
 build = "python3 tests/faults/plant.py scan_input_cut"
@@ -239,6 +241,7 @@ needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final
          "build/handoff/slic_typical.spef", "build/handoff/slic_fast.spef", "build/checks/signoff/report.json",
          "build/checks/signoff/power/power.tcl", "build/checks/signoff/power/instances.tsv",
          "build/checks/signoff/activity/activity.tcl"]
+release = true
 
 [[fault]]
 name = "filler_removed_after_signoff"
@@ -249,6 +252,7 @@ needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final
          "build/handoff/slic_typical.spef", "build/handoff/slic_fast.spef", "build/checks/signoff/report.json",
          "build/checks/signoff/power/power.tcl", "build/checks/signoff/power/instances.tsv",
          "build/checks/signoff/activity/activity.tcl"]
+release = true
 
 [[fault]]
 name = "liberty_fast_as_slow"
@@ -258,3 +262,5 @@ says = "FAIL SS tone output setup: no port compared"
 needs = ["build/layout/final.odb", "build/handoff/slic.v", "build/handoff/slic_slow.lib", "build/handoff/slic_fast.lib",
          "build/handoff/slic_slow.spef", "build/handoff/slic_func.sdc",
          "build/checks/signoff/timing/func/SS/sta.tsv"]
+release = true
+
