@@ -20,7 +20,9 @@ copy of place-8, in `check_floorplan_planted.rst
 <slic_layout.png>`__, and `signoff.csv <signoff.csv>`__ holds the figures that
 its sign-off recorded. The timing of route-5 by path class is in
 `path_classes.rst <path_classes.rst>`__, and the planted faults of the
-project's own checks in `planted_faults.rst <planted_faults.rst>`__.
+project's own checks in `planted_faults.rst <planted_faults.rst>`__. Release
+1.0 hands off route-5, and its clean-clone runs are in `release_1.0.rst
+<release_1.0.rst>`__.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +172,7 @@ project's own checks in `planted_faults.rst <planted_faults.rst>`__.
      - `route_first_signoff.rst <route_first_signoff.rst>`__
    * - route-5
      - 7,747
-     - GDS after the ECO stage, whole sign-off
+     - GDS after the ECO stage, whole sign-off and release run from a clean copy
      - +79.4
      - 0
      - +13.0
