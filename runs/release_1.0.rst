@@ -57,8 +57,13 @@ slack +79.4 ps at SS, hold slack +26.9, +16.4 and +13.0 ps at SS, TT and FF in b
 71.6 mW on the sustained workload at SS, 0.58% static IR drop, 42,247 placed cells, and 2.0 tones a
 cycle with a latency of 12 cycles.
 
+The DRC check runs the deck on a draw of 58 of the die's 288 windows of 10 um. In the same clone,
+``signoff run signoff/slic.toml --only drc --seed N`` drew five more sets of windows, for seeds 2
+to 6, and each passed 3 of 3 items in 327 to 455 s. Together with the release run's own draw that
+makes six draws of 58 windows. How many distinct windows they cover together was not counted.
+
 What the release does not cover is listed in the README's release section. In short, SRAM paths,
 SRAM power and the IR drop are estimates on typical-only SRAM models, the IR drop is fed at the
 M9 pins, 757 of 24,290 compare points of the routed netlist against the RTL rest on random cycles,
-three mutants are open with arguments, and the DRC deck of each run checks a draw of 58 of the
-die's 288 windows.
+three mutants are open with arguments, and the DRC deck checks a draw of windows, not the whole
+die.
