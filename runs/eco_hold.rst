@@ -81,6 +81,15 @@ flop's ``SI``), which the global-route repair had left at 10 to 13 ps and detail
 below 10 ps. The worst hold is now such a path, ``scan_in[4]`` into
 ``u_word_pipe.g_stage[6].stage_side[2]`` at +13.0 ps (FF).
 
+The stage was also run once with an edit, ``make eco
+ECO_EDITS=tests/cases/eco/upsize_output_buffer.tcl``, which swaps the ``BUFx2`` on
+``tone_out_valid`` (``output568``) for a ``BUFx4``. It took the swap as one more resized cell (2,949
+in all, 5,639 nets routed again), routed with no violation and ended at the same slack in its own
+timer (+75.0 ps setup at SS, +13.6 ps hold at FF). A second ``make eco`` without the edit gave
+route-5's ECO database back byte for byte (its DEF's SHA-256 unchanged), so the release layout is
+the one without the edit. That run was not signed off.
+
 Not checked here: the ECO's extraction is the router's, which prices no via and reads about 13%
 more wire capacitance than the sign-off's, so its figures are a few ps off the sign-off's. A
-functional or metal-only change through ``ECO_EDITS`` has not been run yet.
+change of function through ``ECO_EDITS`` (new logic copied in from a new netlist) has not been
+run.
