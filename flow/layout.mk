@@ -21,12 +21,38 @@ LAYOUT_SETTINGS = DESIGN_CONFIG=$(abspath flow/config.mk) \
   $(ORFS_TOOLS)
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(LAYOUT_SETTINGS)
 
-# $(1): stage database in the flow's results, $(2): DEF and netlist stem under build/layout
+# $(1): stage database in the flow's results, $(2): DEF and netlist stem under build/layout,
+# $(3): the flow's results folder, if not the layout's own
 define layout_views
-LAYOUT_ODB=$(LAYOUT_RESULTS)/$(1).odb LAYOUT_DEF=$(abspath $(2)).def LAYOUT_NETLIST=$(abspath $(2)).v \
+LAYOUT_ODB=$(or $(3),$(LAYOUT_RESULTS))/$(1).odb LAYOUT_DEF=$(abspath $(2)).def LAYOUT_NETLIST=$(abspath $(2)).v \
   $(ROUTER) $(ROUTER_FLAGS) flow/write_views.tcl
-cp $(LAYOUT_RESULTS)/$(1).odb $(2).odb
+cp $(or $(3),$(LAYOUT_RESULTS))/$(1).odb $(2).odb
 endef
+
+# Release 1.0
+# Release 1.1 is an engineering change on the routed block of release 1.0, which is rebuilt
+# from that release's own commit (RTL, constraints and flow) in a tree of its own. The build
+# is the release's, stage by stage, and gives its layout byte for byte.
+BASE_COMMIT := 2ecbde81c8545aea9f6c6b1bd84fe13cd7c07536
+BASE_TREE := build/base/tree
+BASE_STAMP := build/base/tree-$(BASE_COMMIT)
+BASE_LAYOUT := $(BASE_TREE)/build/layout
+BASE_RESULTS = $(abspath $(BASE_LAYOUT))/flow/results/asap7/slic/base
+
+.PHONY: base
+
+base: $(BASE_LAYOUT)/final.def
+
+$(BASE_STAMP):
+	rm -rf $(BASE_TREE) build/base/tree-*
+	mkdir -p $(BASE_TREE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	touch $@
+
+$(BASE_LAYOUT)/final.def: $(BASE_STAMP)
+	$(MAKE) -C $(BASE_TREE) final LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+$(BASE_LAYOUT)/eco.odb: $(BASE_LAYOUT)/final.def
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/pin_order.txt \
   flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
@@ -37,7 +63,7 @@ CTS_INPUTS = $(LAYOUT_DIR)/placed.odb flow/config.mk flow/cts_prepare.tcl \
   flow/cts_repair.tcl flow/stage_figures.tcl
 GLOBAL_ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb flow/config.mk flow/global_route_figures.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/global_route.odb flow/config.mk
-ECO_INPUTS = $(LAYOUT_DIR)/routed.odb flow/config.mk flow/eco.tcl $(ECO_EDITS)
+ECO_INPUTS = $(BASE_LAYOUT)/eco.odb flow/config.mk flow/eco.tcl $(ECO_EDITS) $(ECO_DATA)
 FINAL_INPUTS = $(LAYOUT_DIR)/eco.odb flow/config.mk flow/final_prepare.tcl \
   flow/final_figures.tcl
 
@@ -75,7 +101,7 @@ $(LAYOUT_DIR)/place.hash: $(LAYOUT_DIR)/floorplan.def
 $(LAYOUT_DIR)/cts.hash: $(LAYOUT_DIR)/placed.def
 $(LAYOUT_DIR)/global_route.hash: $(LAYOUT_DIR)/cts.def
 $(LAYOUT_DIR)/route.hash: $(LAYOUT_DIR)/global_route.def
-$(LAYOUT_DIR)/eco.hash: $(LAYOUT_DIR)/routed.def
+$(LAYOUT_DIR)/eco.hash: $(BASE_LAYOUT)/final.def
 $(LAYOUT_DIR)/final.hash: $(LAYOUT_DIR)/eco.def
 
 $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.hash
@@ -118,36 +144,40 @@ $(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/route.hash
 
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/routed.def
 
-# Engineering change on the routed block (flow/eco.tcl). ECO_EDITS names a
-# script of edits for a functional or metal-only change, empty for a repair
-# alone. Hold is repaired to 13 ps on the extracted parasitics: detailed
-# routing took 6 to 7 ps back from the 10 ps repaired on global routes, and
-# 3 ps over the 10 ps aimed for at sign-off allows for the wires that the
-# change itself moves. Setup repair aims at 75 ps at the slow corner, just
-# over the slack that the block is to keep, so that it works only on the
-# few paths that the clock tree or a change has made later than that.
-ECO_EDITS ?=
-ECO_SETTINGS = ECO_HOLD_MARGIN=13 ECO_SETUP_MARGIN=75 ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS)))
+# Engineering change on the routed block of release 1.0 (flow/eco.tcl). The
+# edit script adds the CLIP status bit. Only new cells
+# are legalized and only their nets are routed again, in a flow folder of
+# the stage's own.
+ECO_EDITS ?= eco/clip_flag.tcl
+ECO_DATA :=
+ECO_SETTINGS = ECO_EDITS="$(abspath $(ECO_EDITS))"
+ECO_WORK = $(abspath $(LAYOUT_DIR))/eco_flow
+ECO_RESULTS = $(ECO_WORK)/results/asap7/slic/base
+ECO_REPORTS = $(ECO_WORK)/reports/asap7/slic/base
+ECO_FLOW = $(LAYOUT_FLOW) WORK_HOME=$(ECO_WORK)
 
 $(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.hash
-	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS) \
-	  ECO_INPUT=$(abspath $(LAYOUT_DIR)/routed.odb) ECO_OUTPUT=$(LAYOUT_RESULTS)/5_4_eco.odb \
-	  ECO_SPEF_BEFORE=$(LAYOUT_RESULTS)/5_4_eco_before.spef ECO_SPEF_AFTER=$(LAYOUT_RESULTS)/5_4_eco_after.spef \
-	  ECO_DRC_REPORT=$(LAYOUT_REPORTS)/5_4_eco_drc.rpt
-	$(call layout_views,5_4_eco,$(LAYOUT_DIR)/eco)
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS) \
+	  ECO_INPUT=$(abspath $(BASE_LAYOUT)/eco.odb) ECO_OUTPUT=$(ECO_RESULTS)/5_4_eco.odb \
+	  ECO_SPEF_BEFORE=$(ECO_RESULTS)/5_4_eco_before.spef ECO_SPEF_AFTER=$(ECO_RESULTS)/5_4_eco_after.spef \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/5_4_eco_drc.rpt
+	$(call layout_views,5_4_eco,$(LAYOUT_DIR)/eco,$(ECO_RESULTS))
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.def
 
 # The final stage takes the changed block in place of the routed one.
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.hash
-	cp $(LAYOUT_DIR)/eco.odb $(LAYOUT_RESULTS)/5_route.odb
-	$(LAYOUT_FLOW) do-finish
-	$(LAYOUT_FLOW) do-gds
-	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
-	cp $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
-	cp $(LAYOUT_REPORTS)/6_final_figures.txt $(LAYOUT_DIR)/final_figures.txt
+	cp $(LAYOUT_DIR)/eco.odb $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW) do-finish
+	$(ECO_FLOW) do-gds
+	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
+	cp $(ECO_REPORTS)/6_final_figures.txt $(LAYOUT_DIR)/final_figures.txt
 
 $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def
 

@@ -6,6 +6,13 @@ synth = "build/synth/slic.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# Release 1.1 is an engineering change on the routed block of release 1.0, which make rebuilds
+# from that release's commit.
+[frozen]
+start = "build/base/tree/build/layout/final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "the CLIP status bit and the spare cells are added in free sites of the routed block, and every cell that was there keeps its place"
+
 # Modes
 [[mode]]
 name = "func"
