@@ -398,6 +398,24 @@ the COMMIT write completes use the old configuration, those taken after PENDING 
 the new one, and those in between may use either. The same holds for the defaults after an APB
 reset and for the reload after a core reset.
 
+Clipping
+--------
+
+Each of the four samples of a cancelled tone (I and Q of both antennas) leaves as
+``sat12(y - rr)``, as given in *Upwelling-SLIC specification*, section Lane arithmetic. The clamp
+acts on a sample when ``y - rr`` lies outside -2048 to 2047. A difference of exactly 2047 or -2048
+passes unchanged and is not a clamp. When the clamp acts on any sample of a tone that leaves
+cancelled, the block sets CLIP in STATUS, so that software can see that cancellation clipped.
+That points at an interferer estimate or an input level out of range. A clamp on a tone that
+leaves uncancelled does not set CLIP. The tones of an unpaired RB meet a zero channel, so no clamp
+acts on them at all.
+
+A tone sets CLIP at the edge at which it enters the last pipeline stage, edge 11 in
+*Upwelling-SLIC specification*, section Pipeline and latency. That edge comes at least one edge
+before its word can be taken from ``tone_out``, with or without backpressure. A tone that a core
+reset drops before that edge never sets CLIP. The specification's section Lane arithmetic works
+through a tone that clips.
+
 
 Latency and throughput
 ======================
@@ -438,7 +456,7 @@ Unwritten bits read as 0, and write data in them are ignored.
    * - 0x008
      - STATUS
      - RO
-     - bit 0 PAIR_ERR, bit 1 LEN_ERR, bits 31:16 symbol count
+     - bit 0 PAIR_ERR, bit 1 LEN_ERR, bit 2 CLIP, bits 31:16 symbol count
    * - 0x100 + 0x10 * c
      - CARRIER_CFG[c]
      - RW
@@ -457,10 +475,11 @@ Unwritten bits read as 0, and write data in them are ignored.
 resets to 0, which turns cancellation off and sets a length of 1. PENDING is the exception and
 reads 1 after an APB reset until the defaults have been sent.
 
-PAIR_ERR and LEN_ERR are sticky and only a core reset clears them. The symbol count is the number
-of tone symbols closed by the ingress since the core reset, modulo 2^16. STATUS is a snapshot of
-these, refreshed about every six ``pclk`` cycles, and a read returns a snapshot at most 12
-``pclk`` cycles old.
+PAIR_ERR, LEN_ERR and CLIP (see `Clipping`_) are sticky and only a core reset clears them. The
+symbol count is the number of tone symbols closed by the ingress since the core reset, modulo
+2^16. STATUS is a snapshot of these, refreshed about every six ``pclk`` cycles, and a read returns
+a snapshot at most 12 ``pclk`` cycles old. A read that completes 12 ``pclk`` cycles or more after
+a clipped word was taken from ``tone_out`` therefore returns CLIP set.
 
 .. list-table:: Access results
    :header-rows: 1
@@ -584,7 +603,7 @@ when the release meets an edge.
      - reads 1 from within 3 ``pclk`` edges of the core entering reset until the reload has been
        sent
      - reads 1 from the reset until the defaults have been sent
-   * - PAIR_ERR, LEN_ERR, symbol count
+   * - PAIR_ERR, LEN_ERR, CLIP, symbol count
      - cleared, seen in STATUS within 12 ``pclk`` cycles
      - kept in the core, and STATUS keeps its snapshot through the reset
    * - APB port

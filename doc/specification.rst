@@ -209,6 +209,12 @@ act with 12-bit inputs. It is kept because it belongs to the format, synthesis r
 coverage should not expect to reach it. The clamps to 8 and to 12 bits do act, the first on any
 strong RB and the second when a large rebuild meets a large tone of the opposite sign.
 
+Each lane keeps a sticky clip flag, which is set when the 12-bit clamp acts on any of the four
+samples of a tone whose select takes ``y'``, and which only the core reset clears. The flag sits
+behind the edge 11 clock gate and is loaded at the edge that loads the lane's output register, so
+only a word that moves into that register can set it. The two flags are ORed into CLIP in STATUS
+(see *Upwelling-SLIC interface*, section Clipping).
+
 The tanh table is
 
 ``T[L] = floor(127 * tanh(L / 32) + 0.5)`` for ``L`` from -128 to 127,
@@ -257,6 +263,13 @@ carries the QPSK symbol ``1 + j`` through that channel, ``y0 = (700, 100)`` and
 The soft symbol is 110/128 of a full symbol, so about 86% of the interferer is removed. With
 noise 500 the LLR saturates at 127, ``s`` becomes 127 and the residue drops to ``(5, 1)`` and
 ``(-2, -1)``.
+
+Keep noise 500, which gives scale 2509, and take twice that interferer with a strong extra sample
+in y1 Q, ``y0 = (1400, 200)`` and ``y1 = (-600, 1950)``. Then ``z = (815000, 170000)``,
+``zs = (796, 166)`` and ``L = (127, 102)``, both soft symbols are 127, ``rr0 = (695, 99)`` and
+``rr1 = (-298, -99)``. The difference in y1 Q is 1950 + 99 = 2049, which the clamp takes to 2047.
+The tone leaves as ``y'0 = (705, 101)`` and ``y'1 = (-302, 2047)``, and if it is cancelled, it sets
+CLIP. With ``y1 Q = 1948`` the difference is exactly 2047, which is not a clamp.
 
 
 Scale unit
@@ -314,7 +327,7 @@ the multiplies if wire delay calls for it.
    * - 9 to 10
      - rebuild, eight 12x8 multiplies per lane and their sums
    * - 11
-     - subtract, clamp and select
+     - subtract, clamp and select, and the clip flag
    * - 12
      - the egress output register drives ``tone_out_data``
 
@@ -733,16 +746,16 @@ Each reset alone returns the handshake to idle on its own side. The ``pclk`` sid
 request only after it has seen the acknowledge low, so a stale acknowledge is not taken for a new
 one.
 
-Status crosses the other way by a request and acknowledge handshake of its own. The ``pclk``
-side raises a request whenever the acknowledge is low. The core loads the sticky bits and the
-symbol count into a hold register and acknowledges, and the ``pclk`` side captures the hold
-register into the STATUS snapshot as it drops the request. One round takes about six ``pclk``
-cycles. The hold register and the handshake flip-flops in ``clk`` take no core reset, so that a
-core reset cannot change the hold register while ``pclk`` samples it. The snapshot keeps its
-value across an APB reset, which only pauses the loop. After an APB reset the request stays low
-for one more ``pclk`` cycle, because an acknowledge of a request that the reset cut short may
-still be in the synchroniser, and a new request raised against it would sample the hold register
-while it is being loaded.
+Status crosses the other way by a request and acknowledge handshake of its own. The ``pclk`` side
+raises a request whenever the acknowledge is low. The core loads the sticky bits, with the lanes'
+clip flags ORed into one, and the symbol count into a hold register and acknowledges, and the
+``pclk`` side captures the hold register into the STATUS snapshot as it drops the request. One round
+takes about six ``pclk`` cycles. The hold register and the handshake flip-flops in ``clk`` take no
+core reset, so that a core reset cannot change the hold register while ``pclk`` samples it. The
+snapshot keeps its value across an APB reset, which only pauses the loop. After an APB reset the
+request stays low for one more ``pclk`` cycle, because an acknowledge of a request that the reset
+cut short may still be in the synchroniser, and a new request raised against it would sample the
+hold register while it is being loaded.
 
 The delayed clear of the committed copy and the extra cycle of the status request both assume
 that at least three ``clk`` cycles fit into one ``pclk`` cycle. That holds in ``func`` (1 ns
@@ -840,7 +853,7 @@ corner are given in *Upwelling-SLIC integration notes*, section Clocks.
    * - committed configuration, 204 bits
      - ``pclk`` to ``clk``
      - held stable by the request, bounded to 1 ns
-   * - status hold register, 18 bits
+   * - status hold register, 19 bits
      - ``clk`` to ``pclk``
      - held stable by the handshake, bounded to 1 ns
 
