@@ -69,7 +69,8 @@
       "+test=errors",
       "+test=config",
       "+test=ingress_delay",
-      "+test=config_edge"
+      "+test=config_edge",
+      "+test=clip"
     ]
   },
   "spec": "doc/specification.rst",

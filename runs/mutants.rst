@@ -52,6 +52,19 @@ Both draws were run again after the config_edge run joined the bench, with the s
 every mutant (29 of 30 and 19 of 20 for seed 1, 29 of 30 and 20 of 20 for seed 2, the same
 survivors). That run checks configuration timing, which none of the three survivors touches.
 
+Release 1.1 adds CLIP and the clip run. We ran both draws again on that RTL and bench
+(``signoff run signoff/slic.toml --only coverage,mutants -j 4``, once more with ``--seed 2``).
+The draws did not move. Seed 1 catches 29 of 30 and 19 of 20 with survivors 2 and 95, seed 2
+catches 29 of 30 and 20 of 20 with survivor 25, and each run took about five minutes. Coverage
+stays at 100% of lines and 99.8% of branches (655 of 656) in both.
+
+Neither draw puts a mutant into the clip flags or the status path, so we planted seven faults
+there by hand, each in a scratch copy of the RTL that is not kept: the select left out of the
+flag's condition, the clamp taken at exactly 2047, the clamp taken at exactly -2048, the flag's
+reset removed, lane 1's flag left out of the OR, and sample 0 or sample 3 left out of the flag.
+The clip run fails on all seven, at the STATUS read that the fault changes, while the workload,
+errors and config runs pass on them, because their traffic clips early and often.
+
 
 Proofs
 ------
