@@ -24,7 +24,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
 SYNTH_NETLIST := build/synth/$(TOP).v
 SYNTH_SDC := build/synth/$(TOP).sdc
 
-.PHONY: all synth equivalence equivalence-placed early bench ci signoff FORCE
+.PHONY: all synth equivalence equivalence-placed equivalence-final early bench ci signoff FORCE
 .DELETE_ON_ERROR:
 MAKEFLAGS += --no-print-directory
 
@@ -48,6 +48,11 @@ equivalence: $(EQUIV_DIR)/synth/pass
 ifdef PLACED_NETLIST
 $(eval $(call equivalence_job,placed,$(PLACED_NETLIST),scan_out))
 equivalence-placed: $(EQUIV_DIR)/placed/pass
+
+# The routed block after the ECO, against the RTL that the ECO brings it to
+$(eval $(call equivalence_job,final,$(LAYOUT_DIR)/final.v,scan_out))
+equivalence-final: $(EQUIV_DIR)/final/pass
+PROJECT_CHECKS += equivalence-final
 endif
 
 # Sign-off checks

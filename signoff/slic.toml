@@ -13,6 +13,24 @@ start = "build/base/tree/build/layout/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "the CLIP status bit and the spare cells are added in free sites of the routed block, and every cell that was there keeps its place"
 
+# The change keeps release 1.0's cells and leaves the timing near release 1.0's (setup +79.4 ps
+# at SS, hold at least +13.0 ps).
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0685
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # Modes
 [[mode]]
 name = "func"
