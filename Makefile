@@ -36,6 +36,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/handoff_checks.mk
+include scripts/spares.mk
 include scripts/formal.mk
 
 # Synthesis
@@ -71,7 +72,8 @@ PROJECT_CHECKS ?=
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-signoff: final handoff
+# The placement of the current RTL serves the planted faults of the layout checks.
+signoff: final handoff place
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status

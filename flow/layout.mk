@@ -145,11 +145,11 @@ $(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/route.hash
 $(LAYOUT_DIR)/routed.odb: $(LAYOUT_DIR)/routed.def
 
 # Engineering change on the routed block of release 1.0 (flow/eco.tcl). The
-# edit script adds the CLIP status bit. Only new cells
+# edit scripts add the CLIP status bit and the spare cells. Only new cells
 # are legalized and only their nets are routed again, in a flow folder of
 # the stage's own.
-ECO_EDITS ?= eco/clip_flag.tcl
-ECO_DATA :=
+ECO_EDITS ?= eco/clip_flag.tcl eco/spares.tcl
+ECO_DATA := eco/spares.tsv
 ECO_SETTINGS = ECO_EDITS="$(abspath $(ECO_EDITS))"
 ECO_WORK = $(abspath $(LAYOUT_DIR))/eco_flow
 ECO_RESULTS = $(ECO_WORK)/results/asap7/slic/base

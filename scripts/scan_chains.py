@@ -12,6 +12,8 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
+# Spare scan flops wait off the chains, with their inputs tied low, for a metal-only change.
+SPARE_PREFIX = "spare_"
 
 
 class TraceError(Exception):
@@ -261,12 +263,14 @@ def main():
     scan_flops = {name for name in netlist.instances if netlist.is_scan_flop(name)}
     other_flops = sorted(name for name, (master, pins) in netlist.instances.items()
                          if "CLK" in pins and ("QN" in pins or "Q" in pins) and name not in scan_flops)
-    off_chain = sorted(scan_flops - chained)
+    spares = sorted(name for name in scan_flops - chained if name.startswith(SPARE_PREFIX))
+    off_chain = sorted(scan_flops - chained - set(spares))
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")
     if other_flops:
         failures.append(f"{len(other_flops)} flops without scan, such as {other_flops[0]}")
-    print(f"{len(chained)} of {len(scan_flops)} scan flops on the chains")
+    print(f"{len(chained)} of {len(scan_flops) - len(spares)} scan flops on the chains")
+    print(f"{len(spares)} spare scan flops off the chains")
 
     with open(arguments.table, "w") as handle:
         handle.write(f"{CHAINS:05x}\n" + "\n".join(rows) + "\n")

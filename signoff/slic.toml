@@ -227,6 +227,21 @@ command = "make -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/lay
 says = "FAIL regfile slack"
 needs = ["build/layout/placed.def"]
 
+# Spare cells of the routed block against the spare table
+[[fault]]
+name = "spare_output_used"
+build = "python3 tests/faults/plant.py spare_output_used"
+command = "make -o build/layout/final.def check-spares"
+says = "FAIL output Y of spare spare_apb_inv_0 is on net apb_slverr"
+needs = ["build/layout/final.def"]
+
+[[fault]]
+name = "spare_missing"
+build = "python3 tests/faults/plant.py spare_missing"
+command = "make -o build/layout/final.def check-spares"
+says = "FAIL missing spare spare_regfile_flop_1 (flop, cluster regfile)"
+needs = ["build/layout/final.def"]
+
 # Hand-off views
 # The view checks have no prerequisites, so they read build/handoff as it stands.
 [[fault]]

@@ -175,6 +175,34 @@ def filler_removed_after_signoff():
     write(FINAL_DEF, text)
 
 
+# Spare cells
+
+def spare_output_used():
+    """A metal-only edit hooks the output of a spare inverter of the APB cluster onto the net of
+    apb_slverr, and the spare table still lists it as spare."""
+    text = read(FINAL_DEF)
+    text = replace_once(text, r"^(\s*- apb_slverr) (\( PIN apb_slverr \))", r"\1 ( spare_apb_inv_0 Y ) \2",
+                        "net apb_slverr")
+    write(FINAL_DEF, text)
+
+
+def spare_missing():
+    """The change leaves out one spare scan flop of the register-file cluster: its component and its
+    tie connections are gone from the routed DEF."""
+    name = "spare_regfile_flop_1"
+    text = read(FINAL_DEF)
+    component = re.search(rf"^\s*- {name} [^;]*;\n", text, re.M)
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    if not component or not count:
+        raise PlantError(f"no component {name} or no COMPONENTS count in {FINAL_DEF}")
+    text = text[:component.start()] + text[component.end():]
+    text = replace_once(text, r"^COMPONENTS \d+ ;", f"COMPONENTS {int(count.group(1)) - 1} ;", "COMPONENTS line")
+    text, removed = re.subn(rf" \( {name} \w+ \)", "", text)
+    if removed == 0:
+        raise PlantError(f"{name} is on no net in {FINAL_DEF}")
+    write(FINAL_DEF, text)
+
+
 # Hand-off views
 
 def lef_pins_swapped():
@@ -221,8 +249,8 @@ def liberty_fast_as_slow():
 
 FAULTS = {function.__name__: function for function in
           (scan_gate_tied, scan_flop_skipped, sram_turned, pins_swapped, slvt_library, regfile_entry_cut,
-           store_at_origin, scan_input_cut, filler_removed_after_signoff, lef_pins_swapped, pin_order_stale,
-           spef_net_lost, liberty_fast_as_slow)}
+           store_at_origin, scan_input_cut, filler_removed_after_signoff, spare_output_used, spare_missing,
+           lef_pins_swapped, pin_order_stale, spef_net_lost, liberty_fast_as_slow)}
 
 
 def main():
