@@ -163,7 +163,7 @@ $(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.hash
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS) \
 	  ECO_INPUT=$(abspath $(BASE_LAYOUT)/eco.odb) ECO_OUTPUT=$(ECO_RESULTS)/5_4_eco.odb \
 	  ECO_SPEF_BEFORE=$(ECO_RESULTS)/5_4_eco_before.spef ECO_SPEF_AFTER=$(ECO_RESULTS)/5_4_eco_after.spef \
-	  ECO_DRC_REPORT=$(ECO_REPORTS)/5_4_eco_drc.rpt
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/5_4_eco_drc.rpt LAYOUT_SDC=$(abspath $(SDC))
 	$(call layout_views,5_4_eco,$(LAYOUT_DIR)/eco,$(ECO_RESULTS))
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.def
