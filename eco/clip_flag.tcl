@@ -175,11 +175,13 @@ foreach lane {0 1} {
 }
 
 # Status hold and snapshot, bit 18
+# The names keep the escaped brackets that the other bits carry in the database. Without them
+# a parasitics reader takes the brackets for a bus index and finds no such instance.
 set hold_data [add_cell clip_status_hold_data NAND2x1_ASAP7_75t_L [list A $lane_flag(0) B $lane_flag(1)]]
-set hold [add_scan_flop {u_apb_config.u_status_collect.status_hold[18]$_DFF_P_} $hold_data \
+set hold [add_scan_flop {u_apb_config.u_status_collect.status_hold\[18\]$_DFF_P_} $hold_data \
   {u_apb_config.u_status_collect.status_hold[17]$_DFF_P_} [new_net clip_status_hold]]
 set snapshot_data [add_cell clip_status_snapshot_data INVx1_ASAP7_75t_L [list A [pin_net $hold QN]]]
-set snapshot [add_scan_flop {u_apb_config.u_status_fetch.status_snapshot[18]$_DFF_P_} $snapshot_data \
+set snapshot [add_scan_flop {u_apb_config.u_status_fetch.status_snapshot\[18\]$_DFF_P_} $snapshot_data \
   {u_apb_config.u_status_fetch.status_snapshot[17]$_DFF_P_} [new_net clip_status_snapshot]]
 
 # Read data bit 2
