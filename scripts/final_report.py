@@ -52,13 +52,16 @@ def read_latency(path, corner):
 # Sign-off report
 
 def same_layout(path, layout_def):
-    """The sign-off report and the DEF it names, which must be layout_def."""
+    """The sign-off report and the DEF it names, which must be layout_def. A report may name more
+    DEF files (the start of a frozen comparison), so the one at layout_def's path is taken."""
     with open(path) as handle:
         report = json.load(handle)
     defs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
-    if len(defs) != 1:
-        raise ReadError(f"{path} names {len(defs)} DEF files, not one")
-    (named, digest), = defs.items()
+    matches = [name for name in defs if os.path.abspath(name) == os.path.abspath(layout_def)]
+    if len(matches) != 1:
+        raise ReadError(f"{path} names no DEF at {layout_def}, only {', '.join(sorted(defs)) or 'none'}")
+    named = matches[0]
+    digest = defs[named]
     if digest != sha256(layout_def):
         raise ReadError(f"{path} is of another layout: its DEF {named} differs from {layout_def}")
     return report, named
