@@ -67,7 +67,7 @@ ECO_INPUTS = $(BASE_LAYOUT)/eco.odb flow/config.mk flow/eco.tcl $(ECO_EDITS) $(E
 FINAL_INPUTS = $(LAYOUT_DIR)/eco.odb flow/config.mk flow/final_prepare.tcl \
   flow/final_figures.tcl
 
-.PHONY: floorplan place cts global-route route eco final check-floorplan picture
+.PHONY: floorplan place cts global-route route eco final check-floorplan picture picture-eco
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(PLACED_DEF)
@@ -188,6 +188,14 @@ check-floorplan: $(PLACED_DEF)
 picture: $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) \
 	  LAYOUT_PICTURE=$(abspath $(LAYOUT_DIR))/slic_layout.png \
+	  openroad -no_init -exit -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
+
+# The cells that the ECO of release 1.1 added: the CLIP logic and the spare clusters
+ECO_CELLS = clip_* u_lane_?.clip_seen* *status_hold*18* *status_snapshot*18* spare_*
+
+picture-eco: $(LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_CELLS='$(ECO_CELLS)' \
+	  LAYOUT_PICTURE=$(abspath $(LAYOUT_DIR))/slic_eco.png \
 	  openroad -no_init -exit -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
 
 # Hand-off views

@@ -11,9 +11,29 @@ read_def $::env(LAYOUT_DEF)
 
 # Cells, macros, pins and the clock tree's wires. Signal wires cover the
 # whole block at this size, and the grid and fill hide the rest.
-save_image -width 800 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Instances/Physical/* false} \
-  $::env(LAYOUT_PICTURE)
+set options {Nets/Power false Nets/Ground false Nets/Signal false Instances/Physical/* false}
+set width 800
+
+# Only the cells whose names match LAYOUT_CELLS, where it is given, beside the macros and
+# without the clock wires, at twice the width so that single cells show
+if {[info exists ::env(LAYOUT_CELLS)] && $::env(LAYOUT_CELLS) ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set shown [[$inst getMaster] isBlock]
+    foreach pattern $::env(LAYOUT_CELLS) {
+      if {[string match $pattern [$inst getName]]} {
+        set shown 1
+      }
+    }
+    if {!$shown} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  lappend options Nets/Clock false
+  set width 1600
+}
+
+set arguments {}
+foreach {option value} $options {
+  lappend arguments -display_option [list $option $value]
+}
+save_image -width $width {*}$arguments $::env(LAYOUT_PICTURE)
