@@ -1146,125 +1146,340 @@ These limits are the specification's, and the sign-off configuration holds the l
 Measured figures
 ================
 
-Release 1.0 is the routed layout route-5, which adds the ECO stage to the routed block. Its whole
-sign-off ends in ``SIGNOFF PASS``, with 30 checks passed and four not applicable (the configuration
-freezes nothing, the kit has no antenna rules, no rebuilt view is listed and no sub-block is
-hardened). The sign-off timed route-5 with extracted parasitics, one corner at a time, and 5% OCV.
-The figures below come from that run wherever it recorded them, and from the project's own checks
-on the same layout otherwise, and each names the check that made it.
+Release 1.1 is eco-1, the routed layout of release 1.0 (route-5) with one engineering change. The
+change adds the CLIP status bit and 409 spare and tie cells in free sites and moves, removes or
+resizes no cell of release 1.0. ``make signoff`` of release 1.1 in a clean clone (the release 1.1
+run) ends in ``SIGNOFF PASS``, with 29 checks passed and five not applicable (no locked limits
+stood beside the clone, the kit has no antenna rules, no rebuilt view is listed, no sub-block is
+hardened, and the run wrote its figures rather than compare them), and every one of the project's
+own checks passes. The sign-off timed eco-1 with extracted parasitics, one corner at a time, and 5%
+OCV. The figures below come from that run, from its sign-off wherever it recorded them and from the
+project's own checks on the same layout otherwise, and each names the check that made it. Release
+1.0's figures, from route-5's own sign-off run and checks, stand beside them for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 34 30
+   :widths: 28 26 26 20
 
    * - Figure
-     - Value
-     - Source on route-5
+     - Release 1.1
+     - Release 1.0 (route-5)
+     - Source on release 1.1
    * - synthesized cells, registers
+     - 32,969, 7,751
      - 32,881, 7,747
-     - sign-off
+     - sign-off (synthesis of the release 1.1 RTL)
+   * - cells added by the change
+     - 620 (211 for CLIP, 331 spares, 78 ties)
+     - -
+     - sign-off, frozen check
+   * - cells of release 1.0 removed, resized, moved
+     - 0, 0, 0
+     - -
+     - sign-off, frozen check
+   * - nets routed again
+     - 547
+     - -
+     - sign-off, frozen check
    * - placed cells, cell area
+     - 42,867, 6,549 um2
      - 42,247, 6,481 um2
      - sign-off
    * - macro area
      - 8,788 um2
+     - 8,788 um2
      - the macros' footprints
    * - die, core
      - 233.28 x 116.64 um, 228.96 x 112.32 um
+     - the same
      - sign-off
    * - starting utilization
      - 54.09%
-     - floorplan check
+     - 54.09%
+     - floorplan check of release 1.0
    * - utilization after routing
+     - 60.0%
      - 59.8%
      - sign-off
    * - setup slack in ``func`` at SS, TT, FF
+     - +79.4, +238.6, +292.4 ps
      - +79.4, +238.4, +292.1 ps
      - sign-off
    * - setup slack in ``shift`` at SS, TT, FF
+     - +841.0, +893.6, +921.7 ps (note 1)
      - +852.9, +900.4, +925.8 ps
      - sign-off
    * - hold slack at SS, TT, FF, both modes
+     - +26.2, +16.9, +13.4 ps
      - +26.9, +16.4, +13.0 ps
      - sign-off
    * - total negative slack
      - 0
+     - 0
      - sign-off
    * - clock skew at SS, port registers off the mean at SS
+     - 18.4 ps, 9.5 ps
      - 18.5 ps, 9.5 ps
      - sign-off
    * - clock slew at the typical corner
+     - 28.6 ps (note 2)
      - 23.0 ps
      - sign-off
    * - mean clock latency at SS, ``clk`` and ``pclk``
+     - 267.9 ps, 118.2 ps
      - 267.8 ps, 118.2 ps
      - sign-off
    * - power on the sustained workload at SS
+     - 71.7 mW
      - 71.6 mW
-     - sign-off
+     - sign-off, power check
    * - of which SRAMs, standard cells
+     - 57.8 mW (19.8 mW from Liberty, 38 mW added), 13.9 mW
      - 57.8 mW (19.8 mW from Liberty, 38 mW added), 13.8 mW
-     - sign-off
+     - sign-off, power check
    * - power on the sustained workload at TT, FF
+     - 74.1 mW, 79.1 mW
      - 74.0 mW, 79.0 mW
      - final report
    * - static IR drop at SS, fed at the M9 pins, ``VSS`` and ``VDD``
      - 3.68 mV (0.58%), 3.07 mV (0.49%)
-     - sign-off
+     - 3.68 mV (0.58%), 3.07 mV (0.49%)
+     - sign-off, IR check
    * - SLVT share
+     - 1.2%
      - 1.3%
      - SLVT share check
    * - register-file read and bypass setup slack at SS
      - +177.1 ps, +251.8 ps
+     - +177.1 ps, +251.8 ps
      - register-file report
    * - register-file read and bypass hold slack at FF
+     - +84.9 ps, +50.6 ps
      - +84.9 ps, +50.4 ps
      - register-file report
    * - register-file area against both lanes
+     - 1,061 um2 against 2,578 um2
      - 1,061 um2 against 2,559 um2
      - register-file report
    * - scan shift through all eight chains
      - passed
+     - passed
      - scan shift check
    * - scan chain lengths
+     - 4 x 1,044 and 3 x 1,045 on ``clk``, 1 x 440 on ``pclk``
      - 7 x 1,044 on ``clk``, 1 x 439 on ``pclk``
      - scan shift check
+   * - spare cells
+     - 331 and 78 ties in 12 clusters, inputs tied, outputs open
+     - none
+     - spare check
    * - routed netlist against the synthesized netlist
+     - all 141 outputs, 7,751 registers and 908 SRAM inputs proved equal
      - all 141 outputs, 7,747 registers and 908 SRAM inputs proved equal
      - sign-off
    * - routed netlist against the RTL
-     - 141 outputs proved, 6,990 of 7,747 register next states proved, the rest equal in 64
-       random runs of 20,000 cycles
+     - 141 outputs proved, 6,996 of 7,751 register next states proved, the rest equal in 64 random
+       runs of 20,000 cycles
+     - 141 outputs proved, 6,990 of 7,747 register next states proved, the rest equal in 64 random
+       runs of 20,000 cycles
      - sign-off
+   * - routed netlist against the RTL, project's equivalence job
+     - equivalent
+     - -
+     - ``make equivalence-final``
    * - testbench on the synthesized and the routed netlist
+     - all eleven runs pass from four start states
      - all ten runs pass from four start states
      - sign-off
    * - line and branch coverage, mutants caught
      - 100%, 99.8%, 29 of 30
+     - 100%, 99.8%, 29 of 30
      - sign-off
    * - throughput, sustained workload
+     - 2.0 tones per cycle
      - 2.0 tones per cycle
      - ``test=workload``, in the sign-off
    * - latency, SRAM read to output
      - 12 cycles
+     - 12 cycles
      - ``test=workload``, in the sign-off
    * - length of the sustained run
      - 6,919 cycles
+     - 6,919 cycles
      - ``test=workload``, in the sign-off
-   * - global-route overflow, router violations, DRC
-     - 0, 0, 0
-     - flow and sign-off
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+     - sign-off
 
-The register-file slack at every corner and its area are given in `Working register file`_. The
-four-state start in both release orders and the testbench's ten runs in four states were run on
-the frozen RTL together with the checks of route-5, and all pass.
+Notes to the table:
+
+#. The crossing bound from ``status_hold[18]`` to ``status_snapshot[18]``, which the change added,
+   sets the setup slack of mode ``shift``. It is timed with ``set_max_delay -ignore_clock_latency``
+   at 1 ns, and its data arrive after 128.2 ps at SS through one inverter. The 852.9 ps of release
+   1.0 is the slack of the bound from ``config_request`` into the ``pclk`` to ``clk``
+   synchroniser, which is unchanged.
+#. At the clock pin of ``status_hold[18]``.
+
+The register-file report times the read path from each port's address register and the bypass path
+from the register file's staged writes on the routed block of release 1.1, with the hand-off SPEF
+of each corner, in one timer session for each corner. Every read and bypass path meets setup and
+hold at every corner. Against route-5 (`Working register file`_) no setup figure moved by more than
+0.1 ps, and the hold figures grew by up to 0.8 ps. Port 1, lane 1's combine read, is still the
+worst at SS with +177.1 ps of setup slack, and it has the least hold slack, +50.6 ps on its bypass
+path at FF.
+
+.. list-table:: Worst slack of the register-file read ports on release 1.1, mode func, ps
+   :header-rows: 1
+   :widths: 12 10 10 17 17 17 17
+
+   * - Corner
+     - Port
+     - Lane
+     - Read setup
+     - Bypass setup
+     - Read hold
+     - Bypass hold
+   * - SS
+     - 0
+     - 0
+     - 190.4
+     - 306.6
+     - 185.4
+     - 131.4
+   * - SS
+     - 1
+     - 1
+     - 177.1
+     - 251.8
+     - 182.7
+     - 115.8
+   * - SS
+     - 2
+     - 0
+     - 231.7
+     - 294.8
+     - 216.6
+     - 165.7
+   * - SS
+     - 3
+     - 1
+     - 230.0
+     - 283.2
+     - 181.9
+     - 124.1
+   * - TT
+     - 0
+     - 0
+     - 420.3
+     - 497.3
+     - 123.3
+     - 86.5
+   * - TT
+     - 1
+     - 1
+     - 398.7
+     - 456.6
+     - 121.4
+     - 75.3
+   * - TT
+     - 2
+     - 0
+     - 448.4
+     - 493.5
+     - 150.8
+     - 111.6
+   * - TT
+     - 3
+     - 1
+     - 446.8
+     - 490.6
+     - 121.7
+     - 80.1
+   * - FF
+     - 0
+     - 0
+     - 544.7
+     - 604.6
+     - 88.4
+     - 61.2
+   * - FF
+     - 1
+     - 1
+     - 523.4
+     - 571.5
+     - 84.9
+     - 50.6
+   * - FF
+     - 2
+     - 0
+     - 567.1
+     - 605.5
+     - 110.9
+     - 80.4
+   * - FF
+     - 3
+     - 1
+     - 564.9
+     - 601.2
+     - 87.2
+     - 53.5
+
+The same report splits the placed cells by the register data inputs that each cell feeds. The
+register file is unchanged at 1,061.0 um2, which is 0.41 of the 2,577.5 um2 of both lanes. Each
+lane gained 100 cells (9.4 um2) for its clamp detectors and clip flag.
+
+.. list-table:: Placed area of the register file and the lanes, release 1.1 and 1.0
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Unit
+     - Cells, 1.1
+     - Area, 1.1 (um2)
+     - Cells, 1.0
+     - Area, 1.0 (um2)
+   * - register file, storage and writes
+     - 2,038
+     - 633.2
+     - 2,038
+     - 633.2
+   * - register file, read ports and bypass
+     - 3,170
+     - 427.8
+     - 3,170
+     - 427.8
+   * - lane 0
+     - 8,530
+     - 1,287.3
+     - 8,430
+     - 1,277.9
+   * - lane 1
+     - 8,552
+     - 1,290.2
+     - 8,452
+     - 1,280.8
+   * - shared by several of these units
+     - 194
+     - 17.6
+     - 194
+     - 17.6
+   * - feeding no register data input (clock tree, ties, port buffers, spares)
+     - 6,495
+     - 564.4
+     - 6,125
+     - 527.1
+
+The four-state start in both release orders and the testbench's eleven runs in four states ran on
+the release 1.1 RTL together with the checks of eco-1, and all pass. So do the path-class report,
+whose classes on eco-1 stand beside route-5's in the run record *Timing of route-5 by path class*
+(section Release 1.1), and the final report, which gives the power at TT and FF above.
 
 The SRAM macros have typical-only timing and power models, which sign-off derates by 10%. The
 slack of every path that touches an SRAM and the SRAM power, which includes the 6 mW for each
 tone SRAM and 2 mW for the channel store given in `Power grid`_, are therefore estimates, and so
 are the total power and the IR drop that rest on them. The equivalence checks compare the netlists
 with ``scan_en`` at 0 and leave the scan outputs out. The DRC deck ran on 58 of the die's 288
-windows, and its count leaves out the 79,213 markers of the 12 rules that stock ASAP7 blocks break
-too, which sign-off does not judge. ASAP7 has no LVS deck, so the sign-off traced the GDS's metal
-and vias to the cells' pins without extracting devices, and it takes the SRAMs as their LEF pins
-in both.
+windows, and on release 1.1 its count leaves out the 79,759 markers of the 12 rules that stock
+ASAP7 blocks break too, which sign-off does not judge. ASAP7 has no LVS deck, so the sign-off
+traced the GDS's metal and vias to the cells' pins without extracting devices, and it takes the
+SRAMs as their LEF pins in both.

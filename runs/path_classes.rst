@@ -501,6 +501,219 @@ with 10.5 ps of credit, which is the 27.1 ps between the two timers. The input t
 carries both this and the allowance above.
 
 
+Release 1.1
+-----------
+
+Release 1.1 hands off eco-1, which adds the CLIP logic and the spare cells to route-5 by an
+engineering change and moves no cell of route-5. ``make signoff`` of release 1.1 in a clean clone
+ran ``make path-classes`` on eco-1 with the hand-off SPEF of each corner and that run's sign-off
+tables, and it passed. It times 16,674 setup and 16,444 hold endpoints at each corner, eight and
+seven more than on route-5, which are the data and scan inputs of the four new flip-flops (the new
+crossing into ``status_snapshot[18]`` has no hold check), and both timers time the same endpoints.
+
+.. list-table:: Worst slack in ps, route-5 / eco-1, mode func, router's timer
+   :header-rows: 1
+
+   * - Class
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - register to register, ``clk``
+     - 79.3 / 79.3
+     - 343.5 / 343.5
+     - 481.4 / 481.4
+     - 35.8 / 36.1
+     - 25.2 / 25.4
+     - 16.0 / 15.9
+   * - register to register, ``pclk``
+     - 9,153.3 / 9,132.1
+     - 9,401.1 / 9,386.3
+     - 9,540.5 / 9,529.3
+     - 50.7 / 50.7
+     - 34.5 / 34.5
+     - 21.0 / 21.0
+   * - register to scan input (``SI``)
+     - 695.1 / 695.1
+     - 777.6 / 777.6
+     - 823.9 / 823.9
+     - 30.2 / 30.3
+     - 21.7 / 21.7
+     - 14.0 / 14.0
+   * - tone input to registers
+     - 154.1 / 152.9
+     - 257.3 / 258.0
+     - 315.4 / 314.8
+     - 39.1 / 38.7
+     - 32.4 / 33.7
+     - 21.3 / 21.2
+   * - channel input to registers
+     - 142.7 / 142.0
+     - 238.5 / 239.6
+     - 292.8 / 292.5
+     - 42.0 / 41.6
+     - 28.6 / 29.9
+     - 19.9 / 19.7
+   * - ``tone_out_ready`` to registers
+     - 263.1 / 262.7
+     - 351.0 / 352.3
+     - 399.8 / 399.7
+     - 49.6 / 49.1
+     - 30.9 / 32.0
+     - 22.8 / 22.6
+   * - APB input to registers
+     - 5,318.1 / 5,316.0
+     - 5,514.1 / 5,512.7
+     - 5,625.4 / 5,624.3
+     - 42.4 / 42.3
+     - 27.1 / 27.0
+     - 17.4 / 17.3
+   * - scan input to registers
+     - 382.0 / 387.1
+     - 436.8 / 441.3
+     - 468.5 / 470.4
+     - 26.6 / 26.1
+     - 16.5 / 17.7
+     - 13.7 / 13.5
+   * - input to output (APB)
+     - 1,453.1 / 1,445.9
+     - 1,603.6 / 1,597.8
+     - 1,687.2 / 1,682.1
+     - 76.1 / 82.2
+     - 51.8 / 56.0
+     - 38.6 / 41.3
+   * - registers to tone output
+     - 192.6 / 192.2
+     - 302.6 / 304.0
+     - 370.1 / 365.0
+     - 65.5 / 57.3
+     - 35.6 / 42.8
+     - 24.0 / 28.4
+   * - registers to ``tone_in_ready``
+     - 182.4 / 181.3
+     - 279.8 / 280.6
+     - 342.6 / 337.0
+     - 176.6 / 176.8
+     - 127.2 / 128.9
+     - 106.7 / 101.8
+   * - registers to ``chan_in_ready``
+     - 179.2 / 174.5
+     - 259.2 / 257.5
+     - 311.6 / 304.0
+     - 159.9 / 163.5
+     - 106.9 / 111.0
+     - 81.4 / 78.3
+   * - registers to APB output
+     - 5,276.8 / 5,255.2
+     - 5,481.7 / 5,466.7
+     - 5,598.2 / 5,586.7
+     - 77.6 / 78.2
+     - 50.8 / 51.0
+     - 34.5 / 34.5
+   * - registers to scan output
+     - 389.0 / 388.4
+     - 445.1 / 443.4
+     - 473.4 / 474.0
+     - 58.3 / 57.8
+     - 35.6 / 36.8
+     - 29.5 / 24.3
+   * - tone SRAM read
+     - 445.9 / 445.9
+     - 515.0 / 515.0
+     - 552.5 / 552.5
+     - 154.9 / 154.9
+     - 166.2 / 166.2
+     - 174.2 / 174.2
+   * - channel store read
+     - 710.6 / 710.6
+     - 714.7 / 714.7
+     - 716.0 / 716.0
+     - 133.5 / 133.5
+     - 150.1 / 150.0
+     - 159.1 / 159.1
+   * - tone SRAM write
+     - 289.5 / 289.5
+     - 484.1 / 484.1
+     - 593.1 / 593.1
+     - 79.8 / 79.8
+     - 38.3 / 38.3
+     - 14.7 / 14.7
+   * - channel store write
+     - 269.7 / 269.5
+     - 466.4 / 466.3
+     - 576.3 / 576.3
+     - 91.4 / 91.4
+     - 45.7 / 45.7
+     - 18.9 / 19.1
+   * - clock-gate enables
+     - 169.6 / 169.6
+     - 407.0 / 407.0
+     - 536.9 / 536.9
+     - 89.8 / 89.8
+     - 64.1 / 64.1
+     - 46.8 / 46.8
+   * - crossing bound, ``clk`` to ``pclk``
+     - 877.6 / 841.0
+     - 917.6 / 893.6
+     - 939.2 / 921.7
+     - no check
+     - no check
+     - no check
+   * - crossing bound, ``pclk`` to ``clk``
+     - 852.9 / 852.9
+     - 900.4 / 900.4
+     - 925.8 / 925.8
+     - no check
+     - no check
+     - no check
+   * - crossing bound, reset pins
+     - 936.5 / 936.2
+     - 955.8 / 955.6
+     - 966.1 / 965.9
+     - no check
+     - no check
+     - no check
+
+Twelve of the 22 classes moved by 1.3 ps or less, and APB input to registers by 2.1 ps. The worst
+setup (79.3 ps at SS) stays on the same path, and so does the worst hold (13.5 ps at FF, was
+13.7 ps, ``scan_in[4]`` into ``u_word_pipe.g_stage[6].stage_side[2]``). The larger moves are these:
+
+- The crossing bound from ``clk`` to ``pclk`` now ends at ``status_snapshot[18]``. Its data come
+  from the new ``status_hold[18]`` through one inverter, 128.2 ps at SS in the sign-off's path,
+  against the bound of 1 ns, so the class lost 36.6 ps at SS. The same path now sets the sign-off's
+  setup slack in mode ``shift``, 841.0 ps at SS in place of 852.9 ps.
+- The lanes' clip paths fall in register to register ``clk`` and set none of its worst figures.
+  In the sign-off's tables the clip flags meet setup by 231.2 ps (lane 1, from
+  ``u_lane_1.tone_10[1]``) and 288.5 ps (lane 0) at SS, and hold by 42.2 and 43.2 ps at FF. The
+  path from lane 0's flag into ``status_hold[18]`` keeps 719.2 ps of setup at SS.
+- The STATUS read term on ``apb_rdata[2]`` keeps 1,499.9 ps of setup at SS from ``apb_addr[3]`` in
+  the sign-off, so it sets no worst path of input to output. The term also loads the output net of
+  ``u_apb_reset_sync.second_stage`` (cell ``clip_read_other_access``). The worst setup paths of
+  register to register ``pclk`` and registers to APB output both start at that register, and both
+  lost about 21 ps at SS, 15 ps at TT and 11 ps at FF. We take the new load to be the cause, but the
+  paths were not compared one by one with route-5's. Both classes keep more than 5 ns.
+- The change spliced its four flip-flops into the chains, so eight scan links are new. In the
+  sign-off's tables they keep at least 18.5 ps of hold at FF (``status_snapshot[4]`` into
+  ``status_snapshot[18]``), and register to scan input stays at 14.0 ps, on ``u_lane_1.tone_2[26]``
+  into ``u_lane_1.tone_2[27]`` as before.
+- The output classes and input to output moved by up to 8.2 ps (registers to tone output, hold at
+  SS), while the sign-off's slack at the same ports moved by at most 4.8 ps (*Upwelling-SLIC
+  integration notes*, section Slack at the ports). Our timer takes the reference register's early
+  arrival for setup and its late one for hold, and the reference register is picked again on each
+  layout, so these classes mostly follow that pick. Their gap to the sign-off is -28.3 to -7.6 ps
+  on eco-1, against -27.1 to -7.3 ps on route-5. The scan inputs' setup also grew by 5.1 ps at SS,
+  now on ``scan_in[1]`` into ``u_apb_config.u_status_collect.status_hold[6]``. Neither was traced
+  path by path.
+
+Against the sign-off's tables of the same run, the classes agree as on route-5. Register to
+register, scan input, the input interfaces, the SRAM reads, the channel store write and the
+crossing bounds agree within 1.0 ps, the tone SRAM write and the clock-gate enables differ by
+-9.7 and -10.2 ps at setup at SS, and the endpoints whose worst path falls in another class on our
+side are 11, 8 and 9 at SS, TT and FF, at most 14.1 ps apart.
+
+
 Not covered
 -----------
 
