@@ -16,13 +16,19 @@ and DRC the router's violations (the sign-off's KLayout deck found none on
 route-3 and route-4 either). Utilization counts standard cells, taps and
 macros over the core. The floorplan check was also shown failing on a planted
 copy of place-8, in `check_floorplan_planted.rst
-<check_floorplan_planted.rst>`__. The picture of route-5 is `slic_layout.png
-<slic_layout.png>`__, and `signoff.csv <signoff.csv>`__ holds the figures that
-its sign-off recorded. The timing of route-5 by path class is in
+<check_floorplan_planted.rst>`__. The picture of eco-1, which at that size
+looks as route-5's did, is `slic_layout.png <slic_layout.png>`__, and
+`signoff.csv <signoff.csv>`__ holds the figures that eco-1's sign-off
+recorded. The timing of route-5 by path class is in
 `path_classes.rst <path_classes.rst>`__, and the planted faults of the
 project's own checks in `planted_faults.rst <planted_faults.rst>`__. Release
 1.0 hands off route-5, and its clean-clone runs are in `release_1.0.rst
-<release_1.0.rst>`__.
+<release_1.0.rst>`__. Release 1.1 hands off eco-1, an ECO on route-5's
+routed block that adds the CLIP status bit and the spare cells, whose record
+is `release_1.1.rst <release_1.1.rst>`__ and whose cells are drawn on their
+own in `slic_eco.png <slic_eco.png>`__. Its overflow is not reported, because
+the ECO's incremental global route prints none, and the detailed router left
+no violation.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +187,14 @@ project's own checks in `planted_faults.rst <planted_faults.rst>`__. Release
      - 42,247
      - 59.8%
      - `eco_hold.rst <eco_hold.rst>`__
+   * - eco-1
+     - 7,751
+     - ECO on route-5's routed block, GDS, whole sign-off and release run from a clean copy
+     - +79.4
+     - 0
+     - +13.4
+     - not reported
+     - 0
+     - 42,867
+     - 60.0%
+     - `release_1.1.rst <release_1.1.rst>`__

@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``2ecbde8``, tagged ``v1.0``. It hands off the routed layout route-5 (run
+Release 1.0 is commit ``2ecbde8`` (``2ecbde81c8545aea9f6c6b1bd84fe13cd7c07536``). The repository
+holds no tag for it, so it is named by its commit. It hands off the routed layout route-5 (run
 record *Hold at the ports and the ECO stage*). A clean clone of the commit, with its build folder
 inside the clone, ran ``make signoff`` and then ``signoff run signoff/slic.toml --release``, one
 after the other, on a machine with 15 cores. Synthesis and the layout stages ran with 8 threads
