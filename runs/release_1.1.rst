@@ -288,6 +288,11 @@ The clone's release 1.0 layout is byte for byte route-5 (SHA-256 ``b4e9247b...``
 DEF is byte for byte the one of the clean clone of ``07db95f`` (``b6a1a26f...``), whose figures
 the tables above give.
 
+The DRC check runs the deck on a draw of 58 of the die's 288 windows of 10 um. In the same clone,
+``signoff run signoff/slic.toml --only drc --seed N`` drew five more sets of windows, for seeds 2
+to 6, and each passed 3 of 3 items in 353 to 516 s. How many distinct windows the six draws cover
+together was not counted.
+
 Release 1.0 stays buildable. ``make signoff`` in a clean clone checked out at ``2ecbde8`` ended
 in ``SIGNOFF PASS`` (29 passed; lock, frozen, antenna, rebuilt and levels not applicable) with
 every project check passing, exit 0, in 1,309 s, and its final DEF is route-5's.
