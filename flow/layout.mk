@@ -54,6 +54,8 @@ $(BASE_LAYOUT)/final.def: $(BASE_STAMP)
 
 $(BASE_LAYOUT)/eco.odb: $(BASE_LAYOUT)/final.def
 
+# Stages floorplan to route place and route the current RTL from scratch, which CI runs through
+# placement. The released layout is release 1.0's routed block with the ECO below.
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) flow/config.mk flow/pin_order.txt \
   flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl \
   flow/pdn_check.tcl flow/write_views.tcl
