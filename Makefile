@@ -2,8 +2,24 @@
 # The tools behind each step are named in tools/tools.mk and described in tools/README.rst.
 
 TOP := slic
-CONFIG := signoff/$(TOP).toml
 SDC := constraints/$(TOP).sdc
+
+# Releases
+# Release 1.0 is the tree's own design (route-5), and each later release an engineering change in
+# eco/ on the one before it. RELEASE picks the release that make signoff and the project's checks
+# take, by default the newest.
+RELEASES := 1.0 1.1 1.2
+RELEASE ?= 1.2
+CONFIG_1.0 := signoff/$(TOP).toml
+CONFIG_1.1 := signoff/$(TOP)_1_1.toml
+CONFIG_1.2 := signoff/$(TOP)_1_2.toml
+CONFIG = $(or $(CONFIG_$(RELEASE)),$(error RELEASE $(RELEASE) is none of $(RELEASES)))
+RELEASE_LAYOUT_1.0 := build/layout
+RELEASE_LAYOUT_1.1 := build/eco/1.1/layout
+RELEASE_LAYOUT_1.2 := build/eco/1.2/layout
+RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
+# The tree holds release 1.0's sources, and a patched copy under build/eco those of a later one.
+RELEASE_SOURCE = $(if $(filter 1.0,$(RELEASE)),.,build/eco/$(RELEASE)/source)
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 # ASAP7 views
@@ -24,7 +40,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
 SYNTH_NETLIST := build/synth/$(TOP).v
 SYNTH_SDC := build/synth/$(TOP).sdc
 
-.PHONY: all synth equivalence equivalence-placed equivalence-final early bench ci signoff FORCE
+.PHONY: all synth equivalence equivalence-placed equivalence-netlist equivalence-final early bench ci signoff signoff-all FORCE
 .DELETE_ON_ERROR:
 MAKEFLAGS += --no-print-directory
 
@@ -34,6 +50,8 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+include flow/handoff.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/handoff_checks.mk
 include scripts/spares.mk
@@ -49,21 +67,29 @@ equivalence: $(EQUIV_DIR)/synth/pass
 ifdef PLACED_NETLIST
 $(eval $(call equivalence_job,placed,$(PLACED_NETLIST),scan_out))
 equivalence-placed: $(EQUIV_DIR)/placed/pass
-
-# The routed block after the ECO, against the RTL that the ECO brings it to
-$(eval $(call equivalence_job,final,$(LAYOUT_DIR)/final.v,scan_out))
-equivalence-final: $(EQUIV_DIR)/final/pass
-PROJECT_CHECKS += equivalence-final
 endif
+
+# Any netlist that EQUIV_NETLIST names, against this tree's RTL
+ifdef EQUIV_NETLIST
+$(eval $(call equivalence_job,netlist,$(EQUIV_NETLIST),scan_out))
+equivalence-netlist: $(EQUIV_DIR)/netlist/pass
+endif
+
+# The routed block of the release, against its own RTL: this tree's for release 1.0, else its
+# patched copy's, whose synthesis gives the proof its hints
+equivalence-final: $(RELEASE_LAYOUT)/final.v $(RELEASE_INPUTS)
+	$(MAKE) -C $(RELEASE_SOURCE) equivalence-netlist EQUIV_NETLIST=$(abspath $(RELEASE_LAYOUT)/final.v)
+PROJECT_CHECKS += equivalence-final
 
 # Sign-off checks
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-bench:
+bench: $(RELEASE_DESIGN)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS)
 
+# The placement of the tree's RTL is release 1.0's.
 early: $(or $(PLACED_DEF),$(SYNTH_NETLIST))
-	signoff run $(CONFIG) --early $<
+	signoff run $(CONFIG_1.0) --early $<
 
 # The project's own checks join by PROJECT_CHECKS += target. A failing check or sign-off still
 # runs the rest, and the target fails.
@@ -72,15 +98,44 @@ PROJECT_CHECKS ?=
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-# The placement of the current RTL serves the planted faults of the layout checks.
-signoff: final handoff place
+# What a release's sign-off reads: its layout, the layouts before it (the start of its frozen
+# comparison) and, after release 1.0, its patched copy with its design.json and synthesis. The
+# placement of the tree's RTL serves the planted faults of the layout checks.
+FROZEN_START_1.1 := $(RELEASE_LAYOUT_1.0)/final.def
+FROZEN_START_1.2 := $(RELEASE_LAYOUT_1.1)/final.def
+release_inputs = $(RELEASE_LAYOUT_$(1))/final.def $(RELEASE_LAYOUT_$(1))/final.gds $(FROZEN_START_$(1)) \
+  $(if $(filter-out 1.0,$(1)),eco-source-$(1))
+RELEASE_INPUTS = $(call release_inputs,$(RELEASE))
+RELEASE_DESIGN = $(if $(filter-out 1.0,$(RELEASE)),build/eco/$(RELEASE)/design.json)
+
+signoff: handoff place $(RELEASE_INPUTS)
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
+# Every release's sign-off side by side, each with its own output folder and a share of the cores,
+# then the project's checks of the release that RELEASE names
+SIGNOFF_ALL_CORES ?= 5
+SIGNOFF_ALL_LOGS := build/signoff_all
+
+signoff-all: handoff place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
+	@mkdir -p $(SIGNOFF_ALL_LOGS)
+	$(foreach release,$(RELEASES),{ signoff run $(CONFIG_$(release)) -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_ALL_LOGS)/$(release).log 2>&1; echo $$? > $(SIGNOFF_ALL_LOGS)/$(release).status; } &) wait
+	status=0; for release in $(RELEASES); do \
+	  echo "release $$release: $$(tail -1 $(SIGNOFF_ALL_LOGS)/$$release.log)"; \
+	  [ "$$(cat $(SIGNOFF_ALL_LOGS)/$$release.status)" = 0 ] || status=1; \
+	done; \
+	$(MAKE) signoff-tables || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
+
 # Continuous integration, in order, stopping at the first failure
+# The bench checks and the four-state runs take the release's patched RTL, and the flow through
+# placement the tree's own.
 ci:
 	$(MAKE) bench
+	$(MAKE) -C $(RELEASE_SOURCE) fourstate bench-fourstate
+	$(MAKE) check-identities
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan

@@ -69,8 +69,7 @@
       "+test=errors",
       "+test=config",
       "+test=ingress_delay",
-      "+test=config_edge",
-      "+test=clip"
+      "+test=config_edge"
     ]
   },
   "spec": "doc/specification.rst",

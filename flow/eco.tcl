@@ -1,5 +1,5 @@
-# Engineering change on a routed block: the edit scripts, then only the new cells are
-# legalized and only the nets that touch them are routed again
+# Engineering change on the routed block: the edits, then timing repair on
+# parasitics extracted from the layout itself
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -36,32 +36,29 @@ source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 report_slack before
 
-# Cells as routed, to tell new, resized and moved cells from the rest
-set routed_masters [dict create]
-set routed_places [dict create]
+# Cells as routed, to tell new and resized cells from the rest
+set masters [dict create]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} {
-    dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-    dict set routed_places [$inst getName] [$inst getLocation]
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Edits, in order
-foreach edits $::env(ECO_EDITS) {
-  utl::info FLW 880 "Edits: $edits"
-  source $edits
+# Edits of a functional or metal-only change
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
 }
 
-# Hold repair, where a margin is given, for the paths that the edits made
-if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_pin_swap \
-    -skip_gate_cloning -skip_buffer_removal -skip_size_down
-}
+# Repair
+# Hold is repaired at both corners to the margin below, which leaves 3 ps
+# over the 10 ps aimed for at sign-off for the wires that the change moves.
+# Setup repair runs first and aims at the slack that the block had before,
+# so that no hold cell is paid for with a setup miss.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_cell_moves
 
 # Legalization moves only the new and resized cells: the others are locked
 # around it.
@@ -69,7 +66,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $routed_masters $name] || [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -82,18 +79,7 @@ foreach inst $locked {
 }
 check_placement
 
-set moved 0
-dict for {name place} $routed_places {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 884 "The edits removed $name."
-  }
-  if {[$inst getLocation] ne $place} {
-    incr moved
-  }
-}
-
-# Wires of every net on a new or resized cell are routed again.
+# Wires of every net on a changed cell are routed again.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -109,7 +95,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 882 "[llength $changed] new or resized cells, $moved cells moved, [dict size $nets] nets to route again."
+utl::info FLW 882 "[llength $changed] new or resized cells, [dict size $nets] nets to route again."
 global_route -end_incremental
 file delete $::env(ECO_DRC_REPORT)
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

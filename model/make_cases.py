@@ -351,12 +351,7 @@ def config_run():
 
     after = [(0, 0, 8), (2, 0, 8), (3, 0, 8), (1, 1, 8), (2, 1, 8), (1, 2, 8), (3, 3, 8), (1, 3, 8)]
     seg1 = segment(source, after, second, second.registers())
-
-    # STATUS is read after the reset, and while the last symbol of segment 0 holds the commit with
-    # 100 words taken
-    firsts = [i for i, word in enumerate(seg0.tone) if word.first]
-    _, held_status = model.run(seg0.tone[:firsts[-1] + 100], seg0.chan, seg0.configs)
-    return Case("config", [seg0, seg1], [model.Status().value, held_status.value])
+    return Case("config", [seg0, seg1])
 
 
 def edge_configs():
@@ -401,135 +396,6 @@ def config_edge():
             raise ValueError(f"config_edge segment {n} does not change the probe's mask")
         segments.append(seg)
     return Case("config_edge", segments)
-
-
-# Clip run
-# Quiet tones and channels keep every difference within 2,000 of zero, so the 12-bit clamp acts
-# only on the tones that the run plants.
-
-TONE_BITS = (1 << 48) - 1
-
-
-def quiet_tone(rng):
-    parts = [rng.randint(-600, 600) for _ in range(8)]
-    return model.pack_tone(parts[:4]) | model.pack_tone(parts[4:]) << 48
-
-
-def quiet_channel(rng):
-    h = [rng.randint(-700, 700) for _ in range(4)]
-    return model.pack_channel(h[:2], h[2:], rng.randint(0, 4000))
-
-
-def planted_tone(rng, entry, sample, target):
-    """A tone whose difference before the clamp is exactly target in one sample and in range in
-    the other three, or None when this channel gives none."""
-    for _ in range(500):
-        tone = [rng.randint(-2048, 2047) for _ in range(4)]
-        for _ in range(8):
-            tone[sample] += target - model.subtract_tone(tuple(tone), *entry)[sample]
-            if not -2048 <= tone[sample] <= 2047:
-                break
-            differences = model.subtract_tone(tuple(tone), *entry)
-            if differences[sample] == target:
-                others = [d for i, d in enumerate(differences) if i != sample]
-                if model.clamp_acts(others):
-                    break
-                return tuple(tone)
-    return None
-
-
-def quiet_symbol(rng, carrier, symbol, words, plants=()):
-    """Tone and channel symbol. plants are (word, lane, sample, difference before the clamp), and
-    an RB with plants draws its channel again until every plant fits."""
-    rbs = -(-words // model.WORDS_PER_RB)
-    chan = [Word(quiet_channel(rng), k == 0, k == rbs - 1, carrier, symbol) for k in range(rbs)]
-    tone = [Word(quiet_tone(rng), w == 0, w == words - 1, carrier, symbol) for w in range(words)]
-    for rb in sorted({w // model.WORDS_PER_RB for w, *_ in plants}):
-        for _ in range(100):
-            h0, h1, noise = model.unpack_channel(chan[rb].data)
-            entry = (h0, h1, model.llr_scale(h0, h1, noise))
-            found = [(w, lane, planted_tone(rng, entry, sample, target))
-                     for w, lane, sample, target in plants if w // model.WORDS_PER_RB == rb]
-            if all(parts is not None for _, _, parts in found):
-                break
-            chan[rb].data = quiet_channel(rng)
-        else:
-            raise ValueError(f"no channel fits the plants of RB {rb}")
-        for w, lane, parts in found:
-            bits = model.pack_tone(parts)
-            tone[w].data = tone[w].data & ~(TONE_BITS << 48 * lane) | bits << 48 * lane
-    return tone, chan
-
-
-def clip():
-    rng = random.Random(11)
-
-    # carrier 0 leaves RE 3 of symbol 1 out, carrier 1 is off, carrier 2 has a one-symbol region
-    config = Config((True, False, True, True), (4, 4, 1, 4),
-                    ((0xFFF, 0xFF7, 0xFFF, 0xFFF),) + ((0xFFF,) * 4,) * 3)
-
-    def add(seg, carrier, symbol, words, plants=(), channel=True):
-        tone, chan = quiet_symbol(rng, carrier, symbol, words, plants)
-        seg.tone += tone
-        seg.chan += chan if channel else []
-        seg.configs.append(config)
-
-    # differences of exactly 2047 and -2048 in every sample of both lanes, then clamps on tones
-    # that leave uncancelled: RE masked, carrier off, outside the region, length error
-    seg0 = Segment(apb=config.registers() + COMMIT)
-    boundaries = [(4 * n + 2, (n + n // 2) % 2, n // 2, (2047, -2048)[n % 2]) for n in range(8)]
-    add(seg0, 0, 0, 36, boundaries)
-    add(seg0, 0, 1, 36, [(13, 1, 2, 2048), (31, 1, 0, -2049)])
-    add(seg0, 1, 0, 36, [(20, 0, 1, -2100)])
-    add(seg0, 2, 1, 36, [(35, 1, 3, 2300)])
-    add(seg0, 3, 0, 40, [(2, 0, 0, 2048), (39, 1, 1, -2049)])
-
-    # one sample of antenna 1 in lane 1 clips in the last word of a 100-RB symbol
-    seg1 = Segment()
-    add(seg1, 3, 1, 600, [(599, 1, 3, 2048)])
-
-    # clipping tones in the pipeline and in the tone buffer when the core reset comes
-    seg2 = Segment(after_reset=True)
-    add(seg2, 3, 2, 36, [(w, w % 2, w % 4, (2048, -2049)[w // 2 % 2]) for w in range(5, 36)])
-    add(seg2, 3, 3, 36, [(w, 1 - w % 2, w % 4, 2600) for w in range(0, 36, 5)], channel=False)
-
-    # clean traffic, then a clip in each remaining sample
-    seg3 = Segment(after_reset=True)
-    for carrier, symbol, rbs in ((0, 0, 20), (3, 0, 25), (0, 2, 10), (2, 0, 12)):
-        add(seg3, carrier, symbol, rbs * 6)
-    seg4 = Segment()
-    add(seg4, 3, 1, 180, [(100, 0, 0, -2049)])
-    seg5 = Segment(after_reset=True)
-    add(seg5, 0, 0, 72, [(70, 1, 1, 2048)])
-    seg6 = Segment(after_reset=True)
-    add(seg6, 3, 0, 72, [(66, 0, 2, -2049)])
-    segments = [seg0, seg1, seg2, seg3, seg4, seg5, seg6]
-
-    # STATUS after each segment that drains, and after each reset before any traffic
-    def piece(*parts):
-        words, status = model.run([w for p in parts for w in p.tone], [w for p in parts for w in p.chan],
-                                  [c for p in parts for c in p.configs])
-        return words, status
-
-    checks = []
-    _, status = piece(seg0)
-    assert not status.clip and status.length_error
-    checks.append(status.value)
-    words, status = piece(seg0, seg1)
-    assert status.clip_words == [len(words) - 1]
-    checks += [status.value, 0, 0]
-    _, status = piece(seg3)
-    assert not status.clip and status.value == 4 << 16
-    checks.append(status.value)
-    words, status = piece(seg3, seg4)
-    assert status.clip_words == [len(words) - 80]
-    checks += [status.value, 0]
-    words, status = piece(seg5)
-    assert status.clip_words == [70]
-    checks += [status.value, 0]
-    _, status = piece(seg6)
-    assert status.clip_words == [66]
-    return Case("clip", segments, checks)
 
 
 # Files
@@ -591,7 +457,7 @@ def write_case(case):
 
 def main():
     cases = [workload(), mixed(), late_channel(), backpressure(), core_reset(), apb_reset(),
-             errors(), config_run(), ingress_delay(), config_edge(), clip()]
+             errors(), config_run(), ingress_delay(), config_edge()]
     for case in cases:
         write_case(case)
     return 0

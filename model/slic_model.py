@@ -76,8 +76,7 @@ def llr_scale(h0, h1, noise):
     return min(4095, ((1 << 23) // denominator + 1) >> 1)
 
 
-def subtract_tone(tone, h0, h1, scale):
-    """y - round(r) for the four samples of a tone, before the 12-bit clamp."""
+def cancel_tone(tone, h0, h1, scale):
     y0i, y0q, y1i, y1q = tone
 
     # combine
@@ -91,16 +90,12 @@ def subtract_tone(tone, h0, h1, scale):
     s_q = TANH[sat(rnd(zs_q * scale, 12), 8)]
 
     # rebuild and subtract
-    differences = []
+    cleaned = []
     for (h_i, h_q), y_i, y_q in ((h0, y0i, y0q), (h1, y1i, y1q)):
         r_i = rnd(h_i * s_i - h_q * s_q, 7)
         r_q = rnd(h_i * s_q + h_q * s_i, 7)
-        differences += [y_i - r_i, y_q - r_q]
-    return tuple(differences)
-
-
-def clamp_acts(differences):
-    return any(sat(d, 12) != d for d in differences)
+        cleaned += [sat(y_i - r_i, 12), sat(y_q - r_q, 12)]
+    return tuple(cleaned)
 
 
 # Configuration
@@ -152,14 +147,11 @@ class ToneSymbol:
 class Status:
     pair_error: bool = False
     length_error: bool = False
-    clip: bool = False
     symbols: int = 0
-    clip_words: list = field(default_factory=list)
 
     @property
     def value(self):
-        return (int(self.pair_error) | int(self.length_error) << 1 | int(self.clip) << 2
-                | (self.symbols & 0xFFFF) << 16)
+        return int(self.pair_error) | int(self.length_error) << 1 | (self.symbols & 0xFFFF) << 16
 
 
 def frame_symbols(tone_words, configs, status):
@@ -274,8 +266,7 @@ def pair_symbols(symbols, chan_words, status):
 
 # Read path and lanes
 
-def output_words(symbols, entries, status):
-    """Words in output order. A clamp on a cancelled tone sets CLIP, and its word is listed."""
+def output_words(symbols, entries):
     out = []
     for tone, rb_entries in zip(symbols, entries):
         if not tone.closed:
@@ -288,17 +279,11 @@ def output_words(symbols, entries, status):
             entry = rb_entries[rb]
             mask = 0 if tone.length_error or entry is None else tone.config.cancel_mask(tone.carrier, tone.symbol)
             word = 0
-            clipped = False
             for lane in range(2):
                 bits = data >> (48 * lane) & ((1 << 48) - 1)
                 if mask >> ((2 * w + lane) % 12) & 1:
-                    differences = subtract_tone(unpack_tone(bits), *entry)
-                    clipped |= clamp_acts(differences)
-                    bits = pack_tone(tuple(sat(d, 12) for d in differences))
+                    bits = pack_tone(cancel_tone(unpack_tone(bits), *entry))
                 word |= bits << (48 * lane)
-            if clipped:
-                status.clip = True
-                status.clip_words.append(len(out))
             out.append(Word(word, w == 0, w == stored - 1, tone.carrier, tone.symbol))
         if len(rb_entries) < tone.rbs:
             break
@@ -314,4 +299,4 @@ def run(tone_words, chan_words, configs, status=None):
     status = status if status is not None else Status()
     symbols = frame_symbols(tone_words, configs, status)
     entries = pair_symbols(symbols, chan_words, status)
-    return output_words(symbols, entries, status), status
+    return output_words(symbols, entries), status

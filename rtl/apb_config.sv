@@ -23,7 +23,6 @@ module apb_config (
   input  logic         pair_error_pulse,
   input  logic         len_error_pulse,
   input  logic         symbol_closed_pulse,
-  input  logic         clip_seen,
 
   output logic [3:0]   cfg_enable,
   output logic [7:0]   cfg_length,
@@ -168,8 +167,8 @@ module apb_config (
   // Status from clk
   logic        status_request;
   logic        status_ack;
-  logic [18:0] status_hold;
-  logic [18:0] status_snapshot;
+  logic [17:0] status_hold;
+  logic [17:0] status_snapshot;
 
   status_collect u_status_collect (
     .clk                 (clk),
@@ -178,7 +177,6 @@ module apb_config (
     .pair_error_pulse    (pair_error_pulse),
     .len_error_pulse     (len_error_pulse),
     .symbol_closed_pulse (symbol_closed_pulse),
-    .clip_seen           (clip_seen),
     .status_request      (status_request),
     .status_ack          (status_ack),
     .status_hold         (status_hold)
@@ -208,7 +206,6 @@ module apb_config (
       read_value[0] = pending;
     end else if (is_status) begin
       read_value[1:0]   = status_snapshot[1:0];
-      read_value[2]     = status_snapshot[18];
       read_value[31:16] = status_snapshot[17:2];
     end else if (is_carrier) begin
       case (offset)

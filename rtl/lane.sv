@@ -28,8 +28,7 @@ module lane #(
   output logic [ENTRY_W-1:0] free_entry,
 
   output logic               out_valid,
-  output logic [47:0]        out_tone,
-  output logic               clip_seen
+  output logic [47:0]        out_tone
 );
 
   // Valid bits
@@ -473,22 +472,5 @@ module lane #(
   end
 
   assign out_valid = valid_11;
-
-  // Clip flag
-  // Only a clamp on a tone that leaves cancelled sets the flag, so the select gates it.
-  // The flag sits behind the stage 11 gate and samples only words that move on.
-  logic [3:0] clamped;
-
-  for (genvar c = 0; c < 4; c++) begin : g_clamp
-    assign clamped[c] = (difference[c] > 14'sd2047) | (difference[c] < -14'sd2048);
-  end
-
-  always_ff @(posedge stage_clk[11]) begin
-    if (core_reset) begin
-      clip_seen <= 1'b0;
-    end else if (apply_10 & |clamped) begin
-      clip_seen <= 1'b1;
-    end
-  end
 
 endmodule

@@ -78,8 +78,6 @@ module slic #(
   logic         pair_error_pulse;
   logic         len_error_pulse;
   logic         symbol_closed_pulse;
-  logic         lane0_clip_seen;
-  logic         lane1_clip_seen;
 
   apb_config u_apb_config (
     .pclk                (pclk),
@@ -101,8 +99,7 @@ module slic #(
     .at_boundary         (at_boundary),
     .pair_error_pulse    (pair_error_pulse),
     .len_error_pulse     (len_error_pulse),
-    .symbol_closed_pulse (symbol_closed_pulse),
-    .clip_seen           (lane0_clip_seen | lane1_clip_seen)
+    .symbol_closed_pulse (symbol_closed_pulse)
   );
 
   // Tone input and buffer
@@ -506,8 +503,7 @@ module slic #(
     .free_valid      (free_valid),
     .free_entry      (free_entry),
     .out_valid       (out_valid),
-    .out_tone        (lane0_out_tone),
-    .clip_seen       (lane0_clip_seen)
+    .out_tone        (lane0_out_tone)
   );
 
   lane #(
@@ -529,8 +525,7 @@ module slic #(
     .free_valid      (),
     .free_entry      (),
     .out_valid       (),
-    .out_tone        (lane1_out_tone),
-    .clip_seen       (lane1_clip_seen)
+    .out_tone        (lane1_out_tone)
   );
 
   // Output

@@ -1,9 +1,8 @@
 // Status in clk and the clk side of the status snapshot handshake.
 // The sticky error bits and the closed-symbol count are kept here and cleared only by a
-// core reset, like the clip flags that the lanes keep. Each synchronised request from pclk
-// loads them into a hold register and raises the acknowledge. The handshake flops follow
-// the request and take no core reset, so that a core reset never changes the hold register
-// while pclk may be sampling it.
+// core reset. Each synchronised request from pclk loads them into a hold register and
+// raises the acknowledge. The handshake flops follow the request and take no core reset,
+// so that a core reset never changes the hold register while pclk may be sampling it.
 module status_collect (
   input  logic        clk,
   input  logic        core_reset,
@@ -12,11 +11,10 @@ module status_collect (
   input  logic        pair_error_pulse,
   input  logic        len_error_pulse,
   input  logic        symbol_closed_pulse,
-  input  logic        clip_seen,
 
   input  logic        status_request,
   output logic        status_ack,
-  output logic [18:0] status_hold
+  output logic [17:0] status_hold
 );
 
   // Sticky errors and symbol count
@@ -69,7 +67,7 @@ module status_collect (
   );
 
   always_ff @(posedge hold_clk) begin
-    status_hold <= {clip_seen, symbol_count, len_error, pair_error};
+    status_hold <= {symbol_count, len_error, pair_error};
   end
 
 endmodule

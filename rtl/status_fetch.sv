@@ -9,9 +9,9 @@ module status_fetch (
 
   output logic        status_request,
   input  logic        status_ack,
-  input  logic [18:0] status_hold,
+  input  logic [17:0] status_hold,
 
-  output logic [18:0] status_snapshot
+  output logic [17:0] status_snapshot
 );
 
   // Acknowledge from clk

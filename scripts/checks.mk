@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-CHECK_DIR := build/checks
+CHECK_DIR := build/checks/$(RELEASE)
 
 # Layout under check, the placed one until the routed views exist
 CHECK_NETLIST ?= build/layout/placed.v
@@ -22,7 +22,7 @@ check_corner_libs = $(foreach flavour,LVT SLVT RVT,$(addprefix $(LIB_DIR)/asap7s
 # The sign-off empties its output folder on every run, and its fault copies keep only report.json
 # of it, so make signoff copies the tables that our checks read into our own folder. final-report
 # and path-classes fail on a copy whose report.json names another DEF.
-SIGNOFF_OUTPUT ?= build/signoff/$(TOP)
+SIGNOFF_OUTPUT ?= build/signoff/$(basename $(notdir $(CONFIG)))
 SIGNOFF_COPY := $(CHECK_DIR)/signoff
 SIGNOFF_TABLES := report.json power/power.tcl power/instances.tsv activity/activity.tcl \
   $(foreach corner,SS TT FF,timing/func/$(corner)/sta.tsv)
@@ -43,18 +43,20 @@ CHECK_SIGNOFF ?=
 .PHONY: checks checks-final scan-sim fourstate bench-fourstate slvt-share regfile-report path-classes final-report
 
 # The checks run one after the other, each with its own threads.
-.NOTPARALLEL: checks
-checks: scan-sim fourstate bench-fourstate slvt-share regfile-report path-classes
+.NOTPARALLEL: checks layout-checks
+checks: layout-checks fourstate bench-fourstate
+layout-checks: scan-sim slvt-share regfile-report path-classes
 
-# The routed block, as sign-off takes it, with the hand-off SPEF of each corner and the sign-off's
-# own tables
+# The routed block of the release, as sign-off takes it, with the hand-off SPEF of each corner and
+# the sign-off's own tables, and the release's RTL in four states
 PROJECT_CHECKS += checks-final
 
-checks-final:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks CHECK_NETLIST=build/layout/final.v CHECK_DEF=build/layout/final.def \
-	  CHECK_LAYOUT=build/layout/final.odb CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef \
-	  CHECK_SPEF_TT=$(HANDOFF_DIR)/$(TOP)_typical.spef CHECK_SPEF_FF=$(HANDOFF_DIR)/$(TOP)_fast.spef \
-	  CHECK_SIGNOFF=$(SIGNOFF_COPY)
+checks-final: $(RELEASE_DESIGN)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) layout-checks CHECK_NETLIST=$(RELEASE_LAYOUT)/final.v \
+	  CHECK_DEF=$(RELEASE_LAYOUT)/final.def CHECK_LAYOUT=$(RELEASE_LAYOUT)/final.odb \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef CHECK_SPEF_TT=$(HANDOFF_DIR)/$(TOP)_typical.spef \
+	  CHECK_SPEF_FF=$(HANDOFF_DIR)/$(TOP)_fast.spef CHECK_SIGNOFF=$(SIGNOFF_COPY)
+	$(MAKE) -C $(RELEASE_SOURCE) fourstate bench-fourstate
 
 # Timer sessions
 # $(1): corner (SS, TT or FF), $(2): layout, $(3): SPEF, or nothing for placement estimates. Each
@@ -146,9 +148,9 @@ path-classes: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(SDC) scripts/timing_session.tcl
 
 # Hand-off figures
 # The layout being handed off, with its own SPEF at each corner and the sign-off of the same layout.
-FINAL_LAYOUT ?= $(LAYOUT_DIR)/final.odb
-FINAL_DEF ?= $(LAYOUT_DIR)/final.def
-FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+FINAL_LAYOUT ?= $(RELEASE_LAYOUT)/final.odb
+FINAL_DEF ?= $(RELEASE_LAYOUT)/final.def
+FINAL_NETLIST ?= $(RELEASE_LAYOUT)/final.v
 FINAL_SPEF_SS ?= $(HANDOFF_DIR)/$(TOP)_slow.spef
 FINAL_SPEF_TT ?= $(HANDOFF_DIR)/$(TOP)_typical.spef
 FINAL_SPEF_FF ?= $(HANDOFF_DIR)/$(TOP)_fast.spef

@@ -2,10 +2,10 @@
 
 # Views under check
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
-HANDOFF_CHECK_LAYOUT ?= $(LAYOUT_DIR)/final.odb
-HANDOFF_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+HANDOFF_CHECK_LAYOUT ?= $(RELEASE_LAYOUT)/final.odb
+HANDOFF_CHECK_DEF ?= $(RELEASE_LAYOUT)/final.def
 HANDOFF_CHECK_SIGNOFF ?= $(SIGNOFF_COPY)/timing/func
-HANDOFF_CHECK_DIR ?= build/checks/handoff
+HANDOFF_CHECK_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_CHECK_CLOCKS := clk pclk
 
 # Port slack of the timing model against the sign-off, as ps above it and ps below it

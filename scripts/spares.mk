@@ -1,11 +1,14 @@
 # Spare cells of the routed block, included by the top Makefile
 
-SPARES_DEF ?= build/layout/final.def
-SPARES_REPORT ?= build/checks/spares.txt
+SPARES_DEF ?= $(RELEASE_LAYOUT)/final.def
+SPARES_REPORT ?= $(CHECK_DIR)/spares.txt
 SPARES_LEFS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
 
 .PHONY: check-spares
+# Release 1.0 has no spares.
+ifneq ($(RELEASE),1.0)
 PROJECT_CHECKS += check-spares
+endif
 
 check-spares: $(SPARES_DEF) eco/spares.tsv scripts/check_spares.py
 	@mkdir -p $(dir $(SPARES_REPORT))

@@ -1,3 +1,4 @@
+# Release 1.0: route-5, the tree's own design
 include = "signoff/slic.limits.toml"
 design = "design.json"
 
@@ -5,31 +6,6 @@ design = "design.json"
 synth = "build/synth/slic.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
-
-# Release 1.1 is an engineering change on the routed block of release 1.0, which make rebuilds
-# from that release's commit.
-[frozen]
-start = "build/base/tree/build/layout/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-reason = "the CLIP status bit and the spare cells are added in free sites of the routed block, and every cell that was there keeps its place"
-
-# The change keeps release 1.0's cells and leaves the timing near release 1.0's (setup +79.4 ps
-# at SS, hold at least +13.0 ps).
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0685
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.010
 
 # Modes
 [[mode]]
@@ -123,77 +99,77 @@ workload = "test=workload"
 # the copy they would otherwise rebuild the layout from synthesis.
 [[fault]]
 name = "scan_gate_tied"
-build = "python3 tests/faults/plant.py scan_gate_tied"
-command = "make -o build/layout/placed.def scan-sim"
+build = "python3 tests/faults/plant.py scan_gate_tied --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/placed.def scan-sim"
 says = "SCAN SHIFT FAIL"
 needs = ["build/layout/placed.v"]
 
 [[fault]]
 name = "scan_flop_skipped"
-build = "python3 tests/faults/plant.py scan_flop_skipped"
-command = "make -o build/layout/placed.def scan-sim"
+build = "python3 tests/faults/plant.py scan_flop_skipped --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/placed.def scan-sim"
 says = "scan flops on no chain"
 needs = ["build/layout/placed.v"]
 
 [[fault]]
 name = "skid_count_unreset"
 patch = "tests/faults/skid_count_unreset.patch"
-command = "make fourstate"
+command = "make RELEASE=1.0 fourstate"
 says = "FOURSTATE FAIL"
 
 [[fault]]
 name = "ready_bits_unreset"
 patch = "tests/faults/ready_bits_unreset.patch"
-command = "make bench-fourstate"
+command = "make RELEASE=1.0 bench-fourstate"
 says = "no BENCH PASS"
 
 [[fault]]
 name = "slvt_library"
-build = "python3 tests/faults/plant.py slvt_library"
-command = "make -o build/layout/placed.def slvt-share"
+build = "python3 tests/faults/plant.py slvt_library --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/placed.def slvt-share"
 says = "FAIL SLVT share"
 needs = ["build/layout/placed.def"]
 
 [[fault]]
 name = "sram_turned"
-build = "python3 tests/faults/plant.py sram_turned"
-command = "make -o build/layout/placed.def check-floorplan"
+build = "python3 tests/faults/plant.py sram_turned --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/placed.def check-floorplan"
 says = "FAIL SRAM orientation"
 needs = ["build/layout/placed.def", "build/synth/slic.v"]
 
 [[fault]]
 name = "pins_swapped"
-build = "python3 tests/faults/plant.py pins_swapped"
-command = "make -o build/layout/placed.def check-floorplan"
+build = "python3 tests/faults/plant.py pins_swapped --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/placed.def check-floorplan"
 says = "FAIL north pins"
 needs = ["build/layout/placed.def", "build/synth/slic.v"]
 
 [[fault]]
 name = "signal_layer_raised"
 patch = "tests/faults/signal_layer_raised.patch"
-command = "make -o build/layout/placed.def check-floorplan"
+command = "make RELEASE=1.0 -o build/layout/placed.def check-floorplan"
 says = "FAIL routing layers"
 needs = ["build/layout/placed.def", "build/synth/slic.v"]
 
 # The timer reads the placed DEF here, since the database can't be edited outside the router.
 [[fault]]
 name = "regfile_entry_cut"
-build = "python3 tests/faults/plant.py regfile_entry_cut"
-command = "make -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
+build = "python3 tests/faults/plant.py regfile_entry_cut --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
 says = "no timed read or bypass path into port 0 at corner SS (setup)"
 needs = ["build/layout/placed.def"]
 
 [[fault]]
 name = "hold_false_path_widened"
 patch = "tests/faults/hold_false_path_widened.patch"
-command = "make -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
+command = "make RELEASE=1.0 -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
 says = "port 0 at corner SS (hold)"
 needs = ["build/layout/placed.def"]
 
 [[fault]]
 name = "store_false_path"
 patch = "tests/faults/store_false_path.patch"
-command = "make -o build/layout/placed.def path-classes CHECK_LAYOUT=build/layout/placed.def"
+command = "make RELEASE=1.0 -o build/layout/placed.def path-classes CHECK_LAYOUT=build/layout/placed.def"
 says = "class channel_store_write has no setup path"
 needs = ["build/layout/placed.def"]
 
@@ -202,105 +178,90 @@ needs = ["build/layout/placed.def"]
 [[fault]]
 name = "sdc_comment_unmarked"
 patch = "tests/faults/sdc_comment_unmarked.patch"
-command = "make -B -o build/layout/final.odb -o build/handoff/slic_slow.spef build/handoff/slic_func.sdc LAYOUT_THREADS=4"
+command = "make RELEASE=1.0 -B -o build/layout/final.odb -o build/handoff/1.0/slic_slow.spef build/handoff/1.0/slic_func.sdc LAYOUT_THREADS=4"
 says = "does not read back"
-needs = ["build/layout/final.odb", "build/handoff/slic_slow.spef"]
+needs = ["build/layout/final.odb", "build/handoff/1.0/slic_slow.spef"]
 
 [[fault]]
 name = "sdc_line_overwritten"
 patch = "tests/faults/sdc_line_overwritten.patch"
-command = "make -B -o build/layout/final.odb -o build/handoff/slic_slow.spef build/handoff/slic_func.sdc LAYOUT_THREADS=4"
+command = "make RELEASE=1.0 -B -o build/layout/final.odb -o build/handoff/1.0/slic_slow.spef build/handoff/1.0/slic_func.sdc LAYOUT_THREADS=4"
 says = "FAIL constraints"
-needs = ["build/layout/final.odb", "build/handoff/slic_slow.spef"]
+needs = ["build/layout/final.odb", "build/handoff/1.0/slic_slow.spef"]
 
 [[fault]]
 name = "store_at_origin"
-build = "python3 tests/faults/plant.py store_at_origin"
-command = "make -o build/layout/placed.def check-floorplan"
+build = "python3 tests/faults/plant.py store_at_origin --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/placed.def check-floorplan"
 says = "FAIL macros in core"
 needs = ["build/layout/placed.def", "build/synth/slic.v"]
 
 [[fault]]
 name = "setup_uncertainty_typo"
 patch = "tests/faults/setup_uncertainty_typo.patch"
-command = "make -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
+command = "make RELEASE=1.0 -o build/layout/placed.def regfile-report CHECK_LAYOUT=build/layout/placed.def"
 says = "FAIL regfile slack"
 needs = ["build/layout/placed.def"]
-
-# Spare cells of the routed block against the spare table
-[[fault]]
-name = "spare_output_used"
-build = "python3 tests/faults/plant.py spare_output_used"
-command = "make -o build/layout/final.def check-spares"
-says = "FAIL output Y of spare spare_apb_inv_0 is on net apb_slverr"
-needs = ["build/layout/final.def"]
-
-[[fault]]
-name = "spare_missing"
-build = "python3 tests/faults/plant.py spare_missing"
-command = "make -o build/layout/final.def check-spares"
-says = "FAIL missing spare spare_regfile_flop_1 (flop, cluster regfile)"
-needs = ["build/layout/final.def"]
 
 # Hand-off views
 # The view checks have no prerequisites, so they read build/handoff as it stands.
 [[fault]]
 name = "lef_pins_swapped"
-build = "python3 tests/faults/plant.py lef_pins_swapped"
-command = "make check-handoff-lef"
+build = "python3 tests/faults/plant.py lef_pins_swapped --release 1.0"
+command = "make RELEASE=1.0 check-handoff-lef"
 says = "FAIL west order"
-needs = ["build/handoff/slic.v"]
+needs = ["build/handoff/1.0/slic.v"]
 
 [[fault]]
 name = "pin_order_stale"
-build = "python3 tests/faults/plant.py pin_order_stale"
-command = "make check-handoff-lef"
+build = "python3 tests/faults/plant.py pin_order_stale --release 1.0"
+command = "make RELEASE=1.0 check-handoff-lef"
 says = "differs from flow/pin_order.txt"
-needs = ["build/handoff/slic.v"]
+needs = ["build/handoff/1.0/slic.v"]
 
 [[fault]]
 name = "spef_net_lost"
-build = "python3 tests/faults/plant.py spef_net_lost"
-command = "make check-handoff-netlist"
+build = "python3 tests/faults/plant.py spef_net_lost --release 1.0"
+command = "make RELEASE=1.0 check-handoff-netlist"
 says = "FAIL slic_slow.spef nets"
-needs = ["build/handoff/slic.v", "build/handoff/slic_slow.spef", "build/handoff/slic_typical.spef",
-         "build/handoff/slic_fast.spef", "build/layout/final.def"]
+needs = ["build/handoff/1.0/slic.v", "build/handoff/1.0/slic_slow.spef", "build/handoff/1.0/slic_typical.spef",
+         "build/handoff/1.0/slic_fast.spef", "build/layout/final.def"]
 
 # Routed views against the sign-off's tables
-# These checks read the tables that make signoff copies to build/checks/signoff, since the fault
+# These checks read the tables that make signoff copies to build/checks/1.0/signoff, since the fault
 # copies keep only report.json of the sign-off's own folder. The routed views and the hand-off SPEF
 # are named with -o, or the planted DEF would start the extraction again. The tables exist only
 # after a whole sign-off, which in a clean checkout is the run that make signoff itself makes, so
 # these faults run at the release, which follows make signoff.
 [[fault]]
 name = "scan_input_cut"
-build = "python3 tests/faults/plant.py scan_input_cut"
-command = "make -o build/layout/final.def -o build/layout/final.odb -o build/layout/final.v -o build/handoff/slic_slow.spef -o build/handoff/slic_typical.spef -o build/handoff/slic_fast.spef final-report"
+build = "python3 tests/faults/plant.py scan_input_cut --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/final.def -o build/layout/final.odb -o build/layout/final.v -o build/handoff/1.0/slic_slow.spef -o build/handoff/1.0/slic_typical.spef -o build/handoff/1.0/slic_fast.spef final-report"
 says = "chain 7: u_apb_config.g_staging[3].mask[0][5]$_DFFE_PP_ reaches nothing"
-needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final.v", "build/handoff/slic_slow.spef",
-         "build/handoff/slic_typical.spef", "build/handoff/slic_fast.spef", "build/checks/signoff/report.json",
-         "build/checks/signoff/power/power.tcl", "build/checks/signoff/power/instances.tsv",
-         "build/checks/signoff/activity/activity.tcl"]
+needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final.v", "build/handoff/1.0/slic_slow.spef",
+         "build/handoff/1.0/slic_typical.spef", "build/handoff/1.0/slic_fast.spef", "build/checks/1.0/signoff/report.json",
+         "build/checks/1.0/signoff/power/power.tcl", "build/checks/1.0/signoff/power/instances.tsv",
+         "build/checks/1.0/signoff/activity/activity.tcl"]
 release = true
 
 [[fault]]
 name = "filler_removed_after_signoff"
-build = "python3 tests/faults/plant.py filler_removed_after_signoff"
-command = "make -o build/layout/final.def -o build/layout/final.odb -o build/layout/final.v -o build/handoff/slic_slow.spef -o build/handoff/slic_typical.spef -o build/handoff/slic_fast.spef final-report"
-says = "build/checks/signoff/report.json is of another layout"
-needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final.v", "build/handoff/slic_slow.spef",
-         "build/handoff/slic_typical.spef", "build/handoff/slic_fast.spef", "build/checks/signoff/report.json",
-         "build/checks/signoff/power/power.tcl", "build/checks/signoff/power/instances.tsv",
-         "build/checks/signoff/activity/activity.tcl"]
+build = "python3 tests/faults/plant.py filler_removed_after_signoff --release 1.0"
+command = "make RELEASE=1.0 -o build/layout/final.def -o build/layout/final.odb -o build/layout/final.v -o build/handoff/1.0/slic_slow.spef -o build/handoff/1.0/slic_typical.spef -o build/handoff/1.0/slic_fast.spef final-report"
+says = "build/checks/1.0/signoff/report.json is of another layout"
+needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final.v", "build/handoff/1.0/slic_slow.spef",
+         "build/handoff/1.0/slic_typical.spef", "build/handoff/1.0/slic_fast.spef", "build/checks/1.0/signoff/report.json",
+         "build/checks/1.0/signoff/power/power.tcl", "build/checks/1.0/signoff/power/instances.tsv",
+         "build/checks/1.0/signoff/activity/activity.tcl"]
 release = true
 
 [[fault]]
 name = "liberty_fast_as_slow"
-build = "python3 tests/faults/plant.py liberty_fast_as_slow"
-command = "make check-handoff-liberty-slow LAYOUT_THREADS=4"
+build = "python3 tests/faults/plant.py liberty_fast_as_slow --release 1.0"
+command = "make RELEASE=1.0 check-handoff-liberty-slow LAYOUT_THREADS=4"
 says = "FAIL SS tone output setup: no port compared"
-needs = ["build/layout/final.odb", "build/handoff/slic.v", "build/handoff/slic_slow.lib", "build/handoff/slic_fast.lib",
-         "build/handoff/slic_slow.spef", "build/handoff/slic_func.sdc",
-         "build/checks/signoff/timing/func/SS/sta.tsv"]
+needs = ["build/layout/final.odb", "build/handoff/1.0/slic.v", "build/handoff/1.0/slic_slow.lib", "build/handoff/1.0/slic_fast.lib",
+         "build/handoff/1.0/slic_slow.spef", "build/handoff/1.0/slic_func.sdc",
+         "build/checks/1.0/signoff/timing/func/SS/sta.tsv"]
 release = true
 

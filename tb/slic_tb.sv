@@ -6,8 +6,8 @@ module slic_tb;
   localparam int TONE_DEPTH = 8192;
   localparam int CHAN_DEPTH = 4096;
   localparam int APB_DEPTH = 64;
-  localparam int STATUS_DEPTH = 16;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int STATUS_DEPTH = 8;
+  localparam int MAX_SEGMENTS = 6;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int WAIT_CYCLES = 20000;
   localparam int APB_WAIT_EDGES = 40;
@@ -25,7 +25,6 @@ module slic_tb;
   localparam int READY_THIRD = 1;
   localparam int READY_DIPS = 2;
   localparam int READY_RANDOM = 3;
-  localparam int READY_LOW = 4;
 
   // Clocks and resets
   real period_ns;
@@ -388,9 +387,6 @@ module slic_tb;
       READY_THIRD:
         tone_out_ready <= #(clk_skew) cycle % 3 == 2;
 
-      READY_LOW:
-        tone_out_ready <= #(clk_skew) 1'b0;
-
       // single-cycle dips after high runs of 1 to 12 cycles, so a dip meets every phase
       READY_DIPS:
         if (dip_count >= dip_run) begin
@@ -560,6 +556,14 @@ module slic_tb;
       report($sformatf("read of %h: apb_slverr %b, expected %b", addr, slverr, error));
     else if (!error && rdata !== expected)
       report($sformatf("read of %h: %h, expected %h", addr, rdata, expected));
+  endtask
+
+  task automatic apb_read_no_error(input logic [11:0] addr);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_transfer(1'b0, addr, '0, rdata, slverr);
+    if (slverr !== 1'b0)
+      report($sformatf("read of %h: apb_slverr %b", addr, slverr));
   endtask
 
   task automatic read_pending(output logic pending);
@@ -982,7 +986,7 @@ module slic_tb;
     // reset values, errors and field widths
     apb_read_check(ID_ADDR, CHIP_ID, 1'b0);
     apb_read_check(COMMIT_ADDR, 32'h0, 1'b0);
-    apb_read_check(STATUS_ADDR, status_mem[0], 1'b0);
+    apb_read_check(STATUS_ADDR, 32'h0, 1'b0);
     for (int a = 12'h100; a < 12'h140; a += 4)
       if (a % 16 != 12)
         apb_read_check(a, 32'h0, 1'b0);
@@ -996,7 +1000,7 @@ module slic_tb;
     apb_write_check(ID_ADDR, 32'h0, 1'b1);
     apb_read_check(ID_ADDR, CHIP_ID, 1'b0);
     apb_write_check(STATUS_ADDR, 32'hFFFF_FFFF, 1'b1);
-    apb_read_check(STATUS_ADDR, status_mem[0], 1'b0);
+    apb_read_check(STATUS_ADDR, 32'h0, 1'b0);
     apb_write_check(12'h10C, 32'hFFFF_FFFF, 1'b1);
     apb_write_check(12'h110, 32'hFFFF_FFFF, 1'b0);
     apb_read_check(12'h110, 32'h0000_0031, 1'b0);
@@ -1030,8 +1034,7 @@ module slic_tb;
       report("PENDING is not set while a symbol is open");
     apb_write_check(12'h120, 32'h0, 1'b1);
     apb_write_check(COMMIT_ADDR, 32'h1, 1'b1);
-    wait_out(out_symbol_start(0, held));
-    check_status(1);
+    apb_read_no_error(STATUS_ADDR);
     check_registers(1);
     repeat (20) @(posedge pclk);
     read_pending(pending);
@@ -1115,51 +1118,6 @@ module slic_tb;
     end
   endtask
 
-  // A tone whose clamp acts leaves CLIP set only when it leaves cancelled and no core reset
-  // drops it first.
-  task automatic run_clip();
-    apply_registers(0);
-    open_segment(0);
-    wait_out(out_start[1]);
-    check_status(0);
-    open_segment(1);
-    wait_out(out_start[2]);
-    check_status(1);
-
-    // the reset clears CLIP
-    pulse_core_reset(2, 80.0, 1'b0);
-    release_after_reset(tone_start[2]);
-    check_status(2);
-
-    // clipping tones held in the pipeline, and in the tone buffer without their channel
-    ready_mode <= READY_LOW;
-    tone_limit <= tone_start[3];
-    wait_tone_sent(tone_start[3]);
-    repeat (100) @(posedge clk);
-    pulse_core_reset(3, 80.0, 1'b0);
-    ready_mode <= READY_ALWAYS;
-    release_after_reset(tone_start[3]);
-    check_status(3);
-
-    // clean traffic, then one clip in each of the other samples
-    tone_limit <= tone_start[4];
-    wait_out(out_start[4]);
-    check_status(4);
-    open_segment(4);
-    wait_out(out_start[5]);
-    check_status(5);
-    for (int s = 5; s < segments; s++) begin
-      pulse_core_reset(s, 80.0, 1'b0);
-      release_after_reset(tone_start[s]);
-      check_status(2 * s - 4);
-      tone_limit <= tone_start[s + 1];
-      if (s + 1 < segments) begin
-        wait_out(out_start[s + 1]);
-        check_status(2 * s - 3);
-      end
-    end
-  endtask
-
   // Test selection
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -1173,7 +1131,6 @@ module slic_tb;
       "mixed", "apb_reset": segments = 3;
       "late_channel": segments = 4;
       "core_reset": segments = 5;
-      "clip": segments = 7;
       default: begin
         segments = 0;
         fail($sformatf("unknown test %s", test));
@@ -1192,7 +1149,6 @@ module slic_tb;
       "config": run_config();
       "ingress_delay": run_ingress_delay();
       "config_edge": run_config_edge();
-      "clip": run_clip();
       default: fail("no sequence");
     endcase
     finish_run();

@@ -9,9 +9,11 @@ import sys
 
 NETLIST = "build/layout/placed.v"
 DEF = "build/layout/placed.def"
-FINAL_NETLIST = "build/layout/final.v"
-FINAL_DEF = "build/layout/final.def"
-HANDOFF = "build/handoff/slic"
+# The routed and hand-off views of each release
+RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": "build/eco/1.2/layout"}
+FINAL_NETLIST = None
+FINAL_DEF = None
+HANDOFF = None
 SL_LEF = "platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 
 
@@ -256,7 +258,12 @@ FAULTS = {function.__name__: function for function in
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("--release", choices=sorted(RELEASE_LAYOUTS), required=True)
     arguments = parser.parse_args()
+    global FINAL_NETLIST, FINAL_DEF, HANDOFF
+    FINAL_NETLIST = f"{RELEASE_LAYOUTS[arguments.release]}/final.v"
+    FINAL_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/final.def"
+    HANDOFF = f"build/handoff/{arguments.release}/slic"
     try:
         FAULTS[arguments.fault]()
     except (PlantError, OSError) as error:

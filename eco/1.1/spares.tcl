@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # Table
-set table_path [file join [file dirname [file normalize [info script]]] spares.tsv]
+set table_path [file join [file dirname [file dirname [file normalize [info script]]]] spares.tsv]
 set handle [open $table_path]
 set table {}
 foreach line [split [read $handle] \n] {

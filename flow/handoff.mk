@@ -1,0 +1,76 @@
+# Hand-off views of the release under sign-off (RELEASE_LAYOUT), included by the top Makefile
+HANDOFF_DIR := build/handoff/$(RELEASE)
+HANDOFF_CORNERS := slow typical fast
+CORNER_CODE_slow := SS
+CORNER_CODE_typical := TT
+CORNER_CODE_fast := FF
+corner_libs = $(foreach flavour,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz OA_$(flavour)_$(1)_nldm_211120.lib.gz SEQ_$(flavour)_$(1)_nldm_220123.lib \
+  SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz)) $(MACRO_LIBS)
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pin_order.txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(RELEASE_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(RELEASE_LAYOUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_pin_order.txt: flow/pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(RELEASE_LAYOUT)/final.odb flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_ODB=$(abspath $<) HANDOFF_LEF=$(abspath $@) \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1
+
+# The timing views are read against constraints without set_driving_cell, and
+# each corner is written in a session of its own, since a session with
+# several corners gives every view the slow clock-to-output delays.
+$(HANDOFF_DIR)/views.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/views.sdc \
+    flow/handoff_timing.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_ODB=$(abspath $<) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/views.sdc) \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$*.spef) HANDOFF_LIBERTY=$(abspath $@) \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1
+
+# The parasitics are extracted once, with vias priced, by the extractor that
+# tools/tools.mk names, and copied for each corner.
+$(HANDOFF_DIR)/extract/$(TOP).spef: $(RELEASE_LAYOUT)/final.def flow/handoff_extract.tcl flow/via_resistance.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs $(@D)
+	HANDOFF_DEF=$(abspath $<) HANDOFF_LEFS="$(TECH_LEF) $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)" \
+	  HANDOFF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_SPEF=$(abspath $@) \
+	  $(EXTRACTOR) $(EXTRACTOR_FLAGS) flow/handoff_extract.tcl > $(HANDOFF_DIR)/logs/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/extract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/extract/$(TOP).spef
+	cp $< $@
+
+# Each mode's constraints are written in a session of their own on the routed block with the SS
+# parasitics, so that the port delays against the mean clock arrival become numbers. The file is
+# then read back in a fresh session without the sign-off's helper, and a mismatch fails the rule.
+HANDOFF_SDC_SETTINGS = HANDOFF_ODB=$(abspath $(RELEASE_LAYOUT)/final.odb) HANDOFF_LIBS="$(call corner_libs,$(CORNER_CODE_slow))" \
+  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_slow.spef) HANDOFF_REFERENCE=$(abspath $(HANDOFF_DIR)/logs/sdc_$*_reference.txt)
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(SDC) flow/handoff_sdc.tcl \
+    flow/handoff_sdc_check.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_SDC_SETTINGS) HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $(SDC)) HANDOFF_MODE_SDC=$(abspath $@) \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1
+	$(HANDOFF_SDC_SETTINGS) HANDOFF_MODE_SDC=$(abspath $@) HANDOFF_READBACK=$(abspath $(HANDOFF_DIR)/logs/readback_$*.sdc) \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_sdc_check.tcl > $(HANDOFF_DIR)/logs/sdc_check_$*.log 2>&1 \
+	  || { grep -v '^read ' $(HANDOFF_DIR)/logs/sdc_check_$*.log; exit 1; }
+	grep -h '^ok ' $(HANDOFF_DIR)/logs/sdc_check_$*.log

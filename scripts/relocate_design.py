@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+"""Writes a patched copy's design.json with every path taken from the project's root, and gives
+each bench run the copy's vector folder."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", type=Path, help="design.json of the copy")
+    parser.add_argument("copy", help="the copy's folder, from the project's root")
+    parser.add_argument("output", type=Path)
+    arguments = parser.parse_args()
+
+    design = json.loads(arguments.design.read_text())
+    prefix = arguments.copy.rstrip("/") + "/"
+
+    def moved(path):
+        if not (Path(arguments.copy) / path).exists():
+            sys.exit(f"relocate_design: {path} is not in {arguments.copy}")
+        return prefix + path
+
+    try:
+        design["files"] = [moved(path) for path in design["files"]]
+        design["inc"] = [moved(path) for path in design["inc"]]
+        bench = design["bench"]
+        bench["files"] = [moved(path) for path in bench["files"]]
+        bench["inc"] = [moved(path) for path in bench["inc"]]
+        if "tests/cases" not in bench["data"]:
+            sys.exit("relocate_design: the bench reads no tests/cases")
+        bench["data"] = [moved(path) for path in bench["data"]]
+        bench["plusargs"] = [f"{run} +cases={prefix}tests/cases" for run in bench["plusargs"]]
+        for key in ("spec", "model"):
+            design[key] = moved(design[key])
+        design["flow"]["config"] = moved(design["flow"]["config"])
+        design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+    except (KeyError, TypeError) as error:
+        sys.exit(f"relocate_design: {arguments.design} has no usable entry {error}")
+
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
+    arguments.output.write_text(json.dumps(design, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
