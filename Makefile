@@ -56,6 +56,7 @@ include scripts/checks.mk
 include scripts/handoff_checks.mk
 include scripts/spares.mk
 include scripts/formal.mk
+include scripts/identities.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)

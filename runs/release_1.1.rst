@@ -49,10 +49,12 @@ lanes' stage 10 registers inverted. For one sample, ``t`` (12 bits, the tone) mi
 
 ``clamp = i[12] ^ MAJ(t[11], i[11], ~c11)``, where ``c11 = (t[10:0] >= i[10:0])``
 
-is the carry into bit 11 of ``t + ~i + 1``. A scratch script, not kept in the project, compared it
-with the subtract's clamp for all 2^25 pairs of ``t`` and ``i`` and found no difference, and the
-equivalence proofs of the routed netlist cover the cells that build it. On the inverted outputs it
-becomes a carry chain and one majority gate. The cells are LVT, and none is in the layout's
+is the carry into bit 11 of ``t + ~i + 1``. The project check ``make check-identities``
+compares it, and the cells that the patch builds from the inverted register outputs, with the
+subtract's clamp for all 2^25 pairs of ``t`` and ``i``, and finds no difference. It fails on a
+planted wrong gate (the sign-off's fault ``clamp_identity_wrong``). The equivalence proofs of the
+routed netlist cover the same cells. On the inverted outputs the clamp becomes a carry chain and
+one majority gate. The cells are LVT, and none is in the layout's
 don't-use list.
 
 .. list-table:: Patch cells, for each lane (two lanes)

@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
-"""Lists the spare cells of a layout and holds them to the spare table: each one placed, its
-outputs open and its inputs on a tie cell of its own cluster."""
+"""Lists the spare cells of a layout and holds them to the spare table: each one placed, an unused
+one with its outputs open and its inputs on a tie cell of its own cluster, a used one wired as marked."""
 
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import defaultdict, namedtuple
 
 PREFIX = "spare_"
 # Legalization moves a spare at most a few microns from its starting grid around the centre.
 REACH_UM = 10.0
 TIE_MASTER = re.compile(r"^TIE(LO|HI)x\d+_")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*(?:\+\s*SYNTHESIZED\s*)?\)")
+RELEASE = re.compile(r"\d+(\.\d+)*")
+MARK_HEADER = ["release", "spare", "function", "connections"]
+
+Mark = namedtuple("Mark", "release spare function pins")
 
 
 class CheckError(Exception):
@@ -52,6 +56,39 @@ def read_table(path):
             for number in range(int(count)):
                 spares[f"{PREFIX}{cluster}_{kind}_{number}"] = (cluster, kind, master)
     return spares, clusters
+
+
+def release_key(release):
+    return tuple(int(part) for part in release.split("."))
+
+
+def read_marks(path):
+    """Marks of used spares, in file order."""
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if line.strip() and not line.startswith("#"):
+                rows.append((number, line.split("\t")))
+    if not rows or rows[0][1] != MARK_HEADER:
+        raise CheckError(f"{path}: no header row '{' '.join(MARK_HEADER)}'")
+    marks = []
+    for number, row in rows[1:]:
+        if len(row) != len(MARK_HEADER):
+            raise CheckError(f"{path}, line {number}: {len(row)} fields, not {len(MARK_HEADER)}")
+        release, spare, function, connections = (field.strip() for field in row)
+        if not RELEASE.fullmatch(release) or not spare or not function:
+            raise CheckError(f"{path}, line {number}: no release number, spare name or function")
+        pins = {}
+        for pair in connections.split():
+            pin, equals, net = pair.partition("=")
+            if not equals or not pin or not net or pin in pins:
+                raise CheckError(f"{path}, line {number}: connection '{pair}' of {spare} is not a new PIN=NET")
+            pins[pin] = net
+        if not pins:
+            raise CheckError(f"{path}, line {number}: {spare} has no connections")
+        marks.append(Mark(release, spare, function, pins))
+    return marks
 
 
 def read_lefs(paths):
@@ -126,7 +163,12 @@ def read_def(path):
 
 # Check
 
-def check(spares, clusters, cells, components, input_ports, nets):
+def same_net(first, second):
+    """Net names compared without the escapes that DEF puts before brackets."""
+    return first.replace("\\", "") == second.replace("\\", "")
+
+
+def check(spares, clusters, cells, components, input_ports, nets, marks, release):
     failures = []
     tie_name = re.compile(rf"{PREFIX}({'|'.join(map(re.escape, clusters))})_tie_\d+")
 
@@ -140,21 +182,59 @@ def check(spares, clusters, cells, components, input_ports, nets):
         else:
             failures.append(f"{name} ({master}) carries the spare prefix but is no spare or tie cell of the table")
 
-    pins = defaultdict(dict)
-    for net, connections in nets.items():
-        for instance, pin in connections:
-            pins[instance][pin] = net
-
     def pin_set(master, index):
         if master not in cells:
             raise CheckError(f"cell {master} is in no LEF")
         return cells[master][index]
 
-    rows = []
+    pins = defaultdict(dict)
+    tie_nets = set()
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pins[instance][pin] = net
+            if instance in ties and pin in pin_set(components[instance][0], 1):
+                tie_nets.add(net)
+
+    def drivers(net):
+        found = []
+        for instance, other_pin in nets[net]:
+            if instance == "PIN":
+                if other_pin in input_ports:
+                    found.append(f"port {other_pin}")
+            elif instance not in components:
+                raise CheckError(f"net {net} names {instance}, which is no component")
+            elif other_pin in pin_set(components[instance][0], 1):
+                found.append(instance)
+        return found
+
     tie_loads = defaultdict(int)
+
+    def check_tied(name, cluster, pin, net, note=""):
+        found = drivers(net)
+        if len(found) != 1 or ties.get(found[0]) != cluster:
+            failures.append(f"input {pin} of spare {name} is on net {net}, driven by "
+                            f"{', '.join(found) or 'nothing'}, not by one tie cell of cluster {cluster}{note}")
+        else:
+            tie_loads[found[0]] += 1
+
+    # Marks
+    marked = {}
+    for mark in marks:
+        if mark.spare not in spares:
+            failures.append(f"mark of {mark.spare} names no spare of the table")
+        elif mark.spare in marked:
+            failures.append(f"spare {mark.spare} is marked twice, in releases {marked[mark.spare].release} "
+                            f"and {mark.release}")
+        else:
+            marked[mark.spare] = mark
+    used = {name for name, mark in marked.items() if release_key(mark.release) <= release_key(release)}
+
+    rows = []
     for name, (cluster, kind, master) in spares.items():
+        mark = marked.get(name)
         if name not in components:
-            failures.append(f"missing spare {name} ({kind}, cluster {cluster})")
+            note = f", marked for release {mark.release}" if mark else ""
+            failures.append(f"missing spare {name} ({kind}, cluster {cluster}){note}")
             continue
         placed_master, place = components[name]
         if placed_master != master:
@@ -164,34 +244,55 @@ def check(spares, clusters, cells, components, input_ports, nets):
         elif max(abs(place[0] - clusters[cluster][0]), abs(place[1] - clusters[cluster][1])) > REACH_UM:
             failures.append(f"spare {name} at {place[0]:.3f} {place[1]:.3f} um lies over {REACH_UM:.0f} um "
                             f"from the centre of cluster {cluster}")
-        rows.append((kind, cluster, name, placed_master, place))
+        rows.append((kind, cluster, name, placed_master, place, mark.release if name in used else "-"))
+        inputs, outputs = pin_set(placed_master, 0), pin_set(placed_master, 1)
+        signal_pins = inputs | outputs
 
-        for pin in sorted(pin_set(placed_master, 1)):
+        # Used spare, wired as marked
+        if name in used:
+            for pin in sorted(signal_pins - set(mark.pins)):
+                failures.append(f"mark of spare {name} gives no net for pin {pin}")
+            for pin in sorted(set(mark.pins) - signal_pins):
+                failures.append(f"mark of spare {name} names pin {pin}, which {placed_master} does not have")
+            for pin in sorted(set(mark.pins) & signal_pins):
+                direction = "input" if pin in inputs else "output"
+                wanted = mark.pins[pin]
+                net = pins[name].get(pin)
+                if net is None:
+                    failures.append(f"{direction} {pin} of spare {name} is open, not on net {wanted} as marked")
+                elif same_net(net, wanted):
+                    if net in tie_nets and direction == "output":
+                        failures.append(f"output {pin} of spare {name} drives tie net {net}")
+                    elif net in tie_nets:
+                        check_tied(name, cluster, pin, net)
+                elif net in tie_nets:
+                    failures.append(f"{direction} {pin} of spare {name} is still on tie net {net}, "
+                                    f"not on net {wanted} as marked")
+                else:
+                    failures.append(f"{direction} {pin} of spare {name} is on net {net}, not on net {wanted} "
+                                    f"as marked")
+            continue
+
+        # Unused spare, tied with its outputs open
+        note = f", though its mark is of the later release {mark.release}" if mark else ""
+        for pin in sorted(outputs):
             if pin in pins[name]:
-                failures.append(f"output {pin} of spare {name} is on net {pins[name][pin]}")
-        for pin in sorted(pin_set(placed_master, 0)):
+                failures.append(f"output {pin} of spare {name} is on net {pins[name][pin]}{note}")
+        for pin in sorted(inputs):
             net = pins[name].get(pin)
             if net is None:
-                failures.append(f"input {pin} of spare {name} is open")
-                continue
-            drivers = []
-            for instance, other_pin in nets[net]:
-                if instance == "PIN":
-                    if other_pin in input_ports:
-                        drivers.append(f"port {other_pin}")
-                elif instance not in components:
-                    raise CheckError(f"net {net} names {instance}, which is no component")
-                elif other_pin in pin_set(components[instance][0], 1):
-                    drivers.append(instance)
-            if len(drivers) != 1 or ties.get(drivers[0]) != cluster:
-                failures.append(f"input {pin} of spare {name} is on net {net}, driven by "
-                                f"{', '.join(drivers) or 'nothing'}, not by one tie cell of cluster {cluster}")
+                failures.append(f"input {pin} of spare {name} is open{note}")
             else:
-                tie_loads[drivers[0]] += 1
+                check_tied(name, cluster, pin, net, note)
 
     for name, cluster in sorted(ties.items(), key=lambda item: int(item[0].rsplit("_", 1)[1])):
-        rows.append(("tie", cluster, name, components[name][0], components[name][1]))
-    return rows, ties, tie_loads, failures
+        rows.append(("tie", cluster, name, components[name][0], components[name][1], "-"))
+    later = sorted({mark.release for name, mark in marked.items() if name not in used}, key=release_key)
+    return rows, tie_loads, later, failures
+
+
+def plural(items, noun):
+    return f"{len(items)} {noun}{'' if len(items) == 1 else 's'}"
 
 
 def main():
@@ -199,14 +300,21 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--table", default="eco/spares.tsv")
+    parser.add_argument("--used", default="eco/spares_used.tsv", help="table of used spares")
+    parser.add_argument("--release", required=True, help="release under check, such as 1.2")
     parser.add_argument("--report", required=True, help="list of every spare and tie cell")
     arguments = parser.parse_args()
+    if not RELEASE.fullmatch(arguments.release):
+        print(f"ERROR the spares could not be checked: release '{arguments.release}' is no release number")
+        return 2
 
     try:
         spares, clusters = read_table(arguments.table)
+        marks = read_marks(arguments.used)
         cells = read_lefs(arguments.lef)
         components, input_ports, nets = read_def(arguments.def_path)
-        rows, ties, tie_loads, failures = check(spares, clusters, cells, components, input_ports, nets)
+        rows, tie_loads, later, failures = check(spares, clusters, cells, components, input_ports, nets, marks,
+                                                 arguments.release)
     except (CheckError, OSError, ValueError) as error:
         print(f"ERROR the spares could not be checked: {error}")
         return 2
@@ -214,27 +322,51 @@ def main():
     order = {cluster: index for index, cluster in enumerate(clusters)}
     rows.sort(key=lambda row: (order[row[1]], row[0] == "tie"))
     with open(arguments.report, "w") as handle:
-        handle.write(f"{'kind':<6} {'cluster':<8} {'instance':<24} {'master':<22} {'x_um':>8} {'y_um':>8}\n")
-        for kind, cluster, name, master, place in rows:
+        handle.write(f"{'kind':<6} {'cluster':<8} {'instance':<24} {'master':<22} {'x_um':>8} {'y_um':>8} "
+                     f"{'used_in':>7}\n")
+        for kind, cluster, name, master, place, used_in in rows:
             x, y = (f"{place[0]:8.3f}", f"{place[1]:8.3f}") if place else ("-", "-")
-            handle.write(f"{kind:<6} {cluster:<8} {name:<24} {master:<22} {x:>8} {y:>8}\n")
+            handle.write(f"{kind:<6} {cluster:<8} {name:<24} {master:<22} {x:>8} {y:>8} {used_in:>7}\n")
 
-    print(f"{'cluster':<8} {'spares':>6} {'ties':>5} {'area_um2':>9}")
-    totals = [0, 0, 0.0]
+    # Clusters
+    print(f"{'cluster':<8} {'spares':>6} {'used':>5} {'ties':>5} {'area_um2':>9}")
+    totals = [0, 0, 0, 0.0]
     for cluster in clusters:
         members = [row for row in rows if row[1] == cluster]
-        figures = [sum(row[0] != "tie" for row in members), sum(row[0] == "tie" for row in members),
-                   sum(cells[row[3]][2] for row in members)]
+        figures = [sum(row[0] != "tie" for row in members), sum(row[5] != "-" for row in members),
+                   sum(row[0] == "tie" for row in members), sum(cells[row[3]][2] for row in members)]
         totals = [total + figure for total, figure in zip(totals, figures)]
-        print(f"{cluster:<8} {figures[0]:>6} {figures[1]:>5} {figures[2]:>9.2f}")
-    print(f"{'total':<8} {totals[0]:>6} {totals[1]:>5} {totals[2]:>9.2f}")
+        print(f"{cluster:<8} {figures[0]:>6} {figures[1]:>5} {figures[2]:>5} {figures[3]:>9.2f}")
+    print(f"{'total':<8} {totals[0]:>6} {totals[1]:>5} {totals[2]:>5} {totals[3]:>9.2f}")
     print(f"{len(spares)} spares in the table, largest tie fanout {max(tie_loads.values(), default=0)} inputs, "
           f"list in {arguments.report}")
 
+    # Unused spares by cluster and kind
+    kinds = list(dict.fromkeys(kind for _, kind, _ in spares.values()))
+    unused = defaultdict(int)
+    for kind, cluster, name, master, place, used_in in rows:
+        if kind != "tie" and used_in == "-":
+            unused[cluster, kind] += 1
+    print(f"\nunused spares at release {arguments.release}")
+    print(f"{'cluster':<8}" + "".join(f" {kind:>5}" for kind in kinds) + f" {'all':>5}")
+    lines = [(cluster, [unused[cluster, kind] for kind in kinds]) for cluster in clusters]
+    lines.append(("total", [sum(unused[cluster, kind] for cluster in clusters) for kind in kinds]))
+    for cluster, numbers in lines:
+        print(f"{cluster:<8}" + "".join(f" {number:>5}" for number in numbers) + f" {sum(numbers):>5}")
+    if later:
+        print(f"marks of release {', '.join(later)} are later than {arguments.release}, so their spares are "
+              f"checked as unused")
+
+    # Verdict
+    used = totals[1]
     for failure in failures:
         print(f"FAIL {failure}")
-    if not failures:
-        print("PASS every spare of the table is placed at its cluster, with its outputs open and its inputs tied")
+    if failures:
+        print(f"FAIL {plural(failures, 'failure')} in {len(spares)} spares and {plural(marks, 'mark')} at release "
+              f"{arguments.release}")
+    else:
+        print(f"PASS {len(spares)} spares at release {arguments.release}, all placed at their clusters: {used} wired "
+              f"as marked and {totals[0] - used} with outputs open and inputs tied")
     return 1 if failures else 0
 
 

@@ -14,6 +14,7 @@ RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": 
 FINAL_NETLIST = None
 FINAL_DEF = None
 HANDOFF = None
+USED_SPARES = "eco/spares_used.tsv"
 SL_LEF = "platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 
 
@@ -205,6 +206,63 @@ def spare_missing():
     write(FINAL_DEF, text)
 
 
+# Marks of used spares
+# Added marks carry release 1.1, the first release with spares, so that a check of any release
+# holds the spare to its mark.
+
+def read_marks():
+    rows = [line.split("\t") for line in read(USED_SPARES).splitlines() if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["release", "spare", "function", "connections"]:
+        raise PlantError(f"no header row in {USED_SPARES}")
+    return rows[1:]
+
+
+def add_mark(spare, function, connections):
+    marks = read_marks()
+    if any(mark[1] == spare for mark in marks):
+        raise PlantError(f"{spare} is marked already in {USED_SPARES}")
+    text = read(USED_SPARES).rstrip("\n") + "\n"
+    write(USED_SPARES, text + f"1.1\t{spare}\t{function}\t{connections}\n")
+
+
+def net_of(text, instance, pin):
+    found = re.findall(rf"^\s*- (\S+) [^;]*?\( {re.escape(instance)} {pin} \)", text, re.M)
+    if len(found) != 1:
+        raise PlantError(f"{instance} {pin} is on {len(found)} nets in {FINAL_DEF}")
+    return found[0]
+
+
+def used_spare_pin_moved():
+    """The change wires the first input of the first used spare that has two inputs on different
+    nets off its tie cells onto the net of the other input, against its mark."""
+    text = read(FINAL_DEF)
+    for release, spare, function, connections in read_marks():
+        pins = dict(pair.split("=", 1) for pair in connections.split())
+        inputs = [pin for pin, net in pins.items()
+                  if pin not in ("Y", "QN") and not re.fullmatch(r"spare_\w+_low_\d+", net)]
+        others = [pin for pin in inputs[1:] if pins[pin] != pins[inputs[0]]]
+        if others:
+            break
+    else:
+        raise PlantError(f"no mark in {USED_SPARES} has two inputs on different nets off the tie cells")
+    moved, kept = inputs[0], others[0]
+    text = replace_once(text, rf" \( {re.escape(spare)} {moved} \)", "", f"{spare} {moved}")
+    text = replace_once(text, rf"(\( {re.escape(spare)} {kept} \))", rf"\1 ( {spare} {moved} )", f"{spare} {kept}")
+    write(FINAL_DEF, text)
+
+
+def used_spare_left_tied():
+    """The table marks the third inverter of the egress cluster as the true head-valid bit, and the
+    change leaves it on its tie cell."""
+    head_valid = net_of(read(FINAL_DEF), "u_tone_egress.head_valid$_SDFFE_PP0P_", "QN")
+    add_mark("spare_egress_inv_2", "head valid, true", f"A={head_valid} Y=egress_head_valid")
+
+
+def spare_mark_unknown():
+    """The table marks a third NAND2 of the egress cluster, which has two."""
+    add_mark("spare_egress_nand2_2", "stall gate", "A=egress_head_valid B=egress_ready Y=egress_stall")
+
+
 # Hand-off views
 
 def lef_pins_swapped():
@@ -252,7 +310,8 @@ def liberty_fast_as_slow():
 FAULTS = {function.__name__: function for function in
           (scan_gate_tied, scan_flop_skipped, sram_turned, pins_swapped, slvt_library, regfile_entry_cut,
            store_at_origin, scan_input_cut, filler_removed_after_signoff, spare_output_used, spare_missing,
-           lef_pins_swapped, pin_order_stale, spef_net_lost, liberty_fast_as_slow)}
+           used_spare_pin_moved, used_spare_left_tied, spare_mark_unknown, lef_pins_swapped, pin_order_stale,
+           spef_net_lost, liberty_fast_as_slow)}
 
 
 def main():
