@@ -278,6 +278,27 @@ until the loader takes the oldest symbol's ``first`` from the store, so the eigh
 RBs wait too. ``chan_in_ready`` also falls for single cycles when the loader reads the store while
 words arrive.
 
+Output stalls
+-------------
+
+The FFT side of the modem cannot be held for long, so the block records whether the demodulator
+has held the output back. STALL in STATUS is set at every rising ``clk`` edge outside core reset
+at which ``tone_out_valid`` is high and ``tone_out_ready`` is low, which is every edge at which a
+cleaned word waits at the output. ``tone_out_ready`` low at an edge at which ``tone_out_valid`` is
+low does not set it, so a demodulator that lowers ready only while no word is offered never sets
+STALL. Only a core reset clears it.
+
+The edge at which ``core_reset`` rises is the last one that can set STALL, and the next edge
+clears it (see `Resets`_). ``tone_out_valid`` is low from just after that edge until the first
+word after the reset reaches the output, so STALL stays clear up to that word even when
+``tone_out_ready`` is held low all along, including the first edge after the reset ends.
+
+As an example, take a 100-RB symbol that leaves back to back, with ``tone_out_ready`` low at one
+edge while word 300 is on the port. Word 300 is held at that edge and taken at the next, the
+symbol ends one cycle later than it would have, and STALL is set at that edge. Take also a
+demodulator that keeps ready low while the block is idle and raises it with each word offered.
+It never sets STALL, however long it keeps ready low.
+
 
 Tone symbols
 ============
@@ -456,7 +477,7 @@ Unwritten bits read as 0, and write data in them are ignored.
    * - 0x008
      - STATUS
      - RO
-     - bit 0 PAIR_ERR, bit 1 LEN_ERR, bit 2 CLIP, bits 31:16 symbol count
+     - bit 0 PAIR_ERR, bit 1 LEN_ERR, bit 2 CLIP, bit 3 STALL, bits 31:16 symbol count
    * - 0x100 + 0x10 * c
      - CARRIER_CFG[c]
      - RW
@@ -475,11 +496,17 @@ Unwritten bits read as 0, and write data in them are ignored.
 resets to 0, which turns cancellation off and sets a length of 1. PENDING is the exception and
 reads 1 after an APB reset until the defaults have been sent.
 
-PAIR_ERR, LEN_ERR and CLIP (see `Clipping`_) are sticky and only a core reset clears them. The
-symbol count is the number of tone symbols closed by the ingress since the core reset, modulo
-2^16. STATUS is a snapshot of these, refreshed about every six ``pclk`` cycles, and a read returns
-a snapshot at most 12 ``pclk`` cycles old. A read that completes 12 ``pclk`` cycles or more after
-a clipped word was taken from ``tone_out`` therefore returns CLIP set.
+PAIR_ERR, LEN_ERR, CLIP (see `Clipping`_) and STALL (see `Output stalls`_) are sticky and only a
+core reset clears them. The symbol count is the number of tone symbols closed by the ingress since
+the core reset, modulo 2^16. STATUS is a snapshot of these, refreshed about every six ``pclk``
+cycles, and a read returns a snapshot at most 12 ``pclk`` cycles old. That is, it returns the
+status as it stood at some ``clk`` edge within the 12 ``pclk`` cycles before the read completes.
+An APB reset keeps the snapshot, so a read that completes within 12 ``pclk`` cycles after
+``presetn`` rises may return the status from as early as 12 ``pclk`` cycles before ``presetn``
+fell. A bit that did not change over that span reads exactly, and a bit that changed within it may
+read either value. A read that completes 12 ``pclk`` cycles or more after a clipped word was taken
+from ``tone_out``, or after an edge that set STALL, therefore returns that bit set, unless a core
+reset came in between.
 
 .. list-table:: Access results
    :header-rows: 1
@@ -603,7 +630,7 @@ when the release meets an edge.
      - reads 1 from within 3 ``pclk`` edges of the core entering reset until the reload has been
        sent
      - reads 1 from the reset until the defaults have been sent
-   * - PAIR_ERR, LEN_ERR, CLIP, symbol count
+   * - PAIR_ERR, LEN_ERR, CLIP, STALL, symbol count
      - cleared, seen in STATUS within 12 ``pclk`` cycles
      - kept in the core, and STATUS keeps its snapshot through the reset
    * - APB port
@@ -723,11 +750,13 @@ Backpressure
    * - Case
      - Outcome
    * - ``tone_out_ready`` low while ``tone_out_valid`` is high
-     - the word and sideband are held, none is lost or repeated
+     - the word and sideband are held, none is lost or repeated, and STALL is set
+   * - ``tone_out_ready`` low while ``tone_out_valid`` is low
+     - nothing, STALL is not set
    * - ``tone_out_ready`` low for single cycles at any phase
      - each dip delays the output by one cycle and loses nothing
    * - ``tone_out_ready`` low for a long time
      - the pipeline stops, the tone buffer and the channel store fill, and the input ready
        outputs fall. When ready returns, everything resumes without loss.
    * - a core reset while a word is held
-     - the word is dropped with the rest
+     - the word is dropped with the rest, and STALL is cleared

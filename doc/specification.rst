@@ -85,7 +85,7 @@ Units
      - beside the lanes
    * - ``tone_egress``
      - Output head register and three waiting words with their sideband, source of the
-       pipeline's ``advance`` and ``advance_next``
+       pipeline's ``advance`` and ``advance_next``, and the stall flag
      - north-west corner
    * - ``apb_config``
      - APB slave and staging registers, with ``config_commit`` (committed copy), ``config_apply``
@@ -351,6 +351,15 @@ leaves every cycle, the sum stays at three, ``advance_next`` stays high and the 
 without a gap. A tone SRAM read is issued only while ``advance_next`` is high, that is, when the
 next cycle advances, because SRAM read data last one cycle. The read is thus issued from a
 register.
+
+The egress also keeps a sticky stall flag for STALL in STATUS (see *Upwelling-SLIC interface*,
+section Output stalls). It is set at each edge at which ``tone_out_valid`` is high and
+``tone_out_ready`` is low, and cleared at each edge at which ``core_reset`` is high, which takes
+precedence. Because ``tone_out_valid`` already carries ``~core_reset``, the flag needs no term of
+its own to ignore the edges inside the reset window. Take a back-to-back symbol with ready low at
+edge ``E`` only. The head keeps its word at ``E``, where the flag is set, and the word entering at
+``E`` waits behind it. The head word leaves at ``E+1``, and the symbol's last word leaves one edge
+later than it would have without the dip.
 
 The data registers of each stage sit behind a ``clock_gate`` that is enabled by ``advance`` and
 the stage's valid bit, or by ``core_reset``, so the synchronous reset reaches the gated
@@ -747,15 +756,15 @@ request only after it has seen the acknowledge low, so a stale acknowledge is no
 one.
 
 Status crosses the other way by a request and acknowledge handshake of its own. The ``pclk`` side
-raises a request whenever the acknowledge is low. The core loads the sticky bits, with the lanes'
-clip flags ORed into one, and the symbol count into a hold register and acknowledges, and the
-``pclk`` side captures the hold register into the STATUS snapshot as it drops the request. One round
-takes about six ``pclk`` cycles. The hold register and the handshake flip-flops in ``clk`` take no
-core reset, so that a core reset cannot change the hold register while ``pclk`` samples it. The
-snapshot keeps its value across an APB reset, which only pauses the loop. After an APB reset the
-request stays low for one more ``pclk`` cycle, because an acknowledge of a request that the reset
-cut short may still be in the synchroniser, and a new request raised against it would sample the
-hold register while it is being loaded.
+raises a request whenever the acknowledge is low. The core loads the sticky bits (the lanes' clip
+flags ORed into one, and the egress's stall flag) and the symbol count into a hold register and
+acknowledges, and the ``pclk`` side captures the hold register into the STATUS snapshot as it
+drops the request. One round takes about six ``pclk`` cycles. The hold register and the handshake
+flip-flops in ``clk`` take no core reset, so that a core reset cannot change the hold register
+while ``pclk`` samples it. The snapshot keeps its value across an APB reset, which only pauses the
+loop. After an APB reset the request stays low for one more ``pclk`` cycle, because an
+acknowledge of a request that the reset cut short may still be in the synchroniser, and a new
+request raised against it would sample the hold register while it is being loaded.
 
 The delayed clear of the committed copy and the extra cycle of the status request both assume
 that at least three ``clk`` cycles fit into one ``pclk`` cycle. That holds in ``func`` (1 ns
@@ -853,7 +862,7 @@ corner are given in *Upwelling-SLIC integration notes*, section Clocks.
    * - committed configuration, 204 bits
      - ``pclk`` to ``clk``
      - held stable by the request, bounded to 1 ns
-   * - status hold register, 19 bits
+   * - status hold register, 20 bits
      - ``clk`` to ``pclk``
      - held stable by the handshake, bounded to 1 ns
 

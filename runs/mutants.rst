@@ -65,6 +65,21 @@ reset removed, lane 1's flag left out of the OR, and sample 0 or sample 3 left o
 The clip run fails on all seven, at the STATUS read that the fault changes, while the workload,
 errors and config runs pass on them, because their traffic clips early and often.
 
+Release 1.2 adds STALL and the stall run, and the bench now checks bit 3 of every STATUS read
+against its own record of the output port. We ran both draws again on the patched RTL
+(``--only lock,design,bench,coverage,mutants -j 4``, once more with ``--seed 2``). The verdicts did not move. Seed 1 catches 29 of 30 and 19 of 20 with survivors 2
+and 95, and seed 2 catches 29 of 30 and 20 of 20 with survivor 25. Coverage is 100% of lines
+(1,312) and 99.8% of branches (658 of 659) in both, and the stall flag's three new branches are
+all reached.
+
+Neither draw puts a mutant into the stall flag or its read term either, so we planted four faults
+there by hand in scratch copies of the RTL, which are not kept: the flag set with ready high
+instead of low, the valid term left out of the set condition, the flag's reset removed, and bit 3
+read from the snapshot's CLIP bit. The stall run fails on all four, at the first STATUS read that
+the fault changes. The clip run also fails on all four, and the core_reset run on all but the
+missing valid term, while the backpressure run passes on all four, because its only read comes
+after a stall.
+
 
 Proofs
 ------
