@@ -77,9 +77,16 @@ equivalence-netlist: $(EQUIV_DIR)/netlist/pass
 endif
 
 # The routed block of the release, against its own RTL: this tree's for release 1.0, else its
-# patched copy's, whose synthesis gives the proof its hints
-equivalence-final: $(RELEASE_LAYOUT)/final.v $(RELEASE_INPUTS)
-	$(MAKE) -C $(RELEASE_SOURCE) equivalence-netlist EQUIV_NETLIST=$(abspath $(RELEASE_LAYOUT)/final.v)
+# patched copy's, whose synthesis gives the proof its hints. The spare flops that a release took
+# keep their spare names in the layout, so the proof reads a copy of the netlist in which they
+# carry the names of their registers (eco/RELEASE/registers.tsv).
+EQUIV_FINAL_NETLIST = $(RELEASE_LAYOUT)/final$(if $(wildcard eco/$(RELEASE)/registers.tsv),_registers).v
+
+build/eco/%/layout/final_registers.v: build/eco/%/layout/final.v eco/%/registers.tsv scripts/name_spare_registers.py
+	python3 scripts/name_spare_registers.py $< eco/$*/registers.tsv $@
+
+equivalence-final: $(EQUIV_FINAL_NETLIST) $(RELEASE_INPUTS)
+	$(MAKE) -C $(RELEASE_SOURCE) equivalence-netlist EQUIV_NETLIST=$(abspath $(EQUIV_FINAL_NETLIST))
 PROJECT_CHECKS += equivalence-final
 
 # Sign-off checks
@@ -119,7 +126,14 @@ signoff: handoff place $(RELEASE_INPUTS)
 SIGNOFF_ALL_CORES ?= 5
 SIGNOFF_ALL_LOGS := build/signoff_all
 
-signoff-all: handoff place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
+# The hand-off views of each release serve its sign-off's planted faults.
+HANDOFF_RELEASES := $(addprefix handoff-,$(RELEASES))
+.PHONY: $(HANDOFF_RELEASES)
+
+$(HANDOFF_RELEASES): handoff-%:
+	$(MAKE) handoff RELEASE=$*
+
+signoff-all: $(HANDOFF_RELEASES) place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
 	@mkdir -p $(SIGNOFF_ALL_LOGS)
 	$(foreach release,$(RELEASES),{ signoff run $(CONFIG_$(release)) -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_ALL_LOGS)/$(release).log 2>&1; echo $$? > $(SIGNOFF_ALL_LOGS)/$(release).status; } &) wait

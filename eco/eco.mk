@@ -115,11 +115,16 @@ $(ECO_1.2_LAYOUT)/eco.def: $(ECO_1.2_LAYOUT)/eco.hash
 	mkdir -p $(call eco_results,$(ECO_1.2_WORK)) $(call eco_reports,$(ECO_1.2_WORK))
 	cp $(call eco_results,$(ECO_1.1_WORK))/5_route.sdc $(call eco_results,$(ECO_1.1_WORK))/clock_period.txt \
 	  $(call eco_results,$(ECO_1.2_WORK))/
-	$(call eco_flow,$(ECO_1.2_WORK)) run RUN_SCRIPT=$(abspath eco/metal.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_EDITS="$(abspath $(ECO_1.2_EDITS))" \
-	  ECO_INPUT=$(abspath $(ECO_1.1_LAYOUT)/eco.odb) ECO_OUTPUT=$(call eco_results,$(ECO_1.2_WORK))/5_4_eco.odb \
-	  ECO_DRC_REPORT=$(call eco_reports,$(ECO_1.2_WORK))/5_4_eco_drc.rpt LAYOUT_SDC=$(abspath $(SDC))
-	$(call eco_views,5_4_eco,$(ECO_1.2_LAYOUT)/eco,$(call eco_results,$(ECO_1.2_WORK)))
+	$(call eco_flow,$(ECO_1.2_WORK)) run RUN_SCRIPT=$(abspath eco/metal.tcl) RUN_LOG_NAME_STEM=5_5_metal \
+	  METAL_EDITS="$(abspath $(ECO_1.2_EDITS))" METAL_INPUT=$(abspath $(ECO_1.1_LAYOUT)/eco.odb) \
+	  METAL_OUTPUT=$(call eco_results,$(ECO_1.2_WORK))/5_5_metal.odb \
+	  METAL_NETS=$(call eco_reports,$(ECO_1.2_WORK))/5_5_metal_nets.tsv \
+	  METAL_SPEF_BEFORE=$(call eco_results,$(ECO_1.2_WORK))/5_5_metal_before.spef \
+	  METAL_SPEF_AFTER=$(call eco_results,$(ECO_1.2_WORK))/5_5_metal_after.spef \
+	  METAL_DRC_REPORT=$(call eco_reports,$(ECO_1.2_WORK))/5_5_metal_drc.rpt LAYOUT_SDC=$(abspath $(SDC))
+	test -f $(call eco_results,$(ECO_1.2_WORK))/5_5_metal.odb
+	$(call eco_views,5_5_metal,$(ECO_1.2_LAYOUT)/eco,$(call eco_results,$(ECO_1.2_WORK)))
+	cp $(call eco_reports,$(ECO_1.2_WORK))/5_5_metal_nets.tsv $(ECO_1.2_LAYOUT)/metal_nets.tsv
 
 $(ECO_1.2_LAYOUT)/eco.odb: $(ECO_1.2_LAYOUT)/eco.def
 
@@ -131,3 +136,19 @@ $(addprefix $(ECO_1.2_LAYOUT)/final.,gds v odb): $(ECO_1.2_LAYOUT)/final.def
 .PHONY: eco-1.1 eco-1.2
 eco-1.1: $(ECO_1.1_LAYOUT)/final.def
 eco-1.2: $(ECO_1.2_LAYOUT)/final.def
+
+# Pictures of the release's layout, and of the cells that its change added or took
+ECO_CELLS_1.1 = clip_* u_lane_?.clip_seen* *status_hold*18* *status_snapshot*18* spare_*
+ECO_CELLS_1.2 = $(shell awk -F '\t' '$$1 == "1.2" { print $$2 }' eco/spares_used.tsv)
+
+.PHONY: picture-release picture-eco
+
+picture-release: $(RELEASE_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) \
+	  LAYOUT_PICTURE=$(abspath $(RELEASE_LAYOUT))/slic_layout.png \
+	  openroad -no_init -exit -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl
+
+picture-eco: $(RELEASE_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_CELLS='$(ECO_CELLS_$(RELEASE))' \
+	  LAYOUT_PICTURE=$(abspath $(RELEASE_LAYOUT))/slic_eco.png \
+	  openroad -no_init -exit -threads $(LAYOUT_THREADS) scripts/layout_picture.tcl

@@ -105,9 +105,10 @@ from = ["u_apb_config.u_config_commit.committed_enable", "u_apb_config.u_config_
         "u_apb_config.u_config_commit.committed_mask"]
 reason = "committed configuration, held while the request is up and copied in clk only after the synchronised request"
 
+# The spare flop spare_apb_flop_0 holds bit 19 of the status hold register.
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_config.u_status_collect.status_hold"]
+from = ["u_apb_config.u_status_collect.status_hold", "spare_apb_flop_0"]
 reason = "status hold register, loaded in clk at the edge where the acknowledge rises and sampled in pclk only after the synchronised acknowledge"
 
 # Register map
@@ -249,6 +250,36 @@ build = "python3 tests/faults/plant.py spare_missing --release 1.2"
 command = "make RELEASE=1.2 -o build/eco/1.2/layout/final.def check-spares"
 says = "FAIL missing spare spare_regfile_flop_1 (flop, cluster regfile)"
 needs = ["build/eco/1.2/layout/final.def"]
+
+# Used spares against their marks. The planted marks carry release 1.1, so the check holds the
+# spare to them at any release.
+[[fault]]
+name = "used_spare_pin_moved"
+build = "python3 tests/faults/plant.py used_spare_pin_moved --release 1.2"
+command = "make RELEASE=1.2 -o build/eco/1.2/layout/final.def check-spares"
+says = "FAIL input CLK of spare spare_egress_flop_2 is on net stall_flag_data, not on net clknet_leaf_43_clk as marked"
+needs = ["build/eco/1.2/layout/final.def"]
+
+[[fault]]
+name = "used_spare_left_tied"
+build = "python3 tests/faults/plant.py used_spare_left_tied --release 1.2"
+command = "make RELEASE=1.2 -o build/eco/1.2/layout/final.def check-spares"
+says = "FAIL input A of spare spare_egress_inv_2 is still on tie net spare_egress_low_0, not on net _07343_ as marked"
+needs = ["build/eco/1.2/layout/final.def"]
+
+[[fault]]
+name = "spare_mark_unknown"
+build = "python3 tests/faults/plant.py spare_mark_unknown --release 1.2"
+command = "make RELEASE=1.2 -o build/eco/1.2/layout/final.def check-spares"
+says = "FAIL mark of spare_egress_nand2_2 names no spare of the table"
+needs = ["build/eco/1.2/layout/final.def"]
+
+# Logic identities of the patches
+[[fault]]
+name = "clamp_identity_wrong"
+patch = "tests/faults/clamp_identity_wrong.patch"
+command = "make check-identities"
+says = "FAIL release 1.1 clamp_cells: 12584960 of 33554432 cases differ, first at t=2048 i=0"
 
 # Hand-off views
 # The view checks have no prerequisites, so they read build/handoff as it stands.
