@@ -11,6 +11,9 @@ gds = "build/eco/1.2/layout/final.gds"
 [frozen]
 start = "build/eco/1.1/layout/final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+# The rerouted nets reach M1 through the landing pads of their new VIA12s and run up to M7, so the
+# masks from M1 to M7 and V1 to V6 change. V7, M8, V8 and M9 stay as eco-1 has them.
+layers = ["V7", "M8", "V8", "M9"]
 reason = "the base layers of eco-1 are taken as committed to masks, so the STALL bit is built from its spare cells in metal alone"
 
 # Metal alone: no cell is added, removed, resized or moved, and the timing stays near eco-1's
