@@ -16,19 +16,22 @@ and DRC the router's violations (the sign-off's KLayout deck found none on
 route-3 and route-4 either). Utilization counts standard cells, taps and
 macros over the core. The floorplan check was also shown failing on a planted
 copy of place-8, in `check_floorplan_planted.rst
-<check_floorplan_planted.rst>`__. The picture of eco-1, which at that size
+<check_floorplan_planted.rst>`__. The picture of eco-2, which at that size
 looks as route-5's did, is `slic_layout.png <slic_layout.png>`__, and
-`signoff.csv <signoff.csv>`__ holds the figures that eco-1's sign-off
-recorded. The timing of route-5 by path class is in
-`path_classes.rst <path_classes.rst>`__, and the planted faults of the
-project's own checks in `planted_faults.rst <planted_faults.rst>`__. Release
-1.0 hands off route-5, and its clean-clone runs are in `release_1.0.rst
-<release_1.0.rst>`__. Release 1.1 hands off eco-1, an ECO on route-5's
-routed block that adds the CLIP status bit and the spare cells, whose record
-is `release_1.1.rst <release_1.1.rst>`__ and whose cells are drawn on their
-own in `slic_eco.png <slic_eco.png>`__. Its overflow is not reported, because
-the ECO's incremental global route prints none, and the detailed router left
-no violation.
+`signoff.csv <signoff.csv>`__ holds the figures that the sign-offs of route-5,
+eco-1 and eco-2 recorded, one configuration each. The timing of eco-2 by path
+class is in `path_classes.rst <path_classes.rst>`__, and the planted faults of
+the project's own checks in `planted_faults.rst <planted_faults.rst>`__.
+Release 1.0 hands off route-5, and its clean-clone runs are in
+`release_1.0.rst <release_1.0.rst>`__. Release 1.1 hands off eco-1, an ECO on
+route-5's routed block that adds the CLIP status bit and the spare cells,
+whose record is `release_1.1.rst <release_1.1.rst>`__ and whose new cells are
+drawn in `slic_eco_1_1.png <slic_eco_1_1.png>`__. Release 1.2 hands off
+eco-2, eco-1 with the STALL status bit wired from its spare cells in metal
+alone, whose record is `release_1.2.rst <release_1.2.rst>`__ and whose used
+spares are drawn on their own in `slic_eco.png <slic_eco.png>`__. The
+overflow of eco-1 and eco-2 is not reported, because the ECOs' incremental
+global route prints none, and the detailed router left no violation.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +201,14 @@ no violation.
      - 42,867
      - 60.0%
      - `release_1.1.rst <release_1.1.rst>`__
+   * - eco-2
+     - 7,754
+     - metal-only ECO on eco-1's routed block from its spares, GDS, whole sign-off and release run from a clean copy
+     - +79.4
+     - 0
+     - +12.3
+     - not reported
+     - 0
+     - 42,867
+     - 60.0%
+     - `release_1.2.rst <release_1.2.rst>`__

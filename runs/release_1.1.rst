@@ -7,6 +7,12 @@ and 331 spare cells, both added by an ECO on the routed database. No cell of rel
 removed or resized, and the outline, pins and pin order are those of release 1.0. The repository
 holds no tag, so the release is named by its commit, as release 1.0 is by ``2ecbde8``.
 
+Since release 1.2 the tree holds release 1.0's design again, and release 1.1 is the patch
+``eco/1.1/clip.patch`` with the layout scripts beside it and its own configuration,
+``signoff/slic_1_1.toml``. ``make eco-1.1`` builds eco-1 from the tree with the final DEF below,
+and the section on how the layout is built describes the release as it was made (run record
+*Release 1.2*).
+
 How the layout is built
 -----------------------
 

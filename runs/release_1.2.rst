@@ -136,7 +136,8 @@ net's pins, sources the edits and stops if a cell was added, removed, resized, m
 then clears the wires of the 37 nets whose pins changed, routes them incrementally and in detail,
 fails on any router violation and lists the nets with their wire before and after
 (``build/eco/1.2/layout/metal_nets.tsv``). Fill is not touched. The final DEF was the same with 4
-and 8 threads.
+and 8 threads. ``make picture-eco`` draws the eleven spares on their own (``slic_eco.png``), in
+the APB cluster by the west pins and the egress cluster in the north-west corner.
 
 .. list-table:: eco-2 against eco-1, from the sign-off's frozen check and the stage
    :header-rows: 1
