@@ -5,63 +5,390 @@ Upwelling-SLIC integration notes
 Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um.
 It takes tones from the FFT and the interferer channel from the channel estimator on the north
 edge, sends the cleaned tones to the demodulator on the same edge, and is configured over APB from
-the west edge. Release 1.1 is eco-1, the routed layout of release 1.0 (route-5) with one
-engineering change, which adds the CLIP status bit and a set of spare cells in free sites and leaves
-every cell of release 1.0 where it was. ``make signoff`` of release 1.1 in a clean clone (the
-release 1.1 run) ends in ``SIGNOFF PASS``, with 29 checks passed and five not applicable, and every
-one of the project's own checks passes on the same layout (section Runs behind these notes). Every
-figure below for release 1.1 comes from that run, either from its sign-off or from the project's own
-reports, and says which. The figures given beside them for release 1.0 come from the same reports on
-route-5. The Makefile builds the hand-off views from a clean checkout (``make handoff``) and writes
-them under ``build/handoff/``. The design itself is described in *Upwelling-SLIC specification*, and
-what is seen at the ports and registers in *Upwelling-SLIC interface*.
+the west edge. Release 1.2 is eco-2, the routed layout of release 1.1 (eco-1) with one more
+engineering change. It adds the STALL status bit, built in metal alone from eleven of eco-1's spare
+cells, and leaves every cell of release 1.1 where it was. ``make signoff`` on eco-2 (the release 1.2
+run) ends in ``SIGNOFF FAIL``, so release 1.2 is not signed off. 29 checks pass, three do not apply
+and two fail. The gate-level simulation of the new testbench run ``test=stall`` fails in some of its
+initial states. In those runs every STATUS read gives the STALL value that the testbench expects,
+and what fails is the testbench's own check of its stimulus. The record check finds no recorded
+figures for the release (section Runs behind these notes). Every one of the project's own checks
+passes on the same layout. Every figure below for release 1.2 comes from that run, either from its
+sign-off or from the project's own reports, and says which. The figures given beside them for
+release 1.1 come from the same reports of the release 1.1 run on eco-1. The Makefile builds the
+hand-off views from a clean checkout (``make handoff``) and writes those of release 1.2 under
+``build/handoff/1.2/``. The design itself is described in *Upwelling-SLIC specification*, and what
+is seen at the ports and registers in *Upwelling-SLIC interface*.
 
 
-Changes from release 1.0
+Changes from release 1.1
 ========================
 
-Release 1.1 adds one status flag. The chip connects to the same macro as before. The sign-off's
-frozen check compared the layout with release 1.0's and found no change to the ports, the placement
-of release 1.0's cells, the pins, the pin order or the outline. The change adds 620 cells and moves,
-removes or resizes none.
+Release 1.2 adds one status flag, and the chip connects to the same macro as before. The change
+is made in metal alone. The sign-off's frozen check of the release 1.2 run compared the layout with
+release 1.1's and found no cell added, removed, resized or moved, and no change to the base layers,
+the ports, the pins, the pin order or the outline. It reports 37 nets routed again.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Item
-     - Release 1.1 against release 1.0
+     - Release 1.2 against release 1.1
    * - register map
-     - STATUS bit 2 is CLIP, set when the subtract's 12-bit clamp acts on a sample of a tone that
-       leaves cancelled. It is sticky, only a core reset clears it, and it reaches STATUS in the
-       same snapshot as PAIR_ERR and LEN_ERR (*Upwelling-SLIC interface*, sections Registers and
-       Clipping). The bit read as 0 in release 1.0, so software that ignores it sees no change.
+     - STATUS bit 3 is STALL, set at every rising ``clk`` edge outside core reset at which
+       ``tone_out_valid`` is high and ``tone_out_ready`` is low. It is sticky, only a core reset
+       clears it, and it reaches STATUS in the same snapshot as PAIR_ERR, LEN_ERR and CLIP
+       (*Upwelling-SLIC interface*, sections Registers and Output stalls). The bit read as 0 in
+       releases 1.0 and 1.1, so software that ignores it sees no change.
    * - logic
-     - 211 cells, which make a clamp detector for each sample of both lanes, a sticky flag in each
-       lane behind its stage 11 clock gate, bit 18 of the status hold register and of the status
-       snapshot, and the read term on ``apb_rdata[2]``
-   * - spare cells
-     - 331 spare cells and 78 tie cells (47.9 um2) in 12 clusters over the logic region and the
-       north strip, with every input tied and every output open. 29 of them are scan flip-flops,
-       which are on no chain.
+     - 11 spare cells of eco-1, taken off their tie cells and wired: the stall flag and its
+       next-value gate, bit 19 of the status hold register and of the status snapshot, and the
+       read term ORed into ``apb_rdata[3]`` ahead of its output buffer (section Spare cells)
+   * - layout
+     - No cell is added, removed, resized or moved, and the base layers are those of release 1.1
+       (frozen check). The metal-only stage also stops on a turned cell and leaves the fill as it
+       was (run record *Release 1.2*). The 37 rerouted nets add 428.2 um of wire (283,063 to
+       283,491 um in the sign-offs of eco-1 and eco-2).
+   * - masks
+     - New: M1 (landing pads of the new VIA12s), V1 to V6 and M2 to M7. Unchanged: V7, M8, V8
+       and M9, and every supply net. This comes from the run record *Release 1.2*, section The
+       metal-only patch. The frozen check of the release 1.2 run compared the base layers but
+       not yet each metal and via layer.
    * - views
-     - Every view is written again from the new layout. The netlist, the SPEF and the GDS gain
-       the CLIP logic and the spare and tie cells. The abstract has the outline, pins, supply
-       straps and obstruction of release 1.0. The hand-off SDC counts the port delays from other
-       reference registers (section Port delays against the clock pins).
+     - Every view is written again from the new layout. The netlist, the SPEF and the GDS carry
+       the new connections of the 11 spares. ``slic.lef`` and ``slic_pin_order.txt`` are the same
+       files as in release 1.1, byte for byte, so the outline, the pins and the pin order do not
+       change. The hand-off SDC counts the port delays from other reference registers (section
+       Port delays against the clock pins).
    * - scan
-     - Chains 2, 5 and 6 grow from 1,044 to 1,045 flip-flops and now invert, and chain 7 grows
-       from 439 to 440 and no longer inverts (section Test).
+     - Chains 2 and 6 grow from 1,045 to 1,046 flip-flops and no longer invert, and chain 7 grows
+       from 440 to 441 and now inverts. The chains are 1,044, 1,044, 1,046, 1,044, 1,044, 1,045,
+       1,046 and 441 flip-flops long, and chains 5 and 7 invert (section Test).
    * - timing
-     - The worst setup slack stays at +79.4 ps at SS, and the worst hold slack at FF rises from
-       +13.0 to +13.4 ps. The port windows move by at most 2.4 ps (``clk`` at FF), and the slack at
-       the ports by at most 4.9 ps (sections Port delays against the clock pins and Slack at the
-       ports).
+     - The worst setup slack stays at +79.4 ps at SS. The worst hold slack at FF falls from +13.4
+       to +12.3 ps, on the new path from ``tone_out_ready`` into the stall flag. The port windows
+       move by at most 0.9 ps, and the worst read path through ``apb_rdata[3]`` now sets the APB
+       outputs' setup slack at SS (sections Boundary timing and Slack at the ports).
    * - power
-     - 71.67 mW at SS on the sustained workload, 0.08 mW more than in release 1.0 (section Power)
+     - 71.67 mW at SS on the sustained workload, as in release 1.1 (section Power)
 
 The outline, the signal and supply pins and their order, the port budgets, the clocks, the resets
-and their power-up sequence, and the scan ports and shift mode are the same as in release 1.0.
+and their power-up sequence, and the scan ports and shift mode are the same as in release 1.1.
+
+
+Spare cells
+===========
+
+Release 1.1 placed 331 spare cells and 78 tie cells (47.90 um2) in 12 clusters over the logic
+region and the north strip. Release 1.2 takes 11 of them. ``make check-spares`` of the release 1.2
+run found each of the 11 wired as ``eco/spares_used.tsv`` marks it, and every other spare at its
+cluster with its inputs tied and its output open.
+
+.. list-table:: Spares taken by release 1.2
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Spare
+     - Cluster
+     - Function
+   * - ``spare_egress_flop_2``
+     - egress
+     - stall flag register, STATUS bit 3 (``u_tone_egress.stall_seen``)
+   * - ``spare_egress_aoi21_0``
+     - egress
+     - stall flag next value
+   * - ``spare_egress_inv_1``
+     - egress
+     - stall flag, true polarity
+   * - ``spare_apb_flop_0``
+     - apb
+     - status hold register bit 19
+   * - ``spare_apb_inv_2``
+     - apb
+     - status snapshot bit 19 data
+   * - ``spare_apb_flop_1``
+     - apb
+     - status snapshot register bit 19
+   * - ``spare_apb_nor3_0``
+     - apb
+     - STATUS word selected
+   * - ``spare_apb_nor3_1``
+     - apb
+     - read outside APB reset, address bit 2 low
+   * - ``spare_apb_nand2_0``
+     - apb
+     - no STATUS read
+   * - ``spare_apb_nor2_0``
+     - apb
+     - STALL read term
+   * - ``spare_apb_or2_0``
+     - apb
+     - read data bit 3
+
+The 320 spares that remain are listed below by cluster and kind, as ``make check-spares`` of the
+release 1.2 run printed them. A flop is an ``SDFHx1`` scan flip-flop, and a mux is an ``AO22x1``.
+The instance list with the place of every spare is ``build/checks/1.2/spares.txt``.
+
+.. list-table:: Unused spare cells after release 1.2
+   :header-rows: 1
+
+   * - Cluster
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - nand3
+     - nor3
+     - and2
+     - or2
+     - aoi21
+     - oai21
+     - aoi22
+     - oai22
+     - mux
+     - xor2
+     - xnor2
+     - flop
+     - all
+   * - apb
+     - 2
+     - 2
+     - 1
+     - 1
+     - 2
+     - 0
+     - 1
+     - 0
+     - 2
+     - 2
+     - 2
+     - 1
+     - 3
+     - 1
+     - 2
+     - 2
+     - 24
+   * - pipe
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 2
+     - 26
+   * - egress
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 2
+     - 24
+   * - lane0
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 3
+     - 2
+     - 1
+     - 2
+     - 28
+   * - lanes
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 3
+     - 2
+     - 1
+     - 2
+     - 28
+   * - regfile
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 3
+     - 1
+     - 2
+     - 2
+     - 28
+   * - capture
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 3
+     - 1
+     - 1
+     - 2
+     - 27
+   * - read
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 2
+     - 26
+   * - loader
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 3
+     - 27
+   * - scale
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 2
+     - 2
+     - 1
+     - 2
+     - 27
+   * - lane1
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 3
+     - 2
+     - 1
+     - 2
+     - 28
+   * - ingress
+     - 3
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 3
+     - 27
+   * - **all**
+     - **34**
+     - **24**
+     - **23**
+     - **23**
+     - **13**
+     - **11**
+     - **12**
+     - **11**
+     - **23**
+     - **24**
+     - **24**
+     - **12**
+     - **30**
+     - **16**
+     - **14**
+     - **26**
+     - **320**
+
+The apb cluster has no OR2 or NOR3 left and the egress cluster one AOI21, so a later change at
+the APB read mux would take those kinds from a neighbouring cluster. All 78 tie cells stay in
+place.
 
 
 Hand-off views
@@ -108,21 +435,21 @@ exactly the lines that were written from the block's own constraints, comments a
 damaged line off the worst path is caught as well.
 
 The parasitics are extracted once from the routed layout, with the same rules and via resistances
-as the sign-off uses. On release 1.1 the SPEF equals the sign-off's own extraction line for line,
+as the sign-off uses. On release 1.2 the SPEF equals the sign-off's own extraction line for line,
 apart from its date. A net with one terminal has no wire, so the SPEF leaves it out. These are the
 ten inputs that nothing reads (``apb_addr[1:0]``, ``apb_wdata[15:12]`` and ``apb_wdata[31:28]``)
-and 222 single-pin wires inside the block, the same as in release 1.0. The outputs of the spare
-cells are open and have no net at all. The SPEF's name map also lists the 70,674 fill, decap and
-tap cells of the layout (70,534 in release 1.0), which no D_NET refers to and the netlist leaves
-out.
+and 222 single-pin wires inside the block, the same as in release 1.1. The outputs of the 320
+unused spare cells are open and have no net at all. The SPEF's name map also lists the 70,674
+fill, decap and tap cells of the layout, as in release 1.1, which no D_NET refers to and the
+netlist leaves out.
 
 Checks of the views
 -------------------
 
 ``make check-handoff`` reads the views as the chip will and compares them with the design's own
 files, the routed layout and the sign-off. ``make signoff`` runs it after the views are written.
-Every part runs, and any failure fails the target. On the views of release 1.1 every item passes,
-as it did on release 1.0.
+Every part runs, and any failure fails the target. On the views of release 1.2 every item passes,
+as it did on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +474,19 @@ as it did on release 1.0.
        inputs, and gives the worst setup and hold slack of every port within the tolerance of
        the sign-off's (section Port delays against the clock pins).
 
+On release 1.2 the check found 388 signal pins for 388 ports, 286 on the north edge on M5 and
+102 on the west edge on M4, each in the order of the pin-order file. Each SPEF has 45,742 D_NETs,
+one for every net of the netlist with a wire, and parasitics for all 42,874 instances. Both SDC
+files read back with the same 1,536 port delays and the same 1,190 lines, and with 79.3 ps
+(``func``) and 839.4 ps (``shift``) of worst setup slack at SS, the same as the block's own
+constraints.
+
 The checks leave some things out. The GDS is not read, so nothing compares it with the abstract or
 the layout. The SPEF is checked by its names, and its values only through the slack of the routed
 block and the models. The models are compared in mode ``func`` alone, and by the worst slack of each
 port, not arc by arc, so their pin capacitances, transition and capacitance limits and clock-pin
 latencies are not checked on their own. Where the sign-off lists no path that starts at an input,
-the model is compared with the routed block only. At setup on release 1.1, as on release 1.0, that
+the model is compared with the routed block only. At setup on release 1.2, as on release 1.1, that
 holds for 35 APB inputs, because the sign-off reports the paths into the staging registers from
 ``apb_addr[4]``. Both count the port delays from the same clock arrivals, so an error in those
 arrivals cannot show there. The arrival step therefore fails if a clock reaches its reference pin no
@@ -170,7 +504,7 @@ pin is a shape of 0.024 x 0.4 um on a routing track, reaching 0.4 um into the di
 pin-order file gives the exact order on both edges. Once issued that order does not change, because
 the neighbors' own pins follow it.
 
-.. list-table:: Signal pins of ``slic.lef`` on release 1.1, the same as on release 1.0
+.. list-table:: Signal pins of ``slic.lef`` on release 1.2, the same as on releases 1.0 and 1.1
    :header-rows: 1
    :widths: 26 10 10 10 44
 
@@ -266,18 +600,26 @@ path to the synchroniser is bounded to 1 ns.
 
 Note that ``apb_rdata`` also depends on ``apb_addr`` and ``apb_write`` within the cycle, so a read
 of the chip's APB master passes through the block from its input budget into its output budget.
-The release 1.1 sign-off gives this path (``apb_addr[4]`` to ``apb_rdata[1]``) 1.47 ns of setup
-slack at SS between the two 4 ns budgets (1.48 ns in release 1.0), and it sets the worst setup
-slack of the APB outputs. The STATUS read term of CLIP sits on ``apb_rdata[2]``, whose worst path
-at SS (from ``apb_addr[3]``) keeps 1.50 ns.
+In the release 1.2 sign-off the worst of these paths, and with it the worst setup slack of the APB
+outputs, is now the STATUS read of bit 3, from ``apb_addr[3]`` to ``apb_rdata[3]``, with 1.47 ns of
+setup slack at SS between the two 4 ns budgets (1,472.3 ps). In release 1.1 it was ``apb_addr[4]``
+to ``apb_rdata[1]``, also with 1.47 ns, and that path keeps 1,473.0 ps in release 1.2.
+
+``apb_rdata[3]`` carries the STALL read term. Its worst setup path at SS in the sign-off's timing
+tables runs through release 1.1's read mux of bit 3 (an ``OA332x1``, an ``OA331x1`` and an
+``AOI21x1``) and then through the spare OR2 that adds the term (``spare_apb_or2_0``, 45.7 ps) into
+the output buffer. The read term itself, a STATUS
+read with the snapshot bit set, enters at the OR2's other input and is off this worst path. A
+sign-off of eco-1 in the same working tree gave the same bit 1,525.5 ps, so the OR2 costs it about
+53 ps. The CLIP read term on ``apb_rdata[2]`` keeps 1.50 ns at SS (from ``apb_addr[3]``).
 
 Port delays against the clock pins
 ----------------------------------
 
 The hand-off SDC counts the port delays of each clock from the clock pin of one register inside the
-block (``-reference_pin``). On release 1.1 these are ``u_lane_0.combine_ii_3[0][7]$_SDFF_PP0_/CLK``
-for ``clk`` and ``u_apb_config.u_config_commit.committed_mask[28]$_DFF_P_/CLK`` for ``pclk``.
-Release 1.0 had ``u_tone_ingress.length_q[1]`` and ``committed_mask[74]``, because the register
+block (``-reference_pin``). On release 1.2 these are ``u_lane_0.scale_3[4]$_SDFF_PP0_/CLK`` for
+``clk`` and ``u_apb_config.u_config_commit.committed_mask[128]$_DFF_P_/CLK`` for ``pclk``.
+Release 1.1 had ``u_lane_0.combine_ii_3[0][7]`` and ``committed_mask[28]``, because the register
 nearest the mean arrival is picked again on every layout. A chip timer that reads the block's
 netlist and SPEF finds these pins, and the port delays keep their meaning. With the Liberty models
 the pins do not exist, so the chip budgets against the clock at the block's own ``clk`` and ``pclk``
@@ -305,31 +647,31 @@ are therefore:
      - TT
      - FF
    * - ``clk``
+     - 1.2
+     - ``u_lane_0.scale_3[4]``
+     - 244.2 / 280.0
+     - 181.5 / 207.6
+     - 145.9 / 166.7
+   * - ``clk``
      - 1.1
      - ``u_lane_0.combine_ii_3[0][7]``
      - 243.3 / 280.8
      - 181.2 / 208.5
      - 145.9 / 167.5
-   * - ``clk``
-     - 1.0
-     - ``u_tone_ingress.length_q[1]``
-     - 243.7 / 280.3
-     - 180.4 / 206.8
-     - 144.5 / 165.1
+   * - ``pclk``
+     - 1.2
+     - ``u_apb_config.u_config_commit.committed_mask[128]``
+     - 104.7 / 122.9
+     - 78.0 / 91.1
+     - 63.2 / 73.3
    * - ``pclk``
      - 1.1
      - ``u_apb_config.u_config_commit.committed_mask[28]``
      - 104.5 / 122.7
      - 77.9 / 91.1
      - 63.1 / 73.3
-   * - ``pclk``
-     - 1.0
-     - ``u_apb_config.u_config_commit.committed_mask[74]``
-     - 104.5 / 122.6
-     - 77.8 / 90.8
-     - 62.9 / 72.9
 
-.. list-table:: Port delays against the block's clock pin in mode func on release 1.1, ps, max / min
+.. list-table:: Port delays against the block's clock pin in mode func on release 1.2, ps, max / min
    :header-rows: 1
    :widths: 22 22 8 16 16 16
 
@@ -342,213 +684,221 @@ are therefore:
    * - Tone input
      - inputs ``tone_in_*``
      - ``clk``
-     - 730.8 / 243.3
-     - 658.5 / 181.2
-     - 617.5 / 145.9
+     - 730.0 / 244.2
+     - 657.6 / 181.5
+     - 616.7 / 145.9
    * - Tone input
      - ``tone_in_ready``
      - ``clk``
-     - 169.2 / -243.3
-     - 241.5 / -181.2
-     - 282.5 / -145.9
+     - 170.0 / -244.2
+     - 242.4 / -181.5
+     - 283.3 / -145.9
    * - Channel input
      - inputs ``chan_in_*``
      - ``clk``
-     - 780.8 / 243.3
-     - 708.5 / 181.2
-     - 667.5 / 145.9
+     - 780.0 / 244.2
+     - 707.6 / 181.5
+     - 666.7 / 145.9
    * - Channel input
      - ``chan_in_ready``
      - ``clk``
-     - 219.2 / -243.3
-     - 291.5 / -181.2
-     - 332.5 / -145.9
+     - 220.0 / -244.2
+     - 292.4 / -181.5
+     - 333.3 / -145.9
    * - Tone output
      - ``tone_out_ready``
      - ``clk``
-     - 680.8 / 243.3
-     - 608.5 / 181.2
-     - 567.5 / 145.9
+     - 680.0 / 244.2
+     - 607.6 / 181.5
+     - 566.7 / 145.9
    * - Tone output
      - outputs ``tone_out_*``
      - ``clk``
-     - 119.2 / -243.3
-     - 191.5 / -181.2
-     - 232.5 / -145.9
+     - 120.0 / -244.2
+     - 192.4 / -181.5
+     - 233.3 / -145.9
    * - APB
      - inputs ``apb_*``
      - ``pclk``
-     - 4122.7 / 104.5
-     - 4091.1 / 77.9
-     - 4073.3 / 63.1
+     - 4122.9 / 104.7
+     - 4091.1 / 78.0
+     - 4073.3 / 63.2
    * - APB
      - outputs ``apb_*``
      - ``pclk``
-     - 3877.3 / -104.5
-     - 3908.9 / -77.9
-     - 3926.7 / -63.1
+     - 3877.1 / -104.7
+     - 3908.9 / -78.0
+     - 3926.7 / -63.2
 
-For example, at SS the FFT's tone words must reach the ``tone_in_*`` pins no later than 730.8 ps
-after the ``clk`` edge at the block's pin and must hold until 243.3 ps after it. The FFT
-captures ``tone_in_ready`` with an output delay of 169.2 ps, so the block must drive it within
-830.8 ps of the edge at its pin, and the min delay of -243.3 ps means that it must not change
-before 243.3 ps after that edge. The scan ports follow the same rule with their own budgets.
+For example, at SS the FFT's tone words must reach the ``tone_in_*`` pins no later than 730.0 ps
+after the ``clk`` edge at the block's pin and must hold until 244.2 ps after it. The FFT
+captures ``tone_in_ready`` with an output delay of 170.0 ps, so the block must drive it within
+830.0 ps of the edge at its pin, and the min delay of -244.2 ps means that it must not change
+before 244.2 ps after that edge. The scan ports follow the same rule with their own budgets.
 In ``func`` the ``clk`` scan inputs and ``scan_en`` have the figures of ``tone_out_ready`` and the
 ``clk`` scan outputs those of ``tone_out_*``, and ``scan_in[7]`` and ``scan_out[7]`` have those of
 APB. In ``shift`` the 4 ns budget takes the place of the ``func`` budget, with the same ``L``.
 
-Against release 1.0 every figure moves with ``L`` alone, by at most 0.5 ps at SS, 1.7 ps at TT
-and 2.4 ps at FF. The largest change is on ``clk`` at FF, where the inputs must hold 1.4 ps longer
-and the outputs arrive up to 2.4 ps later than in release 1.0, so the chip should time its side
-again against these figures.
+Against release 1.1 every figure moves with ``L`` alone, by at most 0.9 ps. On ``clk`` at SS the
+inputs must arrive 0.8 ps earlier and hold 0.9 ps longer than in release 1.1, and the outputs
+arrive 0.8 ps earlier and hold 0.9 ps longer. On ``pclk`` no figure moves by more than 0.2 ps. The
+chip should still time its side again against these figures.
 
 The figures are renewed from the final layout by ``make handoff-budgets``, which times the routed
-block at each corner with the hand-off SPEF. Those above come from its run on the release 1.1 views.
+block at each corner with the hand-off SPEF. Those above come from its run on the release 1.2 views.
 Each arrival at a reference pin is read from a path in that clock's own group, because the
 register's worst path can be a crossing into the other clock. Such a path is bounded with
 ``set_max_delay -ignore_clock_latency`` and counts no clock latency at all.
 
 Timers differ in which arrival they take at the reference pin. One that treats the reference pin
 as the capturing clock of an output takes its early arrival for setup and its late arrival for
-hold, and on release 1.1 it shows the block's outputs about 28 ps worse in both at SS than the
-sign-off does (14 ps on the APB), from the project's path-class report of the release 1.1 run. The
+hold, and on release 1.2 it shows the block's outputs about 28 ps worse in both at SS than the
+sign-off does (14 ps on the APB), from the project's path-class report of the release 1.2 run. The
 figures above follow the sign-off. The clock-to-output arcs of the timing models carry no on-chip
 variation, so the chip must derate them as it derates its own cells, or the models show the outputs
-about 20 ps better than they are at SS (measured on route-5 and not again on release 1.1).
+about 20 ps better than they are at SS (measured on route-5 and not again since).
 
 ``make check-handoff`` times each corner's model as one cell under these figures and compares
 the slack at every port with the sign-off. The routed block is timed the same way, with the
 port delays counted from the clock's source, and stands in where the sign-off lists another
-start point for an input. The SPEF is the sign-off's own extraction. On release 1.1 the routed
-block agrees with the sign-off within 0.8 ps at SS and 2.8 ps at TT and FF, apart from a few ports
-with the larger differences below. The spread at TT and FF comes from the sign-off, which picks the
-reference registers again at each corner, while the hand-off SDC keeps those of SS. The larger
-differences are understood:
+start point for an input. The SPEF is the sign-off's own extraction. On release 1.2 the routed
+block agrees with the sign-off within 1.6 ps at SS, 1.5 ps at TT and 2.3 ps at FF, apart from a few
+ports with the larger differences below. The spread comes from the sign-off, which picks its
+reference registers again at each corner with its own timer, while the hand-off SDC keeps those of
+SS. On release 1.2 its ``clk`` register differs even at SS
+(``u_work_regfile.g_entry[22].scale_word[4]``). The larger differences are these:
 
 * The router's timer, which writes the models, counts the inputs of a gate that carry one signal
   as switching together, and OpenROAD's timer, which the sign-off runs, does not. On route-5 the
   ``OA332x1`` gate on the path to ``apb_rdata[8]`` at SS took 71.7 ps in the router's timer and
   62.6 ps in OpenROAD's, with the same SPEF and constraints, and 8.7 ps of the difference before
-  derating was that allowance. On release 1.1 the routed block is therefore up to 9.5 ps and its
-  model up to 11.4 ps below the sign-off at such ports (``apb_rdata[8]`` at SS), in setup and in
+  derating was that allowance. On release 1.2 the routed block is therefore up to 9.5 ps and its
+  model up to 11.3 ps below the sign-off at such ports (``apb_rdata[8]`` at SS), in setup and in
   hold.
 * The sign-off lists the worst path of each endpoint only. Where an input's own worst path ends at
   a register whose worst path starts elsewhere, the sign-off's row for that input is a later path,
   and the routed block and the model show less slack than that row (``chan_in_data[21]`` at TT by
-  8.7 ps and ``apb_sel`` at FF by 9.6 ps, both at hold).
+  9.1 ps at hold).
 * A Liberty pin carries its net as one lumped load. On the longest input wires
   (``tone_in_carrier[1:0]``, ``scan_in[5]`` and ``chan_in_data[2]``) the driving cell charges
   that load more slowly than the real wire, whose resistance hides part of it, so the model sees
   the input up to 9.3 ps later than the routed block does (``tone_in_carrier[1]`` at SS). That
   makes the model's setup lower and its hold higher than the sign-off's.
 
-On release 1.1 the models lie between 2.7 ps above and 11.4 ps below the sign-off's slack at setup
-(``scan_out[2]`` at FF, ``apb_rdata[8]`` at SS), and between 9.8 ps above and 9.6 ps below it at
-hold (``tone_in_carrier[1]`` and ``scan_in[5]`` at TT, ``apb_sel`` at FF). On route-5 they lay
-between 0.5 ps above and 11.7 ps below at setup, and between 9.5 ps above and 9.2 ps below at hold.
-The check allows setup to exceed the sign-off by 3 ps and fall short by 12 ps, and hold to differ by
-10 ps either way, and every port of the three models passes. A model above the sign-off would
-hide a miss from the chip, so the chip should keep 10 ps of hold margin at the ``tone_in_*``,
-``chan_in_*`` and ``scan_in`` pins where it times the block with the models, or time it with the
-netlist and SPEF.
+Two ports were not traced. At hold ``apb_addr[3]`` shows up to 9.3 ps less slack in the routed
+block and the model than the sign-off's row, which is its path to ``apb_rdata[0]`` (at TT and FF).
+At setup ``chan_in_data[62]`` shows about 6 ps less at SS and TT.
+
+On release 1.2 the models lie between 2.0 ps above and 11.3 ps below the sign-off's slack at setup
+(``scan_out[2]`` at FF, ``apb_rdata[8]`` at SS), and between 9.9 ps above and 9.3 ps below it at
+hold (``tone_in_carrier[1]`` at SS, ``apb_addr[3]`` at TT). On release 1.1 they lay between 2.7 ps
+above and 11.4 ps below at setup, and between 9.8 ps above and 9.6 ps below at hold. The check
+allows setup to exceed the sign-off by 3 ps and fall short by 12 ps, and hold to differ by 10 ps
+either way, and every port of the three models passes, ``tone_in_carrier[1]`` at hold at SS by
+only 0.1 ps. A model above the sign-off would hide a miss from the chip, so the chip should keep
+10 ps of hold margin at the ``tone_in_*``, ``chan_in_*`` and ``scan_in`` pins where it times the
+block with the models, or time it with the netlist and SPEF.
 
 Slack at the ports
 ------------------
 
-The block meets its budgets with the worst slack below, from the release 1.1 sign-off's timing in
-mode ``func``, beside route-5's. An input counts here where the worst path into a register starts
-at it, and an output where the worst path ends at it.
+The block meets its budgets with the worst slack below, from the release 1.2 sign-off's timing in
+mode ``func``, beside release 1.1's. An input counts here where the worst path into a register
+starts at it, and an output where the worst path ends at it.
 
-.. list-table:: Worst slack at the ports, sign-off, release 1.0 and 1.1, ps
+.. list-table:: Worst slack at the ports, sign-off, release 1.1 and 1.2, ps
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
    * - Paths
-     - Setup at SS, 1.0
      - Setup at SS, 1.1
-     - Hold at SS, 1.0
+     - Setup at SS, 1.2
      - Hold at SS, 1.1
-     - Hold at FF, 1.0
+     - Hold at SS, 1.2
      - Hold at FF, 1.1
+     - Hold at FF, 1.2
    * - tone inputs to registers
-     - 154.4
      - 152.9
-     - 39.4
+     - 152.4
      - 38.8
-     - 20.7
+     - 38.2
      - 21.1
+     - 21.4
    * - channel inputs to registers
-     - 143.0
      - 142.0
-     - 42.7
+     - 141.5
      - 42.1
-     - 19.2
+     - 41.6
      - 19.6
+     - 19.8
    * - ``tone_out_ready`` to registers
-     - 263.3
      - 262.7
-     - 49.9
+     - 249.8
      - 49.1
-     - 22.1
+     - 29.8
      - 22.5
+     - 12.3
    * - registers to ``tone_out_*``
-     - 219.7
      - 220.5
-     - 84.5
+     - 221.1
      - 85.3
-     - 39.8
+     - 85.9
      - 39.4
+     - 39.2
    * - registers to ``tone_in_ready``
-     - 209.3
      - 209.5
-     - 203.7
+     - 209.9
      - 205.0
-     - 117.4
+     - 205.5
      - 117.3
+     - 117.1
    * - registers to ``chan_in_ready``
-     - 206.3
      - 202.8
-     - 186.9
+     - 203.3
      - 191.7
-     - 92.1
+     - 192.2
      - 93.8
+     - 93.5
    * - APB inputs to registers
-     - 5,318.4
      - 5,316.4
-     - 42.4
+     - 5,314.9
      - 42.3
-     - 17.5
+     - 42.5
      - 17.3
+     - 17.4
    * - APB outputs
-     - 1,476.7
      - 1,472.8
-     - 91.3
+     - 1,472.3
      - 92.0
-     - 41.8
+     - 93.3
      - 42.1
+     - 43.0
    * - scan inputs to registers
-     - 382.2
      - 387.1
-     - 26.9
+     - 386.8
      - 26.2
-     - 13.0
+     - 25.6
      - 13.4
+     - 13.6
    * - registers to scan outputs
-     - 416.0
      - 416.6
-     - 85.2
+     - 417.1
      - 85.8
-     - 40.3
+     - 86.4
      - 39.8
+     - 39.6
 
-No cell of these paths moved. The sign-off counts the port delays from the register nearest the
-mean clock arrival, which it picks again on each layout, and the differences were not traced path
-by path. The largest are on the scan inputs, whose setup at SS grew by 4.9 ps, and on
-``chan_in_ready``, whose hold at SS grew by 4.8 ps.
+No cell of these paths moved, and every row but one moved by 1.5 ps or less, which was not traced
+path by path. ``tone_out_ready`` is the exception. It now also reaches the stall flag, through the
+OR2 that forms ``head_load`` (``~head_valid | tone_out_ready``) and the flag's AOI21, and that new
+path is the block's worst hold, 29.8 ps at SS and 12.3 ps at FF against the goal of 10 ps. The setup
+path into ``u_tone_egress.wait_count[1]`` lost 12.9 ps at SS. ``head_load`` lies in its input cone
+and now also drives the AOI21, and we take that new load to be the cause, but the path was not
+compared cell by cell with eco-1's.
 
 The reset pins have no hold check, and their paths to the synchronisers meet the 1 ns bound with
-936.2 ps (``rst_n``) and 953.9 ps (``presetn``) to spare at SS in the release 1.1 sign-off (936.5 ps
-and 953.9 ps in release 1.0).
+936.1 ps (``rst_n``) and 953.9 ps (``presetn``) to spare at SS in the release 1.2 sign-off (936.2 ps
+and 953.9 ps in release 1.1).
 
 
 Clocks
@@ -559,7 +909,7 @@ The seven SRAM clock pins hang on one driver of their own, fed from the ``clk`` 
 clocked about 30 ps ahead of the registers on purpose, because their read data are the late side
 of their paths. The timing models carry the block's clock latencies.
 
-.. list-table:: Clock latency at the sinks on release 1.1, mode func, ps, min / mean / max
+.. list-table:: Clock latency at the sinks on release 1.2, mode func, ps, min / mean / max
    :header-rows: 1
    :widths: 12 22 10 18 18 18
 
@@ -571,34 +921,35 @@ of their paths. The timing models carry the block's clock latencies.
      - FF
    * - ``clk``
      - flip-flops
-     - 7,311
-     - 257.8 / 267.8 / 276.2
-     - 188.1 / 197.3 / 204.4
-     - 148.4 / 157.3 / 164.9
+     - 7,313
+     - 257.8 / 267.9 / 276.2
+     - 188.1 / 197.3 / 204.5
+     - 148.4 / 157.4 / 164.9
    * - ``clk``
      - SRAM clock pins
      - 7
      - 215.2 / 234.1 / 241.7
-     - 159.9 / 177.7 / 184.9
+     - 159.9 / 177.8 / 184.9
      - 128.8 / 145.7 / 152.5
    * - ``pclk``
      - flip-flops
-     - 440
-     - 115.3 / 118.2 / 121.3
-     - 84.9 / 87.5 / 90.4
-     - 67.0 / 70.0 / 72.9
+     - 441
+     - 115.3 / 118.4 / 121.3
+     - 85.0 / 87.6 / 90.4
+     - 67.0 / 70.1 / 72.9
 
 The latencies run from the block's clock pin to each sink, midway between the early and the late
-arrival, as the project's final report of the release 1.1 run gives them with the hand-off SPEF.
-Their means agree with the sign-off's clock arrivals within 0.1 ps at every corner. Against
-route-5 no figure of the table moved by more than 0.1 ps, and the flip-flop counts grew by the
-change's three ``clk`` and one ``pclk`` flip-flops. The skew among the ``clk`` flip-flops is
-therefore 18.4 ps at SS, 16.3 ps at TT and 16.5 ps at FF, and among the ``pclk`` flip-flops 6.0 ps,
-5.5 ps and 5.9 ps (18.5, 16.4 and 16.6 ps, and 5.9, 5.3 and 5.9 ps in release 1.0). The port
-budgets count from the mean, so the port registers must lie within 30 ps of it. The release 1.1
-sign-off measured them at most 9.5 ps (SS), 8.8 ps (TT) and 8.6 ps (FF) from the mean on ``clk``,
-and at most 3.1 ps on ``pclk``. It gives the clock-pin slew at TT as at most 28.6 ps, against a
-limit of 60 ps, at the new ``status_hold[18]`` flip-flop (23.0 ps in release 1.0).
+arrival, as the project's final report of the release 1.2 run gives them with the hand-off SPEF.
+Their means agree with the sign-off's clock arrivals within 0.1 ps at every corner. Against eco-1
+no figure of the table moved by more than 0.2 ps, and the flip-flop counts grew by the change's two
+``clk`` flip-flops and one ``pclk`` flip-flop, which are spares taken into use. The skew among the
+``clk`` flip-flops is therefore 18.4 ps at SS, 16.4 ps at TT and 16.5 ps at FF, and among the
+``pclk`` flip-flops 6.0 ps, 5.4 ps and 5.9 ps (18.4, 16.3 and 16.5 ps, and 6.0, 5.5 and 5.9 ps in
+release 1.1). The port budgets count from the mean, so the port registers must lie within 30 ps of
+it. The release 1.2 sign-off measured them at most 9.5 ps (SS), 8.8 ps (TT) and 8.6 ps (FF) from
+the mean on ``clk``, and at most 3.1 ps on ``pclk``. It gives the clock-pin slew at TT as at most
+30.4 ps, against a limit of 60 ps, at the new ``status_hold[19]`` flip-flop (``spare_apb_flop_0``),
+where release 1.1 had 28.6 ps at ``status_hold[18]``.
 
 
 Resets and power-up
@@ -640,7 +991,10 @@ stream may run ahead of the other, and what blocks them, is given in *Upwelling-
 section Flow between the streams. Software configures the block as given in the same document,
 section Registers. PAIR_ERR and LEN_ERR in STATUS report streams that do not match or symbols of a
 wrong length, and CLIP reports that the subtract clamped a sample of a cancelled tone, which points
-at an interferer estimate or an input level out of range (same document, section Clipping).
+at an interferer estimate or an input level out of range (same document, section Clipping). STALL
+reports that the demodulator held back a cleaned word that was waiting at the output, at least once
+since the core reset (same document, section Output stalls). A demodulator that lowers
+``tone_out_ready`` only while no word is offered never sets it.
 
 
 Power
@@ -648,12 +1002,12 @@ Power
 
 The power below is that of the sustained workload (``test=workload`` of the testbench, 6,919 ns at
 1.0 GHz), whose switching activity the sign-off's power check records from a run of the testbench on
-the routed netlist and applies to its 172,270 pins, all of which it annotates. The run has no cell
-delays, so glitch power is left out. The release 1.1 sign-off gives 71.67 mW at SS. The project's
-final report of the release 1.1 run applies the same activity at each corner with the hand-off
+the routed netlist and applies to its 172,281 pins, all of which it annotates. The run has no cell
+delays, so glitch power is left out. The release 1.2 sign-off gives 71.67 mW at SS. The project's
+final report of the release 1.2 run applies the same activity at each corner with the hand-off
 SPEF, and at SS it agrees with the sign-off within 0.004%.
 
-.. list-table:: Power on the sustained workload on release 1.1, final report, mW
+.. list-table:: Power on the sustained workload on release 1.2, final report, mW
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -695,21 +1049,22 @@ SPEF, and at SS it agrees with the sign-off within 0.004%.
      - 0.03
    * - **standard cells**
      - **13.89**
-     - **16.28**
-     - **21.35**
+     - **16.29**
+     - **21.36**
    * - **block**
      - **71.67**
      - **74.07**
      - **79.14**
-   * - block, release 1.0 (route-5)
-     - 71.59
-     - 73.98
-     - 79.02
+   * - block, release 1.1 (eco-1)
+     - 71.67
+     - 74.07
+     - 79.14
 
 At SS the standard cells split into 2.65 mW in the clock network, 5.72 mW in the flip-flops and
-5.51 mW in combinational logic (2.65, 5.70 and 5.46 mW in release 1.0). Against release 1.0 the
-block draws 0.08 mW more at SS, 0.09 mW at TT and 0.12 mW at FF, all in the standard cells. The
-331 spare cells have every input tied, so they and the 78 tie cells do not switch.
+5.51 mW in combinational logic, the same as in release 1.1. The block's total is that of release
+1.1 at every corner to 0.01 mW, and only the standard cells at TT and FF read 0.01 mW more after
+rounding. The 320 unused spare cells have every input tied, so they and the 78 tie cells do not
+switch.
 
 The SRAM figure needs care. It is the SRAMs' typical Liberty power (19.8 mW) plus the
 specification's fixed 6 mW for each 256x128 SRAM and 2 mW for the 128x64 SRAM, which the sign-off
@@ -748,11 +1103,12 @@ straps in M9 from outside the block. Its grid must come down onto them from the 
 (Pad in the ASAP7 technology LEF) through V9 vias, on every one of the 42 straps, with horizontal
 straps that cross the block at a pitch that the chip's own analysis sets.
 
-The supply pins are those of release 1.0. The release 1.1 sign-off analysed static IR drop at SS
-(0.63 V) with the power of each instance on the sustained workload, the SRAMs' fixed power included
-(71.67 mW), and with each net held ideally at its supply over all 21 of its M9 pin shapes.
+The supply pins are those of releases 1.0 and 1.1. The release 1.2 sign-off analysed static IR
+drop at SS (0.63 V) with the power of each instance on the sustained workload, the SRAMs' fixed
+power included (71.67 mW), and with each net held ideally at its supply over all 21 of its M9 pin
+shapes.
 
-.. list-table:: Static IR drop on release 1.1, sign-off, SS
+.. list-table:: Static IR drop on release 1.2, sign-off, SS
    :header-rows: 1
    :widths: 14 22 22 42
 
@@ -770,7 +1126,7 @@ The supply pins are those of release 1.0. The release 1.1 sign-off analysed stat
      - ``u_chan_store.u_ram`` at (86.44, 12.58) um
 
 The worst drops, their places and the largest segment currents below are the same as in
-release 1.0.
+release 1.1.
 
 The block's limit is 2% of 0.63 V, 12.6 mV on each rail, measured from its M9 pins. The drop in the
 chip's grid up to those pins, and along our straps between the chip's vias, was not analysed, and
@@ -787,7 +1143,7 @@ Full scan uses eight chains, with ``scan_in[i]`` and ``scan_out[i]`` as the ends
 and ``scan_en`` as the shift enable. Shift runs at 100 MHz on both clocks, and ``scan_en`` opens
 every clock gate.
 
-.. list-table:: Scan chains of the release 1.1 netlist, traced from ``scan_in`` to ``scan_out``
+.. list-table:: Scan chains of the release 1.2 netlist, traced from ``scan_in`` to ``scan_out``
    :header-rows: 1
    :widths: 16 14 18 52
 
@@ -799,21 +1155,27 @@ every clock gate.
      - ``clk``
      - 1,044 each
      - the input delayed by 1,044 shifts
-   * - 2, 5, 6
+   * - 2, 6
      - ``clk``
-     - 1,045 each
+     - 1,046 each
+     - the input delayed by 1,046 shifts
+   * - 5
+     - ``clk``
+     - 1,045
      - the input delayed by 1,045 shifts, inverted
    * - 7
      - ``pclk``
-     - 440
-     - the input delayed by 440 shifts
+     - 441
+     - the input delayed by 441 shifts, inverted
 
 The stitch runs from each flip-flop's inverted output to the next scan input, so a chain of odd
 length inverts. Each chain ends in a buffer of its own that drives its ``scan_out`` port. Every
-one of the 7,751 functional flip-flops is on a chain. The change put its four new flip-flops
-(each lane's clip flag and bit 18 of the status hold and snapshot registers) into the chains next
-to a flip-flop on the same clock net. The 29 spare scan flip-flops are on no chain. Their clock,
-data, scan and enable inputs are tied low, so they neither shift nor capture.
+one of the 7,754 functional flip-flops is on a chain. Release 1.2 put its three flip-flops, spares
+taken into use, into the chains next to a flip-flop on the same clock: the stall flag into chain 6
+ahead of ``u_tone_egress.wait_write_sel[0]``, bit 19 of the status hold register into chain 2 and
+bit 19 of the status snapshot into chain 7, each ahead of its register's bit 18. The 26 unused
+spare scan flip-flops are on no chain. Their clock, data, scan and enable inputs are tied low, so
+they neither shift nor capture.
 
 The SRAMs are not on the chains, and their enables are not gated by ``scan_en``. Each tone SRAM's
 chip and write enables come from the tone ingress's write-select register and, through a little
@@ -828,12 +1190,12 @@ they cannot disturb the chains. The power drawn in shift was not measured.
 ``make scan-sim`` traces the chains in the final netlist and simulates it with the kit's cell
 models, without delays, and the SRAM models. It shifts each clock's chains on their own clock, with
 the other clock stopped and both resets inactive, and checks that 96 random bits leave every chain
-after exactly its length, inverted where the chain inverts. On release 1.1 it passes on all eight
-chains, as it did on release 1.0. The release 1.1 sign-off times mode ``shift`` with extracted
-parasitics at +841.0 ps of setup slack at SS (+852.9 ps in release 1.0), now on the new crossing
-from ``status_hold[18]`` to ``status_snapshot[18]``, and at +13.4 ps of hold at FF (+13.0 ps).
-Nothing here checks capture, a pattern set or fault coverage, the SRAMs' behaviour during shift, or
-shift with both clocks running together.
+after exactly its length, inverted where the chain inverts. On release 1.2 it passes on all eight
+chains, as it did on release 1.1. The release 1.2 sign-off times mode ``shift`` with extracted
+parasitics at +839.4 ps of setup slack at SS (+841.0 ps in release 1.1), still on the crossing from
+``status_hold[18]`` to ``status_snapshot[18]``, and at +12.3 ps of hold at FF (+13.4 ps), now on the
+new path from ``tone_out_ready`` into the stall flag. Nothing here checks capture, a pattern set or
+fault coverage, the SRAMs' behaviour during shift, or shift with both clocks running together.
 
 
 SRAM models
@@ -857,31 +1219,44 @@ Runs behind these notes
    :header-rows: 1
    :widths: 40 60
 
-   * - Run on release 1.1, by ``make signoff`` in a clean clone
+   * - Run on release 1.2, by ``make signoff`` on eco-2
      - Result
    * - whole sign-off
-     - ``SIGNOFF PASS``, 29 checks passed. Lock, antenna, rebuilt, levels and record do not apply
-       here (no locked limits stood beside the clone, the kit has no antenna rules, no rebuilt
-       view is listed, no sub-block is hardened, and the run wrote its figures rather than
-       compare them). The frozen check and the change's goals pass (no cell removed or moved,
-       setup at least +68.5 ps, hold at least +10 ps).
+     - ``SIGNOFF FAIL``, 29 checks passed, gatesim failed and record gave an error. Antenna,
+       rebuilt and levels do not apply here (the kit has no antenna rules, no rebuilt view is
+       listed, and no sub-block is hardened). The frozen check and the change's goals pass (no
+       cell added, removed, resized or moved, setup at least +68.5 ps, hold at least +10 ps).
+   * - gatesim, the testbench on the synthesized and the final netlist
+     - 22 of 24 items pass. ``test=stall`` fails on the synthesized netlist from the seed2, seed3
+       and all-ones initial states, and on the final netlist from seed1 and all-ones. In every
+       failing run each of the seven STATUS reads gives the STALL value that the testbench
+       expects. The two errors are the testbench's checks of its own stimulus: one edge with a
+       word held back while ready followed valid (cycle 5139), and the single dip of ready holding
+       a word back at two edges instead of one (cycle 6479). The same run passes in the sign-off's
+       RTL simulation and in the four-state runs. The cause was not traced.
+   * - record
+     - error: no figures of this configuration were recorded, so the run's figures were not
+       compared with earlier ones
    * - ``make checks-final`` on the final netlist and layout
-     - scan shift, four-state start in both release orders, the testbench's eleven runs in four
-       states, SLVT share (1.2%), register-file slack and path classes pass
+     - scan shift (7,754 of 7,754 scan flip-flops on the chains), four-state start in both release
+       orders, the testbench's twelve runs in four states, SLVT share (1.2%), register-file slack
+       (worst read setup 177.1 ps at SS, worst bypass hold 50.6 ps at FF) and path classes pass
    * - ``make final-report``
      - clock latency and power at each corner and the chain lengths, as quoted above
    * - ``make check-handoff``, ``make handoff-budgets`` on the hand-off views
      - every item passes: the abstract, the netlist and SPEF, the SDC read-back and the models at
        SS, TT and FF. The port delays are as quoted above.
-   * - ``make check-spares``, ``make equivalence-final``
-     - every spare in its cluster with its inputs tied and its outputs open, and the final
-       netlist proved equivalent to the RTL
+   * - ``make check-spares``, ``make check-identities``, ``make equivalence-final``
+     - 11 spares wired as marked and 320 with their inputs tied and outputs open, all in their
+       clusters. The stall flag's next value and the STALL read term equal their RTL expressions
+       over every input, as do release 1.1's four identities. The final netlist, with the three
+       used spare flip-flops named as their registers, is equivalent to the patched RTL.
 
-Release 1.0 (route-5) also passed its whole sign-off and every project check. The run record
-*Release 1.1* gives the runs of the release in full.
+Release 1.1 (eco-1) and release 1.0 (route-5) passed their whole sign-offs and every project check.
+The run record *Release 1.2* describes the change and its runs in full.
 
 Some checks are narrower than their names suggest. The sign-off's KLayout DRC deck ran on 58 of the
-die's 288 windows, and on release 1.1 it leaves unjudged 79,759 markers in the 12 rules that stock
+die's 288 windows, and on release 1.2 it leaves unjudged 79,753 markers in the 12 rules that stock
 ASAP7 blocks break too. ASAP7 has no LVS deck, so the sign-off traced the GDS's metal and vias to
 the cells' pins and extracted no devices. Not run at all: a read of the GDS against the abstract,
 the timing models in mode ``shift``, electromigration against a limit, dynamic IR drop and power in

@@ -8,7 +8,8 @@ from ``make path-classes`` on copies of route-5: its final database and DEF, the
 each corner and its sign-off output as ``CHECK_SIGNOFF``. The router's timer reads one corner per
 session in mode ``func`` with propagated clocks. The run took 20 s with 4 threads and passed. Each
 of the 16,666 setup and 16,437 hold endpoints has its worst path in a class, and the classes
-together give the block's worst slack at each corner.
+together give the block's worst slack at each corner. Section Releases 1.1 and 1.2 gives the same
+split of eco-1 and eco-2, the layouts of the two later releases.
 
 A class is defined by its start and end points:
 
@@ -501,17 +502,19 @@ with 10.5 ps of credit, which is the 27.1 ps between the two timers. The input t
 carries both this and the allowance above.
 
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
 Release 1.1 hands off eco-1, which adds the CLIP logic and the spare cells to route-5 by an
-engineering change and moves no cell of route-5. ``make signoff`` of release 1.1 in a clean clone
-ran ``make path-classes`` on eco-1 with the hand-off SPEF of each corner and that run's sign-off
-tables, and it passed. It times 16,674 setup and 16,444 hold endpoints at each corner, eight and
-seven more than on route-5, which are the data and scan inputs of the four new flip-flops (the new
-crossing into ``status_snapshot[18]`` has no hold check), and both timers time the same endpoints.
+engineering change and moves no cell of route-5. Release 1.2 hands off eco-2, which wires the STALL
+bit from eleven of eco-1's spare cells in metal alone and adds, removes, resizes or moves no cell.
+The release 1.2 run (``make signoff`` on eco-2) ran ``make path-classes`` on eco-2 with the hand-off
+SPEF of each corner and that run's sign-off tables, and it passed, as the release 1.1 run did on
+eco-1. It times 16,680 setup and 16,449 hold endpoints at each corner, six and five more than on
+eco-1, which are the data and scan inputs of the three spare flip-flops taken into use (the new
+crossing into ``status_snapshot[19]`` has no hold check), and both timers time the same endpoints.
 
-.. list-table:: Worst slack in ps, route-5 / eco-1, mode func, router's timer
+.. list-table:: Worst slack in ps, eco-1 / eco-2, mode func, router's timer
    :header-rows: 1
 
    * - Class
@@ -525,13 +528,13 @@ crossing into ``status_snapshot[18]`` has no hold check), and both timers time t
      - 79.3 / 79.3
      - 343.5 / 343.5
      - 481.4 / 481.4
-     - 35.8 / 36.1
-     - 25.2 / 25.4
-     - 16.0 / 15.9
+     - 36.1 / 36.1
+     - 25.4 / 25.4
+     - 15.9 / 15.9
    * - register to register, ``pclk``
-     - 9,153.3 / 9,132.1
-     - 9,401.1 / 9,386.3
-     - 9,540.5 / 9,529.3
+     - 9,132.1 / 9,120.8
+     - 9,386.3 / 9,378.4
+     - 9,529.3 / 9,522.7
      - 50.7 / 50.7
      - 34.5 / 34.5
      - 21.0 / 21.0
@@ -539,86 +542,86 @@ crossing into ``status_snapshot[18]`` has no hold check), and both timers time t
      - 695.1 / 695.1
      - 777.6 / 777.6
      - 823.9 / 823.9
-     - 30.2 / 30.3
+     - 30.3 / 30.3
      - 21.7 / 21.7
      - 14.0 / 14.0
    * - tone input to registers
-     - 154.1 / 152.9
-     - 257.3 / 258.0
-     - 315.4 / 314.8
-     - 39.1 / 38.7
-     - 32.4 / 33.7
-     - 21.3 / 21.2
+     - 152.9 / 153.8
+     - 258.0 / 257.0
+     - 314.8 / 315.0
+     - 38.7 / 39.6
+     - 33.7 / 32.6
+     - 21.2 / 21.4
    * - channel input to registers
-     - 142.7 / 142.0
-     - 238.5 / 239.6
-     - 292.8 / 292.5
-     - 42.0 / 41.6
-     - 28.6 / 29.9
-     - 19.9 / 19.7
+     - 142.0 / 142.9
+     - 239.6 / 238.5
+     - 292.5 / 292.7
+     - 41.6 / 42.5
+     - 29.9 / 28.8
+     - 19.7 / 19.9
    * - ``tone_out_ready`` to registers
-     - 263.1 / 262.7
-     - 351.0 / 352.3
-     - 399.8 / 399.7
-     - 49.6 / 49.1
-     - 30.9 / 32.0
-     - 22.8 / 22.6
+     - 262.7 / 251.2
+     - 352.3 / 343.3
+     - 399.7 / 394.1
+     - 49.1 / 31.2
+     - 32.0 / 18.9
+     - 22.6 / 12.3
    * - APB input to registers
-     - 5,318.1 / 5,316.0
-     - 5,514.1 / 5,512.7
-     - 5,625.4 / 5,624.3
-     - 42.4 / 42.3
-     - 27.1 / 27.0
-     - 17.4 / 17.3
+     - 5,316.0 / 5,314.5
+     - 5,512.7 / 5,512.1
+     - 5,624.3 / 5,623.8
+     - 42.3 / 42.5
+     - 27.0 / 27.5
+     - 17.3 / 17.5
    * - scan input to registers
-     - 382.0 / 387.1
-     - 436.8 / 441.3
-     - 468.5 / 470.4
-     - 26.6 / 26.1
-     - 16.5 / 17.7
-     - 13.7 / 13.5
+     - 387.1 / 388.2
+     - 441.3 / 440.4
+     - 470.4 / 470.8
+     - 26.1 / 27.0
+     - 17.7 / 16.7
+     - 13.5 / 13.7
    * - input to output (APB)
-     - 1,453.1 / 1,445.9
-     - 1,603.6 / 1,597.8
-     - 1,687.2 / 1,682.1
-     - 76.1 / 82.2
-     - 51.8 / 56.0
-     - 38.6 / 41.3
+     - 1,445.9 / 1,444.1
+     - 1,597.8 / 1,596.4
+     - 1,682.1 / 1,680.1
+     - 82.2 / 85.2
+     - 56.0 / 58.7
+     - 41.3 / 43.2
    * - registers to tone output
-     - 192.6 / 192.2
-     - 302.6 / 304.0
-     - 370.1 / 365.0
-     - 65.5 / 57.3
-     - 35.6 / 42.8
-     - 24.0 / 28.4
+     - 192.2 / 193.1
+     - 304.0 / 309.4
+     - 365.0 / 365.2
+     - 57.3 / 58.1
+     - 42.8 / 35.9
+     - 28.4 / 28.6
    * - registers to ``tone_in_ready``
-     - 182.4 / 181.3
-     - 279.8 / 280.6
-     - 342.6 / 337.0
-     - 176.6 / 176.8
-     - 127.2 / 128.9
-     - 106.7 / 101.8
+     - 181.3 / 182.2
+     - 280.6 / 286.0
+     - 337.0 / 337.2
+     - 176.8 / 177.7
+     - 128.9 / 134.3
+     - 101.8 / 102.0
    * - registers to ``chan_in_ready``
-     - 179.2 / 174.5
-     - 259.2 / 257.5
-     - 311.6 / 304.0
-     - 159.9 / 163.5
-     - 106.9 / 111.0
-     - 81.4 / 78.3
+     - 174.5 / 175.4
+     - 257.5 / 263.0
+     - 304.0 / 304.2
+     - 163.5 / 164.4
+     - 111.0 / 116.4
+     - 78.3 / 78.5
    * - registers to APB output
-     - 5,276.8 / 5,255.2
-     - 5,481.7 / 5,466.7
-     - 5,598.2 / 5,586.7
-     - 77.6 / 78.2
-     - 50.8 / 51.0
-     - 34.5 / 34.5
+     - 5,255.2 / 5,245.3
+     - 5,466.7 / 5,459.7
+     - 5,586.7 / 5,580.5
+     - 78.2 / 79.5
+     - 51.0 / 52.4
+     - 34.5 / 35.5
    * - registers to scan output
-     - 389.0 / 388.4
-     - 445.1 / 443.4
-     - 473.4 / 474.0
-     - 58.3 / 57.8
-     - 35.6 / 36.8
-     - 29.5 / 24.3
+     - 388.4 / 389.3
+     - 443.4 / 442.3
+     - 474.0 / 474.2
+     - 57.8 / 58.6
+     - 36.8 / 42.3
+     - 24.3 / 24.5
    * - tone SRAM read
      - 445.9 / 445.9
      - 515.0 / 515.0
@@ -631,7 +634,7 @@ crossing into ``status_snapshot[18]`` has no hold check), and both timers time t
      - 714.7 / 714.7
      - 716.0 / 716.0
      - 133.5 / 133.5
-     - 150.1 / 150.0
+     - 150.0 / 150.0
      - 159.1 / 159.1
    * - tone SRAM write
      - 289.5 / 289.5
@@ -641,12 +644,12 @@ crossing into ``status_snapshot[18]`` has no hold check), and both timers time t
      - 38.3 / 38.3
      - 14.7 / 14.7
    * - channel store write
-     - 269.7 / 269.5
-     - 466.4 / 466.3
+     - 269.5 / 269.5
+     - 466.3 / 466.3
      - 576.3 / 576.3
      - 91.4 / 91.4
      - 45.7 / 45.7
-     - 18.9 / 19.1
+     - 19.1 / 19.1
    * - clock-gate enables
      - 169.6 / 169.6
      - 407.0 / 407.0
@@ -655,63 +658,78 @@ crossing into ``status_snapshot[18]`` has no hold check), and both timers time t
      - 64.1 / 64.1
      - 46.8 / 46.8
    * - crossing bound, ``clk`` to ``pclk``
-     - 877.6 / 841.0
-     - 917.6 / 893.6
-     - 939.2 / 921.7
+     - 841.0 / 839.4
+     - 893.6 / 892.2
+     - 921.7 / 920.7
      - no check
      - no check
      - no check
    * - crossing bound, ``pclk`` to ``clk``
-     - 852.9 / 852.9
-     - 900.4 / 900.4
-     - 925.8 / 925.8
+     - 852.9 / 852.6
+     - 900.4 / 900.2
+     - 925.8 / 925.7
      - no check
      - no check
      - no check
    * - crossing bound, reset pins
-     - 936.5 / 936.2
-     - 955.8 / 955.6
-     - 966.1 / 965.9
+     - 936.2 / 936.1
+     - 955.6 / 955.5
+     - 965.9 / 965.9
      - no check
      - no check
      - no check
 
-Twelve of the 22 classes moved by 1.3 ps or less, and APB input to registers by 2.1 ps. The worst
-setup (79.3 ps at SS) stays on the same path, and so does the worst hold (13.5 ps at FF, was
-13.7 ps, ``scan_in[4]`` into ``u_word_pipe.g_stage[6].stage_side[2]``). The larger moves are these:
+Against route-5, eco-1 moved twelve of the 22 classes by 1.3 ps or less. Its larger moves came from
+the CLIP change. The crossing bound from ``clk`` to ``pclk`` came to end at
+``status_snapshot[18]``, whose data come from the new ``status_hold[18]`` through one inverter, and
+lost 36.6 ps at SS (the same path set the sign-off's setup slack in mode ``shift``, 841.0 ps at SS).
+The CLIP read term loads the output of ``u_apb_reset_sync.second_stage``, where the worst setup
+paths of register to register ``pclk`` and registers to APB output start. Both lost about 21 ps at
+SS, which we put down to that load. The lanes' clip paths set none of the worst figures. In eco-1's
+sign-off they met setup by 231.2 ps (lane 1) and 288.5 ps (lane 0) at SS, and hold by 42.2 and
+43.2 ps at FF.
 
-- The crossing bound from ``clk`` to ``pclk`` now ends at ``status_snapshot[18]``. Its data come
-  from the new ``status_hold[18]`` through one inverter, 128.2 ps at SS in the sign-off's path,
-  against the bound of 1 ns, so the class lost 36.6 ps at SS. The same path now sets the sign-off's
-  setup slack in mode ``shift``, 841.0 ps at SS in place of 852.9 ps.
-- The lanes' clip paths fall in register to register ``clk`` and set none of its worst figures.
-  In the sign-off's tables the clip flags meet setup by 231.2 ps (lane 1, from
-  ``u_lane_1.tone_10[1]``) and 288.5 ps (lane 0) at SS, and hold by 42.2 and 43.2 ps at FF. The
-  path from lane 0's flag into ``status_hold[18]`` keeps 719.2 ps of setup at SS.
-- The STATUS read term on ``apb_rdata[2]`` keeps 1,499.9 ps of setup at SS from ``apb_addr[3]`` in
-  the sign-off, so it sets no worst path of input to output. The term also loads the output net of
-  ``u_apb_reset_sync.second_stage`` (cell ``clip_read_other_access``). The worst setup paths of
-  register to register ``pclk`` and registers to APB output both start at that register, and both
-  lost about 21 ps at SS, 15 ps at TT and 11 ps at FF. We take the new load to be the cause, but the
-  paths were not compared one by one with route-5's. Both classes keep more than 5 ns.
-- The change spliced its four flip-flops into the chains, so eight scan links are new. In the
-  sign-off's tables they keep at least 18.5 ps of hold at FF (``status_snapshot[4]`` into
-  ``status_snapshot[18]``), and register to scan input stays at 14.0 ps, on ``u_lane_1.tone_2[26]``
-  into ``u_lane_1.tone_2[27]`` as before.
-- The output classes and input to output moved by up to 8.2 ps (registers to tone output, hold at
-  SS), while the sign-off's slack at the same ports moved by at most 4.8 ps (*Upwelling-SLIC
-  integration notes*, section Slack at the ports). Our timer takes the reference register's early
-  arrival for setup and its late one for hold, and the reference register is picked again on each
-  layout, so these classes mostly follow that pick. Their gap to the sign-off is -28.3 to -7.6 ps
-  on eco-1, against -27.1 to -7.3 ps on route-5. The scan inputs' setup also grew by 5.1 ps at SS,
-  now on ``scan_in[1]`` into ``u_apb_config.u_status_collect.status_hold[6]``. Neither was traced
-  path by path.
+On eco-2, 14 of the 22 classes moved by 1.6 ps or less, seven of them not at all, among them
+register to register ``clk``, the SRAM classes and the clock-gate enables. The worst setup stays at
+79.3 ps at SS on the same path, and the ten worst setup paths at SS are still route-5's ten, within
+0.1 ps of slack and delay. The worst hold is now 12.3 ps at FF on a new path, from
+``tone_out_ready`` into the stall flag (``spare_egress_flop_2``), where eco-1 had 13.5 ps on
+``scan_in[4]`` into ``u_word_pipe.g_stage[6].stage_side[2]`` (13.7 ps on eco-2). The larger moves
+are these:
 
-Against the sign-off's tables of the same run, the classes agree as on route-5. Register to
-register, scan input, the input interfaces, the SRAM reads, the channel store write and the
-crossing bounds agree within 1.0 ps, the tone SRAM write and the clock-gate enables differ by
--9.7 and -10.2 ps at setup at SS, and the endpoints whose worst path falls in another class on our
-side are 11, 8 and 9 at SS, TT and FF, at most 14.1 ps apart.
+- ``tone_out_ready`` to registers lost up to 17.9 ps. Its hold now ends at the stall flag's data
+  input, through the OR2 that forms ``head_load`` (``_36695_``) and the flag's AOI21, with 31.2,
+  18.9 and 12.3 ps at SS, TT and FF (29.8, 19.8 and 12.3 ps in the sign-off). Its setup stays on
+  ``u_tone_egress.wait_count[1]`` and lost 11.5 ps at SS. ``head_load`` lies in that path's input
+  cone and gained the AOI21 as a load, and we take that to be the cause, but the path was not
+  compared cell by cell with eco-1's. The stall flag itself meets setup by 403.8 ps at SS in the
+  sign-off, from ``tone_out_ready``.
+- Register to register ``pclk`` and registers to APB output lost 11.3 and 9.9 ps at SS, 7.9 and
+  7.0 ps at TT and 6.6 and 6.2 ps at FF. Both worst paths start at
+  ``u_apb_reset_sync.second_stage``, whose output net ``_07384_`` now also drives the STALL read
+  term's NOR3 (``spare_apb_nor3_1``). As on eco-1, we take the new load to be the cause, and the
+  paths were not compared one by one. Both classes keep more than 5 ns.
+- Input to output now has its worst setup path on the STALL read, ``apb_addr[3]`` to
+  ``apb_rdata[3]``, 1,444.1 ps at SS (1,472.3 ps in the sign-off). It runs through release 1.1's
+  read mux of bit 3 and the spare OR2 ahead of the output buffer. Its hold rose by up to 3.0 ps.
+- The other output classes moved by up to 6.9 ps (registers to tone output, hold at TT), by more
+  than 0.9 ps only at TT, while the sign-off's slack at the same ports moved by at most 1.3 ps at
+  SS and FF (*Upwelling-SLIC integration notes*, section Slack at the ports). Our timer takes the
+  reference register's early arrival for setup and its late one for hold, and the reference
+  register is picked again on each layout, so these classes mostly follow that pick. Their gap to
+  the sign-off is -28.2 to -7.5 ps on eco-2, against -28.3 to -7.6 ps on eco-1.
+- The three flip-flops joined the chains, so six scan links are new. In the sign-off's tables they
+  keep at least 20.2 ps of hold at FF (``spare_apb_flop_0`` into ``status_hold[18]``), and register
+  to scan input stays at 14.0 ps, on ``u_lane_1.tone_2[26]`` into ``u_lane_1.tone_2[27]``. The new
+  crossing from ``status_hold[19]`` into ``status_snapshot[19]`` keeps 879.6 ps of setup at SS
+  against the bound of 1 ns, and the class stays on ``status_hold[18]`` at 839.4 ps.
+
+Against the sign-off's tables of the same run, the classes agree as on eco-1. Register to register,
+scan input, the input interfaces, the SRAM reads, the channel store write and the crossing bounds
+agree within 1.4 ps (1.0 ps on eco-1), and the tone SRAM write and the clock-gate enables differ by
+-9.7 and -10.2 ps at setup at SS, as before. The endpoints whose worst path falls in another class
+on our side are 12, 7 and 9 at SS, TT and FF, at most 13.6 ps apart (11, 8 and 9, at most 14.1 ps
+apart, on eco-1).
 
 
 Not covered
@@ -723,4 +741,6 @@ class whose worst path ends at an endpoint that a worse path of another class al
 compared on that endpoint's other paths only. The full path reads, the session without the derates
 and the session without the allowance for shared inputs were made by hand in the router's timer on
 the same copies, not by a project script, and the causes of the channel input's loss rest on one
-read of that path on each layout. The changes proposed for the ten worst paths were not tried.
+read of that path on each layout. The changes proposed for the ten worst paths were not tried. The
+causes given for the moves of eco-1 and eco-2 rest on the loads of the nets named, not on paths
+compared one by one.
