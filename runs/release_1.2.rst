@@ -228,3 +228,32 @@ Timing
 The worst hold is now the new path from ``tone_out_ready`` into the stall flag at FF, +12.3 ps
 against the goal of +10 ps. The new endpoints keep +404 ps (stall flag), +787 ps (hold bit) and
 +880 ps (snapshot bit) of setup at SS, and ``apb_rdata[3]`` +1.47 ns.
+
+Runs
+----
+
+The first whole sign-off of eco-2, ``signoff run signoff/slic_1_2.toml`` in the working tree,
+passed 29 checks and failed the gate-level simulation of the new stall run, besides the record,
+which had no row for the new configuration yet::
+
+    FAIL  gatesim      22 of 24 items passed, 921 s
+            fail synth/test=stall,cases=cases: fails from seed2, seed3, ones: BENCH FAIL test=stall ...
+            fail final/test=stall,cases=cases: fails from seed1, ones: BENCH FAIL test=stall ...
+
+In the failing runs every STATUS read gave the STALL value that the bench expected. What failed was
+the bench's count of edges with a word held back::
+
+    ERROR: 1 edges held a word back while ready followed valid (cycle 5139)
+    ERROR: the single dip held a word back at 2 edges, expected 1 (cycle 6479)
+
+The extra edge was the very first clk edge. ``rst_n`` is low there, but the bench's reset window
+opens only at the third edge, ``tone_out_ready`` still holds its initial 0, and
+``tone_out_valid`` shows the random start state of the head register and the core reset
+synchronizer, which has no asynchronous reset. From the starts where valid came up 1, the bench
+counted that edge. The RTL with the same bench fails the same way from those random starts, and the
+sign-off's RTL run passes only because it starts from zeros, so the netlists hold no word back that
+the RTL does not. The bench now counts held-back edges, and sets its own flag, only once its output
+check has started, as it already did for idle edges. With that change the twelve runs passed on
+both netlists from seeds 1 to 3 and from all ones, each log the same as the RTL's, and the bench
+still failed on two bugs planted in a scratch copy of the RTL (STALL set with ready high, and set
+by ready low with no word).
