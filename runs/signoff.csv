@@ -2,16 +2,48 @@ name,figure,value
 slic,bench_cycles,6919
 slic,bench_tone_latency_cycles,12
 slic,bench_tones_per_cycle,2
-slic,cell_area_um2,6548.99
+slic,cell_area_um2,6480.72
 slic,core_area_um2,25716.8
 slic,die_area_um2,27209.8
-slic,excepted_endpoints,920
+slic,excepted_endpoints,916
 slic,exceptions,8
-slic,hold_slack_ns,0.01339
+slic,hold_slack_ns,0.012951
 slic,max_delays_ns,1
 slic,period_ns,1
-slic,power_mw,71.6686
-slic,setup_slack_ns,0.0794
-slic,synth_cells,32969
-slic,timed_endpoints,32940
-slic,wire_length_um,283063
+slic,power_mw,71.5928
+slic,setup_slack_ns,0.079401
+slic,synth_cells,32881
+slic,timed_endpoints,32924
+slic,wire_length_um,280421
+slic_1_1,bench_cycles,6919
+slic_1_1,bench_tone_latency_cycles,12
+slic_1_1,bench_tones_per_cycle,2
+slic_1_1,cell_area_um2,6548.99
+slic_1_1,core_area_um2,25716.8
+slic_1_1,die_area_um2,27209.8
+slic_1_1,excepted_endpoints,920
+slic_1_1,exceptions,8
+slic_1_1,hold_slack_ns,0.01339
+slic_1_1,max_delays_ns,1
+slic_1_1,period_ns,1
+slic_1_1,power_mw,71.6686
+slic_1_1,setup_slack_ns,0.0794
+slic_1_1,synth_cells,32969
+slic_1_1,timed_endpoints,32940
+slic_1_1,wire_length_um,283063
+slic_1_2,bench_cycles,6919
+slic_1_2,bench_tone_latency_cycles,12
+slic_1_2,bench_tones_per_cycle,2
+slic_1_2,cell_area_um2,6548.99
+slic_1_2,core_area_um2,25716.8
+slic_1_2,die_area_um2,27209.8
+slic_1_2,excepted_endpoints,924
+slic_1_2,exceptions,8
+slic_1_2,hold_slack_ns,0.012255
+slic_1_2,max_delays_ns,1
+slic_1_2,period_ns,1
+slic_1_2,power_mw,71.6703
+slic_1_2,setup_slack_ns,0.079401
+slic_1_2,synth_cells,33155
+slic_1_2,timed_endpoints,32952
+slic_1_2,wire_length_um,283491
