@@ -1155,44 +1155,42 @@ These limits are the specification's, and the sign-off configuration holds the l
 Measured figures
 ================
 
-Release 1.1 is eco-1, the routed layout of release 1.0 (route-5) with one engineering change. The
-change adds the CLIP status bit and 409 spare and tie cells in free sites and moves, removes or
-resizes no cell of release 1.0. ``make signoff`` of release 1.1 in a clean clone (the release 1.1
-run) ends in ``SIGNOFF PASS``, with 29 checks passed and five not applicable (no locked limits
-stood beside the clone, the kit has no antenna rules, no rebuilt view is listed, no sub-block is
-hardened, and the run wrote its figures rather than compare them), and every one of the project's
-own checks passes. The sign-off timed eco-1 with extracted parasitics, one corner at a time, and 5%
-OCV. The figures below come from that run, from its sign-off wherever it recorded them and from the
-project's own checks on the same layout otherwise, and each names the check that made it. Release
-1.0's figures, from route-5's own sign-off run and checks, stand beside them for comparison.
+Release 1.2 is eco-2, the routed layout of release 1.1 (eco-1) with one change made in metal
+alone from eco-1's spare cells. It adds the STALL status bit and adds, removes, resizes or moves no
+cell, fill or tap. The release 1.2 run (``make signoff`` on eco-2 in a clean clone) ends in
+``SIGNOFF PASS``, and every one of the project's own checks passes. The sign-off timed eco-2 with
+extracted parasitics, one corner at a time, and 5% OCV. The figures below come from that run, from
+its sign-off wherever it recorded them and from the project's own checks on the same layout
+otherwise, and each names the check that made it. Release 1.1's figures, from eco-1's own release
+run and checks, stand beside them for comparison.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 26 26 20
 
    * - Figure
-     - Release 1.1
-     - Release 1.0 (route-5)
-     - Source on release 1.1
+     - Release 1.2
+     - Release 1.1 (eco-1)
+     - Source on release 1.2
    * - synthesized cells, registers
+     - 33,155, 7,754
      - 32,969, 7,751
-     - 32,881, 7,747
-     - sign-off (synthesis of the release 1.1 RTL)
-   * - cells added by the change
-     - 620 (211 for CLIP, 331 spares, 78 ties)
-     - -
+     - sign-off (synthesis of the release 1.2 RTL)
+   * - cells added, removed, resized, moved by the change
+     - 0, 0, 0, 0
+     - 620, 0, 0, 0
      - sign-off, frozen check
-   * - cells of release 1.0 removed, resized, moved
-     - 0, 0, 0
+   * - spare cells wired by the change
+     - 11
      - -
-     - sign-off, frozen check
+     - spare check
    * - nets routed again
+     - 37
      - 547
-     - -
      - sign-off, frozen check
    * - placed cells, cell area
      - 42,867, 6,549 um2
-     - 42,247, 6,481 um2
+     - 42,867, 6,549 um2
      - sign-off
    * - macro area
      - 8,788 um2
@@ -1208,19 +1206,19 @@ project's own checks on the same layout otherwise, and each names the check that
      - floorplan check of release 1.0
    * - utilization after routing
      - 60.0%
-     - 59.8%
+     - 60.0%
      - sign-off
    * - setup slack in ``func`` at SS, TT, FF
+     - +79.4, +239.3, +292.6 ps
      - +79.4, +238.6, +292.4 ps
-     - +79.4, +238.4, +292.1 ps
      - sign-off
    * - setup slack in ``shift`` at SS, TT, FF
-     - +841.0, +893.6, +921.7 ps (note 1)
-     - +852.9, +900.4, +925.8 ps
+     - +839.4, +892.2, +920.7 ps (note 1)
+     - +841.0, +893.6, +921.7 ps
      - sign-off
    * - hold slack at SS, TT, FF, both modes
+     - +25.6, +17.5, +12.3 ps (note 2)
      - +26.2, +16.9, +13.4 ps
-     - +26.9, +16.4, +13.0 ps
      - sign-off
    * - total negative slack
      - 0
@@ -1228,27 +1226,27 @@ project's own checks on the same layout otherwise, and each names the check that
      - sign-off
    * - clock skew at SS, port registers off the mean at SS
      - 18.4 ps, 9.5 ps
-     - 18.5 ps, 9.5 ps
+     - 18.4 ps, 9.5 ps
      - sign-off
    * - clock slew at the typical corner
-     - 28.6 ps (note 2)
-     - 23.0 ps
+     - 30.4 ps (note 3)
+     - 28.6 ps
      - sign-off
    * - mean clock latency at SS, ``clk`` and ``pclk``
+     - 267.9 ps, 118.4 ps
      - 267.9 ps, 118.2 ps
-     - 267.8 ps, 118.2 ps
      - sign-off
    * - power on the sustained workload at SS
      - 71.7 mW
-     - 71.6 mW
+     - 71.7 mW
      - sign-off, power check
    * - of which SRAMs, standard cells
      - 57.8 mW (19.8 mW from Liberty, 38 mW added), 13.9 mW
-     - 57.8 mW (19.8 mW from Liberty, 38 mW added), 13.8 mW
+     - the same
      - sign-off, power check
    * - power on the sustained workload at TT, FF
      - 74.1 mW, 79.1 mW
-     - 74.0 mW, 79.0 mW
+     - 74.1 mW, 79.1 mW
      - final report
    * - static IR drop at SS, fed at the M9 pins, ``VSS`` and ``VDD``
      - 3.68 mV (0.58%), 3.07 mV (0.49%)
@@ -1256,7 +1254,7 @@ project's own checks on the same layout otherwise, and each names the check that
      - sign-off, IR check
    * - SLVT share
      - 1.2%
-     - 1.3%
+     - 1.2%
      - SLVT share check
    * - register-file read and bypass setup slack at SS
      - +177.1 ps, +251.8 ps
@@ -1264,41 +1262,41 @@ project's own checks on the same layout otherwise, and each names the check that
      - register-file report
    * - register-file read and bypass hold slack at FF
      - +84.9 ps, +50.6 ps
-     - +84.9 ps, +50.4 ps
+     - +84.9 ps, +50.6 ps
      - register-file report
    * - register-file area against both lanes
      - 1,061 um2 against 2,578 um2
-     - 1,061 um2 against 2,559 um2
+     - 1,061 um2 against 2,578 um2
      - register-file report
    * - scan shift through all eight chains
      - passed
      - passed
      - scan shift check
    * - scan chain lengths
+     - 4 x 1,044, 1 x 1,045 and 2 x 1,046 on ``clk``, 1 x 441 on ``pclk``
      - 4 x 1,044 and 3 x 1,045 on ``clk``, 1 x 440 on ``pclk``
-     - 7 x 1,044 on ``clk``, 1 x 439 on ``pclk``
      - scan shift check
    * - spare cells
-     - 331 and 78 ties in 12 clusters, inputs tied, outputs open
-     - none
+     - 331 and 78 ties in 12 clusters, 11 wired as marked, 320 with inputs tied and outputs open
+     - 331 and 78 ties, all with inputs tied and outputs open
      - spare check
    * - routed netlist against the synthesized netlist
+     - all 141 outputs, 7,754 registers and 908 SRAM inputs proved equal
      - all 141 outputs, 7,751 registers and 908 SRAM inputs proved equal
-     - all 141 outputs, 7,747 registers and 908 SRAM inputs proved equal
      - sign-off
    * - routed netlist against the RTL
-     - 141 outputs proved, 6,996 of 7,751 register next states proved, the rest equal in 64 random
+     - 141 outputs proved, 6,999 of 7,754 register next states proved, the rest equal in 64 random
        runs of 20,000 cycles
-     - 141 outputs proved, 6,990 of 7,747 register next states proved, the rest equal in 64 random
+     - 141 outputs proved, 6,996 of 7,751 register next states proved, the rest equal in 64 random
        runs of 20,000 cycles
      - sign-off
    * - routed netlist against the RTL, project's equivalence job
+     - equivalent, with the three used spare flops named as their registers
      - equivalent
-     - -
      - ``make equivalence-final``
    * - testbench on the synthesized and the routed netlist
+     - all twelve runs pass from four start states
      - all eleven runs pass from four start states
-     - all ten runs pass from four start states
      - sign-off
    * - line and branch coverage, mutants caught
      - 100%, 99.8%, 29 of 30
@@ -1323,22 +1321,22 @@ project's own checks on the same layout otherwise, and each names the check that
 
 Notes to the table:
 
-#. The crossing bound from ``status_hold[18]`` to ``status_snapshot[18]``, which the change added,
-   sets the setup slack of mode ``shift``. It is timed with ``set_max_delay -ignore_clock_latency``
-   at 1 ns, and its data arrive after 128.2 ps at SS through one inverter. The 852.9 ps of release
-   1.0 is the slack of the bound from ``config_request`` into the ``pclk`` to ``clk``
-   synchroniser, which is unchanged.
-#. At the clock pin of ``status_hold[18]``.
+#. The crossing bound from ``status_hold`` to ``status_snapshot`` sets the setup slack of mode
+   ``shift``. It is timed with ``set_max_delay -ignore_clock_latency`` at 1 ns, and release 1.1's
+   bit 18 and release 1.2's bit 19 each arrive through one inverter.
+#. The worst hold path is new, from ``tone_out_ready`` into the stall flag at FF.
+#. At the clock pin of the spare flop that holds ``status_hold[19]``.
 
 The register-file report times the read path from each port's address register and the bypass path
-from the register file's staged writes on the routed block of release 1.1, with the hand-off SPEF
+from the register file's staged writes on the routed block of release 1.2, with the hand-off SPEF
 of each corner, in one timer session for each corner. Every read and bypass path meets setup and
 hold at every corner. Against route-5 (`Working register file`_) no setup figure moved by more than
-0.1 ps, and the hold figures grew by up to 0.8 ps. Port 1, lane 1's combine read, is still the
+0.1 ps, and the hold figures grew by up to 0.8 ps. Against release 1.1 only the read hold of port 1
+at SS moved, by 0.1 ps. Port 1, lane 1's combine read, is still the
 worst at SS with +177.1 ps of setup slack, and it has the least hold slack, +50.6 ps on its bypass
 path at FF.
 
-.. list-table:: Worst slack of the register-file read ports on release 1.1, mode func, ps
+.. list-table:: Worst slack of the register-file read ports on release 1.2, mode func, ps
    :header-rows: 1
    :widths: 12 10 10 17 17 17 17
 
@@ -1361,7 +1359,7 @@ path at FF.
      - 1
      - 177.1
      - 251.8
-     - 182.7
+     - 182.8
      - 115.8
    * - SS
      - 2
@@ -1435,8 +1433,10 @@ path at FF.
      - 53.5
 
 The same report splits the placed cells by the register data inputs that each cell feeds. The
-register file is unchanged at 1,061.0 um2, which is 0.41 of the 2,577.5 um2 of both lanes. Each
-lane gained 100 cells (9.4 um2) for its clamp detectors and clip flag.
+register file is unchanged at 1,061.0 um2, which is 0.41 of the 2,577.5 um2 of both lanes. Release
+1.1 gave each lane 100 cells (9.4 um2) for its clamp detectors and clip flag. Release 1.2 adds no
+cell, and on eco-2 the last row reads 6,493 cells and 564.2 um2, because two of its wired spares
+now feed a register's data input. The other rows are as on eco-1.
 
 .. list-table:: Placed area of the register file and the lanes, release 1.1 and 1.0
    :header-rows: 1
@@ -1478,17 +1478,17 @@ lane gained 100 cells (9.4 um2) for its clamp detectors and clip flag.
      - 6,125
      - 527.1
 
-The four-state start in both release orders and the testbench's eleven runs in four states ran on
-the release 1.1 RTL together with the checks of eco-1, and all pass. So do the path-class report,
-whose classes on eco-1 stand beside route-5's in the run record *Timing of route-5 by path class*
-(section Release 1.1), and the final report, which gives the power at TT and FF above.
+The four-state start in both release orders and the testbench's twelve runs in four states ran on
+the release 1.2 RTL together with the checks of eco-2, and all pass. So do the path-class report,
+whose classes on eco-2 stand beside eco-1's in the run record *Timing of route-5 by path class*
+(section Releases 1.1 and 1.2), and the final report, which gives the power at TT and FF above.
 
 The SRAM macros have typical-only timing and power models, which sign-off derates by 10%. The
 slack of every path that touches an SRAM and the SRAM power, which includes the 6 mW for each
 tone SRAM and 2 mW for the channel store given in `Power grid`_, are therefore estimates, and so
 are the total power and the IR drop that rest on them. The equivalence checks compare the netlists
 with ``scan_en`` at 0 and leave the scan outputs out. The DRC deck ran on 58 of the die's 288
-windows, and on release 1.1 its count leaves out the 79,759 markers of the 12 rules that stock
+windows, and on release 1.2 its count leaves out the 79,753 markers of the 12 rules that stock
 ASAP7 blocks break too, which sign-off does not judge. ASAP7 has no LVS deck, so the sign-off
 traced the GDS's metal and vias to the cells' pins without extracting devices, and it takes the
 SRAMs as their LEF pins in both.
