@@ -20,6 +20,16 @@ RELEASE_LAYOUT_1.2 := build/eco/1.2/layout
 RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
 # The tree holds release 1.0's sources, and a patched copy under build/eco those of a later one.
 RELEASE_SOURCE = $(if $(filter 1.0,$(RELEASE)),.,build/eco/$(RELEASE)/source)
+
+# What a release's sign-off reads: its layout, the layouts before it (the start of its frozen
+# comparison) and, after release 1.0, its patched copy with its design.json and synthesis.
+FROZEN_START_1.1 := $(RELEASE_LAYOUT_1.0)/final.def
+FROZEN_START_1.2 := $(RELEASE_LAYOUT_1.1)/final.def
+release_inputs = $(RELEASE_LAYOUT_$(1))/final.def $(RELEASE_LAYOUT_$(1))/final.gds $(FROZEN_START_$(1)) \
+  $(if $(filter-out 1.0,$(1)),eco-source-$(1))
+RELEASE_INPUTS = $(call release_inputs,$(RELEASE))
+RELEASE_DESIGN = $(if $(filter-out 1.0,$(RELEASE)),build/eco/$(RELEASE)/design.json)
+
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 
 # ASAP7 views
@@ -106,16 +116,7 @@ PROJECT_CHECKS ?=
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-# What a release's sign-off reads: its layout, the layouts before it (the start of its frozen
-# comparison) and, after release 1.0, its patched copy with its design.json and synthesis. The
-# placement of the tree's RTL serves the planted faults of the layout checks.
-FROZEN_START_1.1 := $(RELEASE_LAYOUT_1.0)/final.def
-FROZEN_START_1.2 := $(RELEASE_LAYOUT_1.1)/final.def
-release_inputs = $(RELEASE_LAYOUT_$(1))/final.def $(RELEASE_LAYOUT_$(1))/final.gds $(FROZEN_START_$(1)) \
-  $(if $(filter-out 1.0,$(1)),eco-source-$(1))
-RELEASE_INPUTS = $(call release_inputs,$(RELEASE))
-RELEASE_DESIGN = $(if $(filter-out 1.0,$(RELEASE)),build/eco/$(RELEASE)/design.json)
-
+# The placement of the tree's RTL serves the planted faults of the layout checks.
 signoff: handoff place $(RELEASE_INPUTS)
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-tables || status=1; \
