@@ -1,12 +1,13 @@
 Release 1.2
 ===========
 
-Release 1.2 hands off eco-2, the routed block of release 1.1 (eco-1) with one late change of
+Release 1.2 is commit ``2749d20`` (``2749d20e5b26ffd2a3b6fa174ca3c35d262d5160``). It hands off
+eco-2, the routed block of release 1.1 (eco-1) with one late change of
 function, STATUS bit 3 (STALL), made in metal alone from eco-1's spare cells. Every cell, fill and
 tap of eco-1 stays where it was, with the same master and orientation, so the base layers of
-release 1.1 serve unchanged and only routing and via masks are new. On the way the releases took the
-form that the requirements give an ECO. The tree holds release 1.0's design again, and each later
-release is a patch in ``eco/`` with its layout script and its own sign-off configuration.
+release 1.1 serve unchanged and only routing and via masks are new. On the way the releases took a
+new form. The tree holds release 1.0's design again, and each later release is a patch in
+``eco/`` with its layout script and its own sign-off configuration.
 
 How the releases are built
 --------------------------
@@ -51,7 +52,7 @@ the newest release.
 
 In a working tree, make built route-5 and eco-1 with final DEFs byte for byte those of the
 release records (SHA-256 ``b4e9247b...`` and ``b6a1a26f...``), and so did ``make final eco-1.1``
-in a tree exported with ``git archive HEAD`` (no ``.git``), in 3 minutes on 8 threads. The
+in a tree exported with ``git archive`` of ``a692ee2`` (no ``.git``), in 3 minutes on 8 threads. The
 patched copy of release 1.1 synthesizes to the same netlist as release 1.1 did (``028b4918...``).
 Both older releases also stay buildable from their own commits. ``make final`` in clean clones
 checked out at ``2ecbde8`` and ``b03fd75`` gave the same two DEFs again.
@@ -257,3 +258,50 @@ check has started, as it already did for idle edges. With that change the twelve
 both netlists from seeds 1 to 3 and from all ones, each log the same as the RTL's, and the bench
 still failed on two bugs planted in a scratch copy of the RTL (STALL set with ready high, and set
 by ready low with no word).
+
+``make signoff-all SIGNOFF_FLAGS=--record`` in a clean clone of ``27b8ea2`` then built route-5,
+eco-1 and eco-2 (final DEFs ``b4e9247b...``, ``b6a1a26f...`` and ``9f641dd8...``, the last the same
+as the working tree's), wrote the hand-off views of each release, ran the three sign-offs side by
+side with five cores each and the project's checks of release 1.2, in 55 minutes in all. It
+renewed ``runs/signoff.csv`` with one set of rows for each configuration::
+
+    release 1.0: SIGNOFF PASS slic: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    release 1.1: SIGNOFF PASS slic_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    release 1.2: SIGNOFF PASS slic_1_2: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+Release 1.2's run passed, among the rest::
+
+    PASS  frozen       9 of 9 items passed, 322 s
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       24 of 24 items passed, 102 s
+
+and the project's checks all passed, among them ``PASS 331 spares at release 1.2, all placed at
+their clusters: 11 wired as marked and 320 with outputs open and inputs tied``, the six identities
+and ``Verdict: EQUIVALENT (exit 0)`` of ``make equivalence-final``.
+
+The first clean clone for the release, of ``35dc9fa``, showed that ``make ci`` stopped at once
+(``design: there is no file build/eco/1.2/design.json``). The bench target named the patched
+copy's ``design.json`` through a variable that the Makefile defined only further down, so make
+expanded it empty, and in a working tree the file had always been there already. The release
+variables now stand together at the top (``2749d20``), and the ``make signoff`` that had started in
+that clone was stopped.
+
+In a clean clone of the release commit ``2749d20``, ``make signoff`` ended in ``SIGNOFF PASS`` in
+1,743 s with every project check passing, and ``signoff run signoff/slic_1_2.toml --release`` then
+ended in ``SIGNOFF PASS`` in 1,043 s::
+
+    PASS  frozen       9 of 9 items passed, 502 s
+    PASS  gatesim      24 of 24 items passed, 589 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       27 of 27 items passed, 89 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS slic_1_2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Its final DEF is ``9f641dd8...`` again, and the project's reports of that clone (register file,
+final report, path classes, SLVT share, spares) equal those of the working tree line for line,
+which the integration notes and the specification quote. ``make ci`` in a clean clone of the same
+commit, with an empty ``HOME`` and a stripped environment, passed in 10 minutes 24 s while the
+release's ``make signoff`` ran beside it.
+
