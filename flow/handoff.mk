@@ -35,7 +35,7 @@ $(HANDOFF_DIR)/$(TOP).lef: $(RELEASE_LAYOUT)/final.odb flow/handoff_abstract.tcl
 # The timing views are read against constraints without set_driving_cell, and
 # each corner is written in a session of its own, since a session with
 # several corners gives every view the slow clock-to-output delays.
-$(HANDOFF_DIR)/views.sdc: $(SDC)
+$(HANDOFF_DIR)/views.sdc: $(RELEASE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -65,10 +65,10 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/extract/$(TOP).spef
 HANDOFF_SDC_SETTINGS = HANDOFF_ODB=$(abspath $(RELEASE_LAYOUT)/final.odb) HANDOFF_LIBS="$(call corner_libs,$(CORNER_CODE_slow))" \
   HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_slow.spef) HANDOFF_REFERENCE=$(abspath $(HANDOFF_DIR)/logs/sdc_$*_reference.txt)
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(SDC) flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(RELEASE_SDC) flow/handoff_sdc.tcl \
     flow/handoff_sdc_check.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
-	$(HANDOFF_SDC_SETTINGS) HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $(SDC)) HANDOFF_MODE_SDC=$(abspath $@) \
+	$(HANDOFF_SDC_SETTINGS) HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $(RELEASE_SDC)) HANDOFF_MODE_SDC=$(abspath $@) \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1
 	$(HANDOFF_SDC_SETTINGS) HANDOFF_MODE_SDC=$(abspath $@) HANDOFF_READBACK=$(abspath $(HANDOFF_DIR)/logs/readback_$*.sdc) \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_sdc_check.tcl > $(HANDOFF_DIR)/logs/sdc_check_$*.log 2>&1 \

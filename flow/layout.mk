@@ -151,9 +151,14 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.hash
 
 $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
-	  --config flow/config.mk --pin-order flow/pin_order.txt
+# The speed grade keeps release 1.2's outline, so its starting utilization is reported, not held.
+FLOORPLAN_CHECK_ARGS = $(if $(filter 2.0,$(RELEASE)), \
+  --netlist $(GRADE_SYNTH_NETLIST) --config grade/flow/config.mk --utilization report, \
+  --netlist $(SYNTH_NETLIST) --config flow/config.mk)
+
+check-floorplan: $(RELEASE_PLACED).def
+	python3 scripts/check_floorplan.py --def $(RELEASE_PLACED).def $(FLOORPLAN_CHECK_ARGS) \
+	  --pin-order flow/pin_order.txt
 
 picture: $(LAYOUT_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) \

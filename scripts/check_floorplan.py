@@ -8,6 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
+DIE_UM = (233.28, 116.64)
 STARTING_UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 0.5
 # The plan review showed the logic region failing at 79% with 20 um channels;
@@ -287,10 +288,13 @@ def check_settings(report, settings):
     report.check("flow hooks", not missing, "all set" if not missing else "unset: " + ", ".join(missing))
 
 
-def check_outline(report, design, masters, netlist_path):
+def check_outline(report, design, masters, netlist_path, planned_utilization):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
+    report.check("die size", (x0, y0) == (0, 0) and (width, height) == tuple(round(size * dbu) for size in DIE_UM),
+                 f"die {width / dbu:.3f} x {height / dbu:.3f} um at {x0 / dbu:g} {y0 / dbu:g}, "
+                 f"{DIE_UM[0]} x {DIE_UM[1]} um expected")
     report.check("die aspect", width == 2 * height,
                  f"die {width / dbu:.3f} x {height / dbu:.3f} um, width over height {width / height:.4f}")
     if not design["rows"]:
@@ -308,8 +312,11 @@ def check_outline(report, design, masters, netlist_path):
             raise CheckError(f"{netlist_path}: cell {master} is in no LEF")
         area += masters[master]["width"] * masters[master]["height"]
     utilization = 100.0 * area / core_area
-    report.check("starting utilization", abs(utilization - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% of the core from the netlist, {STARTING_UTILIZATION}% planned")
+    if planned_utilization is None:
+        print(f"note starting utilization: {utilization:.2f}% of the core from the netlist, in the fixed outline")
+    else:
+        report.check("starting utilization", abs(utilization - planned_utilization) <= UTILIZATION_TOLERANCE,
+                     f"{utilization:.2f}% of the core from the netlist, {planned_utilization}% planned")
     return core
 
 
@@ -570,7 +577,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--utilization", default=str(STARTING_UTILIZATION),
+                        help="planned starting utilization in percent, or 'report' for a layout whose outline "
+                             "is fixed and whose utilization follows from its netlist")
     arguments = parser.parse_args()
+    planned_utilization = None if arguments.utilization == "report" else float(arguments.utilization)
 
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
@@ -592,7 +603,7 @@ def main():
         netlist = Netlist(design, masters)
 
         check_settings(report, settings)
-        core = check_outline(report, design, masters, arguments.netlist)
+        core = check_outline(report, design, masters, arguments.netlist, planned_utilization)
         macros = check_macros(report, design, masters, core)
         if macros:
             check_regions(report, design, masters, netlist, core, macros)

@@ -5,9 +5,9 @@ include tools/checks_tools.mk
 CHECK_DIR := build/checks/$(RELEASE)
 
 # Layout under check, the placed one until the routed views exist
-CHECK_NETLIST ?= build/layout/placed.v
-CHECK_DEF ?= build/layout/placed.def
-CHECK_LAYOUT ?= build/layout/placed.odb
+CHECK_NETLIST ?= $(RELEASE_PLACED).v
+CHECK_DEF ?= $(RELEASE_PLACED).def
+CHECK_LAYOUT ?= $(RELEASE_PLACED).odb
 CHECK_SPEF ?=
 
 CHECK_CELL_LEFS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -40,7 +40,7 @@ signoff-tables:
 # no comparison when empty
 CHECK_SIGNOFF ?=
 
-.PHONY: checks checks-final scan-sim fourstate bench-fourstate slvt-share regfile-report path-classes final-report
+.PHONY: checks checks-final scan-sim fourstate bench-fourstate slvt-share regfile-report path-classes worst-paths final-report
 
 # The checks run one after the other, each with its own threads.
 .NOTPARALLEL: checks layout-checks
@@ -62,7 +62,7 @@ checks-final: $(RELEASE_DESIGN)
 # $(1): corner (SS, TT or FF), $(2): layout, $(3): SPEF, or nothing for placement estimates. Each
 # session reads one corner, because several corners in one session share the slow clock latencies.
 CHECK_CORNERS := SS TT FF
-timing_session = echo "timer at $(1): $(2) $(3)"; TIMING_CORNER=$(1) TIMING_DESIGN=$(2) TIMING_SPEF=$(3) TIMING_SDC=$(SDC) \
+timing_session = echo "timer at $(1): $(2) $(3)"; TIMING_CORNER=$(1) TIMING_DESIGN=$(2) TIMING_SPEF=$(3) TIMING_SDC=$(RELEASE_SDC) \
   TIMING_LEFS="$(TECH_LEF) $(CHECK_CELL_LEFS) $(MACRO_LEFS)" TIMING_LIBS="$(call check_corner_libs,$(1)) $(MACRO_LIBS)" \
   TIMING_RC=$(PLATFORM_DIR)/setRC.tcl
 
@@ -125,7 +125,7 @@ slvt-share: $(CHECK_DEF)
 # A routed layout is timed with its extracted parasitics (CHECK_SPEF), a placed one with estimates.
 REGFILE_DIR := $(CHECK_DIR)/regfile
 
-regfile-report: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(SDC) scripts/timing_session.tcl
+regfile-report: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(RELEASE_SDC) scripts/timing_session.tcl
 	@mkdir -p $(REGFILE_DIR)
 	rm -f $(REGFILE_DIR)/*.tsv $(CHECK_DIR)/regfile_report.txt
 	@$(foreach corner,$(CHECK_CORNERS),$(call timing_session,$(corner),$(CHECK_LAYOUT),$(call check_spef,$(corner))) \
@@ -136,7 +136,7 @@ regfile-report: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(SDC) scripts/timing_session.tcl
 # Timing by path class
 PATH_CLASSES_DIR := $(CHECK_DIR)/path_classes
 
-path-classes: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(SDC) scripts/timing_session.tcl
+path-classes: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(RELEASE_SDC) scripts/timing_session.tcl
 	@mkdir -p $(PATH_CLASSES_DIR)
 	rm -f $(PATH_CLASSES_DIR)/*.tsv $(CHECK_DIR)/path_classes.txt
 	@$(foreach corner,$(CHECK_CORNERS),$(call timing_session,$(corner),$(CHECK_LAYOUT),$(call check_spef,$(corner))) \
@@ -145,6 +145,15 @@ path-classes: $(CHECK_LAYOUT) $(CHECK_SPEFS) $(SDC) scripts/timing_session.tcl
 	  $(call run_timer,scripts/path_classes.tcl,$(PATH_CLASSES_DIR)/$(corner).log);)
 	python3 scripts/path_classes.py $(foreach corner,$(CHECK_CORNERS),$(PATH_CLASSES_DIR)/$(corner).tsv) \
 	  $(if $(CHECK_SIGNOFF),--signoff $(CHECK_SIGNOFF) --def $(CHECK_DEF)) --report $(CHECK_DIR)/path_classes.txt
+
+# Worst setup paths at the slow corner, with each cell's fanout, load and slew
+WORST_PATHS := $(CHECK_DIR)/worst_paths_SS.txt
+
+worst-paths: $(CHECK_LAYOUT) $(call check_spef,SS) $(RELEASE_SDC) scripts/timing_session.tcl scripts/worst_paths.tcl
+	@mkdir -p $(CHECK_DIR)
+	@$(call timing_session,SS,$(CHECK_LAYOUT),$(call check_spef,SS)) WORST_PATHS_OUTPUT=$(WORST_PATHS) \
+	  $(call run_timer,scripts/worst_paths.tcl,$(CHECK_DIR)/worst_paths_SS.log)
+	@head -2 $(CHECK_DIR)/worst_paths_SS.log; tail -20 $(WORST_PATHS)
 
 # Hand-off figures
 # The layout being handed off, with its own SPEF at each corner and the sign-off of the same layout.
@@ -163,7 +172,7 @@ FINAL_ACTIVITY = $(FINAL_SIGNOFF)/activity/activity.tcl
 # The power at each corner applies the activity of the sign-off's own power check, and must come
 # within a set tolerance of the sign-off's power at SS.
 final-report: $(FINAL_LAYOUT) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_SS) $(FINAL_SPEF_TT) $(FINAL_SPEF_FF) \
-    $(FINAL_SIGNOFF)/report.json $(FINAL_ACTIVITY) signoff/$(TOP).limits.toml $(SDC) scripts/timing_session.tcl
+    $(FINAL_SIGNOFF)/report.json $(FINAL_ACTIVITY) $(RELEASE_LIMITS) $(RELEASE_SDC) scripts/timing_session.tcl
 	@mkdir -p $(FINAL_DIR) $(dir $(FINAL_REPORT))
 	rm -f $(FINAL_DIR)/*.tsv $(FINAL_REPORT)
 	@$(foreach corner,$(CHECK_CORNERS),$(call timing_session,$(corner),$(FINAL_LAYOUT),$(FINAL_SPEF_$(corner))) \
@@ -173,7 +182,7 @@ final-report: $(FINAL_LAYOUT) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_SS) $(F
 	  $(call run_timer,scripts/corner_power.tcl,$(FINAL_DIR)/power_$(corner).log);)
 	python3 scripts/final_report.py --latency $(foreach corner,$(CHECK_CORNERS),$(FINAL_DIR)/$(corner).tsv) \
 	  --power $(foreach corner,$(CHECK_CORNERS),$(FINAL_DIR)/power_$(corner).tsv) \
-	  --signoff $(FINAL_SIGNOFF) --def $(FINAL_DEF) --limits signoff/$(TOP).limits.toml --netlist $(FINAL_NETLIST) \
+	  --signoff $(FINAL_SIGNOFF) --def $(FINAL_DEF) --limits $(RELEASE_LIMITS) --netlist $(FINAL_NETLIST) \
 	  --lef $(CHECK_CELL_LEFS) $(MACRO_LEFS) --report $(FINAL_REPORT)
 
 # After the sign-off, whose output it reads

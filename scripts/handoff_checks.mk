@@ -102,3 +102,21 @@ $(HANDOFF_MODEL_CHECKS): check-handoff-liberty-%: handoff-arrivals-%
 	  --setup-tolerance $(HANDOFF_SETUP_TOLERANCE) --hold-tolerance $(HANDOFF_HOLD_TOLERANCE) \
 	  --model $(HANDOFF_CHECK_DIR)/model_slacks_$*.tsv --block $(HANDOFF_CHECK_DIR)/block_slacks_$*.tsv \
 	  --signoff $(HANDOFF_CHECK_SIGNOFF)/$(CORNER_CODE_$*)/sta.tsv
+
+# Abstract against release 1.2's
+# The speed grade takes release 1.2's place in the chip's floorplan. The sign-off's frozen check
+# holds its signal pins, and this one its size, signal pins and M9 power pins as well.
+ABSTRACT_REFERENCE := build/handoff/1.2/$(TOP).lef
+
+.PHONY: check-abstract
+ifeq ($(RELEASE),2.0)
+PROJECT_CHECKS += check-abstract
+endif
+
+$(ABSTRACT_REFERENCE): FORCE
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=1.2 $@
+
+check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(if $(filter 1.2,$(RELEASE)),,$(ABSTRACT_REFERENCE))
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/compare_abstracts.py --lef $(HANDOFF_DIR)/$(TOP).lef --reference $(ABSTRACT_REFERENCE) \
+	  --macro $(TOP) --report $(CHECK_DIR)/abstract.txt

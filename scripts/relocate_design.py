@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a patched copy's design.json with every path taken from the project's root, and gives
-each bench run the copy's vector folder."""
+each bench run the copy's vector folder. A speed grade gives its clock periods with --clock."""
 
 import argparse
 import json
@@ -13,6 +13,8 @@ def main():
     parser.add_argument("design", type=Path, help="design.json of the copy")
     parser.add_argument("copy", help="the copy's folder, from the project's root")
     parser.add_argument("output", type=Path)
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of a clock, in ns")
     arguments = parser.parse_args()
 
     design = json.loads(arguments.design.read_text())
@@ -37,7 +39,13 @@ def main():
             design[key] = moved(design[key])
         design["flow"]["config"] = moved(design["flow"]["config"])
         design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
-    except (KeyError, TypeError) as error:
+        for setting in arguments.clock:
+            port, _, period = setting.partition("=")
+            clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+            if len(clocks) != 1:
+                sys.exit(f"relocate_design: {len(clocks)} clocks on port {port}")
+            clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    except (KeyError, TypeError, ValueError) as error:
         sys.exit(f"relocate_design: {arguments.design} has no usable entry {error}")
 
     arguments.output.parent.mkdir(parents=True, exist_ok=True)

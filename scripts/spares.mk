@@ -2,7 +2,9 @@
 
 SPARES_DEF ?= $(RELEASE_LAYOUT)/final.def
 SPARES_REPORT ?= $(CHECK_DIR)/spares.txt
-SPARES_USED ?= eco/spares_used.tsv
+# The speed grade has a spare table of its own.
+SPARES_TABLE ?= $(if $(filter 2.0,$(RELEASE)),grade/flow/spares.tsv,eco/spares.tsv)
+SPARES_USED ?= $(if $(filter 2.0,$(RELEASE)),grade/flow/spares_used.tsv,eco/spares_used.tsv)
 SPARES_LEFS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
 
 # Spares that SPARES_USED marks with this release or an earlier one must be wired as marked.
@@ -14,7 +16,7 @@ ifneq ($(RELEASE),1.0)
 PROJECT_CHECKS += check-spares
 endif
 
-check-spares: $(SPARES_DEF) eco/spares.tsv $(SPARES_USED) scripts/check_spares.py
+check-spares: $(SPARES_DEF) $(SPARES_TABLE) $(SPARES_USED) scripts/check_spares.py
 	@mkdir -p $(dir $(SPARES_REPORT))
-	python3 scripts/check_spares.py --def $(SPARES_DEF) --table eco/spares.tsv --used $(SPARES_USED) \
+	python3 scripts/check_spares.py --def $(SPARES_DEF) --table $(SPARES_TABLE) --used $(SPARES_USED) \
 	  --release $(SPARES_RELEASE) --lef $(SPARES_LEFS) --report $(SPARES_REPORT)

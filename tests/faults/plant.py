@@ -6,11 +6,13 @@ import argparse
 import os
 import re
 import sys
+from decimal import Decimal
 
 NETLIST = "build/layout/placed.v"
 DEF = "build/layout/placed.def"
 # The routed and hand-off views of each release
-RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": "build/eco/1.2/layout"}
+RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": "build/eco/1.2/layout",
+                   "2.0": "build/grade/layout"}
 FINAL_NETLIST = None
 FINAL_DEF = None
 HANDOFF = None
@@ -282,6 +284,30 @@ def lef_pins_swapped():
     write(path, text)
 
 
+def abstract_power_pin_moved():
+    """The abstract has the first M9 strap of VDD 1.0 um east of where the power grid puts it."""
+    path = f"{HANDOFF}.lef"
+    text = read(path)
+    pin = re.search(r"^  PIN VDD\n.*?^  END VDD$", text, re.M | re.S)
+    if not pin:
+        raise PlantError(f"no pin VDD in {path}")
+    lines = pin.group(0).split("\n")
+    layer = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif layer == "M9" and words[:1] == ["RECT"]:
+            if len(words) != 6 or not all(re.fullmatch(r"-?[\d.]+", word) for word in words[1:5]):
+                raise PlantError(f"unparsed VDD shape in {path}: {line.strip()}")
+            x1, y1, x2, y2 = words[1:5]
+            lines[index] = f"{line[:line.index('RECT')]}RECT  {Decimal(x1) + 1} {y1} {Decimal(x2) + 1} {y2} ;"
+            break
+    else:
+        raise PlantError(f"pin VDD has no RECT on M9 in {path}")
+    write(path, text[:pin.start()] + "\n".join(lines) + text[pin.end():])
+
+
 def pin_order_stale():
     """The hand-off carries a pin-order file with tone_in_valid and tone_in_ready in each other's
     places."""
@@ -310,8 +336,8 @@ def liberty_fast_as_slow():
 FAULTS = {function.__name__: function for function in
           (scan_gate_tied, scan_flop_skipped, sram_turned, pins_swapped, slvt_library, regfile_entry_cut,
            store_at_origin, scan_input_cut, filler_removed_after_signoff, spare_output_used, spare_missing,
-           used_spare_pin_moved, used_spare_left_tied, spare_mark_unknown, lef_pins_swapped, pin_order_stale,
-           spef_net_lost, liberty_fast_as_slow)}
+           used_spare_pin_moved, used_spare_left_tied, spare_mark_unknown, lef_pins_swapped,
+           abstract_power_pin_moved, pin_order_stale, spef_net_lost, liberty_fast_as_slow)}
 
 
 def main():
@@ -319,7 +345,11 @@ def main():
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("--release", choices=sorted(RELEASE_LAYOUTS), required=True)
     arguments = parser.parse_args()
-    global FINAL_NETLIST, FINAL_DEF, HANDOFF
+    global NETLIST, DEF, USED_SPARES, FINAL_NETLIST, FINAL_DEF, HANDOFF
+    if arguments.release == "2.0":
+        NETLIST = "build/grade/layout/placed.v"
+        DEF = "build/grade/layout/placed.def"
+        USED_SPARES = "grade/flow/spares_used.tsv"
     FINAL_NETLIST = f"{RELEASE_LAYOUTS[arguments.release]}/final.v"
     FINAL_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/final.def"
     HANDOFF = f"build/handoff/{arguments.release}/slic"
