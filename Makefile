@@ -112,7 +112,9 @@ EQUIV_FINAL_NETLIST = $(RELEASE_LAYOUT)/final$(if $(wildcard eco/$(RELEASE)/regi
 build/eco/%/layout/final_registers.v: build/eco/%/layout/final.v eco/%/registers.tsv scripts/name_spare_registers.py
 	python3 scripts/name_spare_registers.py $< eco/$*/registers.tsv $@
 
+# A copy's proof of another netlist runs in the same folder, so an earlier pass is removed first.
 equivalence-final: $(EQUIV_FINAL_NETLIST) $(RELEASE_INPUTS)
+	rm -f $(RELEASE_SOURCE)/$(EQUIV_DIR)/netlist/pass
 	$(MAKE) -C $(RELEASE_SOURCE) equivalence-netlist EQUIV_NETLIST=$(abspath $(EQUIV_FINAL_NETLIST))
 PROJECT_CHECKS += equivalence-final
 
@@ -122,9 +124,11 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench: $(RELEASE_DESIGN)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS)
 
-# The placement of the tree's RTL is release 1.0's.
-early: $(or $(PLACED_DEF),$(SYNTH_NETLIST))
-	signoff run $(CONFIG_1.0) --early $<
+# The placement of the tree's RTL is release 1.0's; the speed grade has its own.
+EARLY_CONFIG = $(if $(filter 2.0,$(RELEASE)),$(CONFIG_2.0),$(CONFIG_1.0))
+
+early: $(RELEASE_PLACED).def $(RELEASE_DESIGN)
+	signoff run $(EARLY_CONFIG) --early $<
 
 # The project's own checks join by PROJECT_CHECKS += target. A failing check or sign-off still
 # runs the rest, and the target fails.
@@ -163,17 +167,15 @@ signoff-all: $(HANDOFF_RELEASES) place $(foreach release,$(RELEASES),$(call rele
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
 # Continuous integration, in order, stopping at the first failure
-# The bench checks and the four-state runs take the release's patched RTL, and the flow through
-# placement the tree's own.
+# The bench checks, the four-state runs and the identities take the release's patched RTL, and the
+# flow through placement, the early sign-off and the equivalence of the placed netlist the speed
+# grade's layout.
 ci:
 	$(MAKE) bench
 	$(MAKE) -C $(RELEASE_SOURCE) fourstate bench-fourstate
 	$(MAKE) check-identities
-	$(MAKE) synth
-	$(MAKE) place
+	$(MAKE) grade-place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-sim
-	$(MAKE) fourstate
-	$(MAKE) bench-fourstate
 	$(MAKE) early
-	$(MAKE) equivalence-placed
+	$(MAKE) equivalence-grade-placed

@@ -87,8 +87,9 @@ $(GRADE_LAYOUT)/route.hash: $(GRADE_LAYOUT)/global_route.def
 $(GRADE_LAYOUT)/eco.hash: $(GRADE_LAYOUT)/routed.def
 $(GRADE_LAYOUT)/final.hash: $(GRADE_LAYOUT)/eco.def
 
+# A new floorplan empties the flow's folder, so the later stages' views go with it.
 $(GRADE_LAYOUT)/floorplan.def: $(GRADE_LAYOUT)/floorplan.hash
-	rm -rf $(GRADE_WORK)
+	rm -rf $(GRADE_WORK) $(addprefix $(GRADE_LAYOUT)/,placed.def cts.def global_route.def routed.def eco.def final.def)
 	$(GRADE_FLOW) do-yosys do-1_synth do-floorplan
 	$(call grade_views,2_floorplan,$(GRADE_LAYOUT)/floorplan)
 
@@ -113,6 +114,11 @@ $(GRADE_LAYOUT)/global_route.def: $(GRADE_LAYOUT)/global_route.hash
 $(GRADE_LAYOUT)/routed.def: $(GRADE_LAYOUT)/route.hash
 	$(GRADE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call grade_views,5_route,$(GRADE_LAYOUT)/routed)
+
+# Repair on the routed block (flow/eco.tcl), with no edits. Hold is repaired to 13 ps, as for
+# route-5, and setup on the paths under 15 ps at the slow corner, which leaves the sign-off's own
+# extraction some room over the 833 ps clock.
+GRADE_STAGE_SETTINGS_eco = ECO_HOLD_MARGIN=13 ECO_SETUP_MARGIN=15 ECO_EDITS=
 
 $(GRADE_LAYOUT)/eco.def: $(GRADE_LAYOUT)/eco.hash
 	$(GRADE_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(GRADE_STAGE_SETTINGS_eco) \
@@ -144,3 +150,9 @@ grade-final: $(GRADE_LAYOUT)/final.def $(GRADE_LAYOUT)/final.gds
 # The grade's copy, as the release rules name a release's patched copy
 .PHONY: eco-source-2.0
 eco-source-2.0: grade-source
+
+# The grade's placed netlist against the grade's RTL, in the copy
+.PHONY: equivalence-grade-placed
+equivalence-grade-placed: $(GRADE_LAYOUT)/placed.v grade-source
+	rm -f $(GRADE_SOURCE)/$(EQUIV_DIR)/netlist/pass
+	$(MAKE) -C $(GRADE_SOURCE) equivalence-netlist EQUIV_NETLIST=$(abspath $(GRADE_LAYOUT)/placed.v)
