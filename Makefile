@@ -137,8 +137,8 @@ PROJECT_CHECKS ?=
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-# The placement of the tree's RTL serves the planted faults of the layout checks.
-signoff: handoff place $(RELEASE_INPUTS)
+# The placement of the release's RTL serves the planted faults of the layout checks.
+signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS)
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
@@ -155,7 +155,7 @@ HANDOFF_RELEASES := $(addprefix handoff-,$(RELEASES))
 $(HANDOFF_RELEASES): handoff-%:
 	$(MAKE) handoff RELEASE=$*
 
-signoff-all: $(HANDOFF_RELEASES) place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
+signoff-all: $(HANDOFF_RELEASES) place grade-place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
 	@mkdir -p $(SIGNOFF_ALL_LOGS)
 	$(foreach release,$(RELEASES),{ signoff run $(CONFIG_$(release)) -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_ALL_LOGS)/$(release).log 2>&1; echo $$? > $(SIGNOFF_ALL_LOGS)/$(release).status; } &) wait

@@ -25,8 +25,9 @@ $(GRADE_SOURCE)/design.json: $(GRADE_DIR)/source.sha256
 	cp $(GRADE_SDC) $(GRADE_SOURCE)/constraints/slic.sdc
 	touch $@
 
-$(GRADE_DIR)/design.json: $(GRADE_SOURCE)/design.json scripts/relocate_design.py
-	python3 scripts/relocate_design.py $< $(GRADE_SOURCE) $@ --clock clk=$(GRADE_PERIOD_NS)
+$(GRADE_DIR)/design.json: $(GRADE_SOURCE)/design.json scripts/relocate_design.py grade/grade.mk
+	python3 scripts/relocate_design.py $< $(GRADE_SOURCE) $@ --clock clk=$(GRADE_PERIOD_NS) \
+	  --flow-config grade/flow/config.mk --sdc $(GRADE_SDC)
 
 GRADE_SYNTH_NETLIST := $(GRADE_SOURCE)/build/synth/$(TOP).v
 GRADE_SYNTH_SDC := $(GRADE_SOURCE)/build/synth/$(TOP).sdc

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("output", type=Path)
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="period and target of a clock, in ns")
+    parser.add_argument("--flow-config", help="layout settings of a speed grade, from the project's root")
+    parser.add_argument("--sdc", action="append", help="constraints of a speed grade, from the project's root")
     arguments = parser.parse_args()
 
     design = json.loads(arguments.design.read_text())
@@ -37,8 +39,11 @@ def main():
         bench["plusargs"] = [f"{run} +cases={prefix}tests/cases" for run in bench["plusargs"]]
         for key in ("spec", "model"):
             design[key] = moved(design[key])
-        design["flow"]["config"] = moved(design["flow"]["config"])
-        design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
+        design["flow"]["config"] = arguments.flow_config or moved(design["flow"]["config"])
+        design["flow"]["sdc"] = arguments.sdc or [moved(path) for path in design["flow"]["sdc"]]
+        for path in [design["flow"]["config"], *design["flow"]["sdc"]]:
+            if not Path(path).is_file():
+                sys.exit(f"relocate_design: no file {path}")
         for setting in arguments.clock:
             port, _, period = setting.partition("=")
             clocks = [clock for clock in design["clocks"] if clock["port"] == port]
