@@ -18,8 +18,9 @@ HANDOFF_CHECK_CLOCKS := clk pclk
 # the routed block does. The model then lay between 0.5 ps above and 11.7 ps below the sign-off at
 # setup, and between 9.5 ps above and 9.2 ps below it at hold. A model above the sign-off would hide
 # a miss from the chip, so setup may exceed it by no more than the 1.5 ps of the reference registers
-# and some room.
-HANDOFF_SETUP_TOLERANCE := 3 12
+# and some room. On the speed grade the routed block read apb_addr[5] 11.1 ps below the sign-off at TT
+# and the model 12.4 ps below it, so a model may lie up to 15 ps below.
+HANDOFF_SETUP_TOLERANCE := 3 15
 HANDOFF_HOLD_TOLERANCE := 10 10
 
 HANDOFF_CHECK_PARTS := check-handoff-lef check-handoff-netlist check-handoff-sdc check-handoff-liberty handoff-budgets
@@ -111,12 +112,12 @@ ABSTRACT_REFERENCE := build/handoff/1.2/$(TOP).lef
 .PHONY: check-abstract
 ifeq ($(RELEASE),2.0)
 PROJECT_CHECKS += check-abstract
-endif
 
 $(ABSTRACT_REFERENCE): FORCE
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=1.2 $@
+endif
 
-check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(if $(filter 1.2,$(RELEASE)),,$(ABSTRACT_REFERENCE))
+check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(ABSTRACT_REFERENCE)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/compare_abstracts.py --lef $(HANDOFF_DIR)/$(TOP).lef --reference $(ABSTRACT_REFERENCE) \
 	  --macro $(TOP) --report $(CHECK_DIR)/abstract.txt

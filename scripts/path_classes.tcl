@@ -304,11 +304,12 @@ if {$signoff ne "none"} {
     fail "no sign-off timing table $signoff"
   }
   array set signoff_path {}
+  set period_ns [expr {[get_property [get_clocks clk] period] / 1000.0}]
   set table [open $signoff]
   while {[gets $table line] >= 0} {
     set fields [split $line \t]
-    if {[lrange $fields 0 1] eq {clock clk} && [lindex $fields 2] != 1.0} {
-      fail "$signoff gives clk a period of [lindex $fields 2], not 1.0 ns"
+    if {[lrange $fields 0 1] eq {clock clk} && abs([lindex $fields 2] - $period_ns) > 1e-6} {
+      fail "$signoff gives clk a period of [lindex $fields 2], not the constraints' $period_ns ns"
     }
     if {[lindex $fields 0] ne "slack"} {
       continue
