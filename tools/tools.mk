@@ -26,6 +26,9 @@ EXTRACTOR_FLAGS = -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 # Clock tree
 # The tree builder spends skew on timing unless it is bounded, so the skew bound is the router's own option.
 CTS_TREE_OPTIONS := -max_skew 40
+# At 833 ps the speed grade's worst paths lost 38 to 48 ps to skew between clock gates whose
+# branches had one and two buffer levels, within the 40 ps bound, so its bound is tighter.
+GRADE_CTS_TREE_OPTIONS := -max_skew 20
 
 # Synthesis
 SYNTH_DIR := build/synth
