@@ -52,7 +52,7 @@ GRADE_SETTINGS = DESIGN_CONFIG=$(abspath grade/flow/config.mk) \
   SDC_FILE=$(abspath $(GRADE_SYNTH_SDC)) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   LAYOUT_SDC=$(abspath $(GRADE_SYNTH_SDC)) \
-  CTS_TREE_OPTIONS='$(CTS_TREE_OPTIONS)' \
+  CTS_TREE_OPTIONS='$(GRADE_CTS_TREE_OPTIONS)' \
   $(ORFS_TOOLS)
 GRADE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(GRADE_SETTINGS)
 
@@ -66,8 +66,8 @@ endef
 GRADE_CONFIG := grade/flow/config.mk
 GRADE_FLOORPLAN_INPUTS = $(GRADE_SYNTH_NETLIST) $(GRADE_SYNTH_SDC) $(GRADE_CONFIG) flow/pin_order.txt flow/outline.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
-GRADE_PLACE_INPUTS = $(GRADE_LAYOUT)/floorplan.odb $(GRADE_CONFIG) flow/scan_stitch.tcl flow/check_place.tcl \
-  flow/report_place.tcl
+GRADE_PLACE_INPUTS = $(GRADE_LAYOUT)/floorplan.odb $(GRADE_CONFIG) grade/flow/global_place.tcl \
+  grade/flow/port_registers.tcl flow/scan_stitch.tcl flow/check_place.tcl flow/report_place.tcl
 GRADE_CTS_INPUTS = $(GRADE_LAYOUT)/placed.odb $(GRADE_CONFIG) grade/flow/cts_prepare.tcl grade/flow/spares.tcl \
   grade/flow/spares.tsv flow/cts_prepare.tcl flow/cts_repair.tcl flow/stage_figures.tcl
 GRADE_GLOBAL_ROUTE_INPUTS = $(GRADE_LAYOUT)/cts.odb $(GRADE_CONFIG) flow/global_route_figures.tcl

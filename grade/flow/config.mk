@@ -39,7 +39,10 @@ export MACRO_ROWS_HALO_Y = 1.0
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(TREE_FLOW_DIR)/scan_stitch.tcl
+# The stream interfaces' port registers are held at their north pins through global placement,
+# and the chains are stitched by location after it.
+export PRE_GLOBAL_PLACE_TCL = $(GRADE_FLOW_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(GRADE_FLOW_DIR)/global_place.tcl
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
