@@ -234,7 +234,7 @@ needs = ["build/grade/layout/final.def"]
 name = "used_spare_left_tied"
 build = "python3 tests/faults/plant.py used_spare_left_tied --release 2.0"
 command = "make RELEASE=2.0 -o build/grade/layout/final.def check-spares"
-says = "FAIL input A of spare spare_egress_inv_2 is still on tie net spare_egress_low_0, not on net _07343_ as marked"
+says = "FAIL input A of spare spare_egress_inv_2 is still on tie net spare_egress_low_0, not on net _07347_ as marked"
 needs = ["build/grade/layout/final.def"]
 
 [[fault]]
