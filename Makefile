@@ -145,7 +145,7 @@ signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS)
 
 # Every release's sign-off side by side, each with its own output folder and a share of the cores,
 # then the project's checks of the release that RELEASE names
-SIGNOFF_ALL_CORES ?= 5
+SIGNOFF_ALL_CORES ?= 4
 SIGNOFF_ALL_LOGS := build/signoff_all
 
 # The hand-off views of each release serve its sign-off's planted faults.

@@ -1,9 +1,9 @@
 First placement of the 1.2 GHz speed grade
 ==========================================
 
-The speed grade's first placement (grade-place-1) took release 1.2's patched RTL, synthesized
+The speed grade's first placement (grade-1) took release 1.2's patched RTL, synthesized
 at 833 ps with the grade's constraints, into release 1.2's outline, pins, SRAM row and grid with
-the tree's placement settings and SLVT open to repair. It is what ``make grade-place`` builds at
+the tree's placement settings and SLVT open to repair. It is what ``make grade-place`` built at
 commit 401358c with eight threads. Synthesis gave 34,287 cells, 7,754 of them registers, and
 estimated the clock missed by 60 ps on the port path from the core reset synchronizer to
 ``chan_in_ready`` and by 26 ps on the lanes' combine multiply. Placement then met the lanes and
@@ -20,7 +20,7 @@ RTL as it is.
 
    * - Class (setup at SS, ps)
      - Plan's estimate
-     - grade-place-1
+     - grade-1
    * - register to register, ``clk``
      - -87.7
      - +25.2
@@ -68,13 +68,14 @@ the port and the register)::
        39.9    18   u_scale_unit.g_divide[2].g_carry.divisor_copy[1] -> u_scale_unit.g_divide[3].g_carry.remainder[15]
        41.0    20   u_lane_1.soft_i_8[2] -> u_lane_1.rebuild_qi_9[1][18]
 
-The two tone input paths run from the pin through the valid/ready logic into the skid buffer's
-control registers, which already sit under the north pins. Both take the port's 450 ps budget,
-so they are as short as the handshake allows, and the tree that follows moves them by its
-latency. Hold at placement is only estimated; the scan input class reads -4.7 ps at FF with
-ideal clocks, which the hold repair after the tree takes up.
+The two tone input paths run from ``tone_in_valid`` in the north-east corner through the
+valid/ready logic into the tone ingress's ``ready_q`` and skid counts, which timing-driven
+placement had put at x = 40 um, next to the logic that they feed and 232 um from their pins.
+That is where the next runs moved them (`grade_layout.rst <grade_layout.rst>`__). Hold at
+placement is only estimated; the scan input class reads -4.7 ps at FF with ideal clocks, which the
+hold repair after the tree takes up.
 
-Figures of grade-place-1 (build/grade/layout/placed_figures.txt)::
+Figures of grade-1 (build/grade/layout/placed_figures.txt)::
 
     cells 40511
     slvt_pct 9.5

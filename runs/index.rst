@@ -31,7 +31,13 @@ eco-2, eco-1 with the STALL status bit wired from its spare cells in metal
 alone, whose record is `release_1.2.rst <release_1.2.rst>`__ and whose used
 spares are drawn on their own in `slic_eco.png <slic_eco.png>`__. The
 overflow of eco-1 and eco-2 is not reported, because the ECOs' incremental
-global route prints none, and the detailed router left no violation.
+global route prints none, and the detailed router left no violation. Runs
+grade-1 to grade-4 are the 1.2 GHz speed grade (release 2.0), a new layout of
+release 1.2's RTL at 833 ps in eco-2's outline and pins; its first placement is
+recorded in `grade_place_first.rst <grade_place_first.rst>`__ and the four runs
+in `grade_layout.rst <grade_layout.rst>`__. Their WNS is the sign-off's where it
+ran (whole runs for grade-1 and grade-4, ``--only timing`` for grade-3), and
+the cells and utilization are those of the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +218,47 @@ global route prints none, and the detailed router left no violation.
      - 42,867
      - 60.0%
      - `release_1.2.rst <release_1.2.rst>`__
+   * - grade-1
+     - 7,754
+     - 1.2 GHz speed grade, new layout at 833 ps, GDS, whole sign-off
+     - +26.0
+     - 0
+     - +13.4
+     - 1
+     - 0
+     - 43,885
+     - 60.4%
+     - `grade_layout.rst <grade_layout.rst>`__
+   * - grade-2
+     - 7,754
+     - global route (stopped)
+     - +13.7 (router)
+     - 0
+     - +10.0 (router)
+     - 0
+     - not routed
+     - 42,611
+     - 60.3%
+     - `grade_layout.rst <grade_layout.rst>`__
+   * - grade-3
+     - 7,754
+     - GDS, sign-off timing
+     - +26.4
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 45,194
+     - 60.8%
+     - `grade_layout.rst <grade_layout.rst>`__
+   * - grade-4
+     - 7,754
+     - GDS, whole sign-off and release run from a clean copy
+     - +33.0
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 44,887
+     - 60.7%
+     - `grade_layout.rst <grade_layout.rst>`__

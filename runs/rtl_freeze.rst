@@ -31,3 +31,12 @@ in CI holds it to 54% within half a point.
 
 Coverage joined CI at the freeze. The bench reaches 100% of the RTL's lines and 99.8% of its
 branches (the whole sign-off of route-4), against the 90% that CI requires.
+
+1.2 GHz speed grade
+-------------------
+
+The speed grade (release 2.0) takes release 1.2's RTL as the two release patches leave it, with no
+timing change of its own: the grade's first placement met the lanes at 833 ps (+25.2 ps register to
+register at SS), so no report called for one. Its RTL froze at its first routed sign-off run
+(grade-1, ``--only timing``, +26.0 ps at SS), and it has not changed since. ``grade/rtl/`` would
+hold a timing patch of the grade's own, applied after the release patches, and holds none.
