@@ -120,5 +120,6 @@ and no report since has called for duplicating those registers, so they stay as 
      - 45,194 / 3.3%
      - 44,887 / 6.4%
 
-The figures up to the routed block are the router's (build/grade/layout/*_figures.txt); the
-sign-off's are from runs with ``--only timing`` on each routed layout. grade-2 was not routed.
+The figures up to the routed block are the router's (``build/grade/layout/*_figures.txt``), and
+the sign-off's come from a run with ``--only timing`` on each routed layout, which the whole runs
+of grade-1 and grade-4 repeated. grade-2 was not routed.
