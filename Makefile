@@ -137,9 +137,15 @@ PROJECT_CHECKS ?=
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
+# The sign-off exits 0 on SIGNOFF OPEN and SIGNOFF PARTIAL too, so its last line is read, and any
+# verdict but SIGNOFF PASS fails the target.
+SIGNOFF_LOG = build/signoff_$(RELEASE).log
+signoff_passed = tail -1 $(1) | grep -qx 'SIGNOFF PASS .*'
+
 # The placement of the release's RTL serves the planted faults of the layout checks.
 signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS)
-	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; cat $(SIGNOFF_LOG); \
+	$(call signoff_passed,$(SIGNOFF_LOG)) || { echo "FAIL release $(RELEASE) is not signed off"; status=1; }; \
 	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
@@ -161,7 +167,7 @@ signoff-all: $(HANDOFF_RELEASES) place grade-place $(foreach release,$(RELEASES)
 	  > $(SIGNOFF_ALL_LOGS)/$(release).log 2>&1; echo $$? > $(SIGNOFF_ALL_LOGS)/$(release).status; } &) wait
 	status=0; for release in $(RELEASES); do \
 	  echo "release $$release: $$(tail -1 $(SIGNOFF_ALL_LOGS)/$$release.log)"; \
-	  [ "$$(cat $(SIGNOFF_ALL_LOGS)/$$release.status)" = 0 ] || status=1; \
+	  $(call signoff_passed,$(SIGNOFF_ALL_LOGS)/$$release.log) || status=1; \
 	done; \
 	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status

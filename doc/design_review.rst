@@ -219,3 +219,87 @@ column says.
        reset. No run places a ``first`` word exactly at the edge of a copy. That rule rests on
        the one-cycle-late copy of the active words in the ingress (specification, section
        Configuration).
+
+
+1.2 GHz speed grade
+===================
+
+The plan of the 1.2 GHz speed grade and its locked limits were reviewed by reading, against the
+requirements and the records of the built block, and nothing was run in the review. The plan took
+in every fix below, and the last column names what covers it in this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - serious
+     - The plan spent the four cycles between the 12-cycle latency and the bound of 16 on extra
+       lane stages. The specification fixes the read-to-output latency at 12 cycles and the
+       ingress delay at 3, and ``test=ingress_delay`` expects a symbol's first word at edge
+       ``A+15`` after its last word is accepted at ``A``. One more combine stage puts it at
+       ``A+16``, and the run fails at RTL and on gates. A register added on a port path would
+       also move the ready-after-reset and first-word-after-core-reset edges that the bench
+       checks.
+     - The latency stays 12 cycles and the ingress delay 3. Lane paths are closed by synthesis
+       and repair at the new clock, SLVT, skew and fanout fixes, and logic moved across the
+       existing stage boundaries. An added stage may go only into the scale unit, and the
+       specification must then state that an entry's ready bit comes a cycle later when the
+       channel is late. No register is added on a port path.
+     - The whole locked bench on the grade, at RTL (the sign-off's bench) and on the synthesized
+       and routed netlists from four start states (the sign-off's gatesim), and the workload's
+       latency figure of 12 cycles, all in the release 2.0 sign-off. No stage was added
+       (specification, section 1.2 GHz speed grade).
+   * - SG-2
+     - serious
+     - The locked pending list has the single row ``*``. A row under a released configuration,
+       for example one that parks release 1.2's stall run, would pass the lock check, and
+       ``make signoff`` would take ``SIGNOFF OPEN``, which exits with 0, for a pass.
+     - The row ``*`` stays, because the project's own script keys must remain listable. Nothing
+       may be listed under the configurations of releases 1.0, 1.1 and 1.2, the grade's release
+       run admits no open item, and the project's sign-off target fails on anything but
+       ``SIGNOFF PASS``.
+     - ``make signoff`` reads the sign-off's verdict and fails on any verdict but
+       ``SIGNOFF PASS``. The project carries no pending list, so nothing is listed under any
+       released configuration. The grade's release run is ``signoff run
+       signoff/slic_1200mhz.toml --release``, which fails on an open item.
+   * - SG-3
+     - minor
+     - The estimates at 0.833 ns took 166.7 ps off one class and 167.0 ps off the others, and
+       left out the clock-gate enables, at +169.6 ps on route-5 and +2.6 ps at the new clock.
+     - Every class moved by 167.0 ps, and the clock-gate enables added. The constraints write
+       833 ps.
+     - The grade's path classes at its first placement (run record *First placement of the
+       1.2 GHz speed grade*) and at sign-off (``make path-classes``). The grade's constraints set
+       ``clk`` to 833 ps.
+   * - SG-4
+     - minor
+     - The sign-off's frozen check holds the signal pins only. A new power grid could move the M9
+       power pins that the modem's grid lands on.
+     - The grade's LEF abstract is compared with release 1.2's in size, signal pins and power
+       pins.
+     - ``make check-abstract``, which compares the size, the class, the 388 signal pins and the
+       21 ``VDD`` and 21 ``VSS`` shapes on M9, and which fails on the planted fault
+       ``abstract_power_pin_moved`` in the release 2.0 sign-off.
+   * - SG-5
+     - minor
+     - The floorplan check holds the starting utilization to 54% within half a point. The grade's
+       netlist, with SLVT and repair, can start above that in the fixed outline, and a second
+       register-file array of about 630 um2 alone would give 56.6%.
+     - The grade keeps eco-2's outline and reports its starting utilization, which follows from
+       its netlist.
+     - ``make check-floorplan RELEASE=2.0`` reports the starting utilization in the fixed
+       outline, 54.61% for the grade's netlist.
+
+The review also made three lesser remarks, which the plan took in:
+
+- The SRAM power is scaled with the clock to 7.2 and 2.4 mW, which makes the IR analysis harder
+  than the specification's figures would.
+- The worst paths have 19 to 26 cells of logic.
+- At 0.833 ns the lanes' LLR multiply and the scale unit's divider fail too, not only the squares
+  and the combine multiply.

@@ -13,8 +13,76 @@ every one of the project's own checks passes on the same layout (section Runs be
 sign-off or from the project's own reports, and says which. The figures given beside them for
 release 1.1 come from the same reports of the release 1.1 run on eco-1. The Makefile builds the
 hand-off views from a clean checkout (``make handoff``) and writes those of release 1.2 under
-``build/handoff/1.2/``. The design itself is described in *Upwelling-SLIC specification*, and what
-is seen at the ports and registers in *Upwelling-SLIC interface*.
+``build/handoff/1.2/``. Release 2.0, the 1.2 GHz speed grade of release 1.2, is set against
+release 1.2 in the next section. The design itself is described in *Upwelling-SLIC
+specification*, and what is seen at the ports and registers in *Upwelling-SLIC interface*.
+
+
+Release 2.0, the 1.2 GHz speed grade
+====================================
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.2 for the modem's faster part. It has the
+function of release 1.2, bit-exact and cycle for cycle at the ports, and takes release 1.2's place
+in the chip's floorplan unchanged, with ``clk`` at 833 ps. Its layout is its own from synthesis
+on, so every view but the abstract and the pin order is new. ``make handoff RELEASE=2.0`` writes
+the views under ``build/handoff/2.0/``, with the same files as for release 1.2, and
+``make check-handoff`` passes on them. The figures below come from the release 2.0 sign-off
+(``make signoff`` on the grade's layout grade-4 at commit ``bb78218``) or from the project's report
+named beside them. Every check of that sign-off passed except the record, which needs the grade's
+row in the sign-off table, and the release run of release 2.0 in a clean clone is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 2.0 against release 1.2
+   * - clocks
+     - ``clk`` runs at 833 ps in mode ``func``, where release 1.2 has 1.0 ns. ``pclk`` stays at
+       10 ns, and mode ``shift`` at 10 ns on both clocks. The crossings and the reset pins' paths
+       to their synchronisers are bounded to 833 ps.
+   * - function
+     - The same as in release 1.2, with the same register map. The read-to-output latency stays
+       12 cycles (10.0 ns at 833 ps), the ingress delay 3 cycles and the throughput 2.0 tones per
+       cycle, and ready after reset and the first word after a core reset come at the same edges.
+   * - views
+     - The timing models, the two SDC files (``clk`` at 833 ps), the netlist, the SPEF and the GDS
+       are the grade's own. They must be used with release 2.0, and release 1.2's views cannot
+       stand in for them, nor they for release 1.2's. ``slic.lef`` and ``slic_pin_order.txt`` are
+       the same files as in release 1.2, byte for byte.
+   * - abstract
+     - The same size and class, the same 388 signal pins in the same order, and the same 21
+       ``VDD`` and 21 ``VSS`` straps on M9. ``make check-abstract`` compares the grade's abstract
+       with release 1.2's in all of these and passes. It does not compare the obstructions.
+   * - port budgets
+     - The same in absolute time (tone input 450 ps, channel input 500 ps, tone output 400 ps,
+       APB 4 ns), so the block's side of each stream port is 167 ps shorter. The port delays
+       against the block's clock pins follow from the grade's own clock latency (section Port
+       delays against the clock pins).
+   * - clock latency
+     - Mean latency of the ``clk`` flip-flops 273.1 ps at SS, 203.2 ps at TT and 162.9 ps at FF,
+       against 267.9, 197.3 and 157.4 ps, and of the ``pclk`` flip-flops 140.0 ps at SS, against
+       118.4 ps (sign-off). The clock tree is bounded to 20 ps of skew (section Clocks).
+   * - timing
+     - Worst setup slack +33.0 ps at SS (+79.4 ps) and worst hold slack +13.5 ps at FF (+12.3 ps),
+       now on a scan path into ``u_lane_0.tone_2[16]`` (sign-off).
+   * - power
+     - 86.42 mW at SS in the sign-off, and 89.28 mW at TT and 95.55 mW at FF in the final report,
+       against 71.67, 74.07 and 79.14 mW. The SRAMs' fixed power is scaled with the clock to
+       7.2 mW for each tone SRAM and 2.4 mW for the channel store (section Power).
+   * - IR drop
+     - 0.70% (4.39 mV) on ``VSS`` at SS, against 0.58% (section Power grid connection).
+   * - scan
+     - Chains 0 to 6 hold 1,045, 1,044, 1,045, 1,045, 1,045, 1,044 and 1,045 flip-flops and chain 7
+       holds 441, and every chain but 1 and 5 inverts (section Test).
+   * - spares
+     - The 331 spare cells and 78 tie cells of release 1.1, in the same 12 clusters with the same
+       kinds and counts, in new places. None is used. The 11 spares that release 1.2 wired are
+       ordinary logic of the grade's netlist (section Spare cells).
+
+The outline, the signal and supply pins and their order, the port budgets, the APB clock, the
+resets and their power-up sequence, and the scan ports and shift mode are the same as in release
+1.2.
 
 
 Changes from release 1.1
@@ -386,6 +454,10 @@ The apb cluster has no OR2 or NOR3 left and the egress cluster one AOI21, so a l
 the APB read mux would take those kinds from a neighbouring cluster. All 78 tie cells stay in
 place.
 
+Release 2.0 places all 331 spares and 78 tie cells again in its own layout, in the same clusters
+and with the kinds and counts of release 1.1, and uses none of them. ``make check-spares`` lists
+them for release 2.0 in ``build/checks/2.0/spares.txt``.
+
 
 Hand-off views
 ==============
@@ -445,7 +517,7 @@ Checks of the views
 ``make check-handoff`` reads the views as the chip will and compares them with the design's own
 files, the routed layout and the sign-off. ``make signoff`` runs it after the views are written.
 Every part runs, and any failure fails the target. On the views of release 1.2 every item passes,
-as it did on release 1.1.
+as it did on release 1.1, and it passes on the views of release 2.0 too.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +619,8 @@ the neighbors' own pins follow it.
 
 The 286 north pins sit at a pitch of about 0.80 um and the 102 west pins at about 1.10 um. Within
 each stream group the order is that of *Upwelling-SLIC interface*, section Ports, with buses in
-ascending bit order. ``VDD`` and ``VSS`` are pins on M9 (section Power grid connection).
+ascending bit order. ``VDD`` and ``VSS`` are pins on M9 (section Power grid connection). Release
+2.0 has the same ``slic.lef``, which ``make check-abstract`` compares with release 1.2's.
 
 Signals inside the macro use M2 to M7, and M8 and M9 carry its power mesh. The abstract blocks
 every layer from M1 to M9 over the whole die, so the chip cannot route over the macro on those
@@ -588,11 +661,12 @@ must meet the same figure on its side.
      - 400 ps
 
 The block times ``clk`` at 1.0 ns and ``pclk`` at 10 ns in ``func``, and both at 10 ns in
-``shift``, where every stream and scan port on ``clk`` gets 4 ns. The constraints assume
-``BUFx2_ASAP7_75t_L`` driving each input and clock, and 4 fF on each output. The two clocks are
-asynchronous, and the block synchronises the signals that cross between them. ``rst_n`` and
-``presetn`` are asynchronous at the pins and need no timing from the chip. Inside the block their
-path to the synchroniser is bounded to 1 ns.
+``shift``, where every stream and scan port on ``clk`` gets 4 ns. Release 2.0 times ``clk`` at
+833 ps in ``func`` with the same budgets, and there its ``clk`` scan ports get 333 ps, 40% of the
+period. The constraints assume ``BUFx2_ASAP7_75t_L`` driving each input and clock, and 4 fF on
+each output. The two clocks are asynchronous, and the block synchronises the signals that cross
+between them. ``rst_n`` and ``presetn`` are asynchronous at the pins and need no timing from the
+chip. Inside the block their path to the synchroniser is bounded to 1 ns (833 ps on release 2.0).
 
 Note that ``apb_rdata`` also depends on ``apb_addr`` and ``apb_write`` within the cycle, so a read
 of the chip's APB master passes through the block from its input budget into its output budget.
@@ -654,6 +728,12 @@ are therefore:
      - 243.3 / 280.8
      - 181.2 / 208.5
      - 145.9 / 167.5
+   * - ``clk``
+     - 2.0
+     - ``u_lane_0.combine_qq_3[0][0]``
+     - 251.0 / 288.1
+     - 188.8 / 216.0
+     - 153.2 / 174.8
    * - ``pclk``
      - 1.2
      - ``u_apb_config.u_config_commit.committed_mask[128]``
@@ -666,6 +746,12 @@ are therefore:
      - 104.5 / 122.7
      - 77.9 / 91.1
      - 63.1 / 73.3
+   * - ``pclk``
+     - 2.0
+     - ``u_apb_config.g_staging[1].mask[2][8]``
+     - 114.6 / 134.6
+     - 84.4 / 98.6
+     - 67.6 / 78.6
 
 .. list-table:: Port delays against the block's clock pin in mode func on release 1.2, ps, max / min
    :header-rows: 1
@@ -745,6 +831,12 @@ block at each corner with the hand-off SPEF. Those above come from its run on th
 Each arrival at a reference pin is read from a path in that clock's own group, because the
 register's worst path can be a crossing into the other clock. Such a path is bounded with
 ``set_max_delay -ignore_clock_latency`` and counts no clock latency at all.
+
+Release 2.0's port delays follow in the same way from the same budgets and its own ``L`` in the
+latency table above, which these arrival runs took on its views as part of ``make check-handoff``.
+At SS, for example, the tone words must reach the ``tone_in_*`` pins within 738.1 ps of the
+``clk`` edge at the block's pin and hold until 251.0 ps after it, and ``tone_in_ready`` has an
+output delay of 161.9 ps.
 
 Timers differ in which arrival they take at the reference pin. One that treats the reference pin
 as the capturing clock of an output takes its early arrival for setup and its late arrival for
@@ -896,6 +988,11 @@ The reset pins have no hold check, and their paths to the synchronisers meet the
 936.1 ps (``rst_n``) and 953.9 ps (``presetn``) to spare at SS in the release 1.2 sign-off (936.2 ps
 and 953.9 ps in release 1.1).
 
+On release 2.0 the project's path-class report, timed with the hand-off SPEF, gives the stream
+ports between 54.7 ps (channel inputs) and 97.8 ps (registers to ``tone_in_ready``) of setup slack
+at SS, and every class of ports at least 19.2 ps of hold slack at FF (APB inputs). The reset pins
+meet their 833 ps bound with 782.5 ps to spare at SS.
+
 
 Clocks
 ======
@@ -947,6 +1044,12 @@ the mean on ``clk``, and at most 3.1 ps on ``pclk``. It gives the clock-pin slew
 30.4 ps, against a limit of 60 ps, at the new ``status_hold[19]`` flip-flop (``spare_apb_flop_0``),
 where release 1.1 had 28.6 ps at ``status_hold[18]``.
 
+On release 2.0 the final report gives a mean latency of 273.1 ps at SS, 203.1 ps at TT and 162.9 ps
+at FF for the ``clk`` flip-flops, 235.1, 180.5 and 148.6 ps for the SRAM clock pins, and 140.0,
+101.8 and 80.3 ps for the ``pclk`` flip-flops. Its clock tree is bounded to 20 ps of skew. The
+release 2.0 sign-off measured 16.5 ps of clock skew, port registers at most 7.6 ps from the mean on
+``clk`` and 3.6 ps on ``pclk``, and 27.2 ps of clock-pin slew at TT.
+
 
 Resets and power-up
 ===================
@@ -958,8 +1061,8 @@ logic behind it is in reset. ``tone_in_ready``, ``chan_in_ready`` and ``tone_out
 from the edge at which the core enters reset, and ``apb_ready`` is low while the APB logic is in
 reset. A reset may be asserted and released at any time, in mid-traffic too. To be sure of a
 reset, its pin must be held low for at least three cycles of its own clock (3 ns for ``rst_n`` in
-``func``, 30 ns for ``presetn``). What each reset alone does, and the windows in edges, are given
-in *Upwelling-SLIC interface*, section Resets.
+``func``, 2.5 ns on release 2.0, and 30 ns for ``presetn``). What each reset alone does, and the
+windows in edges, are given in *Upwelling-SLIC interface*, section Resets.
 
 At power-up the chip must:
 
@@ -1055,6 +1158,10 @@ SPEF, and at SS it agrees with the sign-off within 0.004%.
      - 71.67
      - 74.07
      - 79.14
+   * - block, release 2.0 (grade-4)
+     - 86.45
+     - 89.28
+     - 95.55
 
 At SS the standard cells split into 2.65 mW in the clock network, 5.72 mW in the flip-flops and
 5.51 mW in combinational logic, the same as in release 1.1. The block's total is that of release
@@ -1068,6 +1175,12 @@ adds on top. The SRAM row therefore reads 57.8 mW, where the specification's own
 seven SRAMs is 38 mW. A chip budget that takes the specification's figure as the SRAMs' whole
 power should use 51.9 mW for the block at SS. The SRAM models exist at the typical corner only,
 so the SRAM rows are the same at every corner and are estimates (section SRAM models).
+
+Release 2.0 draws 86.42 mW at SS in its sign-off, and the final report's figure at SS agrees with
+it within 0.09%. Of this, 69.14 mW is in the SRAMs and 17.28 mW in the standard cells (3.57 mW in
+the clock network, 6.80 mW in the flip-flops and 6.91 mW in combinational logic). The fixed SRAM
+power that the sign-off adds is scaled with the clock to 7.2 mW for each tone SRAM and 2.4 mW for
+the channel store, 45.60 mW in all, and it is an estimate as well.
 
 
 Power grid connection
@@ -1099,10 +1212,10 @@ straps in M9 from outside the block. Its grid must come down onto them from the 
 (Pad in the ASAP7 technology LEF) through V9 vias, on every one of the 42 straps, with horizontal
 straps that cross the block at a pitch that the chip's own analysis sets.
 
-The supply pins are those of releases 1.0 and 1.1. The release 1.2 sign-off analysed static IR
-drop at SS (0.63 V) with the power of each instance on the sustained workload, the SRAMs' fixed
-power included (71.67 mW), and with each net held ideally at its supply over all 21 of its M9 pin
-shapes.
+The supply pins are those of releases 1.0 and 1.1, and release 2.0 keeps them. The release 1.2
+sign-off analysed static IR drop at SS (0.63 V) with the power of each instance on the sustained
+workload, the SRAMs' fixed power included (71.67 mW), and with each net held ideally at its supply
+over all 21 of its M9 pin shapes.
 
 .. list-table:: Static IR drop on release 1.2, sign-off, SS
    :header-rows: 1
@@ -1130,6 +1243,10 @@ it adds to ours. If the modem holds the whole path from its bumps to our cells t
 share on the worst rail is 8.9 mV at this workload. The analysis also reports the largest current
 in one grid segment (1.27 mA on ``VDD``, 0.83 mA on ``VSS``), which no check compares with a limit.
 Dynamic drop was not analysed.
+
+On release 2.0, at 86.42 mW, the release 2.0 sign-off gives a worst drop of 3.67 mV (0.58%) on
+``VDD`` and 4.39 mV (0.70%) on ``VSS``, both at ``u_chan_store.u_ram``. The modem's share on the
+worst rail is then 8.2 mV.
 
 
 Test
@@ -1173,6 +1290,10 @@ bit 19 of the status snapshot into chain 7, each ahead of its register's bit 18.
 spare scan flip-flops are on no chain. Their clock, data, scan and enable inputs are tied low, so
 they neither shift nor capture.
 
+The release 2.0 netlist has its 7,754 flip-flops on chains of 1,045, 1,044, 1,045, 1,045, 1,045,
+1,044 and 1,045 ``clk`` flip-flops (chains 0 to 6) and 441 ``pclk`` flip-flops, and only chains 1
+and 5 do not invert (final report). All 29 of its spare scan flip-flops are unused and on no chain.
+
 The SRAMs are not on the chains, and their enables are not gated by ``scan_en``. Each tone SRAM's
 chip and write enables come from the tone ingress's write-select register and, through a little
 logic, from the read control's registers. The channel store's come from the channel ingress's
@@ -1190,8 +1311,10 @@ after exactly its length, inverted where the chain inverts. On release 1.2 it pa
 chains, as it did on release 1.1. The release 1.2 sign-off times mode ``shift`` with extracted
 parasitics at +839.4 ps of setup slack at SS (+841.0 ps in release 1.1), still on the crossing from
 ``status_hold[18]`` to ``status_snapshot[18]``, and at +12.3 ps of hold at FF (+13.4 ps), now on the
-new path from ``tone_out_ready`` into the stall flag. Nothing here checks capture, a pattern set or
-fault coverage, the SRAMs' behaviour during shift, or shift with both clocks running together.
+new path from ``tone_out_ready`` into the stall flag. On release 2.0 ``make scan-sim`` passes on all
+eight chains, and the release 2.0 sign-off times mode ``shift`` at +700.0 ps of setup slack at SS
+and at +13.5 ps of hold at FF. Nothing here checks capture, a pattern set or fault coverage, the
+SRAMs' behaviour during shift, or shift with both clocks running together.
 
 
 SRAM models
@@ -1247,6 +1370,15 @@ Runs behind these notes
 
 Release 1.1 (eco-1) and release 1.0 (route-5) passed their whole sign-offs and every project check.
 The run record *Release 1.2* describes the change and its runs in full.
+
+Release 2.0's figures come from the release 2.0 sign-off, ``make signoff`` on grade-4 at commit
+``bb78218``, in which every check passed except the record, because the sign-off table has no row
+for the grade yet. On the same layout the SLVT share (6.4%), the register-file slack,
+``make scan-sim``, ``make check-handoff`` and ``make check-abstract`` pass, the final report and
+the path classes give the figures quoted above, and ``make equivalence-final`` finds the grade's
+routed netlist equivalent to its RTL with no flip-flop renamed. The release run of release 2.0 in a
+clean clone has not been made yet. The run record *Layout runs of the 1.2 GHz speed grade*
+describes the grade's layouts.
 
 Some checks are narrower than their names suggest. The sign-off's KLayout DRC deck ran on 58 of the
 die's 288 windows, and on release 1.2 it leaves unjudged 79,753 markers in the 12 rules that stock

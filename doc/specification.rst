@@ -7,6 +7,8 @@ FFT and the serving-cell demodulator and removes the dominant neighbor cell's QP
 channel from the received tones of both antennas. The modem has one canceller, which is
 time-shared across up to four component carriers. The block is a flat ASAP7 hard macro with the
 top module ``slic``. It runs at 1.0 GHz and holds about 40,000 placed cells and seven SRAM macros.
+A 1.2 GHz speed grade (release 2.0) runs the same design with an 833 ps clock (see
+`1.2 GHz speed grade`_).
 
 What the block shows at its ports and registers, including the error cases and the resets, is
 specified in *Upwelling-SLIC interface*. This document describes how the block is built.
@@ -1150,6 +1152,159 @@ Budgets
        typical corner
 
 These limits are the specification's, and the sign-off configuration holds the locked ones.
+
+
+1.2 GHz speed grade
+===================
+
+The modem's faster part needs the canceller at 1.2 GHz, and release 2.0 is the speed grade built
+for it. It is release 1.2's design closed with ``clk`` at 833 ps at SS, 0.63 V and 100 C, in the
+same outline with the same pins and a layout of its own. Releases 1.0, 1.1 and 1.2 stay as they
+are.
+
+The grade runs release 1.2's RTL, which is release 1.0's with the patches of releases 1.1 and 1.2,
+and it has no RTL change of its own. Its function is that of release 1.2, STATUS with CLIP and
+STALL included, bit-exact and cycle for cycle at the ports, and the same testbench and vectors
+check it. Every cycle count in this specification therefore holds as written. The read-to-output
+latency is 12 cycles, the ingress delay 3 cycles and the throughput 2.0 tones per cycle. No
+register stage was added anywhere, neither in the scale unit nor in the lanes nor on a port path.
+An entry's ready bit is set at the same edge as in release 1.2 when the channel arrives late (see
+`Scale unit`_), and ready after reset and the first word after a core reset keep their edges at
+the ports. Only the length of a cycle changes, so the 12 cycles from read to output take 10.0 ns.
+The handshakes of `Configuration`_ need at least three ``clk`` cycles in a ``pclk`` cycle, and at
+833 ps there are twelve.
+
+Constraints
+-----------
+
+The grade has constraints of its own, ``grade/constraints/slic.sdc``. They are the constraints of
+the 1.0 GHz part with ``clk`` at 833 ps in modes ``func`` and ``layout``, and with the crossing
+and reset-pin bounds at one ``clk`` period, 833 ps. ``pclk`` stays at 10 ns, and mode ``shift``
+runs every clock at 10 ns. The uncertainty (30 ps setup, 8 ps hold), the 5% OCV and the 10% SRAM
+derate are unchanged.
+
+The port budgets keep their absolute values (tone input 450 ps, channel input 500 ps, tone output
+400 ps, APB 4 ns), because the neighbours are the same blocks. The stream ports thus lose the whole
+167 ps of the shorter cycle. A tone input has 833 less 450 less 30 ps, which is 353 ps from the
+pin to its register, a channel input 303 ps, and a ``tone_out`` output 403 ps from the clock to
+the pin. Between two flip-flops the budget of `Cycle budget`_ leaves about 660 ps for logic and
+wire at 833 ps.
+
+The sign-off configuration is ``signoff/slic_1200mhz.toml``, with the locked limits
+``signoff/slic_1200mhz.limits.toml``. These hold the clock at 0.833 ns, the static IR drop to 2%
+and the die to 27,210 um2, and they scale the SRAM power with the clock (see below). The
+configuration holds the grade's ports, pin shapes, pin order and outline to those of eco-2, and
+sets a hold goal of +10 ps.
+
+Layout
+------
+
+The grade is laid out from synthesis on, with the settings of ``grade/flow/config.mk``. Synthesis
+at 833 ps gives 34,287 cells, 7,754 of them registers. The floorplan, the pins, the SRAM row, the
+taps and the power grid are made by release 1.2's scripts, so the outline, every signal pin and
+the M9 power pins are those of release 1.2. The netlist starts at 54.61% of the core in that
+outline (floorplan check), against 54% for release 1.0's netlist. For the grade the floorplan
+check reports this figure and does not hold it to 54%. Four layouts were built (run record
+*Layout runs of the 1.2 GHz speed grade*), and the fourth, grade-4, is released. It differs from
+the flow of the 1.0 GHz part in the following points.
+
+- The 470 registers of the tone ingress, the channel ingress and the tone egress that lie within
+  four cells of a north pin are set next to their pins before global placement and held there
+  through it, then released for legalization (``grade/flow/port_registers.tcl``). On grade-1
+  timing-driven placement pulled them towards the logic that they feed. The tone ingress's
+  ``ready_q`` sat 232 um from ``tone_in_valid``, and a tone input path missed by 3.2 ps at
+  placement. Registers moved to their pins only after global placement (grade-2) left the
+  handshake logic behind and made the port paths worse. Held through global placement, they let
+  the placer put that logic between pin and register.
+- The clock tree is built with a skew bound of 20 ps instead of 40 ps. At 40 ps the worst register
+  paths of grade-3, in the scale unit's squares and the lanes' rebuild multiply, lost 38 to 48 ps
+  to skew between clock-gate branches of different depth. With the tighter bound the sign-off's
+  worst setup slack at SS went from +26.4 to +33.0 ps.
+- Repair takes SLVT on critical paths as on the 1.0 GHz part, and at 833 ps it takes more. SLVT
+  holds 6.4% of the cells, against 1.2% on release 1.2 and the limit of 35%.
+- The spare cells are placed in their 12 clusters before the clock tree
+  (``grade/flow/cts_prepare.tcl`` and ``grade/flow/spares.tsv``), with the kinds and counts of
+  release 1.1, 331 spares and 78 tie cells. The grade has used none of them.
+- Repair on the routed block takes hold to a margin of 13 ps, as on route-5, and repairs setup
+  only on the paths under 15 ps at SS, which leaves the sign-off's own extraction some room.
+
+The worst setup paths of grade-4 start at operand bits of the scale unit's squares and of a lane's
+LLR multiply, which fan out to their partial products (+33.0 and +39.0 ps at SS). They meet the
+clock, so their registers were not duplicated and the RTL stays as it froze at grade-1.
+
+The specification's SRAM power of 6 mW for each tone SRAM and 2 mW for the channel store (see
+`Power grid`_) is given at 1.0 GHz and is almost all switching power. The grade's limits scale it
+with the clock to 7.2 mW and 2.4 mW, 45.6 mW for the seven SRAMs, which the sign-off adds on top
+of their typical Liberty power in the power check and in the IR analysis alike. This makes the IR
+analysis harder than the specification's figures would, and like those figures it is an estimate.
+
+Figures of the grade
+--------------------
+
+The figures of release 2.0 below come from the release 2.0 sign-off (``make signoff`` on grade-4
+at commit ``bb78218``), or from the project's check named beside them on the same layout. Every
+check of that sign-off passed except the record, which needs the grade's row in the sign-off
+table. Release 1.2's figures are those of its release run (`Measured figures`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Figure
+     - Release 2.0
+     - Release 1.2
+     - Source on release 2.0
+   * - ``clk`` period in ``func``
+     - 833 ps
+     - 1,000 ps
+     - constraints
+   * - latency, SRAM read to output, and throughput
+     - 12 cycles, 2.0 tones per cycle
+     - 12 cycles, 2.0 tones per cycle
+     - ``test=workload``, in the sign-off
+   * - setup slack in ``func`` at SS, TT, FF
+     - +33.0, +130.8, +168.0 ps
+     - +79.4, +239.3, +292.6 ps
+     - sign-off
+   * - hold slack at SS, TT, FF, both modes
+     - +33.3, +20.9, +13.5 ps
+     - +25.6, +17.5, +12.3 ps
+     - sign-off
+   * - clock skew at SS
+     - 16.5 ps
+     - 18.4 ps
+     - sign-off
+   * - power on the sustained workload at SS
+     - 86.4 mW
+     - 71.7 mW
+     - sign-off, power check
+   * - of which SRAMs, standard cells
+     - 69.1 mW (45.6 mW added), 17.3 mW
+     - 57.8 mW (38 mW added), 13.9 mW
+     - sign-off, power check
+   * - static IR drop at SS, fed at the M9 pins, ``VSS`` and ``VDD``
+     - 4.39 mV (0.70%), 3.67 mV (0.58%)
+     - 3.68 mV (0.58%), 3.07 mV (0.49%)
+     - sign-off, IR check
+   * - SLVT share
+     - 6.4%
+     - 1.2%
+     - SLVT share check
+   * - placed cells
+     - 44,887
+     - 42,867
+     - sign-off
+   * - starting utilization
+     - 54.61%
+     - 54.09%
+     - floorplan check
+   * - register-file read setup slack at SS, bypass hold slack at FF
+     - +98.1 ps, +42.3 ps
+     - +177.1 ps, +50.6 ps
+     - register-file report
+
+The worst drop on both rails lies at the channel store, as on release 1.2. The register-file read,
+which cannot be pipelined, is worst on port 2 at SS, and its bypass on port 3 at FF.
 
 
 Measured figures
