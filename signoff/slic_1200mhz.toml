@@ -292,7 +292,7 @@ needs = ["build/handoff/2.0/slic.v", "build/handoff/2.0/slic_slow.spef", "build/
 name = "scan_input_cut"
 build = "python3 tests/faults/plant.py scan_input_cut --release 2.0"
 command = "make RELEASE=2.0 -o build/grade/layout/final.def -o build/grade/layout/final.odb -o build/grade/layout/final.v -o build/handoff/2.0/slic_slow.spef -o build/handoff/2.0/slic_typical.spef -o build/handoff/2.0/slic_fast.spef final-report"
-says = "chain 7: u_apb_config.g_staging[3].mask[0][5]$_DFFE_PP_ reaches nothing"
+says = "chain 7: u_apb_config.u_config_commit.committed_mask[12]$_DFF_P_ reaches nothing"
 needs = ["build/grade/layout/final.odb", "build/grade/layout/final.def", "build/grade/layout/final.v", "build/handoff/2.0/slic_slow.spef",
          "build/handoff/2.0/slic_typical.spef", "build/handoff/2.0/slic_fast.spef", "build/checks/2.0/signoff/report.json",
          "build/checks/2.0/signoff/power/power.tcl", "build/checks/2.0/signoff/power/instances.tsv",
