@@ -15,6 +15,22 @@ slic,setup_slack_ns,0.079401
 slic,synth_cells,32881
 slic,timed_endpoints,32924
 slic,wire_length_um,280421
+slic_1200mhz,bench_cycles,7050
+slic_1200mhz,bench_tone_latency_cycles,12
+slic_1200mhz,bench_tones_per_cycle,2
+slic_1200mhz,cell_area_um2,6724.51
+slic_1200mhz,core_area_um2,25716.8
+slic_1200mhz,die_area_um2,27209.8
+slic_1200mhz,excepted_endpoints,924
+slic_1200mhz,exceptions,8
+slic_1200mhz,hold_slack_ns,0.013499
+slic_1200mhz,max_delays_ns,0.833
+slic_1200mhz,period_ns,0.833
+slic_1200mhz,power_mw,86.4192
+slic_1200mhz,setup_slack_ns,0.033
+slic_1200mhz,synth_cells,34280
+slic_1200mhz,timed_endpoints,32952
+slic_1200mhz,wire_length_um,292402
 slic_1_1,bench_cycles,6919
 slic_1_1,bench_tone_latency_cycles,12
 slic_1_1,bench_tones_per_cycle,2
