@@ -143,7 +143,7 @@ SIGNOFF_LOG = build/signoff_$(RELEASE).log
 signoff_passed = tail -1 $(1) | grep -qx 'SIGNOFF PASS .*'
 
 # The placement of the release's RTL serves the planted faults of the layout checks.
-signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS)
+signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS) $(SIGNOFF_INPUTS)
 	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; cat $(SIGNOFF_LOG); \
 	$(call signoff_passed,$(SIGNOFF_LOG)) || { echo "FAIL release $(RELEASE) is not signed off"; status=1; }; \
 	$(MAKE) signoff-tables || status=1; \

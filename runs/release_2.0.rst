@@ -85,3 +85,11 @@ The runs
        runs, the patches' identities, the grade's synthesis and placement, the floorplan check
        (38 items), scan shift, the early sign-off and the equivalence of the placed netlist
      - 6 min 42 s
+   * - ``make signoff``
+     - clean clone of ``cf4342c``
+     - ``SIGNOFF FAIL`` (29 passed, faults failed), and the target failed on it: the planted fault
+       ``abstract_power_pin_moved`` failed without the fault too, because in a clean clone release
+       1.2's abstract was built only by the project check after the sign-off, so the fault's copy
+       had none. Every project check passed. ``make signoff`` now builds that abstract before the
+       sign-off starts.
+     - 26 min 32 s

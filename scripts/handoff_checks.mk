@@ -112,6 +112,9 @@ ABSTRACT_REFERENCE := build/handoff/1.2/$(TOP).lef
 .PHONY: check-abstract
 ifeq ($(RELEASE),2.0)
 PROJECT_CHECKS += check-abstract
+# The planted power-pin fault of the sign-off runs the check in a copy of the project, so release
+# 1.2's abstract must exist before the sign-off starts.
+SIGNOFF_INPUTS += $(ABSTRACT_REFERENCE)
 
 $(ABSTRACT_REFERENCE): FORCE
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=1.2 $@
