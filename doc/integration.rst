@@ -27,9 +27,9 @@ in the chip's floorplan unchanged, with ``clk`` at 833 ps. Its layout is its own
 on, so every view but the abstract and the pin order is new. ``make handoff RELEASE=2.0`` writes
 the views under ``build/handoff/2.0/``, with the same files as for release 1.2, and
 ``make check-handoff`` passes on them. The figures below come from the release 2.0 sign-off
-(``make signoff`` on the grade's layout grade-4 at commit ``bb78218``) or from the project's report
-named beside them. Every check of that sign-off passed except the record, which needs the grade's
-row in the sign-off table, and the release run of release 2.0 in a clean clone is still to be made.
+(``make signoff`` on the grade's layout grade-4, in a clean clone of the release commit ``55c5b49``)
+or from the project's report named beside them. Every check of that sign-off and the release run
+that followed it passed.
 
 .. list-table::
    :header-rows: 1
@@ -1371,13 +1371,13 @@ Runs behind these notes
 Release 1.1 (eco-1) and release 1.0 (route-5) passed their whole sign-offs and every project check.
 The run record *Release 1.2* describes the change and its runs in full.
 
-Release 2.0's figures come from the release 2.0 sign-off, ``make signoff`` on grade-4 at commit
-``bb78218``, in which every check passed except the record, because the sign-off table has no row
-for the grade yet. On the same layout the SLVT share (6.4%), the register-file slack,
+Release 2.0's figures come from the release 2.0 sign-off, ``make signoff`` on grade-4 in a clean
+clone of the release commit ``55c5b49``, in which every check passed, as it did in the release run
+that followed (``--release``). On the same layout the SLVT share (6.4%), the register-file slack,
 ``make scan-sim``, ``make check-handoff`` and ``make check-abstract`` pass, the final report and
 the path classes give the figures quoted above, and ``make equivalence-final`` finds the grade's
-routed netlist equivalent to its RTL with no flip-flop renamed. The release run of release 2.0 in a
-clean clone has not been made yet. The run record *Layout runs of the 1.2 GHz speed grade*
+routed netlist equivalent to its RTL with no flip-flop renamed. The run record *Release 2.0* gives the
+runs, and the run record *Layout runs of the 1.2 GHz speed grade*
 describes the grade's layouts.
 
 Some checks are narrower than their names suggest. The sign-off's KLayout DRC deck ran on 58 of the

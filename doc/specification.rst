@@ -1242,9 +1242,8 @@ Figures of the grade
 --------------------
 
 The figures of release 2.0 below come from the release 2.0 sign-off (``make signoff`` on grade-4
-at commit ``bb78218``), or from the project's check named beside them on the same layout. Every
-check of that sign-off passed except the record, which needs the grade's row in the sign-off
-table. Release 1.2's figures are those of its release run (`Measured figures`_).
+in a clean clone of the release commit ``55c5b49``), or from the project's check named beside them
+on the same layout. Every check of that sign-off passed. Release 1.2's figures are those of its release run (`Measured figures`_).
 
 .. list-table::
    :header-rows: 1
