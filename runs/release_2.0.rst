@@ -99,7 +99,7 @@ The runs
      - ``SIGNOFF PASS`` (30 checks passed; lock, antenna, rebuilt and levels not applicable; 24 of
        24 planted faults, record 18 of 18), then every project check passed: scan shift, SLVT
        share 6.4%, register-file slack, path classes, four-state starts and bench, final report,
-       hand-off views, abstract, spares, identities and ``make equivalence-final`` (eqcheck
+       hand-off views, abstract, spares, identities and ``make equivalence-final`` (the equivalence checker:
        ``EQUIVALENT``)
      - 29 min 4 s, layouts and views built from scratch
    * - ``signoff run signoff/slic_1200mhz.toml --release``
