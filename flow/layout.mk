@@ -151,10 +151,11 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.hash
 
 $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.def
 
-# The speed grade keeps release 1.2's outline, so its starting utilization is reported, not held.
-FLOORPLAN_CHECK_ARGS = $(if $(filter 2.0,$(RELEASE)), \
-  --netlist $(GRADE_SYNTH_NETLIST) --config grade/flow/config.mk --utilization report, \
-  --netlist $(SYNTH_NETLIST) --config flow/config.mk)
+# The speed grade and the low-power part keep release 1.2's outline, so their starting utilization
+# is reported, not held.
+FLOORPLAN_CHECK_ARGS_2.0 = --netlist $(GRADE_SYNTH_NETLIST) --config grade/flow/config.mk --utilization report
+FLOORPLAN_CHECK_ARGS_1.3 = --netlist $(LP_SYNTH_NETLIST) --config lowpower/flow/config.mk --utilization report
+FLOORPLAN_CHECK_ARGS = $(or $(FLOORPLAN_CHECK_ARGS_$(RELEASE)),--netlist $(SYNTH_NETLIST) --config flow/config.mk)
 
 check-floorplan: $(RELEASE_PLACED).def
 	python3 scripts/check_floorplan.py --def $(RELEASE_PLACED).def $(FLOORPLAN_CHECK_ARGS) \

@@ -105,12 +105,13 @@ $(HANDOFF_MODEL_CHECKS): check-handoff-liberty-%: handoff-arrivals-%
 	  --signoff $(HANDOFF_CHECK_SIGNOFF)/$(CORNER_CODE_$*)/sta.tsv
 
 # Abstract against release 1.2's
-# The speed grade takes release 1.2's place in the chip's floorplan. The sign-off's frozen check
-# holds its signal pins, and this one its size, signal pins and M9 power pins as well.
+# The speed grade and the low-power part take release 1.2's place in the chip's floorplan. The
+# sign-off's frozen check holds their signal pins, and this one their size, signal pins and M9
+# power pins as well.
 ABSTRACT_REFERENCE := build/handoff/1.2/$(TOP).lef
 
 .PHONY: check-abstract
-ifeq ($(RELEASE),2.0)
+ifneq ($(filter 2.0 1.3,$(RELEASE)),)
 PROJECT_CHECKS += check-abstract
 # The planted power-pin fault of the sign-off runs the check in a copy of the project, so release
 # 1.2's abstract must exist before the sign-off starts.

@@ -2,9 +2,11 @@
 
 SPARES_DEF ?= $(RELEASE_LAYOUT)/final.def
 SPARES_REPORT ?= $(CHECK_DIR)/spares.txt
-# The speed grade has a spare table of its own.
-SPARES_TABLE ?= $(if $(filter 2.0,$(RELEASE)),grade/flow/spares.tsv,eco/spares.tsv)
-SPARES_USED ?= $(if $(filter 2.0,$(RELEASE)),grade/flow/spares_used.tsv,eco/spares_used.tsv)
+# The speed grade and the low-power part have spare tables of their own.
+SPARES_FLOW_2.0 := grade/flow
+SPARES_FLOW_1.3 := lowpower/flow
+SPARES_TABLE ?= $(if $(SPARES_FLOW_$(RELEASE)),$(SPARES_FLOW_$(RELEASE))/spares.tsv,eco/spares.tsv)
+SPARES_USED ?= $(if $(SPARES_FLOW_$(RELEASE)),$(SPARES_FLOW_$(RELEASE))/spares_used.tsv,eco/spares_used.tsv)
 SPARES_LEFS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
 
 # Spares that SPARES_USED marks with this release or an earlier one must be wired as marked.

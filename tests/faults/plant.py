@@ -12,7 +12,7 @@ NETLIST = "build/layout/placed.v"
 DEF = "build/layout/placed.def"
 # The routed and hand-off views of each release
 RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": "build/eco/1.2/layout",
-                   "2.0": "build/grade/layout"}
+                   "2.0": "build/grade/layout", "1.3": "build/lowpower/layout"}
 FINAL_NETLIST = None
 FINAL_DEF = None
 HANDOFF = None
@@ -350,6 +350,10 @@ def main():
         NETLIST = "build/grade/layout/placed.v"
         DEF = "build/grade/layout/placed.def"
         USED_SPARES = "grade/flow/spares_used.tsv"
+    elif arguments.release == "1.3":
+        NETLIST = "build/lowpower/layout/placed.v"
+        DEF = "build/lowpower/layout/placed.def"
+        USED_SPARES = "lowpower/flow/spares_used.tsv"
     FINAL_NETLIST = f"{RELEASE_LAYOUTS[arguments.release]}/final.v"
     FINAL_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/final.def"
     HANDOFF = f"build/handoff/{arguments.release}/slic"

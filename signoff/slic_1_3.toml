@@ -1,0 +1,323 @@
+# Release 1.3: the low-power 1.0 GHz part of release 1.2, a layout of its own in eco-2's outline and pins,
+# with each SRAM clock gated by its enable
+include = "signoff/slic_1_3.limits.toml"
+design = "build/lowpower/design.json"
+
+# The release's synthesis, for the equivalence of the routed block
+[files]
+synth = "build/lowpower/source/build/synth/slic.v"
+def = "build/lowpower/layout/final.def"
+gds = "build/lowpower/layout/final.gds"
+
+[frozen]
+start = "build/eco/1.2/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the modem's floorplan takes the low-power part in release 1.2's place, so release 1.3 keeps eco-2's ports, pin shapes, pin order and outline; cells, wiring and the grid below the pins are its own"
+
+# Hold margin for the chip's own variation at the block's pins
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/slic.sdc"]
+vars = { SLIC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slic.sdc"]
+vars = { SLIC_MODE = "shift" }
+
+# Port drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Scan ports have 40% of their chain's clock period in every mode, which is 4 ns in shift mode.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Every port has 4 ns in shift mode.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# SRAMs, with our own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tests/models/fakeram7_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each into a two-flop synchroniser in its own domain"
+
+# Configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_config.u_config_commit.config_request", "u_apb_config.u_config_apply.config_ack",
+        "u_apb_config.u_config_apply.core_reload", "u_apb_config.u_status_fetch.status_request",
+        "u_apb_config.u_status_collect.status_ack"]
+reason = "request and acknowledge levels of the four-phase handshakes, and the core reload flag, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_config.u_config_commit.committed_enable", "u_apb_config.u_config_commit.committed_length",
+        "u_apb_config.u_config_commit.committed_mask"]
+reason = "committed configuration, held while the request is up and copied in clk only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_config.u_status_collect.status_hold"]
+reason = "status hold register, loaded in clk at the edge where the acknowledge rises and sampled in pclk only after the synchronised acknowledge"
+
+# Register map
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[12]", "apb_rdata[13]", "apb_rdata[15]"]
+reason = "no APB register has a field in bits 12, 13 or 15, and the ID value has zeros there"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]",
+         "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "registers are word-aligned, and no writable register has a field in bits 15 to 12 or 31 to 28"
+
+# Power
+# The copy's runs carry its vector folder in their names, and the workload is the run whose name
+# holds "workload", which the sign-off takes by default.
+
+# Planted faults for the project's own checks
+# The layout checks name the placed DEF with make's -o. The stage hashes hold absolute paths, so in
+# the copy they would otherwise rebuild the layout from synthesis.
+[[fault]]
+name = "scan_gate_tied"
+build = "python3 tests/faults/plant.py scan_gate_tied --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def scan-sim"
+says = "SCAN SHIFT FAIL"
+needs = ["build/lowpower/layout/placed.v"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/plant.py scan_flop_skipped --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def scan-sim"
+says = "scan flops on no chain"
+needs = ["build/lowpower/layout/placed.v"]
+
+[[fault]]
+name = "skid_count_unreset"
+patch = "tests/faults/skid_count_unreset.patch"
+command = "make RELEASE=1.3 fourstate"
+says = "FOURSTATE FAIL"
+
+[[fault]]
+name = "ready_bits_unreset"
+patch = "tests/faults/ready_bits_unreset.patch"
+command = "make RELEASE=1.3 bench-fourstate"
+says = "no BENCH PASS"
+
+[[fault]]
+name = "slvt_library"
+build = "python3 tests/faults/plant.py slvt_library --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def slvt-share"
+says = "FAIL SLVT share"
+needs = ["build/lowpower/layout/placed.def"]
+
+[[fault]]
+name = "sram_turned"
+build = "python3 tests/faults/plant.py sram_turned --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def check-floorplan"
+says = "FAIL SRAM orientation"
+needs = ["build/lowpower/layout/placed.def", "build/lowpower/source/build/synth/slic.v"]
+
+[[fault]]
+name = "pins_swapped"
+build = "python3 tests/faults/plant.py pins_swapped --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def check-floorplan"
+says = "FAIL north pins"
+needs = ["build/lowpower/layout/placed.def", "build/lowpower/source/build/synth/slic.v"]
+
+[[fault]]
+name = "signal_layer_raised"
+patch = "tests/faults/lowpower_signal_layer_raised.patch"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def check-floorplan"
+says = "FAIL routing layers"
+needs = ["build/lowpower/layout/placed.def", "build/lowpower/source/build/synth/slic.v"]
+
+# The timer reads the placed DEF here, since the database can't be edited outside the router.
+[[fault]]
+name = "regfile_entry_cut"
+build = "python3 tests/faults/plant.py regfile_entry_cut --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def regfile-report CHECK_LAYOUT=build/lowpower/layout/placed.def"
+says = "no timed read or bypass path into port 0 at corner SS (setup)"
+needs = ["build/lowpower/layout/placed.def"]
+
+[[fault]]
+name = "hold_false_path_widened"
+patch = "tests/faults/hold_false_path_widened.patch"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def regfile-report CHECK_LAYOUT=build/lowpower/layout/placed.def"
+says = "port 0 at corner SS (hold)"
+needs = ["build/lowpower/layout/placed.def"]
+
+[[fault]]
+name = "store_false_path"
+patch = "tests/faults/store_false_path.patch"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def path-classes CHECK_LAYOUT=build/lowpower/layout/placed.def"
+says = "class channel_store_write has no setup path"
+needs = ["build/lowpower/layout/placed.def"]
+
+# -B remakes the hand-off SDC of mode func, which runs its read-back, from the routed database
+# and the slow SPEF as they stand.
+[[fault]]
+name = "sdc_comment_unmarked"
+patch = "tests/faults/sdc_comment_unmarked.patch"
+command = "make RELEASE=1.3 -B -o build/lowpower/layout/final.odb -o build/handoff/1.3/slic_slow.spef build/handoff/1.3/slic_func.sdc LAYOUT_THREADS=4"
+says = "does not read back"
+needs = ["build/lowpower/layout/final.odb", "build/handoff/1.3/slic_slow.spef"]
+
+[[fault]]
+name = "sdc_line_overwritten"
+patch = "tests/faults/sdc_line_overwritten.patch"
+command = "make RELEASE=1.3 -B -o build/lowpower/layout/final.odb -o build/handoff/1.3/slic_slow.spef build/handoff/1.3/slic_func.sdc LAYOUT_THREADS=4"
+says = "FAIL constraints"
+needs = ["build/lowpower/layout/final.odb", "build/handoff/1.3/slic_slow.spef"]
+
+[[fault]]
+name = "store_at_origin"
+build = "python3 tests/faults/plant.py store_at_origin --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def check-floorplan"
+says = "FAIL macros in core"
+needs = ["build/lowpower/layout/placed.def", "build/lowpower/source/build/synth/slic.v"]
+
+[[fault]]
+name = "setup_uncertainty_typo"
+patch = "tests/faults/setup_uncertainty_typo.patch"
+command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def regfile-report CHECK_LAYOUT=build/lowpower/layout/placed.def"
+says = "FAIL regfile slack"
+needs = ["build/lowpower/layout/placed.def"]
+
+# Spare cells of the routed block against the spare table
+[[fault]]
+name = "spare_output_used"
+build = "python3 tests/faults/plant.py spare_output_used --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/final.def check-spares"
+says = "FAIL output Y of spare spare_apb_inv_0 is on net apb_slverr"
+needs = ["build/lowpower/layout/final.def"]
+
+[[fault]]
+name = "spare_missing"
+build = "python3 tests/faults/plant.py spare_missing --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/final.def check-spares"
+says = "FAIL missing spare spare_regfile_flop_1 (flop, cluster regfile)"
+needs = ["build/lowpower/layout/final.def"]
+
+# Used spares against their marks. The release has used no spare, so a planted mark must fail.
+[[fault]]
+name = "used_spare_left_tied"
+build = "python3 tests/faults/plant.py used_spare_left_tied --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/final.def check-spares"
+says = "FAIL input A of spare spare_egress_inv_2 is still on tie net spare_egress_low_0, not on net _07347_ as marked"
+needs = ["build/lowpower/layout/final.def"]
+
+[[fault]]
+name = "spare_mark_unknown"
+build = "python3 tests/faults/plant.py spare_mark_unknown --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/final.def check-spares"
+says = "FAIL mark of spare_egress_nand2_2 names no spare of the table"
+needs = ["build/lowpower/layout/final.def"]
+
+# Logic identities of the patches
+[[fault]]
+name = "clamp_identity_wrong"
+patch = "tests/faults/clamp_identity_wrong.patch"
+command = "make check-identities"
+says = "FAIL release 1.1 clamp_cells: 12584960 of 33554432 cases differ, first at t=2048 i=0"
+
+# Hand-off views
+# The view checks have no prerequisites, so they read build/handoff as it stands.
+[[fault]]
+name = "abstract_power_pin_moved"
+build = "python3 tests/faults/plant.py abstract_power_pin_moved --release 1.3"
+command = "make RELEASE=1.3 -o build/handoff/1.3/slic.lef -o build/handoff/1.2/slic.lef check-abstract"
+says = "FAIL power pin VDD"
+needs = ["build/handoff/1.3/slic.lef", "build/handoff/1.2/slic.lef"]
+
+[[fault]]
+name = "lef_pins_swapped"
+build = "python3 tests/faults/plant.py lef_pins_swapped --release 1.3"
+command = "make RELEASE=1.3 check-handoff-lef"
+says = "FAIL west order"
+needs = ["build/handoff/1.3/slic.v"]
+
+[[fault]]
+name = "pin_order_stale"
+build = "python3 tests/faults/plant.py pin_order_stale --release 1.3"
+command = "make RELEASE=1.3 check-handoff-lef"
+says = "differs from flow/pin_order.txt"
+needs = ["build/handoff/1.3/slic.v"]
+
+[[fault]]
+name = "spef_net_lost"
+build = "python3 tests/faults/plant.py spef_net_lost --release 1.3"
+command = "make RELEASE=1.3 check-handoff-netlist"
+says = "FAIL slic_slow.spef nets"
+needs = ["build/handoff/1.3/slic.v", "build/handoff/1.3/slic_slow.spef", "build/handoff/1.3/slic_typical.spef",
+         "build/handoff/1.3/slic_fast.spef", "build/lowpower/layout/final.def"]
+
+# Routed views against the sign-off's tables
+# These checks read the tables that make signoff copies to build/checks/1.3/signoff, since the fault
+# copies keep only report.json of the sign-off's own folder. The routed views and the hand-off SPEF
+# are named with -o, or the planted DEF would start the extraction again. The tables exist only
+# after a whole sign-off, which in a clean checkout is the run that make signoff itself makes, so
+# these faults run at the release, which follows make signoff.
+[[fault]]
+name = "scan_input_cut"
+build = "python3 tests/faults/plant.py scan_input_cut --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/final.def -o build/lowpower/layout/final.odb -o build/lowpower/layout/final.v -o build/handoff/1.3/slic_slow.spef -o build/handoff/1.3/slic_typical.spef -o build/handoff/1.3/slic_fast.spef final-report"
+says = "chain 7: u_apb_config.u_config_commit.committed_mask[12]$_DFF_P_ reaches nothing"
+needs = ["build/lowpower/layout/final.odb", "build/lowpower/layout/final.def", "build/lowpower/layout/final.v", "build/handoff/1.3/slic_slow.spef",
+         "build/handoff/1.3/slic_typical.spef", "build/handoff/1.3/slic_fast.spef", "build/checks/1.3/signoff/report.json",
+         "build/checks/1.3/signoff/power/power.tcl", "build/checks/1.3/signoff/power/instances.tsv",
+         "build/checks/1.3/signoff/activity/activity.tcl"]
+release = true
+
+[[fault]]
+name = "filler_removed_after_signoff"
+build = "python3 tests/faults/plant.py filler_removed_after_signoff --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/final.def -o build/lowpower/layout/final.odb -o build/lowpower/layout/final.v -o build/handoff/1.3/slic_slow.spef -o build/handoff/1.3/slic_typical.spef -o build/handoff/1.3/slic_fast.spef final-report"
+says = "build/checks/1.3/signoff/report.json is of another layout"
+needs = ["build/lowpower/layout/final.odb", "build/lowpower/layout/final.def", "build/lowpower/layout/final.v", "build/handoff/1.3/slic_slow.spef",
+         "build/handoff/1.3/slic_typical.spef", "build/handoff/1.3/slic_fast.spef", "build/checks/1.3/signoff/report.json",
+         "build/checks/1.3/signoff/power/power.tcl", "build/checks/1.3/signoff/power/instances.tsv",
+         "build/checks/1.3/signoff/activity/activity.tcl"]
+release = true
+
+[[fault]]
+name = "liberty_fast_as_slow"
+build = "python3 tests/faults/plant.py liberty_fast_as_slow --release 1.3"
+command = "make RELEASE=1.3 check-handoff-liberty-slow LAYOUT_THREADS=4"
+says = "FAIL SS tone output setup: no port compared"
+needs = ["build/lowpower/layout/final.odb", "build/handoff/1.3/slic.v", "build/handoff/1.3/slic_slow.lib", "build/handoff/1.3/slic_fast.lib",
+         "build/handoff/1.3/slic_slow.spef", "build/handoff/1.3/slic_func.sdc",
+         "build/checks/1.3/signoff/timing/func/SS/sta.tsv"]
+release = true
+
