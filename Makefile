@@ -162,7 +162,7 @@ signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS) $(SIGNOFF_INPUTS)
 
 # Every release's sign-off side by side, each with its own output folder and a share of the cores,
 # then the project's checks of the release that RELEASE names
-SIGNOFF_ALL_CORES ?= 4
+SIGNOFF_ALL_CORES ?= 3
 SIGNOFF_ALL_LOGS := build/signoff_all
 
 # The hand-off views of each release serve its sign-off's planted faults.
@@ -184,15 +184,15 @@ signoff-all: $(HANDOFF_RELEASES) place grade-place lowpower-place $(foreach rele
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
 # Continuous integration, in order, stopping at the first failure
-# The bench checks, the four-state runs and the identities take the release's patched RTL, and the
-# flow through placement, the early sign-off and the equivalence of the placed netlist the speed
-# grade's layout.
+# The bench checks, the four-state runs and the identities take the newest release's patched RTL,
+# and the flow through placement, the early sign-off and the equivalence of the placed netlist its
+# layout.
 ci:
 	$(MAKE) bench
 	$(MAKE) -C $(RELEASE_SOURCE) fourstate bench-fourstate
 	$(MAKE) check-identities
-	$(MAKE) grade-place
+	$(MAKE) lowpower-place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-sim
 	$(MAKE) early
-	$(MAKE) equivalence-grade-placed
+	$(MAKE) equivalence-lowpower-placed
