@@ -95,6 +95,7 @@ include scripts/handoff_checks.mk
 include scripts/spares.mk
 include scripts/formal.mk
 include scripts/identities.mk
+include scripts/read_window.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
