@@ -96,6 +96,7 @@ include scripts/spares.mk
 include scripts/formal.mk
 include scripts/identities.mk
 include scripts/read_window.mk
+include scripts/sram_enables.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
