@@ -135,6 +135,13 @@ patch = "tests/faults/ready_bits_unreset.patch"
 command = "make RELEASE=1.3 bench-fourstate"
 says = "no BENCH PASS"
 
+# Channel store data taken a cycle after their read window
+[[fault]]
+name = "store_data_late"
+patch = "tests/faults/store_data_late.patch"
+command = "make RELEASE=1.3 check-read-window"
+says = "READ WINDOW FAIL slic_tb.dut.u_chan_loader.u_read_window_monitor: unknown SRAM read data taken"
+
 [[fault]]
 name = "slvt_library"
 build = "python3 tests/faults/plant.py slvt_library --release 1.3"
