@@ -14,6 +14,9 @@ LP_BENCH_TOP = $(call design_list,$(LP_SOURCE)/design.json,["bench"]["top"])
 LP_BENCH_FILES = $(call design_list,$(LP_SOURCE)/design.json,["bench"]["files"])
 
 .PHONY: sram-enables
+ifeq ($(RELEASE),1.3)
+PROJECT_CHECKS += sram-enables
+endif
 
 sram-enables: $(LP_SOURCE)/design.json $(SRAM_ENABLES_COUNTER) scripts/sram_enables.py
 	@mkdir -p $(SRAM_ENABLES_DIR)
