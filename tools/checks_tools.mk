@@ -11,6 +11,10 @@ simulate_rtl = timeout $(CHECK_TIME_LIMIT) $(SIMULATOR) sim --top $(1) --threads
 simulate_netlist = timeout $(CHECK_TIME_LIMIT) $(SIMULATOR) sim --top $(1) --threads $(CHECK_THREADS) \
   -nospecify --timescale 1ns/1ps $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
+# Switching activity of a run, written as SAIF. $(1): file, $(2): instance path of the design in the
+# bench, as bench.dut
+simulation_activity = --activity $(1) --activity-scope $(2)
+
 # Timing
 # $(1): Tcl script, $(2): log
 run_timer = timeout $(CHECK_TIME_LIMIT) $(ROUTER) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
