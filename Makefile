@@ -91,6 +91,7 @@ include eco/eco.mk
 include grade/grade.mk
 include lowpower/lowpower.mk
 include scripts/checks.mk
+include scripts/power.mk
 include scripts/handoff_checks.mk
 include scripts/spares.mk
 include scripts/formal.mk
