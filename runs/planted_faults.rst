@@ -124,6 +124,12 @@ Faults
      - ``check-handoff-liberty-slow``
      - the slow timing model replaced by a copy of the fast one
      - 726 ``FAIL`` lines at SS, among them ``FAIL SS tone output setup: no port compared``
+   * - ``instance_power_line_cut``
+     - ``power-items``
+     - the last column cut from the first flip-flop line of the sign-off's instance power table
+       (release 1.3 only)
+     - planted by hand on release 1.2's copied tables: ``ERROR power items:
+       build/checks/1.2/signoff/power/instances.tsv:105061: unread line: spare_apb_flop_0 ...``
 
 The ready bits fault is one that only four states show. With it, the sign-off's own bench, which
 runs in two states and starts every register at 0, passed all 13 of its items.

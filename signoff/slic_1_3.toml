@@ -319,6 +319,15 @@ needs = ["build/lowpower/layout/final.odb", "build/lowpower/layout/final.def", "
 release = true
 
 [[fault]]
+name = "instance_power_line_cut"
+build = "python3 tests/faults/plant.py instance_power_line_cut --release 1.3"
+command = "make RELEASE=1.3 power-items"
+says = "unread line"
+needs = ["build/lowpower/layout/final.v", "build/checks/1.3/signoff/report.json",
+         "build/checks/1.3/signoff/power/instances.tsv", "build/checks/1.3/signoff/activity/activity.tcl"]
+release = true
+
+[[fault]]
 name = "liberty_fast_as_slow"
 build = "python3 tests/faults/plant.py liberty_fast_as_slow --release 1.3"
 command = "make RELEASE=1.3 check-handoff-liberty-slow LAYOUT_THREADS=4"

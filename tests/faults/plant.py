@@ -16,6 +16,7 @@ RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": 
 FINAL_NETLIST = None
 FINAL_DEF = None
 HANDOFF = None
+SIGNOFF_TABLES = None
 USED_SPARES = "eco/spares_used.tsv"
 SL_LEF = "platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 
@@ -180,6 +181,17 @@ def filler_removed_after_signoff():
     write(FINAL_DEF, text)
 
 
+def instance_power_line_cut():
+    """A copy of the sign-off's instance power table loses the last column of its first flip-flop's
+    line, as a copy cut short would."""
+    path = f"{SIGNOFF_TABLES}/power/instances.tsv"
+    text = read(path)
+    line = re.search(r"^[^\t\n]+\tSDFH\w+(?:\t[^\t\n]+){3}(\t[^\t\n]+)$", text, re.M)
+    if not line:
+        raise PlantError(f"no flip-flop line of six columns in {path}")
+    write(path, text[:line.start(1)] + text[line.end(1):])
+
+
 # Spare cells
 
 def spare_output_used():
@@ -335,7 +347,8 @@ def liberty_fast_as_slow():
 
 FAULTS = {function.__name__: function for function in
           (scan_gate_tied, scan_flop_skipped, sram_turned, pins_swapped, slvt_library, regfile_entry_cut,
-           store_at_origin, scan_input_cut, filler_removed_after_signoff, spare_output_used, spare_missing,
+           store_at_origin, scan_input_cut, filler_removed_after_signoff, instance_power_line_cut,
+           spare_output_used, spare_missing,
            used_spare_pin_moved, used_spare_left_tied, spare_mark_unknown, lef_pins_swapped,
            abstract_power_pin_moved, pin_order_stale, spef_net_lost, liberty_fast_as_slow)}
 
@@ -345,7 +358,7 @@ def main():
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("--release", choices=sorted(RELEASE_LAYOUTS), required=True)
     arguments = parser.parse_args()
-    global NETLIST, DEF, USED_SPARES, FINAL_NETLIST, FINAL_DEF, HANDOFF
+    global NETLIST, DEF, USED_SPARES, FINAL_NETLIST, FINAL_DEF, HANDOFF, SIGNOFF_TABLES
     if arguments.release == "2.0":
         NETLIST = "build/grade/layout/placed.v"
         DEF = "build/grade/layout/placed.def"
@@ -357,6 +370,7 @@ def main():
     FINAL_NETLIST = f"{RELEASE_LAYOUTS[arguments.release]}/final.v"
     FINAL_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/final.def"
     HANDOFF = f"build/handoff/{arguments.release}/slic"
+    SIGNOFF_TABLES = f"build/checks/{arguments.release}/signoff"
     try:
         FAULTS[arguments.fault]()
     except (PlantError, OSError) as error:
