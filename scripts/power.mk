@@ -13,6 +13,9 @@ POWER_ITEMS_TABLES ?= $(SIGNOFF_COPY)
 POWER_ITEMS_NETLIST ?= $(RELEASE_LAYOUT)/final.v
 POWER_ITEMS := $(CHECK_DIR)/power_items.tsv
 
+# After the sign-off, whose tables it reads
+PROJECT_CHECKS += power-items
+
 power-items: $(POWER_ITEMS_TABLES)/power/instances.tsv $(POWER_ITEMS_TABLES)/activity/activity.tcl \
     $(POWER_ITEMS_TABLES)/report.json $(RELEASE_LIMITS) scripts/power_items.py
 	@mkdir -p $(CHECK_DIR)
