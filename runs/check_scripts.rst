@@ -74,6 +74,34 @@ layout.
        a missing input or figure, when the sign-off's report names another DEF than the one handed
        off, when a connected pin has no activity, and when the power at SS is more than 0.1% off
        any of the sign-off's power figures.
+   * - ``power-items``
+     - ``scripts/power_items.py``
+     - The routed block's power on the sustained workload split into the items of the low-power
+       plan, from the sign-off's ``power/instances.tsv`` and ``activity/activity.tcl`` as
+       ``make signoff`` copies them, and the release's routed netlist, written to
+       ``build/checks/RELEASE/power_items.tsv``. The SRAMs' specified power comes from
+       ``macro_mw`` of the release's limits. The SRAM clock pins are priced at the Liberty's
+       clock-pin energy times the pin's density in the activity file, and the rest of each
+       macro's power is its leakage and data pins. Standard cells fall into the clock network
+       (buffers, inverters and clock gates found by tracing back from every register and SRAM
+       clock pin), flip-flops, hold buffers (``hold<N>``, as hold repair names them) and other
+       combinational cells, each without its leakage, which is an item of its own. It fails on an
+       unread line, a missing file, an instance of the netlist missing from the table, a macro
+       whose internal power lies outside its clock pin's share and that plus its data pins', items
+       that do not add up to the table's total within 0.01 mW, and a total more than 0.01 mW off
+       the sign-off's ``power_mw``.
+   * - ``placed-power``
+     - ``scripts/workload_activity.py``, ``scripts/instance_power.tcl``,
+       ``scripts/apply_activity.tcl``, ``scripts/power_items.py``
+     - The same items on the release's first placement, in ``build/checks/RELEASE/placed_power/``.
+       The simulator runs the release's bench with ``+test=workload`` on the placed netlist with
+       the kit's cell models and the SRAM models, and writes SAIF, from which
+       ``workload_activity.py`` writes an activity file in the sign-off's form. A timer session at
+       the limits' corner, with placement estimates and ideal clocks, applies it and writes an
+       instance table in the sign-off's form, with each SRAM clock pin's density as the timer took
+       it. The table says that the wires are estimated. It fails without ``BENCH PASS``, on a net
+       of the netlist missing from the SAIF, on a connected pin without activity, and where the
+       timer took another density at an SRAM clock pin than the file gives.
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py``
      - Utilization, outline, keep-outs, macros inside the core and their orientation, pin sides
@@ -526,6 +554,26 @@ planted fault there yet.
        ``u_tone_buffer.u_tone_3.u_ram.clk``
      - ``ERROR final report: connected pins without activity in ...activity.tcl: 1, the first
        u_tone_buffer.u_tone_3.u_ram/clk``
+
+   * - ``power-items``
+     - release 1.2's copied instance table with the last column cut from the line of
+       ``spare_apb_flop_0``
+     - ``ERROR power items: build/checks/1.2/signoff/power/instances.tsv:105061: unread line:
+       spare_apb_flop_0 ...``
+   * - ``power-items``
+     - ``RELEASE=1.1``, whose tables were not copied
+     - make stopped with ``No rule to make target 'build/checks/1.1/signoff/power/instances.tsv'``
+   * - ``power-items``
+     - a copy of release 1.2's report with ``power_mw`` 71.9
+     - ``FAIL power items: the table gives 71.670 mW, the sign-off's report 71.900 mW``
+   * - ``power-items``
+     - release 1.3's placed instance table with ``u_tone_4``, whose clock never runs, given the
+       free-running clock's 2.69 mW of internal power
+     - ``ERROR power items: u_tone_buffer.u_tone_4.u_ram: internal power 2.6899 mW in the table,
+       against 0.0000 mW at its clock pin and at most 0.5065 mW at its data pins ...``
+   * - ``placed-power``
+     - the placed run's SAIF without the net of ``u_tone_0``'s gated clock
+     - ``ERROR workload activity: net _08682_ is not in ...``
 
 Two other bad inputs passed the four-state check. With the reset term taken off the egress
 head's clock gate, the gate's enable is unknown in the first reset cycle, and the simulator takes

@@ -37,7 +37,9 @@ release 1.2's RTL at 833 ps in eco-2's outline and pins; its first placement is
 recorded in `grade_place_first.rst <grade_place_first.rst>`__ and the four runs
 in `grade_layout.rst <grade_layout.rst>`__. Their WNS is the sign-off's where it
 ran (whole runs for grade-1 and grade-4, ``--only timing`` for grade-3), and
-the cells and utilization are those of the routed block.
+the cells and utilization are those of the routed block. The power of release 1.2 and of
+release 1.3's first placement, split into the items of the low-power plan, is in
+`lowpower_power_items.rst <lowpower_power_items.rst>`__.
 
 .. list-table::
    :header-rows: 1
