@@ -187,3 +187,35 @@ final-report: $(FINAL_LAYOUT) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_SS) $(F
 
 # After the sign-off, whose output it reads
 PROJECT_CHECKS += final-report
+
+# Gated SRAM clocks of release 1.3
+# make signoff takes the routed block with the hand-off SPEF of each corner. A CHECK_LAYOUT given on
+# the command line takes its place, timed on estimates unless CHECK_SPEF or CHECK_SPEF_SS, _TT and
+# _FF name its parasitics, so that a clock-tree layout can be read before routing.
+SRAM_CLOCKS_DIR := $(CHECK_DIR)/sram_clocks
+SRAM_CLOCKS_REPORT := $(CHECK_DIR)/sram_clocks.txt
+
+ifneq ($(filter command line environment,$(origin CHECK_LAYOUT)),)
+SRAM_CLOCKS_LAYOUT = $(CHECK_LAYOUT)
+sram_clocks_spef = $(call check_spef,$(1))
+else
+SRAM_CLOCKS_LAYOUT = $(FINAL_LAYOUT)
+sram_clocks_spef = $(FINAL_SPEF_$(1))
+endif
+
+ifeq ($(RELEASE),1.3)
+PROJECT_CHECKS += sram-clocks
+endif
+
+# A session that stops leaves no table, and the report fails on that corner after running the rest.
+.PHONY: sram-clocks
+sram-clocks: $(SRAM_CLOCKS_LAYOUT) $(foreach corner,$(CHECK_CORNERS),$(call sram_clocks_spef,$(corner))) \
+    $(RELEASE_SDC) $(MACRO_LIBS) scripts/timing_session.tcl scripts/sram_clocks.tcl scripts/sram_clocks.py
+	@mkdir -p $(SRAM_CLOCKS_DIR)
+	rm -f $(SRAM_CLOCKS_DIR)/*.tsv $(SRAM_CLOCKS_DIR)/*.log $(SRAM_CLOCKS_REPORT)
+	@$(foreach corner,$(CHECK_CORNERS),($(call timing_session,$(corner),$(SRAM_CLOCKS_LAYOUT),$(call sram_clocks_spef,$(corner))) \
+	  SRAM_CLOCKS_TABLE=$(SRAM_CLOCKS_DIR)/$(corner).tsv \
+	  $(call run_timer,scripts/sram_clocks.tcl,$(SRAM_CLOCKS_DIR)/$(corner).log));)
+	python3 scripts/sram_clocks.py --tables $(foreach corner,$(CHECK_CORNERS),$(SRAM_CLOCKS_DIR)/$(corner).tsv) \
+	  --logs $(foreach corner,$(CHECK_CORNERS),$(SRAM_CLOCKS_DIR)/$(corner).log) --liberty $(MACRO_LIBS) \
+	  --report $(SRAM_CLOCKS_REPORT)
