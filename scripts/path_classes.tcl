@@ -57,15 +57,59 @@ foreach pin [all_registers -data_pins] {
   }
 }
 
+# SRAM clock gates
+# Where an SRAM's clock is gated (release 1.3), the gate drives the macro's clock pin directly or
+# through buffers. Its enable is the macro's ce term, which must settle before the gate's clock edge,
+# earlier than the registers' own, so these enables are a class of their own.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        return [$other getInst]
+      }
+    }
+  }
+  return ""
+}
+
+array set sram_gate {}
+foreach cell [concat $tone_srams $channel_store] {
+  set inst [sta::sta_to_db_inst $cell]
+  set driver [clock_driver [$inst findITerm clk]]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [clock_driver [$driver findITerm A]]
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    set sram_gate([$driver getName]) 1
+  }
+}
+set gated_srams [array size sram_gate]
+if {$gated_srams != 0 && $gated_srams != 7} {
+  fail "found clock gates on $gated_srams SRAM clocks, not on all seven or none"
+}
+
+set sram_enable_pins {}
 foreach cell $clock_gates {
   set name [get_full_name $cell]
   set clocks [lmap clock [get_property [get_pins $name/CLK] clocks] {get_name $clock}]
   if {[llength $clocks] != 1} {
     fail "clock gate $name is clocked by [llength $clocks] clocks"
   }
-  set kind($name) gate
   set gate_clock($name) [lindex $clocks 0]
+  if {[info exists sram_gate($name)]} {
+    if {$gate_clock($name) ne "clk"} {
+      fail "SRAM clock gate $name is clocked by $gate_clock($name), not clk"
+    }
+    set kind($name) sram_gate
+    lappend sram_enable_pins [get_pins $name/ENA]
+    continue
+  }
+  set kind($name) gate
   lappend enable_pins([lindex $clocks 0]) [get_pins $name/ENA]
+}
+if {[llength $sram_enable_pins] != $gated_srams} {
+  fail "[llength $sram_enable_pins] of the $gated_srams SRAM clock gates are clock gates to the timer"
 }
 
 proc macro_inputs {cells} {
@@ -114,9 +158,10 @@ foreach port [get_ports -filter "direction == input || direction == output" *] {
 set inputs [concat $ports(tone_in) $ports(chan_in) $ports(tone_out_ready) $ports(apb_in) $ports(scan_in)]
 set outputs [concat $ports(tone_out) $ports(tone_in_ready) $ports(chan_in_ready) $ports(apb_out) $ports(scan_out)]
 set inside [concat $data_pins(clk) $data_pins(pclk) $scan_pins(clk) $scan_pins(pclk) $enable_pins(clk) \
-  $enable_pins(pclk) $tone_sram_pins $channel_store_pins]
+  $enable_pins(pclk) $sram_enable_pins $tone_sram_pins $channel_store_pins]
 set all_registers [concat $registers(clk) $registers(pclk)]
-set clk_ends [concat $data_pins(clk) $scan_pins(clk) $enable_pins(clk) $tone_sram_pins $channel_store_pins]
+set clk_ends [concat $data_pins(clk) $scan_pins(clk) $enable_pins(clk) $sram_enable_pins $tone_sram_pins \
+  $channel_store_pins]
 set pclk_ends [concat $data_pins(pclk) $scan_pins(pclk) $enable_pins(pclk)]
 
 # Classes
@@ -144,10 +189,17 @@ set classes [list \
   tone_sram_write "tone SRAM write" [list $registers(clk) $tone_sram_pins] {} \
   channel_store_write "channel store write" [list $registers(clk) $channel_store_pins] {} \
   clock_gate "clock-gate enables" [list $registers(clk) $enable_pins(clk) $registers(pclk) $enable_pins(pclk)] {} \
+  sram_clock_gate "SRAM clock-gate enables" [list $registers(clk) $sram_enable_pins] {} \
   cross_clk_pclk "crossing bound, clk to pclk" [list $registers(clk) $pclk_ends] [list hold $no_hold] \
   cross_pclk_clk "crossing bound, pclk to clk" [list $registers(pclk) $clk_ends] [list hold $no_hold] \
   cross_reset "crossing bound, reset pins" [list $ports(reset) {}] [list hold $no_hold] \
 ]
+
+# Without gated SRAM clocks the class has no pins and is left out.
+if {$gated_srams == 0} {
+  set index [lsearch -exact $classes sram_clock_gate]
+  set classes [lreplace $classes $index [expr {$index + 3}]]
+}
 
 set input_class {tone_in in_tone chan_in in_chan tone_out_ready in_tone_out_ready apb_in in_apb scan_in in_scan}
 set output_class {tone_out out_tone tone_in_ready out_tone_in_ready chan_in_ready out_chan_in_ready apb_out out_apb
@@ -160,7 +212,7 @@ proc endpoint_kind {pin} {
     fail "no class takes a path ending at [get_full_name $pin]"
   }
   switch -- $kind($instance) {
-    gate {return [list $gate_clock($instance) gate]}
+    gate - sram_gate {return [list $gate_clock($instance) $kind($instance)]}
     clk - pclk {return [list $kind($instance) [expr {[get_property $pin name] eq "SI" ? "scan" : "data"}]]}
     default {return [list $kind($instance) macro]}
   }
@@ -180,7 +232,7 @@ proc classify {start end} {
   }
 
   set instance [get_full_name [get_property $start instance]]
-  if {![info exists kind($instance)] || $kind($instance) eq "gate"} {
+  if {![info exists kind($instance)] || $kind($instance) in {gate sram_gate}} {
     fail "no class takes a path starting at [get_full_name $start]"
   }
   set from $kind($instance)
@@ -198,6 +250,7 @@ proc classify {start end} {
   switch -- $pin {
     macro {return ${to}_write}
     gate {return clock_gate}
+    sram_gate {return sram_clock_gate}
     scan {return scan_si}
     data {return reg_$from}
   }
