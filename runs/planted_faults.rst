@@ -79,6 +79,13 @@ Faults
      - a false path to the channel store's write data written with a wildcard that matches
        every input pin of the store
      - ``ERROR path classes: class channel_store_write has no setup path``
+   * - ``sram_buffer_removed``
+     - ``sram-clocks``
+     - release 1.3's clock-tree DEF without the buffer at the clock pin of
+       ``u_tone_buffer.u_tone_2.u_ram``, so that the SRAM's clock gate drives the pin
+     - ``FAIL sram clocks: u_tone_buffer.u_tone_2.u_ram/clk rise transition 236.4 ps at SS, over
+       the macro's 227.0 ps``, and at each corner ``... is not driven by a buffer from its clock
+       gate``
    * - ``sdc_comment_unmarked``
      - hand-off SDC, mode ``func``
      - the writer puts the case-analysis comments in without their ``#``

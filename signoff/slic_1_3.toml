@@ -192,6 +192,14 @@ command = "make RELEASE=1.3 -o build/lowpower/layout/placed.def path-classes CHE
 says = "class channel_store_write has no setup path"
 needs = ["build/lowpower/layout/placed.def"]
 
+# The clock-tree DEF is timed on estimates, since the database can't be edited outside the router.
+[[fault]]
+name = "sram_buffer_removed"
+build = "python3 tests/faults/plant.py sram_buffer_removed --release 1.3"
+command = "make RELEASE=1.3 -o build/lowpower/layout/cts.def sram-clocks CHECK_LAYOUT=build/lowpower/layout/cts.def"
+says = "FAIL sram clocks: u_tone_buffer.u_tone_2.u_ram/clk is not driven by a buffer from its clock gate at SS"
+needs = ["build/lowpower/layout/cts.def"]
+
 # -B remakes the hand-off SDC of mode func, which runs its read-back, from the routed database
 # and the slow SPEF as they stand.
 [[fault]]

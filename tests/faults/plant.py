@@ -15,6 +15,7 @@ RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": 
                    "2.0": "build/grade/layout", "1.3": "build/lowpower/layout"}
 FINAL_NETLIST = None
 FINAL_DEF = None
+CTS_DEF = None
 HANDOFF = None
 SIGNOFF_TABLES = None
 USED_SPARES = "eco/spares_used.tsv"
@@ -156,6 +157,29 @@ def store_at_origin():
     text = replace_once(text, r"^(\s*- u_chan_store\.u_ram fakeram7_128x64 \+ FIXED )\( \d+ \d+ \) N ;",
                         r"\1( 0 0 ) N ;", "u_chan_store placed N")
     write(DEF, text)
+
+
+# Clock-tree views
+
+def sram_buffer_removed():
+    """The hookup after the clock tree leaves out the buffer at the clock pin of tone SRAM 2, so its
+    clock gate drives the 25 fF pin itself."""
+    sram = re.escape("u_tone_buffer.u_tone_2.u_ram")
+    text = read(CTS_DEF)
+    net = re.search(rf"^\s*- \S+ [^;]*\( {sram} clk \)[^;]*;", text, re.M)
+    buffer = re.search(r"\( (\S+) Y \)", net.group(0)) if net else None
+    if not buffer:
+        raise PlantError(f"no net with a driver at the clock pin of tone SRAM 2 in {CTS_DEF}")
+    name = re.escape(buffer.group(1))
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    if not count:
+        raise PlantError(f"no COMPONENTS count in {CTS_DEF}")
+    text = replace_once(text, rf"^\s*- {name} BUF\S+ [^;]*;\n", "", f"buffer {buffer.group(1)}")
+    text = replace_once(text, r"^COMPONENTS \d+ ;", f"COMPONENTS {int(count.group(1)) - 1} ;", "COMPONENTS line")
+    text = replace_once(text, rf"\( {name} Y \) ?", "", f"output of {buffer.group(1)}")
+    text = replace_once(text, rf" ?\( {sram} clk \)", "", "clock pin of tone SRAM 2")
+    text = replace_once(text, rf"\( {name} A \)", "( u_tone_buffer.u_tone_2.u_ram clk )", f"input of {buffer.group(1)}")
+    write(CTS_DEF, text)
 
 
 # Routed views
@@ -347,8 +371,8 @@ def liberty_fast_as_slow():
 
 FAULTS = {function.__name__: function for function in
           (scan_gate_tied, scan_flop_skipped, sram_turned, pins_swapped, slvt_library, regfile_entry_cut,
-           store_at_origin, scan_input_cut, filler_removed_after_signoff, instance_power_line_cut,
-           spare_output_used, spare_missing,
+           store_at_origin, sram_buffer_removed, scan_input_cut, filler_removed_after_signoff,
+           instance_power_line_cut, spare_output_used, spare_missing,
            used_spare_pin_moved, used_spare_left_tied, spare_mark_unknown, lef_pins_swapped,
            abstract_power_pin_moved, pin_order_stale, spef_net_lost, liberty_fast_as_slow)}
 
@@ -358,7 +382,7 @@ def main():
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("--release", choices=sorted(RELEASE_LAYOUTS), required=True)
     arguments = parser.parse_args()
-    global NETLIST, DEF, USED_SPARES, FINAL_NETLIST, FINAL_DEF, HANDOFF, SIGNOFF_TABLES
+    global NETLIST, DEF, USED_SPARES, FINAL_NETLIST, FINAL_DEF, CTS_DEF, HANDOFF, SIGNOFF_TABLES
     if arguments.release == "2.0":
         NETLIST = "build/grade/layout/placed.v"
         DEF = "build/grade/layout/placed.def"
@@ -369,6 +393,7 @@ def main():
         USED_SPARES = "lowpower/flow/spares_used.tsv"
     FINAL_NETLIST = f"{RELEASE_LAYOUTS[arguments.release]}/final.v"
     FINAL_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/final.def"
+    CTS_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/cts.def"
     HANDOFF = f"build/handoff/{arguments.release}/slic"
     SIGNOFF_TABLES = f"build/checks/{arguments.release}/signoff"
     try:
