@@ -62,8 +62,8 @@ endef
 LP_CONFIG := lowpower/flow/config.mk
 LP_FLOORPLAN_INPUTS = $(LP_SYNTH_NETLIST) $(LP_SYNTH_SDC) $(LP_CONFIG) flow/pin_order.txt flow/outline.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
-LP_PLACE_INPUTS = $(LP_LAYOUT)/floorplan.odb $(LP_CONFIG) flow/scan_stitch.tcl flow/check_place.tcl \
-  flow/report_place.tcl
+LP_PLACE_INPUTS = $(LP_LAYOUT)/floorplan.odb $(LP_CONFIG) grade/flow/port_registers.tcl grade/flow/global_place.tcl \
+  flow/scan_stitch.tcl flow/check_place.tcl flow/report_place.tcl
 LP_CTS_INPUTS = $(LP_LAYOUT)/placed.odb $(LP_CONFIG) lowpower/flow/cts_prepare.tcl lowpower/flow/spares.tcl \
   lowpower/flow/spares.tsv lowpower/flow/cts_repair.tcl flow/stage_figures.tcl
 LP_GLOBAL_ROUTE_INPUTS = $(LP_LAYOUT)/cts.odb $(LP_CONFIG) flow/global_route_figures.tcl

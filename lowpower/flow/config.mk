@@ -35,11 +35,17 @@ export POST_PDN_TCL = $(TREE_FLOW_DIR)/pdn_check.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 
-# placement, with the chains stitched by location after global placement
+# placement
+# The stream interfaces' port registers are held at their north pins through global placement,
+# with the speed grade's scripts, and the chains are stitched by location after it. Without them
+# the first placement put the tone ingress's control inputs 60 to 110 um from their first cells,
+# and the hand-off model of tone_in_symbol[1] read hold 10.2 ps above the sign-off at FF.
+GRADE_FLOW_DIR := $(abspath $(LP_FLOW_DIR)/../../grade/flow)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(TREE_FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(GRADE_FLOW_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(GRADE_FLOW_DIR)/global_place.tcl
 
 # clock tree
 # The spare cells are placed in their clusters ahead of the tree, and the SRAM clock gates' clock
