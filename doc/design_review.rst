@@ -303,3 +303,75 @@ The review also made three lesser remarks, which the plan took in:
 - The worst paths have 19 to 26 cells of logic.
 - At 0.833 ns the lanes' LLR multiply and the scale unit's divider fail too, not only the squares
   and the combine multiply.
+
+
+Low-power 1.0 GHz part
+======================
+
+The low-power plan and its locked limits were reviewed by reading, against the requirements, the
+built block's RTL and flow scripts, and the kit's SRAM and clock-gate models. Nothing was run in
+the review. The reading put the goal of 60 mW within reach, at about 57.7 mW at SS from the
+workload's access counts. The plan took in every fix below, and the last column names what covers
+it in this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LP-1
+     - serious
+     - The plan let each SRAM's clock gate take the place of the macro's ``BUFx8``. An ``ICGx1``
+       driving the 25 fF clock pin and its wire gives about 131 ps of delay and 268 ps of
+       transition at SS (173 ps at TT), over the macro's 227 ps maximum transition and the
+       sign-off's 60 ps clock-pin slew at TT, and its delay swings from about 135 ps at SS to
+       60 ps at FF.
+     - The ``BUFx8`` stays at each SRAM clock pin and the gate drives it. The gate's and the
+       buffer's delay go into the choice of the tree net that feeds them.
+     - ``lowpower/flow/cts_repair.tcl`` puts each gate beside its macro's buffer and chooses the
+       source net with both delays in the SRAMs' arrival. ``make sram-clocks`` reports the
+       transition, insertion delay and skew at the seven SRAM clock pins at SS, TT and FF and
+       fails on a transition over the macro's Liberty limit. The sign-off's clock and electrical
+       checks pass on the routed block.
+   * - LP-2
+     - minor
+     - The plan said each tone SRAM is enabled at no more than a third of the edges. A macro is
+       enabled for whole bursts of up to 256 edges while the writer or the reader is on it, so
+       only the six macros' total of two enables a cycle holds.
+     - Per-macro duty is not judged against a third. The expected figure comes from the run's
+       counts.
+     - ``make sram-enables`` counts the enabled edges of each macro on the workload. Two tone
+       SRAMs see none, and one sees 3,072 in 6,917 cycles.
+   * - LP-3
+     - minor
+     - The sign-off averages power over the whole workload run, start and drain included. 10,800
+       tone and 1,800 channel-store accesses in 6,919 ns give 4.9 mW at the SRAM clock pins,
+       where a steady-state reading gave about 6 mW.
+     - The estimate uses the run's access counts.
+     - ``make sram-enables`` (12,600 edges, 4.90 mW) against ``make placed-power`` on the first
+       placement (4.900 mW at the SRAM clock pins), run record *Power by item*.
+   * - LP-4
+     - minor
+     - ``flow/cts_prepare.tcl`` takes each macro's clock pin off its net, and
+       ``flow/cts_repair.tcl`` expects that net to carry the ``clk`` port. With the gate inside
+       the SRAM wrapper that net is the gate's output, so the hookup would stop with an error or
+       leave the gate driving nothing.
+     - The low-power hookup takes the gates' clock pins off ``clk`` instead of the macros'.
+     - ``lowpower/flow/cts_prepare.tcl`` takes the seven gates' clock pins off ``clk`` and stops
+       unless each SRAM is clocked by a gate on a clock port's net. The clock-tree log of the
+       release's layout reports the seven gates and each SRAM's arrival against its target.
+
+The review also made two lesser remarks:
+
+- The gate enables should keep about 220 ps of setup slack at SS. They are a class of their own
+  in ``make path-classes``, and on the routed block they keep less than that because the gates'
+  clock comes early on the shared trunk (see the specification, section Low-power 1.0 GHz part).
+- Both consumers of SRAM read data take them only in the cycle after a read, so a stopped clock
+  changes nothing at the ports, but the locked model's unknown-after-idle guard no longer fires.
+  ``make check-read-window`` gives that guard back on the free clock in a check copy of the
+  release's sources and runs every bench run and the four-state starts on it, and it fails on
+  the planted fault ``store_data_late``.

@@ -1306,6 +1306,84 @@ The worst drop on both rails lies at the channel store, as on release 1.2. The r
 which cannot be pipelined, is worst on port 2 at SS, and its bypass on port 3 at FF.
 
 
+Low-power 1.0 GHz part
+======================
+
+The modem's power budget for the canceller is cut, and release 1.3 is the low-power part built
+for it. It is release 1.2's design at 1.0 GHz, in the same outline with the same pins and a layout
+of its own, with the block's power on the sustained workload at most 60 mW at SS, 0.63 V and
+100 C. Release 1.2 takes 71.67 mW there. Every other target of this specification holds
+unchanged, and releases 1.0, 1.1, 1.2 and 2.0 stay as they are.
+
+SRAM clock gates
+----------------
+
+Most of release 1.2's power that the design controls is at the SRAM clock pins. The kit's SRAM
+views charge 1.345 pJ at each rising and each falling clock edge whatever ``ce_in`` is, which is
+2.69 mW a macro at 1.0 GHz, and all seven clocks ran free. In release 1.3 each SRAM wrapper
+(``tone_sram``, ``chan_store``) has a clock gate of its own, ``u_clock_gate``, enabled by the
+macro's ``ce`` and with ``scan_en`` as its test enable like every other gate. A macro therefore
+sees a clock edge only where it is read or written. ``ce_in`` stays on ``ce``, so each edge that
+reaches a macro is an enabled one. The change is the patch ``lowpower/rtl/sram_clock_gates.patch``
+on release 1.2's patched sources, and nothing changes at the ports: the locked bench and vectors
+pass with the latency of 12 cycles, the ingress delay of 3 cycles and 2.0 tones per cycle.
+
+A stopped SRAM clock leaves ``rd_out`` holding the last word read, where the SRAM model makes it
+unknown after an edge with ``ce`` low. Both consumers of read data take them only in the cycle
+after the read, so this changes nothing. The tone buffer's edge-1 capture is enabled by
+``advance & read_valid_0`` and a read is issued only ahead of an advancing edge, and the channel
+loader takes ``store_rdata`` into ``entry_word`` in the cycle after its paired read. Since the
+model's guard no longer fires, ``make check-read-window`` gives it back on the free clock in a
+check copy of the sources and runs every bench run and both four-state starts on it.
+
+In shift mode the gates are open, and the SRAMs see every shift edge with whatever ``ce`` the
+chains hold, as in release 1.2. In capture the gates follow ``ce``.
+
+Constraints and layout
+----------------------
+
+Release 1.3 takes the constraints of the 1.0 GHz part unchanged. Its sign-off configuration is
+``signoff/slic_1_3.toml`` with the locked limits ``signoff/slic_1_3.limits.toml``, which are the
+1.0 GHz limits with the power goal of 60 mW. The configuration holds the ports, pin shapes, pin
+order and outline to those of eco-2, and sets a hold goal of +10 ps.
+
+The layout is built from synthesis on with the settings in ``lowpower/flow/``. Synthesis gives
+33,120 cells, 7,754 of them registers and seven more clock gates than release 1.2. The floorplan,
+pins, SRAM row, taps and power grid are made by release 1.2's scripts, and the netlist starts at
+54.08% of the core in that outline (floorplan check). Placement, repair and routing follow the
+1.0 GHz part's flow, with the clock tree bounded to 40 ps of skew, hold repaired to 10 ps after
+the tree and to 13 ps on the routed block, and setup repaired on the routed block on paths under
+75 ps. As on the speed grade, the 472 registers of the three stream units that lie within four
+cells of a north pin are held next to their pins through global placement. Without that, the
+first layout put the tone ingress's control inputs 60 to 110 um from their first cells, and the
+hand-off model read hold at ``tone_in_symbol[1]`` 10.2 ps above the sign-off at FF (run record
+*Layout runs of the low-power 1.0 GHz part*). The spare cells stand in release 1.1's 12 clusters with its kinds and counts
+(``lowpower/flow/spares.tsv``), placed before the tree, and none is used.
+
+The gated SRAM clocks are hooked up by ``lowpower/flow/cts_prepare.tcl`` and
+``lowpower/flow/cts_repair.tcl``. Before the tree the seven gates' clock pins are taken off
+``clk``, so that the tree builder neither balances the gates into the register tree nor gives the
+macros a tree of their own. After the tree each gate is set beside its macro's clock pin, where it
+drives the macro's own ``BUFx8``. A gate that drove the 25 fF pin and its wire itself would give
+about 270 ps of transition at SS, over the macro's limit of 227 ps. The seven gates hang on one
+trunk driven by a ``BUFx12``, whose source is the ungated tree net that brings the SRAMs' clock
+arrival, gate and buffer included, closest to the registers' mean arrival less 30 ps. The SRAMs
+are clocked a little early because their read data are the late side of their paths and their
+inputs need hold. On the release's layout that source is ``clknet_1_0__f_clk``, one level below
+the root, and the SRAMs arrive at 229.4 to 269.2 ps for a target of 255.8 ps at SS with placement
+estimates.
+
+Power
+-----
+
+The workload (nine symbols of 100 RBs) writes and reads 5,400 tone words each and 900 channel
+words each, 12,600 enabled SRAM edges in 6,917 cycles (``make sram-enables``). At 2.69 pJ an
+edge this gives 4.90 mW at the SRAM clock pins, against 18.83 mW with the clocks free. Two tone
+SRAMs see no edge on this workload, because the writer takes the lowest-numbered free SRAM and
+four are always enough. The first placement's power by item (``make placed-power``) confirmed
+the SRAM figure exactly, and the routed block's power is the sign-off's.
+
+
 Measured figures
 ================
 
