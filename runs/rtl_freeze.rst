@@ -40,3 +40,13 @@ timing change of its own: the grade's first placement met the lanes at 833 ps (+
 register at SS), so no report called for one. Its RTL froze at its first routed sign-off run
 (grade-1, ``--only timing``, +26.0 ps at SS), and it has not changed since. ``grade/rtl/`` would
 hold a timing patch of the grade's own, applied after the release patches, and holds none.
+
+Low-power 1.0 GHz part
+----------------------
+
+Release 1.3 takes release 1.2's RTL as the two release patches leave it, with one patch of its
+own, ``lowpower/rtl/sram_clock_gates.patch``, which puts a clock gate in each SRAM wrapper. Its
+RTL froze at its first routed sign-off run (lp-1, ``--only power,ir,slack,clocks,electrical``:
+57.86 mW at SS, +82.0 ps of setup at SS, +13.7 ps of hold at FF), and it has not changed since.
+That run's power left 2.1 mW under the goal, so no report called for a further power change in the
+RTL, and the layout that followed (lp-2) changed only the placement of the port registers.
