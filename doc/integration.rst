@@ -18,6 +18,68 @@ release 1.2 in the next section. The design itself is described in *Upwelling-SL
 specification*, and what is seen at the ports and registers in *Upwelling-SLIC interface*.
 
 
+Release 1.3, the low-power 1.0 GHz part
+=======================================
+
+Release 1.3 is the low-power part at 1.0 GHz for the modem's cut power budget. It has the function
+of release 1.2, bit-exact and cycle for cycle at the ports, and takes release 1.2's place in the
+chip's floorplan unchanged. Each SRAM's clock is gated by the SRAM's enable inside the block, so
+nothing changes at the boundary. Its layout is its own from synthesis on, so every view but the
+abstract and the pin order is new. ``make handoff`` (release 1.3 is the default) writes the views
+under ``build/handoff/1.3/``, with the same files as for release 1.2, and ``make check-handoff``
+passes on them. The figures below come from the sign-off of lp-2, the release's layout, and from
+the project's report named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - clocks, function
+     - The same: ``clk`` at 1.0 ns, ``pclk`` at 10 ns, mode ``shift`` at 10 ns, the same register
+       map, a read-to-output latency of 12 cycles, an ingress delay of 3 cycles and 2.0 tones per
+       cycle.
+   * - power at SS
+     - 57.85 mW on the sustained workload (sign-off), against 71.67 mW. By item (``make
+       power-items``): the SRAMs' specified 38.00 mW, their clock pins 4.90 mW (18.83), their
+       leakage and data pins 0.95 mW, and in standard cells the clock network 2.73 mW, flip-flops
+       5.45 mW, hold buffers 0.69 mW, other logic 4.55 mW and leakage 0.58 mW.
+   * - power at TT and FF
+     - 60.24 mW and 65.36 mW (``make final-report``), against 74.07 and 79.14 mW.
+   * - SRAM clocks
+     - Each SRAM clock runs only at the edges where the SRAM is read or written. Its gate and the
+       buffer at its pin put the SRAM clock pins 26 to 58 ps ahead of the registers' mean clock
+       arrival at SS, 9 to 39 ps ahead at TT, and between 28 ps ahead and 2 ps behind at FF (``make
+       sram-clocks``, late arrivals). Mean latency of
+       the SRAM clock pins 218.3, 168.9 and 141.7 ps at SS, TT and FF, against 252.2, 186.3 and
+       149.0 ps for the ``clk`` flip-flops (``make final-report``).
+   * - timing views
+     - The timing models, the two SDC files, the netlist, the SPEF and the GDS are release 1.3's
+       own and must be used with it. The constraints are release 1.2's. Worst setup slack +80.7 ps
+       at SS and worst hold slack +13.8 ps at FF (sign-off), against +79.4 and +12.3 ps.
+   * - abstract
+     - The same size and class, the same 388 signal pins in the same order, and the same 21
+       ``VDD`` and 21 ``VSS`` straps on M9. ``make check-abstract`` compares the abstract with
+       release 1.2's in all of these and passes. It does not compare the obstructions.
+   * - scan
+     - Chains 0 to 6 hold 1,045, 1,044, 1,045, 1,045, 1,045, 1,044 and 1,045 flip-flops and chain 7
+       holds 441, and every chain but 1 and 5 inverts. In shift mode the SRAM clock gates are open,
+       as every other gate is.
+   * - spares
+     - The 331 spare cells and 78 tie cells of release 1.1, in the same 12 clusters with the same
+       kinds and counts, in new places. None is used (section Spare cells).
+
+The saving rests on the kit's SRAM model, which charges 1.345 pJ at every rising and every falling
+clock edge whatever the enable. A macro whose real clock power is mostly spent in the access
+itself would save less. The SRAMs' timing and power come from their typical-only views at every
+corner, so the SRAM figures are estimates.
+
+The outline, the signal and supply pins and their order, the port budgets, the APB clock, the
+resets and their power-up sequence, and the scan ports and shift mode are the same as in release
+1.2.
+
+
 Release 2.0, the 1.2 GHz speed grade
 ====================================
 
@@ -457,6 +519,8 @@ place.
 Release 2.0 places all 331 spares and 78 tie cells again in its own layout, in the same clusters
 and with the kinds and counts of release 1.1, and uses none of them. ``make check-spares`` lists
 them for release 2.0 in ``build/checks/2.0/spares.txt``.
+Release 1.3 does the same in its layout, with its own table ``lowpower/flow/spares.tsv``, and
+uses none of them either (``build/checks/1.3/spares.txt``).
 
 
 Hand-off views

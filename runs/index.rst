@@ -39,7 +39,10 @@ in `grade_layout.rst <grade_layout.rst>`__. Their WNS is the sign-off's where it
 ran (whole runs for grade-1 and grade-4, ``--only timing`` for grade-3), and
 the cells and utilization are those of the routed block. The power of release 1.2 and of
 release 1.3's first placement, split into the items of the low-power plan, is in
-`lowpower_power_items.rst <lowpower_power_items.rst>`__.
+`lowpower_power_items.rst <lowpower_power_items.rst>`__. Runs lp-1 and lp-2 are the low-power
+1.0 GHz part (release 1.3), a new layout of release 1.2's RTL with the SRAM clock gates in eco-2's
+outline and pins, recorded in `lowpower_layout.rst <lowpower_layout.rst>`__, with their power on
+the workload at SS beside the timing; lp-2's picture is `slic_lowpower.png <slic_lowpower.png>`__.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +267,25 @@ release 1.3's first placement, split into the items of the low-power plan, is in
      - 44,887
      - 60.7%
      - `grade_layout.rst <grade_layout.rst>`__
+   * - lp-1
+     - 7,754
+     - low-power 1.0 GHz part, new layout, GDS, whole sign-off, 57.86 mW
+     - +82.0
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 43,154
+     - 60.1%
+     - `lowpower_layout.rst <lowpower_layout.rst>`__
+   * - lp-2
+     - 7,754
+     - lp-1 with the port registers held at their pins, GDS, whole sign-off and release run, 57.85 mW
+     - LP2_WNS
+     - 0
+     - LP2_HOLD
+     - 0
+     - 0
+     - 43,178
+     - LP2_UTIL
+     - `lowpower_layout.rst <lowpower_layout.rst>`__
