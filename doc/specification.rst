@@ -1381,7 +1381,115 @@ words each, 12,600 enabled SRAM edges in 6,917 cycles (``make sram-enables``). A
 edge this gives 4.90 mW at the SRAM clock pins, against 18.83 mW with the clocks free. Two tone
 SRAMs see no edge on this workload, because the writer takes the lowest-numbered free SRAM and
 four are always enough. The first placement's power by item (``make placed-power``) confirmed
-the SRAM figure exactly, and the routed block's power is the sign-off's.
+the SRAM figure exactly, and the routed block's power is the sign-off's. By item, at SS on the
+workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item (mW)
+     - Release 1.2
+     - Release 1.3, first placement
+     - Release 1.3, lp-2
+   * - SRAMs, specified power
+     - 38.00
+     - 38.00
+     - 38.00
+   * - SRAM clock pins
+     - 18.83
+     - 4.90
+     - 4.90
+   * - SRAM leakage and data pins
+     - 0.95
+     - 0.96
+     - 0.95
+   * - clock network
+     - 2.61
+     - 0.57
+     - 2.73
+   * - flip-flops
+     - 5.52
+     - 5.57
+     - 5.45
+   * - hold buffers
+     - 0.69
+     - none yet
+     - 0.69
+   * - other logic
+     - 4.53
+     - 4.69
+     - 4.55
+   * - standard-cell leakage
+     - 0.55
+     - 0.53
+     - 0.58
+   * - block
+     - 71.67
+     - 55.21
+     - 57.85
+
+The standard-cell classes hold no leakage here, which the last standard-cell row gives. The first
+placement has ideal clocks and no hold buffers, so its clock network and hold rows are not
+comparable. The clock network of lp-2 takes a little more than release 1.2's, because the seven
+gates and the trunk toggle at every edge as the seven buffers' trunk did, and the gates add their
+own clock pins. Leakage is 0.58 mW at SS, so no threshold voltage was changed for it.
+
+Figures of the low-power part
+-----------------------------
+
+The figures of release 1.3 below come from the sign-off of lp-2, or from the project's check named
+beside them on the same layout. Release 1.2's figures are those of its release run (`Measured
+figures`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+     - Source on release 1.3
+   * - power on the sustained workload at SS, TT, FF
+     - 57.85, 60.24, 65.36 mW
+     - 71.67, 74.07, 79.14 mW
+     - sign-off (SS), final report
+   * - setup slack in ``func`` at SS, TT, FF
+     - +80.7, +249.3, +295.2 ps
+     - +79.4, +239.3, +292.6 ps
+     - sign-off
+   * - hold slack at SS, TT, FF, both modes
+     - +33.3, +21.4, +13.8 ps
+     - +25.6, +17.5, +12.3 ps
+     - sign-off
+   * - setup slack of the SRAM clock-gate enables at SS
+     - +175.7 ps
+     - no gates
+     - path classes
+   * - SRAM clock pins against the registers' mean arrival at SS
+     - 26 to 58 ps early
+     - about 30 ps early by design
+     - SRAM clock report
+   * - static IR drop at SS, worst rail
+     - 2.18 mV (0.35%)
+     - 3.68 mV (0.58%)
+     - sign-off, IR check
+   * - SLVT share
+     - 1.8%
+     - 1.2%
+     - SLVT share check
+   * - placed cells
+     - 43,178
+     - 42,867
+     - sign-off
+   * - starting utilization
+     - 54.08%
+     - 54.09%
+     - floorplan check
+
+The SRAM clock-gate enables keep less setup slack than the plan's 220 ps, because the gates take
+their clock from the shared trunk ahead of the registers that launch ``ce``. Hold at the enables is
+easy for the same reason.
 
 
 Measured figures

@@ -281,11 +281,11 @@ the workload at SS beside the timing; lp-2's picture is `slic_lowpower.png <slic
    * - lp-2
      - 7,754
      - lp-1 with the port registers held at their pins, GDS, whole sign-off and release run, 57.85 mW
-     - LP2_WNS
+     - +80.7
      - 0
-     - LP2_HOLD
+     - +13.8
      - 0
      - 0
      - 43,178
-     - LP2_UTIL
+     - 60.2%
      - `lowpower_layout.rst <lowpower_layout.rst>`__

@@ -79,3 +79,67 @@ lp-2
 lp-2 holds the 472 registers of the three stream units that lie within four cells of a north pin
 next to their pins through global placement, with the speed grade's scripts
 (``grade/flow/port_registers.tcl`` and ``grade/flow/global_place.tcl``), and changes nothing else.
+Placement met the clock with more room (+92.6 ps against +81.4 ps), and every stream input's
+first cell now stands near its pin, as on the speed grade. The clock-tree hookup took
+``clknet_1_0__f_clk``, one level below the root, for the SRAMs' driver (229.4 to 269.2 ps for a
+target of 255.8 ps at SS, estimates). The gates' clock pins see 92 to 175 ps of transition at SS
+on the routed block, where lp-1's root-level trunk gave 169 to 246 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup SS (ps)
+     - Hold slow / fast (ps)
+     - Note
+   * - placed
+     - 38,964
+     - +92.6
+     - not timed
+     - estimates, ideal clocks, 472 port registers held
+   * - clock tree
+     - 39,312
+     - +47.1
+     - +14.9 / +10.0
+     - 3,243 hold buffers
+   * - global route
+     - 41,130
+     - +44.3
+     - +24.2 / +10.0
+     - no congested gcell
+   * - routed and repaired
+     - 43,178
+     - +75.1
+     - +34.7 / +14.1
+     - 2,047 hold buffers in the repair stage, no router violation
+
+The sign-off's power, slack, clock, electrical and frozen checks (``--only``) gave 57.85 mW at SS,
++80.7 ps of setup at SS and +13.8 ps of hold at FF. The hand-off models now agree with the routed
+block within 0.1 ps at ``tone_in_symbol[1]`` (+32.06 ps of hold at FF from the model, +32.05 ps on
+the block), and the whole sign-off and the project's checks passed in the runs of the record
+*Release 1.3*. lp-2 is the layout of release 1.3.
+
+.. list-table:: lp-1 and lp-2 against release 1.2, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - eco-2 (release 1.2)
+     - lp-1
+     - lp-2
+   * - power on the workload at SS
+     - 71.67 mW
+     - 57.86 mW
+     - 57.85 mW
+   * - setup slack at SS
+     - +79.4 ps
+     - +82.0 ps
+     - +80.7 ps
+   * - hold slack at FF
+     - +12.3 ps
+     - +13.7 ps
+     - +13.8 ps
+   * - cells
+     - 42,867
+     - 43,154
+     - 43,178

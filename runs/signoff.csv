@@ -63,3 +63,19 @@ slic_1_2,setup_slack_ns,0.079401
 slic_1_2,synth_cells,33155
 slic_1_2,timed_endpoints,32952
 slic_1_2,wire_length_um,283491
+slic_1_3,bench_cycles,6919
+slic_1_3,bench_tone_latency_cycles,12
+slic_1_3,bench_tones_per_cycle,2
+slic_1_3,cell_area_um2,6578.61
+slic_1_3,core_area_um2,25716.8
+slic_1_3,die_area_um2,27209.8
+slic_1_3,excepted_endpoints,924
+slic_1_3,exceptions,8
+slic_1_3,hold_slack_ns,0.01382
+slic_1_3,max_delays_ns,1
+slic_1_3,period_ns,1
+slic_1_3,power_mw,57.8539
+slic_1_3,setup_slack_ns,0.080697
+slic_1_3,synth_cells,33113
+slic_1_3,timed_endpoints,32966
+slic_1_3,wire_length_um,287993
