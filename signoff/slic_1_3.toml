@@ -308,7 +308,7 @@ needs = ["build/handoff/1.3/slic.v", "build/handoff/1.3/slic_slow.spef", "build/
 name = "scan_input_cut"
 build = "python3 tests/faults/plant.py scan_input_cut --release 1.3"
 command = "make RELEASE=1.3 -o build/lowpower/layout/final.def -o build/lowpower/layout/final.odb -o build/lowpower/layout/final.v -o build/handoff/1.3/slic_slow.spef -o build/handoff/1.3/slic_typical.spef -o build/handoff/1.3/slic_fast.spef final-report"
-says = "chain 7: u_apb_config.u_config_commit.committed_mask[12]$_DFF_P_ reaches nothing"
+says = "chain 7: u_apb_config.g_staging[3].mask[2][4]$_DFFE_PP_ reaches nothing"
 needs = ["build/lowpower/layout/final.odb", "build/lowpower/layout/final.def", "build/lowpower/layout/final.v", "build/handoff/1.3/slic_slow.spef",
          "build/handoff/1.3/slic_typical.spef", "build/handoff/1.3/slic_fast.spef", "build/checks/1.3/signoff/report.json",
          "build/checks/1.3/signoff/power/power.tcl", "build/checks/1.3/signoff/power/instances.tsv",
