@@ -42,7 +42,8 @@ release 1.3's first placement, split into the items of the low-power plan, is in
 `lowpower_power_items.rst <lowpower_power_items.rst>`__. Runs lp-1 and lp-2 are the low-power
 1.0 GHz part (release 1.3), a new layout of release 1.2's RTL with the SRAM clock gates in eco-2's
 outline and pins, recorded in `lowpower_layout.rst <lowpower_layout.rst>`__, with their power on
-the workload at SS beside the timing; lp-2's picture is `slic_lowpower.png <slic_lowpower.png>`__.
+the workload at SS beside the timing; lp-2's picture is `slic_lowpower.png <slic_lowpower.png>`__,
+and release 1.3's clean-clone runs are in `release_1.3.rst <release_1.3.rst>`__.
 
 .. list-table::
    :header-rows: 1
