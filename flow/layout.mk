@@ -155,6 +155,9 @@ $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.odb: $(LAYOUT_
 # is reported, not held.
 FLOORPLAN_CHECK_ARGS_2.0 = --netlist $(GRADE_SYNTH_NETLIST) --config grade/flow/config.mk --utilization report
 FLOORPLAN_CHECK_ARGS_1.3 = --netlist $(LP_SYNTH_NETLIST) --config lowpower/flow/config.mk --utilization report
+# The compact part has an outline of its own; the check takes its die, and the channel width and
+# store place from its layout settings.
+FLOORPLAN_CHECK_ARGS_3.0 = --netlist $(CP_SYNTH_NETLIST) --config compact/flow/config.mk --utilization report --die 214.92 107.46
 FLOORPLAN_CHECK_ARGS = $(or $(FLOORPLAN_CHECK_ARGS_$(RELEASE)),--netlist $(SYNTH_NETLIST) --config flow/config.mk)
 
 check-floorplan: $(RELEASE_PLACED).def
