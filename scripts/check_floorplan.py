@@ -15,6 +15,10 @@ UTILIZATION_TOLERANCE = 0.5
 # the 12 um channels are meant to keep it near 56% after placement.
 LOGIC_REGION_CEILING = 65.0
 CHANNEL_WIDTH_UM = 12.0
+# A release whose flow places the SRAM row with its own settings gives them in its config, where
+# the flow reads them (compact/flow/macros.tcl).
+CHANNEL_WIDTH_SETTING = "COMPACT_CHANNEL_WIDTH"
+STORE_SETTING = "COMPACT_STORE"
 # Cells in a channel should be the SRAMs' pin cells (ties, address and control
 # drivers, buffers). The ceiling leaves room for the hold buffers of the
 # pins, about five an input, that come with the clock tree.
@@ -139,12 +143,15 @@ def read_def(path):
 
 
 def read_config(path):
+    """Settings of a flow config. A '?=' setting takes the environment's value when there is one,
+    as it does in the flow."""
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            match = re.match(r"\s*export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                name, conditional, value = match.groups()
+                settings[name] = os.environ.get(name, value) if conditional else value
     return settings
 
 
@@ -288,13 +295,13 @@ def check_settings(report, settings):
     report.check("flow hooks", not missing, "all set" if not missing else "unset: " + ", ".join(missing))
 
 
-def check_outline(report, design, masters, netlist_path, planned_utilization):
+def check_outline(report, design, masters, netlist_path, planned_utilization, die_um):
     dbu = design["dbu"]
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
-    report.check("die size", (x0, y0) == (0, 0) and (width, height) == tuple(round(size * dbu) for size in DIE_UM),
+    report.check("die size", (x0, y0) == (0, 0) and (width, height) == tuple(round(size * dbu) for size in die_um),
                  f"die {width / dbu:.3f} x {height / dbu:.3f} um at {x0 / dbu:g} {y0 / dbu:g}, "
-                 f"{DIE_UM[0]} x {DIE_UM[1]} um expected")
+                 f"{die_um[0]} x {die_um[1]} um expected")
     report.check("die aspect", width == 2 * height,
                  f"die {width / dbu:.3f} x {height / dbu:.3f} um, width over height {width / height:.4f}")
     if not design["rows"]:
@@ -324,7 +331,7 @@ def masters_row_height(masters):
     return masters["TAPCELL_ASAP7_75t_L"]["height"]
 
 
-def check_macros(report, design, masters, core):
+def check_macros(report, design, masters, core, channel_width, store_place):
     dbu = design["dbu"]
     components = design["components"]
     srams = sorted((name for name, c in components.items() if c["master"] == TONE_SRAM),
@@ -353,11 +360,20 @@ def check_macros(report, design, masters, core):
                      f"{boxes[name][2] / dbu:.3f} {boxes[name][3] / dbu:.3f} um" for name in outside))
 
     tolerance = round(0.05 * dbu)
-    south = all(abs(boxes[name][1] - core[1]) <= tolerance for name in srams + stores)
+    south = all(abs(boxes[name][1] - core[1]) <= tolerance for name in srams)
     east = boxes[srams[-1]][2] == core[2]
-    report.check("SRAM row edges", south and east,
+    # The store stands on the south core edge, or with its top at the row's top under the north strip.
+    if store_place == "north":
+        row_top = max(boxes[name][3] for name in srams)
+        store_edge = abs(boxes[stores[0]][3] - row_top) <= tolerance
+        store_text = f", store top {boxes[stores[0]][3] / dbu:.3f} um, row top {row_top / dbu:.3f} um"
+    else:
+        store_edge = abs(boxes[stores[0]][1] - core[1]) <= tolerance
+        store_text = ""
+    report.check("SRAM row edges", south and east and store_edge,
                  f"south edges {sorted({boxes[n][1] / dbu for n in srams + stores})} um, "
-                 f"east edge {boxes[srams[-1]][2] / dbu:.3f} um, core {core[1] / dbu:.3f} and {core[2] / dbu:.3f} um")
+                 f"east edge {boxes[srams[-1]][2] / dbu:.3f} um, core {core[1] / dbu:.3f} and {core[2] / dbu:.3f} um"
+                 + store_text)
 
     store = stores[0]
     store_ok = (components[store]["orient"] == "N" and boxes[store][2] <= boxes[srams[0]][0])
@@ -376,9 +392,11 @@ def check_macros(report, design, masters, core):
             width = (gap[2] - gap[0]) / dbu
             covered = any(soft and b[0] <= gap[0] and b[2] >= gap[2] and b[1] <= gap[1] and b[3] >= gap[3]
                           for b, soft in design["blockages"])
-            report.check("SRAM channel", abs(width - CHANNEL_WIDTH_UM) <= 0.06 and covered,
+            width_ok = abs(width - channel_width) <= 0.06
+            report.check("SRAM channel", width_ok and covered,
                          f"{width:.3f} um between {unescape(left)} and {unescape(right)}, "
-                         f"{'under' if covered else 'without'} a soft blockage")
+                         f"{'under' if covered else 'without'} a soft blockage"
+                         + ("" if width_ok else f", {channel_width:g} um expected"))
         elif gap[2] > gap[0]:
             covered = any(not soft and b[0] <= gap[0] and b[2] >= gap[2] and b[1] <= gap[1] and b[3] >= gap[3]
                           for b, soft in design["blockages"])
@@ -580,6 +598,11 @@ def main():
     parser.add_argument("--utilization", default=str(STARTING_UTILIZATION),
                         help="planned starting utilization in percent, or 'report' for a layout whose outline "
                              "is fixed and whose utilization follows from its netlist")
+    parser.add_argument("--die", nargs=2, type=float, default=DIE_UM, metavar=("WIDTH", "HEIGHT"),
+                        help=f"die size in um, {DIE_UM[0]} x {DIE_UM[1]} by default")
+    parser.add_argument("--channel-width", type=float,
+                        help=f"SRAM pair channel width in um; by default the config's {CHANNEL_WIDTH_SETTING}, "
+                             f"else {CHANNEL_WIDTH_UM:g}")
     arguments = parser.parse_args()
     planned_utilization = None if arguments.utilization == "report" else float(arguments.utilization)
 
@@ -599,12 +622,18 @@ def main():
         if unknown:
             raise CheckError(f"cells in no LEF: {unknown[:5]}")
         settings = read_config(arguments.config)
+        channel_width = arguments.channel_width
+        if channel_width is None:
+            channel_width = float(settings.get(CHANNEL_WIDTH_SETTING, CHANNEL_WIDTH_UM))
+        store_place = settings.get(STORE_SETTING, "south")
+        if store_place not in ("south", "north"):
+            raise CheckError(f"{arguments.config}: {STORE_SETTING} is {store_place}, south or north expected")
         pin_order = read_pin_order(arguments.pin_order)
         netlist = Netlist(design, masters)
 
         check_settings(report, settings)
-        core = check_outline(report, design, masters, arguments.netlist, planned_utilization)
-        macros = check_macros(report, design, masters, core)
+        core = check_outline(report, design, masters, arguments.netlist, planned_utilization, arguments.die)
+        macros = check_macros(report, design, masters, core, channel_width, store_place)
         if macros:
             check_regions(report, design, masters, netlist, core, macros)
         check_taps(report, design)

@@ -188,7 +188,7 @@ final-report: $(FINAL_LAYOUT) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_SS) $(F
 # After the sign-off, whose output it reads
 PROJECT_CHECKS += final-report
 
-# Gated SRAM clocks of release 1.3
+# Gated SRAM clocks of releases 1.3 and 3.0
 # make signoff takes the routed block with the hand-off SPEF of each corner. A CHECK_LAYOUT given on
 # the command line takes its place, timed on estimates unless CHECK_SPEF or CHECK_SPEF_SS, _TT and
 # _FF name its parasitics, so that a clock-tree layout can be read before routing.
@@ -203,7 +203,7 @@ SRAM_CLOCKS_LAYOUT = $(FINAL_LAYOUT)
 sram_clocks_spef = $(FINAL_SPEF_$(1))
 endif
 
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 3.0,$(RELEASE)),)
 PROJECT_CHECKS += sram-clocks
 endif
 

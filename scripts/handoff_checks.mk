@@ -121,7 +121,27 @@ $(ABSTRACT_REFERENCE): FORCE
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=1.2 $@
 endif
 
+# Abstract of the compact part against release 1.3's
+# The compact part has an outline of its own, so its abstract keeps release 1.3's signal pins in
+# name, direction, use, edge, layer and order along each edge, and the M9 straps of each supply in
+# layer, width and pitch. Its size and pin positions are reported, with a table of each pin's shift
+# in the report.
+COMPACT_ABSTRACT_REFERENCE := build/handoff/1.3/$(TOP).lef
+
+ifeq ($(RELEASE),3.0)
+PROJECT_CHECKS += check-abstract
+SIGNOFF_INPUTS += $(COMPACT_ABSTRACT_REFERENCE)
+
+$(COMPACT_ABSTRACT_REFERENCE): FORCE
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=1.3 $@
+
+check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(COMPACT_ABSTRACT_REFERENCE)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/compare_abstracts.py --keep pins --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  --reference $(COMPACT_ABSTRACT_REFERENCE) --macro $(TOP) --report $(CHECK_DIR)/abstract.txt
+else
 check-abstract: $(HANDOFF_DIR)/$(TOP).lef $(ABSTRACT_REFERENCE)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/compare_abstracts.py --lef $(HANDOFF_DIR)/$(TOP).lef --reference $(ABSTRACT_REFERENCE) \
 	  --macro $(TOP) --report $(CHECK_DIR)/abstract.txt
+endif

@@ -1,11 +1,14 @@
-# SRAM read window of release 1.3, included by the top Makefile after scripts/checks.mk
+# SRAM read window of releases 1.3 and 3.0, included by the top Makefile after scripts/checks.mk
 
 # Release 1.3 gates each SRAM clock with its enable, so a macro's read data hold until its next
 # access, where the locked model makes them unknown after any edge with ce low. A check copy of the
 # release's sources takes tests/readwindow/read_window.patch, which gives that guard back on the free
 # clock, and every bench run and both four-state starts must still pass on it, with a monitor bound
-# into each consumer that stops at the first unknown word it takes.
-READ_WINDOW_DIR := build/checks/1.3/read_window
+# into each consumer that stops at the first unknown word it takes. Release 3.0, the compact part,
+# is checked on its own copy of the same sources; any other release takes release 1.3's.
+READ_WINDOW_RELEASE := $(if $(filter 3.0,$(RELEASE)),3.0,1.3)
+READ_WINDOW_FROM := $(if $(filter 3.0,$(RELEASE)),$(CP_SOURCE),$(LP_SOURCE))
+READ_WINDOW_DIR := build/checks/$(READ_WINDOW_RELEASE)/read_window
 READ_WINDOW_SOURCE := $(READ_WINDOW_DIR)/source
 READ_WINDOW_PATCH := tests/readwindow/read_window.patch
 READ_WINDOW_MONITOR := tests/readwindow/read_window_monitor.sv
@@ -23,12 +26,12 @@ READ_WINDOW_ORDERS := core_first apb_first
 
 .PHONY: check-read-window
 
-$(READ_WINDOW_SOURCE)/design.json: $(LP_SOURCE)/design.json $(READ_WINDOW_PATCH)
+$(READ_WINDOW_SOURCE)/design.json: $(READ_WINDOW_FROM)/design.json $(READ_WINDOW_PATCH)
 	rm -rf $(READ_WINDOW_SOURCE)
 	mkdir -p $(READ_WINDOW_SOURCE)
-	tar -C $(LP_SOURCE) --exclude=./build -cf - . | tar -x -C $(READ_WINDOW_SOURCE)
+	tar -C $(READ_WINDOW_FROM) --exclude=./build -cf - . | tar -x -C $(READ_WINDOW_SOURCE)
 	patch -p1 -s --no-backup-if-mismatch -d $(READ_WINDOW_SOURCE) < $(READ_WINDOW_PATCH) \
-	  || { echo "FAIL read window: $(READ_WINDOW_PATCH) does not apply to release 1.3"; exit 1; }
+	  || { echo "FAIL read window: $(READ_WINDOW_PATCH) does not apply to release $(READ_WINDOW_RELEASE)"; exit 1; }
 	touch $@
 
 # A run passes when the simulator ends cleanly with the run's pass line and both monitors have
@@ -59,10 +62,10 @@ check-read-window: $(READ_WINDOW_SOURCE)/design.json
 	    $(READ_WINDOW_RTL) $(READ_WINDOW_MODELS) $(READ_WINDOW_MONITOR),+order=$$order,$$log) ) > /dev/null; \
 	  simulated=$$?; $(call read_window_judge,$$simulated,FOURSTATE PASS,$$log,four-state start $$order); \
 	done; \
-	if [ $$status = 0 ]; then echo "PASS read window: $$count runs of release 1.3 take SRAM read data only in the cycle after a read"; \
-	else echo "FAIL read window: release 1.3 takes SRAM read data outside the cycle after a read, or a run failed"; fi; \
+	if [ $$status = 0 ]; then echo "PASS read window: $$count runs of release $(READ_WINDOW_RELEASE) take SRAM read data only in the cycle after a read"; \
+	else echo "FAIL read window: release $(READ_WINDOW_RELEASE) takes SRAM read data outside the cycle after a read, or a run failed"; fi; \
 	exit $$status
 
-ifeq ($(RELEASE),1.3)
+ifneq ($(filter 1.3 3.0,$(RELEASE)),)
 PROJECT_CHECKS += check-read-window
 endif
