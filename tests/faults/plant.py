@@ -12,7 +12,7 @@ NETLIST = "build/layout/placed.v"
 DEF = "build/layout/placed.def"
 # The routed and hand-off views of each release
 RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": "build/eco/1.2/layout",
-                   "2.0": "build/grade/layout", "1.3": "build/lowpower/layout"}
+                   "2.0": "build/grade/layout", "1.3": "build/lowpower/layout", "3.0": "build/compact/layout"}
 FINAL_NETLIST = None
 FINAL_DEF = None
 CTS_DEF = None
@@ -344,6 +344,27 @@ def abstract_power_pin_moved():
     write(path, text[:pin.start()] + "\n".join(lines) + text[pin.end():])
 
 
+def abstract_pins_swapped():
+    """The abstract has the shapes of tone_in_valid and tone_in_ready in each other's places."""
+    path = f"{HANDOFF}.lef"
+    text = read(path)
+    shapes = {}
+    for name in ("tone_in_valid", "tone_in_ready"):
+        pin = re.search(rf"^  PIN {name}\n.*?^  END {name}$", text, re.M | re.S)
+        if not pin:
+            raise PlantError(f"no pin {name} in {path}")
+        port = re.search(r"^    PORT\n.*?^    END$", pin.group(0), re.M | re.S)
+        if not port:
+            raise PlantError(f"pin {name} has no PORT in {path}")
+        shapes[name] = port.group(0)
+    valid, ready = shapes["tone_in_valid"], shapes["tone_in_ready"]
+    if valid == ready:
+        raise PlantError(f"tone_in_valid and tone_in_ready have the same shape in {path}")
+    marker = "\0PORT_OF_VALID\0"
+    text = text.replace(valid, marker, 1).replace(ready, valid, 1).replace(marker, ready, 1)
+    write(path, text)
+
+
 def pin_order_stale():
     """The hand-off carries a pin-order file with tone_in_valid and tone_in_ready in each other's
     places."""
@@ -374,7 +395,7 @@ FAULTS = {function.__name__: function for function in
            store_at_origin, sram_buffer_removed, scan_input_cut, filler_removed_after_signoff,
            instance_power_line_cut, spare_output_used, spare_missing,
            used_spare_pin_moved, used_spare_left_tied, spare_mark_unknown, lef_pins_swapped,
-           abstract_power_pin_moved, pin_order_stale, spef_net_lost, liberty_fast_as_slow)}
+           abstract_power_pin_moved, abstract_pins_swapped, pin_order_stale, spef_net_lost, liberty_fast_as_slow)}
 
 
 def main():
@@ -391,6 +412,10 @@ def main():
         NETLIST = "build/lowpower/layout/placed.v"
         DEF = "build/lowpower/layout/placed.def"
         USED_SPARES = "lowpower/flow/spares_used.tsv"
+    elif arguments.release == "3.0":
+        NETLIST = "build/compact/layout/placed.v"
+        DEF = "build/compact/layout/placed.def"
+        USED_SPARES = "compact/flow/spares_used.tsv"
     FINAL_NETLIST = f"{RELEASE_LAYOUTS[arguments.release]}/final.v"
     FINAL_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/final.def"
     CTS_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/cts.def"
