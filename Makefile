@@ -173,9 +173,12 @@ signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS) $(SIGNOFF_INPUTS)
 	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
-# Every release's sign-off side by side, each with its own output folder and a share of the cores,
-# then the project's checks of the release that RELEASE names
-SIGNOFF_ALL_CORES ?= 3
+# Every release's sign-off side by side, each with its own output folder and two of the machine's 15
+# cores (six runs at three would need more memory than the machine has), then the project's checks
+# of the release that RELEASE names. The sign-off plants each fault in a copy of the project under
+# /var/tmp, as many copies at once as it has cores, and no setting moves them, so the space there
+# for every run's copies and output folder is checked before any run starts.
+SIGNOFF_ALL_CORES ?= 2
 SIGNOFF_ALL_LOGS := build/signoff_all
 
 # The hand-off views of each release serve its sign-off's planted faults.
@@ -187,6 +190,7 @@ $(HANDOFF_RELEASES): handoff-%:
 
 signoff-all: $(HANDOFF_RELEASES) place grade-place lowpower-place compact-place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
 	@mkdir -p $(SIGNOFF_ALL_LOGS)
+	python3 scripts/signoff_space.py $(words $(RELEASES)) $(SIGNOFF_ALL_CORES)
 	$(foreach release,$(RELEASES),{ signoff run $(CONFIG_$(release)) -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_ALL_LOGS)/$(release).log 2>&1; echo $$? > $(SIGNOFF_ALL_LOGS)/$(release).status; } &) wait
 	status=0; for release in $(RELEASES); do \
