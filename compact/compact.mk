@@ -73,7 +73,7 @@ CP_CTS_INPUTS = $(CP_LAYOUT)/placed.odb $(CP_CONFIG) compact/flow/cts_prepare.tc
   compact/flow/spares.tsv compact/flow/cts_repair.tcl flow/stage_figures.tcl
 CP_GLOBAL_ROUTE_INPUTS = $(CP_LAYOUT)/cts.odb $(CP_CONFIG) flow/global_route_figures.tcl
 CP_ROUTE_INPUTS = $(CP_LAYOUT)/global_route.odb $(CP_CONFIG)
-CP_ECO_INPUTS = $(CP_LAYOUT)/routed.odb $(CP_CONFIG) flow/eco.tcl
+CP_ECO_INPUTS = $(CP_LAYOUT)/routed.odb $(CP_CONFIG) flow/eco.tcl compact/flow/eco_edits.tcl
 CP_FINAL_INPUTS = $(CP_LAYOUT)/eco.odb $(CP_CONFIG) flow/final_prepare.tcl flow/final_figures.tcl
 
 # A stage reruns when the content of its inputs or the flow's settings change.
@@ -117,9 +117,10 @@ $(CP_LAYOUT)/routed.def: $(CP_LAYOUT)/route.hash
 	$(CP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call cp_views,5_route,$(CP_LAYOUT)/routed)
 
-# Repair on the routed block (flow/eco.tcl), with no edits, as for release 1.3: hold to 13 ps, and
-# setup on the paths under 75 ps at the slow corner.
-CP_STAGE_SETTINGS_eco = ECO_HOLD_MARGIN=13 ECO_SETUP_MARGIN=75 ECO_EDITS=
+# Repair on the routed block (flow/eco.tcl), as for release 1.3: hold to 13 ps, and setup on the
+# paths under 75 ps at the slow corner. Its one edit buffers the inputs whose first cell lies far
+# from the pin (compact/flow/eco_edits.tcl).
+CP_STAGE_SETTINGS_eco = ECO_HOLD_MARGIN=13 ECO_SETUP_MARGIN=75 ECO_EDITS=$(abspath compact/flow/eco_edits.tcl)
 
 $(CP_LAYOUT)/eco.def: $(CP_LAYOUT)/eco.hash
 	$(CP_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco $(CP_STAGE_SETTINGS_eco) \
