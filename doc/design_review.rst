@@ -375,3 +375,76 @@ The review also made two lesser remarks:
   ``make check-read-window`` gives that guard back on the free clock in a check copy of the
   release's sources and runs every bench run and the four-state starts on it, and it fails on
   the planted fault ``store_data_late``.
+
+
+Compact part
+============
+
+The compact-part plan and its locked limits were reviewed by reading, against the requirements,
+the released block's floorplan, placement, spare and abstract scripts and its run records, for
+faults against the budgets and at the limits of the smaller outline. Nothing was run in the
+review. The outline, pin pitch, channel tracks, port budgets, SRAM read wire, power margin and IR
+drop held. The plan took in every fix below, and the last column names what covers it in this
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CP-1
+     - serious
+     - Both 1.0 GHz flows set the placer's target density to 0.50. In the compact outline the
+       cells with their scan flops cover about 5,690 um2 at global placement and the usable rows
+       about 9,570 um2, 0.59 on average, so global placement stops on its target-density check.
+     - The target density is derived from the usable rows, about 0.62 to 0.65 with today's
+       channels; padding only where a report asks for it.
+     - The compact part's target density of 0.64 against its usable rows (specification, section
+       Compact part: 10,180 um2 of usable rows and 5,868 um2 of placed cells in the chosen
+       floorplan, 0.58 on average), and the first placement's log and density by region for each
+       of the four floorplan candidates (run record *Floorplan candidates of the compact part*).
+       Every candidate placed; none needed padding.
+   * - CP-2
+     - serious
+     - Release 1.1's spare table holds route-5's absolute centres. In the compact die the egress
+       cluster lies above the die and the lanes and capture clusters east of the SRAM row's west
+       edge, capture on top of ``u_tone_0``, so spare placement stops before the clock tree.
+     - The compact part has its own spare table with release 1.1's kinds and counts and centres
+       from its own placement.
+     - ``compact/flow/spares.tsv``, written by ``make compact-spare-table`` from the compact
+       placement, and ``make check-spares RELEASE=3.0``, which holds the routed block to it and
+       the table to release 1.1's clusters, kinds, masters and counts. A table from one
+       candidate's placement stopped the clock tree of another (cp-d, FLW 905), as the finding
+       expects.
+   * - CP-3
+     - serious
+     - The plan took the logic region as the 57.6 um west of the channel store and forecast 75%
+       there. By the specification's definitions the logic region comes to about 59% and the north
+       strip to about 62% at placement, so the north strip becomes the densest.
+     - Both regions are stated by the specification's definitions at one stage, and the north
+       strip is named as the first place where density and congestion rise.
+     - The placement record's density by region and the global route's overflow and tightest
+       gcells for each candidate. The plan's floorplan (cp-a) placed at 59.2% and 60.0% and
+       left its overflow in the north strip, and the chosen one (cp-c) at 56.4% and 57.3% with
+       no overflow.
+   * - CP-4
+     - serious
+     - The abstract check fails on any change of size or pin shape, so on the compact part it
+       fails on the size, every signal pin and both supply pins, and holds neither order nor
+       edge.
+     - A comparison of the compact abstract with release 1.3's that holds names, directions, uses,
+       edges, layers, order and the M9 straps' width, pitch and layer, and reports size and
+       positions. The floorplan check takes the compact part's own die and channel width.
+     - ``make check-abstract RELEASE=3.0`` (``scripts/compare_abstracts.py --keep pins``), which
+       fails on the planted fault ``abstract_pins_swapped`` and on ``abstract_power_pin_moved``
+       in the release 3.0 sign-off, and ``make check-floorplan RELEASE=3.0`` with the compact
+       die, which reports the starting utilization of 64.0%.
+
+The review also made lesser remarks, which the plan took in: the limit is at least 14% smaller
+than release 1.3's die; release 1.3's synthesized cells cover 5,120 um2, so the 214.92 x 107.46 um
+outline starts at about 64.0% and is the largest 2:1 outline in whole row pairs under the goal;
+the region figures of the plan are route-5's.

@@ -1492,6 +1492,144 @@ their clock from the shared trunk ahead of the registers that launch ``ce``. Hol
 easy for the same reason.
 
 
+Compact part
+============
+
+The modem's next floorplan gives the canceller less room, and release 3.0 is the compact part built
+for it: release 1.3's function and power (CLIP, STALL, each SRAM clock gated by its enable),
+bit-exact and cycle for cycle at the ports, closed at 1.0 GHz at SS, 0.63 V and 100 C, with at most
+60 mW on the sustained workload at SS, in a die of at most 23,300 um2 that is still twice as wide
+as it is high. The pins keep their names, order, edges, layers and tracks' layers; only their
+positions along each edge change. Every other target of this specification holds unchanged. The
+compact part is a new footprint, not a drop-in replacement for releases 1.0 to 2.0, and releases
+1.0, 1.1, 1.2, 2.0 and 1.3 stay as they are.
+
+Compact outline
+---------------
+
+A die of height ``H`` and width ``2H`` with the margins of 2.16 um has a core of
+``(2H - 4.32) x (H - 4.32)``, and the core height is held to whole row pairs of 0.54 um. 191 pairs
+give a core of 210.60 x 103.14 um (382 rows) and a die of 214.92 x 107.46 um, 23,095 um2. It is the
+largest such outline under the limit, since 192 pairs give 216.00 x 108.00 um, 23,328 um2. The
+synthesized netlist (release 1.3's, 5,120.7 um2 of cells) and the macros' 8,788 um2 start at 64.0%
+of the core, which the floorplan check reports (``make check-floorplan RELEASE=3.0``), against 54%
+in release 1.3's outline. The outline is fixed in ``compact/flow/outline.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Die
+     - Core
+   * - width x height (um)
+     - 214.92 x 107.46
+     - 210.60 x 103.14
+   * - area (um2)
+     - 23,095
+     - 21,721
+   * - rows
+     -
+     - 382
+
+Compact floorplan
+-----------------
+
+The floorplan keeps the data flow of section `Floorplan`_: tones enter at the north-east, go down
+into the SRAM channels, come back west into the lanes and leave at the north-west, and channel
+words enter north of the channel store. What differs is the channels' width and the store's place,
+chosen on four candidates, each taken through placement, the clock tree and global route (run
+record *Floorplan candidates of the compact part*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Region
+     - Place
+     - Contents
+   * - SRAM row
+     - east 130.32 um, flush with the south and east core edges, 84 um high
+     - ``u_tone_0`` to ``u_tone_5`` as three facing pairs, oriented as in release 1.3 (west
+       macro R180, east macro MX, read data at the top), with 10.0 um channels under soft
+       blockages
+   * - channel store
+     - against the west end of the row, its top at the row's top (65.72 to 82.44 um, 64.56 to
+       86.16 um), R0
+     - ``u_chan_store``, pins facing west, beside the first channel-input pins
+   * - logic region
+     - west 80.28 um, full height, less the store (7,919 um2)
+     - lanes, register file, loader, scale unit and capture in its south half, APB slave beside
+       the west pins, egress towards the north-west corner
+   * - north strip
+     - 130.32 x 19.12 um above the SRAM row (18.1 um inside the row's halo)
+     - tone input registers, write data into the three channels, read data back west
+
+A pair with its channel is 16.72 + 10 + 16.72 = 43.44 um wide, so the row is 130.32 um and leaves
+80.28 um for the logic region. A 10 um channel gives 486 tracks on M3 and M5 for the 406 signals of
+a pair, before the routes over the macros on M5 to M7; at 12 um (cp-a) the logic region was 74.28
+um wide and global route left overflow at the mouth of channel 0, and at 9 um (cp-d) 437 tracks are
+left before the grid's M5 straps. With the store on the south edge (cp-b) three gcell edges stayed
+over capacity in the north strip; with the store at the row's top it left none (cp-c).
+
+The placer's target density follows from the usable rows (design review, CP-1). The rows outside
+the macros, their 1 um halos and the soft-blocked channels come to 10,180 um2 in this floorplan,
+taps included, and the placed cells with their scan flops to 5,868 um2, or 0.58 of them on average.
+The target density is 0.64, which leaves the placer room above the average without the clusters
+and empty bands that a high target gave on route-5's first placements (place-3). On the release's
+layout after placement the logic region is 56.4% full, the north strip 57.3%, and the channels 3.1,
+3.2 and 2.9% besides taps (placement figures, the specification's definitions). No padding was
+needed: no report asked for it.
+
+The pins are those of section `Floorplan`_, spread evenly over the new core: the 286 north pins at
+0.736 um on M5 and the 102 west pins at 1.011 um on M4, each on a track of its layer, in the order
+of the pin-order file. The ``tone_out`` pins lie over the logic region (2.2 to 80.2 um), the
+channel pins over the row's west end (80.2 to 134.7 um), and the tone input pins over the rest. The stream port registers are held
+at their pins through global placement as in releases 2.0 and 1.3.
+
+The power grid is the pattern of section `Power grid`_, each layer centred on the new core, so
+that both core edges lie within half a pitch of a strap; the M9 straps keep their width of 1.6 um,
+their pitch of 10.8 um and their layer, and there are 20 of each supply instead of 21.
+
+Clock tree, hold and spares
+---------------------------
+
+The gated SRAM clock hookup is release 1.3's (section *Constraints and layout* of the low-power
+part), in ``compact/flow/cts_prepare.tcl`` and ``compact/flow/cts_repair.tcl``: each gate beside its
+macro driving the macro's own ``BUFx8``, the seven gates on one ``BUFx12`` trunk whose tree net is
+chosen with the gate's and buffer's delay against the SRAM target. ``make sram-clocks`` reports the
+transition at the seven SRAM clock pins and their insertion delay and skew to the registers at SS,
+TT and FF. Hold is repaired to 10 ps after the tree and to 13 ps on the routed block, and setup on
+the routed block on paths under 75 ps, as in release 1.3. Hold buffers are counted by class (scan,
+SRAM inputs, ports, other) in the floorplan record.
+
+Release 1.1's spare table holds absolute centres from route-5, three of which fall outside the
+compact logic region or die (design review, CP-2). The compact part has its own table,
+``compact/flow/spares.tsv``, with release 1.1's 12 clusters, kinds, masters and counts, and centres
+taken from its own placement: each cluster's centre is the mean place of its unit's cells, the
+lanes' meeting point the mid-point of both lanes, moved off the macros, their halos and the SRAM
+row (``make compact-spare-table``, ``scripts/spare_centres.py``). ``make check-spares
+RELEASE=3.0`` holds the routed block to the table and the table to release 1.1's kinds and counts.
+
+Compact abstract
+----------------
+
+The compact abstract keeps release 1.3's 388 signal pins in name, direction, use, edge, layer and
+order along each edge, and the M9 straps of ``VDD`` and ``VSS`` in width, pitch and layer. Its
+size, pin positions and strap count differ. ``make check-abstract RELEASE=3.0`` compares it with
+release 1.3's abstract on exactly those items and reports the size and every pin's shift; it fails
+on the planted fault ``abstract_pins_swapped``.
+
+Compact sign-off
+----------------
+
+The compact part's sign-off configuration is ``signoff/slic_compact.toml`` with the locked limits
+``signoff/slic_compact.limits.toml``, release 1.3's limits with the die area at most 23,300 um2.
+It has no frozen comparison, since the outline changes; the function is held by the locked bench
+at RTL and on the synthesized and routed netlists, and by the equivalence of the routed netlist
+with the RTL. It sets a hold goal of +10 ps.
+
+
 Measured figures
 ================
 
