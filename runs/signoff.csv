@@ -79,3 +79,19 @@ slic_1_3,setup_slack_ns,0.080697
 slic_1_3,synth_cells,33113
 slic_1_3,timed_endpoints,32966
 slic_1_3,wire_length_um,287993
+slic_compact,bench_cycles,6919
+slic_compact,bench_tone_latency_cycles,12
+slic_compact,bench_tones_per_cycle,2
+slic_compact,cell_area_um2,6539.61
+slic_compact,core_area_um2,21721.3
+slic_compact,die_area_um2,23095.3
+slic_compact,excepted_endpoints,924
+slic_compact,exceptions,8
+slic_compact,hold_slack_ns,0.013186
+slic_compact,max_delays_ns,1
+slic_compact,period_ns,1
+slic_compact,power_mw,57.8611
+slic_compact,setup_slack_ns,0.075362
+slic_compact,synth_cells,33113
+slic_compact,timed_endpoints,32966
+slic_compact,wire_length_um,275812
