@@ -2,8 +2,8 @@
 Upwelling-SLIC integration notes
 ================================
 
-Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um.
-It takes tones from the FFT and the interferer channel from the channel estimator on the north
+Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um,
+and in release 3.0, the compact part, of 214.92 x 107.46 um (next section). It takes tones from the FFT and the interferer channel from the channel estimator on the north
 edge, sends the cleaned tones to the demodulator on the same edge, and is configured over APB from
 the west edge. Release 1.2 is eco-2, the routed layout of release 1.1 (eco-1) with one more
 engineering change. It adds the STALL status bit, built in metal alone from eleven of eco-1's spare
@@ -16,6 +16,78 @@ hand-off views from a clean checkout (``make handoff``) and writes those of rele
 ``build/handoff/1.2/``. Release 2.0, the 1.2 GHz speed grade of release 1.2, is set against
 release 1.2 in the next section. The design itself is described in *Upwelling-SLIC
 specification*, and what is seen at the ports and registers in *Upwelling-SLIC interface*.
+
+
+Release 3.0, the compact part
+=============================
+
+Release 3.0 is the compact part for the modem's smaller floorplan: release 1.3's function and
+power, bit-exact and cycle for cycle at the ports, at 1.0 GHz, in a 214.92 x 107.46 um die
+(23,095 um2) instead of 233.28 x 116.64 um (27,210 um2). It is a new footprint, not a drop-in
+replacement for releases 1.0 to 2.0: the chip's floorplan places it anew. The pins keep their
+names, directions, order, edges and layers, so the chip's connections and pin-order file stay as
+they are; only the pin positions and the number of power straps change. ``make handoff`` (release
+3.0 is the default) writes the views under ``build/handoff/3.0/``, with the same files as for
+release 1.3, and ``make check-handoff`` passes on them. The figures below come from the sign-off of
+cp-c, the release's layout, and from the project's report named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 3.0 against release 1.3
+   * - outline
+     - Die 214.92 x 107.46 um, core 210.60 x 103.14 um at the same margin of 2.16 um, width twice
+       the height, class ``BLOCK``, origin 0 0. The SRAM row, channels and channel store lie in new
+       places (specification, section Compact part).
+   * - signal pins
+     - The same 388 pins with the same names, directions and uses, ``tone_out_*``, ``chan_in_*`` and
+       ``tone_in_*`` from west to east on the north edge on M5, and scan, APB, clocks and resets from
+       south to north on the west edge on M4, in the order of ``slic_pin_order.txt``, which is the
+       same file. Their positions differ: the 286 north pins run from 2.508 to 212.364 um at 0.72 to
+       0.77 um pitch (release 1.3: 2.556 to 230.700 um), shifted west by 0.05 to 18.34 um, and the
+       102 west pins from 2.652 to 104.748 um at 1.01 to 1.06 um (2.700 to 113.916 um), shifted
+       south by 0.05 to 9.17 um. ``make check-abstract`` compares the abstract with release 1.3's
+       and lists every pin's shift in its report.
+   * - power pins
+     - The M9 straps keep their width of 1.6 um, pitch of 10.8 um and layer, as ``VDD`` and ``VSS``
+       pins, with 20 straps of each supply instead of 21: ``VDD`` centred from 5.36 to 210.56 um and
+       ``VSS`` from 2.76 to 207.96 um (release 1.3: 9.14 to 225.14 and 6.54 to 222.54 um). Static IR
+       drop 2.05 mV (0.32%) at SS on the worst rail with the supply fed at the M9 pins (sign-off),
+       against 0.35%.
+   * - power at SS
+     - 57.86 mW on the sustained workload (sign-off), against 57.85 mW. By item (``make
+       power-items``): the SRAMs' specified 38.00 mW, their clock pins 4.90 mW, their leakage and
+       data pins 0.97 mW, and in standard cells the clock network 2.65 mW, flip-flops 5.53 mW, hold
+       buffers 0.65 mW, other logic 4.58 mW and leakage 0.59 mW.
+   * - power at TT and FF
+     - 60.19 mW and 65.27 mW (``make final-report``), against 60.24 and 65.36 mW.
+   * - timing views
+     - The timing models, the two SDC files, the netlist, the SPEF and the GDS are release 3.0's
+       own and must be used with it. The constraints, clocks and port budgets are release 1.3's.
+       Worst setup slack +75.4 ps at SS (+242.5 at TT, +307.3 at FF) and worst hold slack +13.2 ps
+       at FF (sign-off), against +80.7 and +13.8 ps.
+   * - clock latency
+     - Mean latency of the ``clk`` flip-flops 235.9, 174.9 and 140.4 ps at SS, TT and FF, against
+       252.2, 186.3 and 149.0 ps, and of the ``pclk`` flip-flops 131.2 ps at SS (``make
+       final-report``). The SRAM clock pins arrive 41 to 78 ps ahead of the registers' mean at SS,
+       the channel store first (``make sram-clocks``), against 26 to 58 ps.
+   * - scan
+     - Chains 0 to 6 hold 1,045, 1,044, 1,045, 1,045, 1,045, 1,044 and 1,045 flip-flops and chain 7
+       holds 441, and every chain but 1 and 5 inverts, as in release 1.3. Each of ``scan_in[1]`` to
+       ``scan_in[7]`` has a buffer beside its pin.
+   * - spares
+     - The 331 spare cells and 78 tie cells of release 1.1, in the same 12 clusters with the same
+       kinds and counts, at centres taken from the compact placement
+       (``compact/flow/spares.tsv``). None is used (section Spare cells).
+
+What stays: the function and register map, a read-to-output latency of 12 cycles, an ingress delay
+of 3 cycles and 2.0 tones per cycle, ``clk`` at 1.0 ns and ``pclk`` at 10 ns, mode ``shift`` at
+10 ns, the port budgets (tone input 450 ps, channel input 500 ps, tone output 400 ps, APB 4 ns),
+the resets and their power-up sequence, the scan ports, and the pins' names, order, edges and
+layers. As for release 1.3, the SRAM figures rest on the kit's typical-only SRAM views, and the
+saving of the gated SRAM clocks on the kit's SRAM model.
 
 
 Release 1.3, the low-power 1.0 GHz part

@@ -43,7 +43,13 @@ release 1.3's first placement, split into the items of the low-power plan, is in
 1.0 GHz part (release 1.3), a new layout of release 1.2's RTL with the SRAM clock gates in eco-2's
 outline and pins, recorded in `lowpower_layout.rst <lowpower_layout.rst>`__, with their power on
 the workload at SS beside the timing; lp-2's picture is `slic_lowpower.png <slic_lowpower.png>`__,
-and release 1.3's clean-clone runs are in `release_1.3.rst <release_1.3.rst>`__.
+and release 1.3's clean-clone runs are in `release_1.3.rst <release_1.3.rst>`__. Runs cp-a to cp-d
+are floorplan candidates of the compact part (release 3.0), release 1.3's netlist in a 214.92 x
+107.46 um die, taken to global route and recorded in `compact_floorplans.rst
+<compact_floorplans.rst>`__; cp-c went on to GDS, sign-off and release, recorded in
+`compact_layout.rst <compact_layout.rst>`__, and its picture is `slic_compact.png
+<slic_compact.png>`__. The global-route rows give the flow's figures after repair at that stage
+(overflow as congested gcells left), and cp-c's routed row the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +296,47 @@ and release 1.3's clean-clone runs are in `release_1.3.rst <release_1.3.rst>`__.
      - 43,178
      - 60.2%
      - `lowpower_layout.rst <lowpower_layout.rst>`__
+   * - cp-a
+     - 7,754
+     - compact part, 12 um channels, store south; global route
+     - +26.7
+     - 0
+     - +10.0
+     - 6
+     - not routed
+     - 41,144
+     - 70.6%
+     - `compact_floorplans.rst <compact_floorplans.rst>`__
+   * - cp-b
+     - 7,754
+     - compact part, 10 um channels, store south; global route
+     - +36.9
+     - 0
+     - +10.0
+     - 3
+     - not routed
+     - 40,733
+     - 70.5%
+     - `compact_floorplans.rst <compact_floorplans.rst>`__
+   * - cp-d
+     - 7,754
+     - compact part, 9 um channels, store south; global route
+     - +69.1
+     - 0
+     - +10.0
+     - 2
+     - not routed
+     - 40,914
+     - 70.7%
+     - `compact_floorplans.rst <compact_floorplans.rst>`__
+   * - cp-c
+     - 7,754
+     - compact part, 10 um channels, store at the row's top; GDS, whole sign-off, 57.86 mW
+     - +75.4
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 43,134
+     - 71.0%
+     - `compact_layout.rst <compact_layout.rst>`__
