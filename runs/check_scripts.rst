@@ -574,6 +574,26 @@ planted fault there yet.
    * - ``placed-power``
      - the placed run's SAIF without the net of ``u_tone_0``'s gated clock
      - ``ERROR workload activity: net _08682_ is not in ...``
+   * - ``check-spares`` (release 3.0)
+     - a copy of ``compact/flow/spares.tsv`` with three inverters in the lanes' cluster, not two
+     - ``FAIL spare table /tmp/bad_spares.tsv: cluster lanes has counts ['2', '2', ...], not
+       ['3', '2', ...]``; a missing table gave ``FAIL spare table: [Errno 2] No such file``
+   * - ``check-abstract`` (release 3.0)
+     - the compact abstract with ``tone_in_valid`` and ``tone_in_ready`` swapped (planted fault
+       ``abstract_pins_swapped`` of the release 3.0 sign-off)
+     - ``FAIL north order: 2 of 286 pins out of the reference's order, first tone_in_ready in
+       place 277``
+   * - ``check-floorplan`` (release 3.0)
+     - the compact placement checked against release 1.3's die, and release 1.3's against the
+       compact die
+     - ``FAIL die size`` both ways
+   * - ``scripts/hold_classes.py``
+     - a file of text and a one-line module, neither of which it reads as a netlist
+     - ``FAIL hold classes: /tmp/bad.v: no module`` (exit 2)
+   * - ``scripts/signoff_space.py``
+     - six runs of 2,000 cores each, and a copies folder that does not exist
+     - ``FAIL space: 95.7 GB free on the disk of /var/tmp and /var/cache/slic/build, 10050.1 GB
+       needed`` and ``FAIL space: copies folder ... is not a folder``
 
 Two other bad inputs passed the four-state check. With the reset term taken off the egress
 head's clock gate, the gate's enable is unknown in the first reset cycle, and the simulator takes
