@@ -314,7 +314,7 @@ needs = ["build/handoff/3.0/slic.v", "build/handoff/3.0/slic_slow.spef", "build/
 name = "scan_input_cut"
 build = "python3 tests/faults/plant.py scan_input_cut --release 3.0"
 command = "make RELEASE=3.0 -o build/compact/layout/final.def -o build/compact/layout/final.odb -o build/compact/layout/final.v -o build/handoff/3.0/slic_slow.spef -o build/handoff/3.0/slic_typical.spef -o build/handoff/3.0/slic_fast.spef final-report"
-says = "chain 7: u_apb_config.g_staging[3].mask[2][4]$_DFFE_PP_ reaches nothing"
+says = "chain 7: u_apb_config.g_staging[2].mask[2][0]$_DFFE_PP_ reaches nothing"
 needs = ["build/compact/layout/final.odb", "build/compact/layout/final.def", "build/compact/layout/final.v", "build/handoff/3.0/slic_slow.spef",
          "build/handoff/3.0/slic_typical.spef", "build/handoff/3.0/slic_fast.spef", "build/checks/3.0/signoff/report.json",
          "build/checks/3.0/signoff/power/power.tcl", "build/checks/3.0/signoff/power/instances.tsv",
