@@ -132,5 +132,11 @@ Figures
      - 287,993 um
 
 The compact layout has 124 fewer hold buffers than lp-2. Only the class "other" grew, by 70
-buffers (5%), with the scan, SRAM-input and port classes smaller, so no class was padded or
-traced further. The stream inputs' first cells stand within 6.4 um of their pins.
+buffers (5%), with the scan, SRAM-input and port classes smaller. Counted by the unit of the
+registers that they feed, the other class's buffers went from 22 to 155 in ``u_apb_config``, from
+179 to 241 in lane 0 and from 314 to 227 in lane 1. The cause of the APB slave's growth is in the
+``pclk`` tree: its 441 flip-flops arrive from 117.1 to 139.4 ps at SS (mean 131.2 ps), a spread of
+22 ps, where lp-2's arrived from 97.5 to 102.3 ps (``make final-report``), so the register paths
+of the APB slave carry more skew to cover at hold. Hold is met on them (+53.9 ps at SS and +21.1 ps
+at FF on ``pclk`` register paths, ``make path-classes``), no cell was padded, and the tree was left
+as it is. The stream inputs' first cells stand within 6.4 um of their pins.

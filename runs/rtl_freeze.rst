@@ -50,3 +50,14 @@ RTL froze at its first routed sign-off run (lp-1, ``--only power,ir,slack,clocks
 57.86 mW at SS, +82.0 ps of setup at SS, +13.7 ps of hold at FF), and it has not changed since.
 That run's power left 2.1 mW under the goal, so no report called for a further power change in the
 RTL, and the layout that followed (lp-2) changed only the placement of the port registers.
+
+Compact part
+------------
+
+Release 3.0 takes release 1.3's RTL as its three patches leave it, with no patch of its own: its
+synthesis gives the same netlist as release 1.3's, and no report of its floorplan candidates or
+of its layout called for an RTL change (the register file's read and bypass met at every corner,
+the worst setup path at SS runs inside a lane's rebuild arithmetic, and the power came to
+57.86 mW). Its RTL is release 1.3's frozen RTL, and the first sign-off of its layout cp-c ran on
+it. ``compact/rtl/`` would hold a patch of the release's own, applied after release 1.3's, and does
+not exist.
