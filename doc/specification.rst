@@ -1629,6 +1629,57 @@ It has no frozen comparison, since the outline changes; the function is held by 
 at RTL and on the synthesized and routed netlists, and by the equivalence of the routed netlist
 with the RTL. It sets a hold goal of +10 ps.
 
+Figures of the compact part
+---------------------------
+
+The figures of release 3.0 below come from the sign-off of cp-c in the release run, or from the
+project's check named beside them on the same layout; release 1.3's are those of its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Figure
+     - Release 3.0
+     - Release 1.3
+     - Source on release 3.0
+   * - die area
+     - 23,095 um2 (limit 23,300)
+     - 27,210 um2
+     - sign-off
+   * - power on the sustained workload at SS, TT, FF
+     - 57.86, 60.19, 65.27 mW
+     - 57.85, 60.24, 65.36 mW
+     - sign-off (SS), final report
+   * - setup slack in ``func`` at SS, TT, FF
+     - +75.4, +242.5, +307.3 ps
+     - +80.7, +249.3, +295.2 ps
+     - sign-off
+   * - hold slack at SS, TT, FF, both modes
+     - +33.1, +20.7, +13.2 ps
+     - +33.3, +21.4, +13.8 ps
+     - sign-off
+   * - static IR drop at SS, worst rail
+     - 2.05 mV (0.32%)
+     - 2.18 mV (0.35%)
+     - sign-off, IR check
+   * - SLVT share
+     - 3.6%
+     - 1.8%
+     - SLVT share check
+   * - placed cells, utilization
+     - 43,134, 71.0%
+     - 43,178, 60.2%
+     - sign-off
+   * - starting utilization
+     - 64.03%
+     - 54.08%
+     - floorplan check
+   * - worst register-file bypass hold
+     - +22.2 ps at FF
+     - +43.7 ps at FF
+     - register-file report
+
 
 Measured figures
 ================

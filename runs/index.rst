@@ -47,8 +47,10 @@ and release 1.3's clean-clone runs are in `release_1.3.rst <release_1.3.rst>`__.
 are floorplan candidates of the compact part (release 3.0), release 1.3's netlist in a 214.92 x
 107.46 um die, taken to global route and recorded in `compact_floorplans.rst
 <compact_floorplans.rst>`__; cp-c went on to GDS, sign-off and release, recorded in
-`compact_layout.rst <compact_layout.rst>`__, and its picture is `slic_compact.png
-<slic_compact.png>`__. The global-route rows give the flow's figures after repair at that stage
+`compact_layout.rst <compact_layout.rst>`__, with its timing by path class and power by item
+and corner in `compact_classes_power.rst <compact_classes_power.rst>`__; its picture is
+`slic_compact.png <slic_compact.png>`__, and release 3.0's clean-clone runs are in
+`release_3.0.rst <release_3.0.rst>`__. The global-route rows give the flow's figures after repair at that stage
 (overflow as congested gcells left), and cp-c's routed row the sign-off's.
 
 .. list-table::
