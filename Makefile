@@ -107,6 +107,7 @@ include scripts/formal.mk
 include scripts/identities.mk
 include scripts/read_window.mk
 include scripts/sram_enables.mk
+include scripts/scan_hops.mk
 
 # Synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)

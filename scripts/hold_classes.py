@@ -47,15 +47,8 @@ def bus_base(net):
     return re.sub(r"\s*\[\d+\]$", "", net.replace("\\", "")).strip()
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
-    arguments = parser.parse_args()
-    try:
-        inputs, outputs, cells = read_netlist(arguments.netlist)
-    except (OSError, ValueError) as error:
-        print(f"FAIL hold classes: {error}")
-        return 2
+def classify(inputs, outputs, cells):
+    """Class of each hold buffer, by name."""
     loads, driver = {}, {}
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
@@ -63,16 +56,11 @@ def main():
                 driver[net] = (name, pin)
             else:
                 loads.setdefault(net, []).append((name, pin))
-    holds = [name for name in cells if HOLD.match(name)]
-    if not holds:
-        print(f"FAIL hold classes: no hold buffer in {arguments.netlist}")
-        return 1
-    counts = Counter()
-    for name in holds:
+    classes = {}
+    for name in (name for name in cells if HOLD.match(name)):
         master, pins = cells[name]
         if "A" not in pins or "Y" not in pins:
-            print(f"FAIL hold classes: {name} ({master}) has no A and Y pins")
-            return 1
+            raise ValueError(f"{name} ({master}) has no A and Y pins")
         # back to the chain's source
         source = pins["A"]
         seen = {name}
@@ -94,14 +82,41 @@ def main():
                 else:
                     ends.append((load, pin))
         if any(load != "port" and cells[load][0].startswith(MACROS) for load, _ in ends):
-            counts["sram_inputs"] += 1
+            classes[name] = "sram_inputs"
         elif any(pin == "SI" for _, pin in ends):
-            counts["scan"] += 1
+            classes[name] = "scan"
         elif any(load == "port" for load, _ in ends) or bus_base(source) in inputs or source in inputs:
-            counts["ports"] += 1
+            classes[name] = "ports"
         else:
-            counts["other"] += 1
-    print(f"hold buffers {len(holds)}: " + ", ".join(f"{c} {counts[c]}" for c in CLASSES))
+            classes[name] = "other"
+    return classes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--by-master", action="store_true", help="also count each master's buffers by class")
+    arguments = parser.parse_args()
+    try:
+        inputs, outputs, cells = read_netlist(arguments.netlist)
+    except (OSError, ValueError) as error:
+        print(f"FAIL hold classes: {error}")
+        return 2
+    try:
+        classes = classify(inputs, outputs, cells)
+    except ValueError as error:
+        print(f"FAIL hold classes: {error}")
+        return 1
+    if not classes:
+        print(f"FAIL hold classes: no hold buffer in {arguments.netlist}")
+        return 1
+    counts = Counter(classes.values())
+    print(f"hold buffers {len(classes)}: " + ", ".join(f"{c} {counts[c]}" for c in CLASSES))
+    if arguments.by_master:
+        by_master = Counter((cells[name][0], kind) for name, kind in classes.items())
+        for master in sorted({master for master, _ in by_master}):
+            total = sum(by_master[master, kind] for kind in CLASSES)
+            print(f"  {master} {total}: " + ", ".join(f"{c} {by_master[master, c]}" for c in CLASSES))
     return 0
 
 
