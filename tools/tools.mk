@@ -16,6 +16,11 @@ ROUTER_PATH = $(or $(shell command -v $(ROUTER)),$(error $(ROUTER) is not on PAT
 ROUTER_FLAGS = -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 ORFS_TOOLS = OPENROAD_EXE=$(ROUTER_PATH) NUM_CORES=$(LAYOUT_THREADS)
 
+# Timer
+# The router's timer counts the inputs of a gate that carry one signal as switching together, and
+# the sign-off's takes them one by one. This setting times them as the sign-off does.
+TIMER_SIGNOFF_SETTINGS := set_joint_inputs 0
+
 # Extraction
 # The hand-off parasitics are extracted in OpenROAD. The router's own extraction takes no via
 # resistance and, on route-5, read 13% more wire capacitance than the sign-off's, which left the
