@@ -174,12 +174,16 @@ signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS) $(SIGNOFF_INPUTS)
 	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 
-# Every release's sign-off side by side, each with its own output folder and two of the machine's 15
-# cores (six runs at three would need more memory than the machine has), then the project's checks
-# of the release that RELEASE names. The sign-off plants each fault in a copy of the project under
-# /var/tmp, as many copies at once as it has cores, and no setting moves them, so the space there
-# for every run's copies and output folder is checked before any run starts.
-SIGNOFF_ALL_CORES ?= 2
+# Every release's sign-off, at most five side by side, each with its own output folder, then the
+# project's checks of the release that RELEASE names. scripts/signoff_all.py starts a sign-off only
+# while the runs' memory budgets, the free memory and the disk hold one more, and gives each run its
+# share of the SIGNOFF_ALL_CORES cores (-j), fewer where the budget of more cores would not fit. The
+# sign-off plants each fault in a copy of the project under /var/tmp, as many copies at once as it
+# has cores, and no setting moves them, so the space there for the copies and every run's output
+# folder is checked before any run starts. The runs' logs, the schedule, the memory log and the
+# peak memory (peak_memory.txt) go in SIGNOFF_ALL_LOGS. Any verdict but SIGNOFF PASS, or any swap in
+# use, fails the target, and the project's checks are skipped when no run could start (exit 2).
+SIGNOFF_ALL_CORES ?= $(shell nproc)
 SIGNOFF_ALL_LOGS := build/signoff_all
 
 # The hand-off views of each release serve its sign-off's planted faults.
@@ -190,14 +194,9 @@ $(HANDOFF_RELEASES): handoff-%:
 	$(MAKE) handoff RELEASE=$*
 
 signoff-all: $(HANDOFF_RELEASES) place grade-place lowpower-place compact-place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
-	@mkdir -p $(SIGNOFF_ALL_LOGS)
-	python3 scripts/signoff_space.py $(words $(RELEASES)) $(SIGNOFF_ALL_CORES)
-	$(foreach release,$(RELEASES),{ signoff run $(CONFIG_$(release)) -j $(SIGNOFF_ALL_CORES) $(SIGNOFF_FLAGS) \
-	  > $(SIGNOFF_ALL_LOGS)/$(release).log 2>&1; echo $$? > $(SIGNOFF_ALL_LOGS)/$(release).status; } &) wait
-	status=0; for release in $(RELEASES); do \
-	  echo "release $$release: $$(tail -1 $(SIGNOFF_ALL_LOGS)/$$release.log)"; \
-	  $(call signoff_passed,$(SIGNOFF_ALL_LOGS)/$$release.log) || status=1; \
-	done; \
+	status=0; python3 scripts/signoff_all.py --cores $(SIGNOFF_ALL_CORES) --logs $(SIGNOFF_ALL_LOGS) \
+	  --signoff-flags='$(SIGNOFF_FLAGS)' $(foreach release,$(RELEASES),$(release)=$(CONFIG_$(release))) \
+	  || status=$$?; [ $$status -ne 2 ] || exit 2; \
 	$(MAKE) signoff-tables || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; exit $$status
 

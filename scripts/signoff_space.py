@@ -25,6 +25,7 @@ COPY_MARGIN = 1.25
 
 # A whole run's output folder (build/signoff/slic_1_3) held 1.5 GB.
 OUTPUT_PER_RUN = 1.5 * GB
+RESERVE_GB = 5.0
 
 
 def fail(message):
@@ -73,27 +74,16 @@ def writable_folder(path, role):
     return path.resolve()
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", type=int, help="sign-off runs side by side")
-    parser.add_argument("cores", type=int, help="cores of each run (-j)")
-    parser.add_argument("--root", type=Path, default=Path("."), help="the project's root")
-    parser.add_argument("--copies", type=Path, default=COPIES_FOLDER, help="folder of the fault copies")
-    parser.add_argument("--reserve-gb", type=float, default=5.0,
-                        help="space left free for the rest of the machine's work")
-    arguments = parser.parse_args()
-    if arguments.runs < 1 or arguments.cores < 1:
-        fail("runs and cores must be at least 1")
-
-    # Folders
-    root = writable_folder(arguments.root, "project root")
-    build_link = arguments.root / "build"
+def project_folders(root, copies):
+    root_folder = writable_folder(root, "project root")
+    build_link = root / "build"
     if not build_link.exists():
         fail(f"no build folder {build_link}")
     build = writable_folder(build_link, "build folder")
-    copies = writable_folder(arguments.copies, "copies folder")
+    return root_folder, build, writable_folder(copies, "copies folder")
 
-    # One copy
+
+def copy_size(root, build):
     try:
         project = tree_size(root, {root / "build", build})
         small, whole = build_sizes(build)
@@ -101,13 +91,13 @@ def main():
         fail(f"can't size the project: {error}")
     large = whole - small if whole <= WHOLE_BUILD else LARGE_READS
     copy = (project + small + large) * COPY_MARGIN
-    count = arguments.runs * arguments.cores
-    print(f"space: {arguments.runs} runs of {arguments.cores} cores keep {count} fault copies at once")
     print(f"space: a copy takes {copy / GB:.2f} GB (project {project / GB:.2f} GB, built files "
           f"{small / GB:.2f} GB up to 1 MB and {large / GB:.2f} GB over it, of {whole / GB:.2f} GB built, "
           f"margin {COPY_MARGIN})")
+    return copy
 
-    # Earlier copies
+
+def report_earlier_copies(copies):
     try:
         leftovers = [path for path in copies.glob("signoff-*") if path.is_dir()]
         leftover_size = sum(tree_size(path, set()) for path in leftovers)
@@ -117,27 +107,62 @@ def main():
         print(f"note: {copies} holds {leftover_size / GB:.2f} GB of earlier or running sign-offs' "
               f"copies ({len(leftovers)} folders)")
 
-    # Need on each filesystem
-    needs = {}
-    for folder, need in ((copies, count * copy), (build, arguments.runs * OUTPUT_PER_RUN)):
-        device = folder.stat().st_dev
-        folders, total = needs.get(device, ([], arguments.reserve_gb * GB))
-        needs[device] = (folders + [folder], total + need)
-    print(f"space: copies {count * copy / GB:.1f} GB in {copies}, outputs "
-          f"{arguments.runs * OUTPUT_PER_RUN / GB:.1f} GB in {build}, reserve {arguments.reserve_gb:.1f} GB")
 
-    # Free space
+def space_needs(copies, copy_need, build, output_need, reserve):
+    needs = {}
+    for folder, need in ((copies, copy_need), (build, output_need)):
+        device = folder.stat().st_dev
+        folders, total = needs.get(device, ([], reserve))
+        needs[device] = (folders + [folder], total + need)
+    return list(needs.values())
+
+
+def space_shortfalls(needs, quiet=False):
     short = []
-    for folders, need in needs.values():
+    for folders, need in needs:
         status = os.statvfs(folders[0])
         free = status.f_bavail * status.f_frsize
         names = " and ".join(str(folder) for folder in folders)
-        print(f"space: {free / GB:.1f} GB free on the disk of {names}, {need / GB:.1f} GB needed")
+        if not quiet:
+            print(f"space: {free / GB:.1f} GB free on the disk of {names}, {need / GB:.1f} GB needed")
         if free < need:
             short.append(f"{free / GB:.1f} GB free on the disk of {names}, {need / GB:.1f} GB needed")
+    return short
+
+
+def check_space(root, copies_folder, copy_count, output_count, reserve_gb):
+    root, build, copies = project_folders(root, copies_folder)
+    copy = copy_size(root, build)
+    report_earlier_copies(copies)
+
+    # Need on each filesystem
+    needs = space_needs(copies, copy_count * copy, build, output_count * OUTPUT_PER_RUN, reserve_gb * GB)
+    print(f"space: copies {copy_count * copy / GB:.1f} GB in {copies}, outputs "
+          f"{output_count * OUTPUT_PER_RUN / GB:.1f} GB in {build}, reserve {reserve_gb:.1f} GB")
+
+    # Free space
+    short = space_shortfalls(needs)
     if short:
         fail("; ".join(short))
-    print(f"PASS space: {count} fault copies and {arguments.runs} output folders fit")
+    print(f"PASS space: {copy_count} fault copies and {output_count} output folders fit")
+    return build, copies, copy
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", type=int, help="sign-off runs side by side")
+    parser.add_argument("cores", type=int, help="cores of each run (-j)")
+    parser.add_argument("--root", type=Path, default=Path("."), help="the project's root")
+    parser.add_argument("--copies", type=Path, default=COPIES_FOLDER, help="folder of the fault copies")
+    parser.add_argument("--reserve-gb", type=float, default=RESERVE_GB,
+                        help="space left free for the rest of the machine's work")
+    arguments = parser.parse_args()
+    if arguments.runs < 1 or arguments.cores < 1:
+        fail("runs and cores must be at least 1")
+
+    count = arguments.runs * arguments.cores
+    print(f"space: {arguments.runs} runs of {arguments.cores} cores keep {count} fault copies at once")
+    _, copies, _ = check_space(arguments.root, arguments.copies, count, arguments.runs, arguments.reserve_gb)
     print(copies)
 
 
