@@ -35,6 +35,12 @@ $(HANDOFF_DIR)/$(TOP).lef: $(RELEASE_LAYOUT)/final.odb flow/handoff_abstract.tcl
 # The timing views are read against constraints without set_driving_cell, and
 # each corner is written in a session of its own, since a session with
 # several corners gives every view the slow clock-to-output delays.
+# From release 3.1 on, the timer takes the inputs of a gate one by one, as the
+# sign-off's does, so that the models carry the sign-off's arc delays. Earlier
+# releases keep the models that they were released with.
+HANDOFF_SIGNOFF_TIMER_RELEASES := 3.1
+HANDOFF_TIMER_SETTINGS = $(if $(filter $(RELEASE),$(HANDOFF_SIGNOFF_TIMER_RELEASES)),$(TIMER_SIGNOFF_SETTINGS))
+
 $(HANDOFF_DIR)/views.sdc: $(RELEASE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
@@ -45,6 +51,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_%
 	HANDOFF_ODB=$(abspath $<) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" \
 	  HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/views.sdc) \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$*.spef) HANDOFF_LIBERTY=$(abspath $@) \
+	  HANDOFF_TIMER_SETTINGS="$(HANDOFF_TIMER_SETTINGS)" \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1
 
 # The parasitics are extracted once, with vias priced, by the extractor that
@@ -74,3 +81,15 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_s
 	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_sdc_check.tcl > $(HANDOFF_DIR)/logs/sdc_check_$*.log 2>&1 \
 	  || { grep -v '^read ' $(HANDOFF_DIR)/logs/sdc_check_$*.log; exit 1; }
 	grep -h '^ok ' $(HANDOFF_DIR)/logs/sdc_check_$*.log
+
+# Scan definition, written from the routed netlist for the releases listed here
+HANDOFF_SCAN_RELEASES := 3.1
+HANDOFF_CELL_LEFS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
+
+ifneq ($(filter $(RELEASE),$(HANDOFF_SCAN_RELEASES)),)
+HANDOFF_VIEWS += $(HANDOFF_DIR)/$(TOP)_scan.txt
+
+$(HANDOFF_DIR)/$(TOP)_scan.txt: $(RELEASE_LAYOUT)/final.v scripts/scan_def.py scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_def.py --netlist $< --lef $(HANDOFF_CELL_LEFS) --top $(TOP) --output $@
+endif

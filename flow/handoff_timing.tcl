@@ -14,4 +14,7 @@ set ::env(SLIC_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
+# The release's timer settings, such as the sign-off's treatment of a gate's inputs, or none
+eval $::env(HANDOFF_TIMER_SETTINGS)
+
 write_timing_model -cell_name slic -library_name slic_$::env(HANDOFF_CORNER) $::env(HANDOFF_LIBERTY)

@@ -7,6 +7,9 @@ read_db $::env(BLOCK_LAYOUT)
 read_sdc $::env(BLOCK_SDC)
 read_spef $::env(BLOCK_SPEF)
 
+# The timer settings that the release's models were written with
+eval $::env(BLOCK_TIMER_SETTINGS)
+
 # Worst slack at each port
 report_worst_slack -max
 set channel [open $::env(BLOCK_SLACKS) w]

@@ -22,11 +22,18 @@ HANDOFF_CHECK_CLOCKS := clk pclk
 # and the model 12.4 ps below it, so a model may lie up to 15 ps below. On the compact part the
 # routed block read apb_rdata[17] 15.1 ps below the sign-off at SS and the model 19.8 ps below it,
 # on APB paths with 1.5 ns of slack, so its model may lie up to 20 ps below. A model below the
-# sign-off only costs the chip margin.
+# sign-off only costs the chip margin. That gap is the router's allowance for joint inputs on two
+# OA332x1 gates of the read-data multiplexer (15.1 ps), and the model's clock pin, which the router's
+# timer takes late at the launch of a port-to-port path and early at its capture (4.3 ps). From
+# release 3.1 on the models are written, and the routed block is timed, with a gate's inputs taken
+# one by one as the sign-off takes them (HANDOFF_TIMER_SETTINGS), and the tolerance is 15 ps again.
 HANDOFF_SETUP_TOLERANCE := 3 $(if $(filter 3.0,$(RELEASE)),20,15)
 HANDOFF_HOLD_TOLERANCE := 10 10
 
 HANDOFF_CHECK_PARTS := check-handoff-lef check-handoff-netlist check-handoff-sdc check-handoff-liberty handoff-budgets
+ifneq ($(filter $(RELEASE),$(HANDOFF_SCAN_RELEASES)),)
+HANDOFF_CHECK_PARTS += check-handoff-scan
+endif
 HANDOFF_ARRIVAL_RUNS := $(addprefix handoff-arrivals-,$(HANDOFF_CORNERS))
 HANDOFF_MODEL_CHECKS := $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS))
 
@@ -41,7 +48,7 @@ check-handoff:
 
 # LEF abstract and pin order
 # The compact part's outline is its own.
-HANDOFF_OUTLINE = $(if $(filter 3.0,$(RELEASE)),compact/flow/outline.tcl,flow/outline.tcl)
+HANDOFF_OUTLINE = $(if $(filter 3.0 3.1,$(RELEASE)),compact/flow/outline.tcl,flow/outline.tcl)
 
 check-handoff-lef:
 	python3 scripts/check_handoff_views.py lef --lef $(HANDOFF_CHECK_VIEWS)/$(TOP).lef \
@@ -94,7 +101,7 @@ $(HANDOFF_MODEL_CHECKS): check-handoff-liberty-%: handoff-arrivals-%
 	  --block-sdc $(HANDOFF_CHECK_DIR)/block_$*.sdc
 	@BLOCK_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" BLOCK_LAYOUT=$(HANDOFF_CHECK_LAYOUT) \
 	  BLOCK_SDC=$(HANDOFF_CHECK_DIR)/block_$*.sdc BLOCK_SPEF=$(HANDOFF_CHECK_VIEWS)/$(TOP)_$*.spef \
-	  BLOCK_SLACKS=$(HANDOFF_CHECK_DIR)/block_slacks_$*.tsv \
+	  BLOCK_SLACKS=$(HANDOFF_CHECK_DIR)/block_slacks_$*.tsv BLOCK_TIMER_SETTINGS="$(HANDOFF_TIMER_SETTINGS)" \
 	  $(ROUTER) $(ROUTER_FLAGS) scripts/handoff_block.tcl > $(HANDOFF_CHECK_DIR)/block_$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_CHECK_DIR)/block_$*.log; exit 1; }
 	@MODEL_CELL_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" MODEL_LIBERTY=$(HANDOFF_CHECK_VIEWS)/$(TOP)_$*.lib \
@@ -110,21 +117,31 @@ $(HANDOFF_MODEL_CHECKS): check-handoff-liberty-%: handoff-arrivals-%
 	  --model $(HANDOFF_CHECK_DIR)/model_slacks_$*.tsv --block $(HANDOFF_CHECK_DIR)/block_slacks_$*.tsv \
 	  --signoff $(HANDOFF_CHECK_SIGNOFF)/$(CORNER_CODE_$*)/sta.tsv
 
-# Abstract against release 1.2's
-# The speed grade and the low-power part take release 1.2's place in the chip's floorplan. The
-# sign-off's frozen check holds their signal pins, and this one their size, signal pins and M9
-# power pins as well.
-ABSTRACT_REFERENCE := build/handoff/1.2/$(TOP).lef
+# Scan definition
+# The chains are traced again in the hand-off netlist and compared with the definition, chain by
+# chain and flip-flop by flip-flop.
+.PHONY: check-handoff-scan
+
+check-handoff-scan:
+	python3 scripts/scan_def.py --netlist $(HANDOFF_CHECK_VIEWS)/$(TOP).v --lef $(HANDOFF_CELL_LEFS) \
+	  --check $(HANDOFF_CHECK_VIEWS)/$(TOP)_scan.txt
+
+# Abstract against the release whose place it takes
+# The speed grade and the low-power part take release 1.2's place in the chip's floorplan, and
+# release 3.1 release 3.0's. The sign-off's frozen check holds the signal pins of the first two,
+# and this one their size, signal pins and M9 power pins as well; release 3.1 has no frozen
+# comparison, so this check alone holds its abstract to release 3.0's.
+ABSTRACT_REFERENCE := build/handoff/$(if $(filter 3.1,$(RELEASE)),3.0,1.2)/$(TOP).lef
 
 .PHONY: check-abstract
-ifneq ($(filter 2.0 1.3,$(RELEASE)),)
+ifneq ($(filter 2.0 1.3 3.1,$(RELEASE)),)
 PROJECT_CHECKS += check-abstract
-# The planted power-pin fault of the sign-off runs the check in a copy of the project, so release
-# 1.2's abstract must exist before the sign-off starts.
+# The planted abstract faults of the sign-off run the check in a copy of the project, so the
+# reference abstract must exist before the sign-off starts.
 SIGNOFF_INPUTS += $(ABSTRACT_REFERENCE)
 
 $(ABSTRACT_REFERENCE): FORCE
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=1.2 $@
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=$(if $(filter 3.1,$(RELEASE)),3.0,1.2) $@
 endif
 
 # Abstract of the compact part against release 1.3's
