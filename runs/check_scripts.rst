@@ -5,9 +5,9 @@ The sign-off command does not shift the scan chains, start the block from an unk
 count SLVT cells or look at the register file on its own, so we keep short checks of our own for
 these. Each one runs from make, reads the layout named by the variables below, and fails on a
 failure, on a missing input and on any line or section that it cannot read. ``make checks`` runs
-all of them but the floorplan check and the hand-off figures one after the other. The floorplan
-check belongs to the placement scripts, and the hand-off figures need the sign-off of the same
-layout.
+all of them but the floorplan and chain checks and the hand-off figures one after the other. The
+floorplan and chain checks belong to the layout scripts, and the hand-off figures need the sign-off
+of the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,17 @@ layout.
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py``
      - Utilization, outline, keep-outs, macros inside the core and their orientation, pin sides
-       and order, chains and routing layers of the placed DEF.
+       and order, chains and routing layers of the placed DEF, against the layout settings and the
+       files that they include. Each net of a chain must reach exactly one scan input or its own
+       ``scan_out``, without inversion. No chain may mix clocks or end on a synchronizer's first
+       stage or a port register, the ``clk`` chains must be balanced within one flop, and each
+       ``scan_out`` must be driven by a buffer of its own.
+   * - ``check-chains``
+     - ``scripts/check_floorplan.py --scan-only``
+     - The chain and scan-enable rules of ``check-floorplan`` on the routed DEF of the release
+       (``CHAIN_CHECK_DEF``). Release 3.1 orders its chains on the clock tree, after the
+       placement that ``check-floorplan`` reads, so ``make signoff`` runs this check for it.
+       Spare scan flops (``spare_*``) are left out of the chains and the scan enable tree.
 
 Flat timing across a hierarchy, which the requirements ask of a hierarchical design, does not
 apply here, since the block is one level.
@@ -587,6 +597,37 @@ planted fault there yet.
      - the compact placement checked against release 1.3's die, and release 1.3's against the
        compact die
      - ``FAIL die size`` both ways
+   * - ``check-floorplan`` (release 3.1)
+     - a copy of release 3.1's settings including a copy of the compact part's with
+       ``MAX_ROUTING_LAYER`` at M8, and one whose include names a variable other than its folder
+     - ``FAIL routing layers: signals route up to M8, M7 expected``, and ``ERROR the check could
+       not run: ... names a variable other than the config's folder`` (exit 2)
+   * - ``check-chains`` (release 3.1)
+     - a copy of release 3.1's clock-tree DEF in which chain 7's ``scan_out`` buffer and the scan
+       input after ``u_config_ack_sync.first_stage`` trade places (planted fault
+       ``scan_end_on_first_stage`` of the release 3.1 sign-off)
+     - ``FAIL scan chain 7: 28 flops on pclk, ends on a synchronizer's first stage`` and ``FAIL
+       chain membership: 413 scan flops on no chain or several``
+   * - ``check-chains`` (release 3.1)
+     - the same DEF with the ``scan_out`` buffers of chains 6 and 7 on each other's chain
+     - ``FAIL scan chain 6: 1045 flops on clk, does not reach scan_out, ends at scan_out[7]``,
+       and the same for chain 7
+   * - ``check-chains`` (release 3.1)
+     - the same DEF with chain 7's ``scan_out`` buffer moved onto the output of
+       ``u_config_ack_sync.first_stage``, whose next flop stays on it. The walk before this change
+       passed chain 7 with all 441 flops.
+     - ``FAIL scan chain 7: 28 flops on pclk, does not reach scan_out, forks after
+       u_apb_config.u_config_commit.u_config_ack_sync.first_stage$_DFF_P_, ends on a
+       synchronizer's first stage``
+   * - ``check-chains`` (release 3.1)
+     - the same DEF cut short at 8 MB
+     - ``ERROR the check could not run: ... no NETS section`` (exit 2)
+   * - ``final-report`` (release 3.1)
+     - release 3.1's clock-tree netlist as planted by ``scan_input_cut --release 3.1``, which tied
+       the scan input of ``u_status_ack_sync.first_stage``, traced by ``scripts/scan_chains.py``
+       as ``final-report`` traces it
+     - ``ERROR the chains could not be traced: chain 7:
+       u_apb_config.u_config_commit.u_config_ack_sync.first_stage$_DFF_P_ reaches nothing``
    * - ``scripts/hold_classes.py``
      - a file of text and a one-line module, neither of which it reads as a netlist
      - ``FAIL hold classes: /tmp/bad.v: no module`` (exit 2)
@@ -603,6 +644,17 @@ unknown enable meets a clock gate. The gate-level runs of sign-off from random a
 starts are the check for that case. With the reset taken off the head word itself, the gate is
 open during reset and the word loads the output of the word pipe, which is reset, so the outputs
 are known from the fourth edge as required.
+
+
+The clock-tree DEF and netlist of release 3.1 above were copies taken while its layout was still
+being iterated, after the chain-order stage and before any routed view existed. On the unchanged
+copy ``check-chains`` passed all 14 items, with its chains in their order on the tree, and so it did
+on release 3.0's routed DEF. ``check-floorplan`` gave the same items as before on the placed DEFs of
+releases 1.0, 2.0, 1.3 and 3.0, with the ``scan_out`` buffer item added and passing. Release 3.1's
+settings only include the compact part's and add to them, and before the check followed the include
+they failed it on release 3.1's placement with ``FAIL routing layers: signals route up to an unset
+layer``, ``FAIL flow hooks`` and three times ``FAIL SRAM channel: 10.000 um ... 12 um expected``.
+Now ``make RELEASE=3.1 check-floorplan`` passes all 39 items.
 
 
 Not covered

@@ -29,6 +29,8 @@ TOP_SIGNAL_LAYER = 7
 TONE_SRAM = "fakeram_256x128"
 CHANNEL_STORE = "fakeram7_128x64"
 TAP = re.compile(r"^TAPCELL_")
+# Spare scan flops wait off the chains, with their inputs tied low, for a metal-only change.
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -125,9 +127,10 @@ def read_def(path):
             "layers": set(re.findall(r"\+ LAYER (\w+)", statement)),
         }
 
+    # A routed net's wiring follows its connections, after the first '+'.
     for statement in statements(section("NETS")):
         name = statement.split()[1]
-        connections = re.findall(r"\( (\S+) (\S+) \)", statement)
+        connections = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
         design["nets"][name] = connections
 
     for statement in statements(section("SPECIALNETS")):
@@ -142,16 +145,34 @@ def read_def(path):
     return design
 
 
-def read_config(path):
-    """Settings of a flow config. A '?=' setting takes the environment's value when there is one,
-    as it does in the flow."""
-    settings = {}
+def read_config(path, settings=None):
+    """Settings of a flow config and the configs that it includes, in make's order. A '?=' setting
+    takes the environment's value when there is one, as it does in the flow, and keeps an earlier
+    one. An include may name the config's own folder by a variable set to it."""
+    settings = {} if settings is None else settings
+    folders = {}
     with open(path) as handle:
         for line in handle:
+            folder = re.match(r"\s*(\w+)\s*:?=\s*\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)\s*$", line)
+            if folder:
+                folders[folder.group(1)] = os.path.dirname(os.path.abspath(path))
+                continue
+            include = re.match(r"\s*-?include\s+(\S+)\s*$", line)
+            if include:
+                included = re.sub(r"\$\((\w+)\)", lambda name: folders.get(name.group(1), name.group(0)),
+                                  include.group(1))
+                if "$" in included:
+                    raise CheckError(f"{path}: include {include.group(1)} names a variable other than the "
+                                     "config's folder")
+                read_config(os.path.normpath(included), settings)
+                continue
             match = re.match(r"\s*export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
             if match:
                 name, conditional, value = match.groups()
-                settings[name] = os.environ.get(name, value) if conditional else value
+                if not conditional:
+                    settings[name] = value
+                elif name not in settings:
+                    settings[name] = os.environ.get(name, value)
     return settings
 
 
@@ -496,12 +517,15 @@ def check_pins(report, design, pin_order):
 
 def check_scan(report, design, masters, netlist):
     components = design["components"]
-    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    scan_cells = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    spares = {name for name in scan_cells if name.startswith(SPARE_PREFIX)}
+    flops = scan_cells - spares
     plain = sorted(name for name, c in components.items()
                    if c["master"].startswith(("DFF", "SDFL")))
     report.check("scan flops", flops and not plain,
                  f"{len(flops)} scan flops, {len(plain)} flops without scan"
-                 + (f", such as {unescape(plain[0])}" if plain else ""))
+                 + (f", such as {unescape(plain[0])}" if plain else "")
+                 + (f", {len(spares)} spare scan flops off the chains" if spares else ""))
 
     def clock(flop):
         root = netlist.source(netlist.net_of.get((flop, "CLK")), through_clock_gates=True)
@@ -520,6 +544,8 @@ def check_scan(report, design, masters, netlist):
             return True
         return root[0] in domains and domains[root[0]] != domains[flop]
 
+    # Each net of a chain reaches exactly one scan input or scan output, and the chain ends where it
+    # reaches its own scan_out.
     on_chain = defaultdict(int)
     lengths = []
     for chain in range(CLK_CHAINS + 1):
@@ -529,22 +555,28 @@ def check_scan(report, design, masters, netlist):
         net = start[0] if start else None
         ends_at_port = False
         broken = ""
-        while net is not None:
-            next_net = None
-            for owner, pin, inverted in netlist.sinks(net):
-                if owner == "PIN" and unescape(pin) == f"scan_out[{chain}]":
-                    ends_at_port = not inverted
-                elif pin == "SI" and owner in flops:
-                    if inverted:
-                        broken = f"inverted before {unescape(owner)}"
-                    if next_net is not None:
-                        broken = f"forks at {unescape(owner)}"
+        while net is not None and not broken:
+            reached = [(owner, pin, inverted) for owner, pin, inverted in netlist.sinks(net)
+                       if (owner == "PIN" and unescape(pin).startswith("scan_out["))
+                       or (pin == "SI" and owner in flops)]
+            net = None
+            where = unescape(order[-1]) if order else scan_in
+            if len(reached) > 1:
+                broken = f"forks after {where}"
+            elif reached and reached[0][0] == "PIN":
+                port, inverted = unescape(reached[0][1]), reached[0][2]
+                ends_at_port = port == f"scan_out[{chain}]" and not inverted
+                if not ends_at_port:
+                    broken = f"ends at {port}" + (" inverted" if inverted else "")
+            elif reached:
+                owner, _, inverted = reached[0]
+                if inverted:
+                    broken = f"inverted before {unescape(owner)}"
+                elif owner in order:
+                    broken = "loops"
+                else:
                     order.append(owner)
-                    next_net = netlist.net_of.get((owner, "QN"))
-            if len(order) > len(flops):
-                broken = "loops"
-                break
-            net = next_net
+                    net = netlist.net_of.get((owner, "QN"))
         for flop in order:
             on_chain[flop] += 1
         expected = "clk" if chain < CLK_CHAINS else "pclk"
@@ -565,6 +597,21 @@ def check_scan(report, design, masters, netlist):
     report.check("chain balance", max(clk_lengths) - min(clk_lengths) <= 1,
                  f"clk chains of {min(clk_lengths)} to {max(clk_lengths)} flops")
 
+    # scan_out ports, each driven by a buffer of its own
+    port_nets = {unescape(pin): net for net, connections in design["nets"].items()
+                 for owner, pin in connections if owner == "PIN" and unescape(pin).startswith("scan_out[")}
+    unbuffered = []
+    for chain in range(CLK_CHAINS + 1):
+        port = f"scan_out[{chain}]"
+        net = port_nets.get(port)
+        driver = netlist.driver.get(net) if net else None
+        if (driver is None or driver[0] == "PIN" or not BUFFER.match(netlist.master(driver[0]))
+                or [(owner, unescape(pin)) for owner, pin in netlist.loads[net]] != [("PIN", port)]):
+            unbuffered.append(port)
+    report.check("scan_out buffers", not unbuffered,
+                 f"each of the {CLK_CHAINS + 1} scan_out ports driven by a buffer of its own" if not unbuffered
+                 else "without a buffer of their own: " + ", ".join(unbuffered))
+
     enable_net = [net for net, connections in design["nets"].items() if ("PIN", "scan_en") in connections]
     reached = set()
     widest = 0
@@ -583,7 +630,8 @@ def check_scan(report, design, masters, netlist):
             elif pin == "SE":
                 reached.add(owner)
     enabled = {name for name, c in components.items()
-               if c["master"].startswith(("SDFH", "ICG")) and (name, "SE") in netlist.net_of}
+               if c["master"].startswith(("SDFH", "ICG")) and (name, "SE") in netlist.net_of
+               and not name.startswith(SPARE_PREFIX)}
     report.check("scan enable tree", enabled <= reached and widest <= SCAN_ENABLE_MAX_FANOUT,
                  f"reaches {len(reached & enabled)} of {len(enabled)} scan enables, "
                  f"widest net {widest} loads, ceiling {SCAN_ENABLE_MAX_FANOUT}")
@@ -592,9 +640,12 @@ def check_scan(report, design, masters, netlist):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--scan-only", action="store_true",
+                        help="check the scan chains and the scan enable tree alone, for a layout whose chains "
+                             "change after placement")
+    parser.add_argument("--netlist")
+    parser.add_argument("--config")
+    parser.add_argument("--pin-order")
     parser.add_argument("--utilization", default=str(STARTING_UTILIZATION),
                         help="planned starting utilization in percent, or 'report' for a layout whose outline "
                              "is fixed and whose utilization follows from its netlist")
@@ -604,6 +655,8 @@ def main():
                         help=f"SRAM pair channel width in um; by default the config's {CHANNEL_WIDTH_SETTING}, "
                              f"else {CHANNEL_WIDTH_UM:g}")
     arguments = parser.parse_args()
+    if not arguments.scan_only and None in (arguments.netlist, arguments.config, arguments.pin_order):
+        parser.error("--netlist, --config and --pin-order are needed unless --scan-only is given")
     planned_utilization = None if arguments.utilization == "report" else float(arguments.utilization)
 
     flow_home = os.environ.get("FLOW_HOME")
@@ -621,23 +674,25 @@ def main():
         unknown = sorted({c["master"] for c in design["components"].values()} - set(masters))
         if unknown:
             raise CheckError(f"cells in no LEF: {unknown[:5]}")
-        settings = read_config(arguments.config)
-        channel_width = arguments.channel_width
-        if channel_width is None:
-            channel_width = float(settings.get(CHANNEL_WIDTH_SETTING, CHANNEL_WIDTH_UM))
-        store_place = settings.get(STORE_SETTING, "south")
-        if store_place not in ("south", "north"):
-            raise CheckError(f"{arguments.config}: {STORE_SETTING} is {store_place}, south or north expected")
-        pin_order = read_pin_order(arguments.pin_order)
         netlist = Netlist(design, masters)
 
-        check_settings(report, settings)
-        core = check_outline(report, design, masters, arguments.netlist, planned_utilization, arguments.die)
-        macros = check_macros(report, design, masters, core, channel_width, store_place)
-        if macros:
-            check_regions(report, design, masters, netlist, core, macros)
-        check_taps(report, design)
-        check_pins(report, design, pin_order)
+        if not arguments.scan_only:
+            settings = read_config(arguments.config)
+            channel_width = arguments.channel_width
+            if channel_width is None:
+                channel_width = float(settings.get(CHANNEL_WIDTH_SETTING, CHANNEL_WIDTH_UM))
+            store_place = settings.get(STORE_SETTING, "south")
+            if store_place not in ("south", "north"):
+                raise CheckError(f"{arguments.config}: {STORE_SETTING} is {store_place}, south or north expected")
+            pin_order = read_pin_order(arguments.pin_order)
+
+            check_settings(report, settings)
+            core = check_outline(report, design, masters, arguments.netlist, planned_utilization, arguments.die)
+            macros = check_macros(report, design, masters, core, channel_width, store_place)
+            if macros:
+                check_regions(report, design, masters, netlist, core, macros)
+            check_taps(report, design)
+            check_pins(report, design, pin_order)
         check_scan(report, design, masters, netlist)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"ERROR the check could not run: {error!r}")

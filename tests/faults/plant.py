@@ -6,13 +6,16 @@ import argparse
 import os
 import re
 import sys
+from collections import defaultdict
 from decimal import Decimal
 
 NETLIST = "build/layout/placed.v"
 DEF = "build/layout/placed.def"
 # The routed and hand-off views of each release
 RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": "build/eco/1.2/layout",
-                   "2.0": "build/grade/layout", "1.3": "build/lowpower/layout", "3.0": "build/compact/layout"}
+                   "2.0": "build/grade/layout", "1.3": "build/lowpower/layout", "3.0": "build/compact/layout",
+                   "3.1": "build/recovery/layout"}
+RELEASE = None
 FINAL_NETLIST = None
 FINAL_DEF = None
 CTS_DEF = None
@@ -60,6 +63,31 @@ def connect(text, name, pin, net):
     if count != 1:
         raise PlantError(f"{name} has {count} {pin} connections")
     return text[:start] + statement + text[end:]
+
+
+def scan_follower(text, flop):
+    """The flop whose scan input the scan output of a flop reaches, through the buffers that hold
+    repair may have put on the hop."""
+    instances = {}
+    loads = defaultdict(list)
+    for master, name, body in re.findall(r"^\s*(\w+) \\?(\S+) +\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", body)}
+        instances[name] = (master, pins)
+        for pin, net in pins.items():
+            loads[net].append((name, pin))
+    if flop not in instances or "QN" not in instances[flop][1]:
+        raise PlantError(f"no flop {flop} with a scan output in the netlist")
+    followers = []
+    nets = [instances[flop][1]["QN"]]
+    while nets:
+        for name, pin in loads.get(nets.pop(), []):
+            if pin == "SI":
+                followers.append(name)
+            elif pin == "A" and re.match(r"(BUF|HB)", instances[name][0]) and "Y" in instances[name][1]:
+                nets.append(instances[name][1]["Y"])
+    if len(followers) != 1:
+        raise PlantError(f"the scan output of {flop} reaches {len(followers)} scan inputs, one expected")
+    return followers[0]
 
 
 def scan_gate_tied():
@@ -184,12 +212,64 @@ def sram_buffer_removed():
 
 # Routed views
 
+# A release whose chains are ordered on the clock tree has its cut after a flop that never ends a
+# chain, a synchronizer's first stage, so that a flop always follows it and the expected end stays
+# this flop in any order.
+CHAIN_7_FIRST_STAGE = "u_apb_config.u_config_commit.u_config_ack_sync.first_stage$_DFF_P_"
+SCAN_CUT_AFTER = {"3.1": CHAIN_7_FIRST_STAGE}
+SCAN_CUT_FLOP = "u_apb_config.g_staging[3].mask[2][5]$_DFFE_PP_"
+
+
 def scan_input_cut():
     """An edit of the routed netlist leaves one flop of chain 7 with its scan input tied low, so
     the chain ends at the flop before it."""
     text = read(FINAL_NETLIST)
-    text = connect(text, "u_apb_config.g_staging[3].mask[2][5]$_DFFE_PP_", "SI", "1'b0")
+    flop = scan_follower(text, SCAN_CUT_AFTER[RELEASE]) if RELEASE in SCAN_CUT_AFTER else SCAN_CUT_FLOP
+    text = connect(text, flop, "SI", "1'b0")
     write(FINAL_NETLIST, text)
+    print(f"scan input of {flop} tied low")
+
+
+def def_section(text, name, path):
+    found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    if not found:
+        raise PlantError(f"no {name} section in {path}")
+    return found.group(1)
+
+
+def scan_end_on_first_stage():
+    """Chain 7 ends on the first stage of the configuration acknowledge's synchronizer: the chain's
+    scan_out buffer takes the scan input that follows that flop, and the scan input takes the
+    buffer's place at the old end, which leaves the rest of the chain in a loop of its own."""
+    text = read(FINAL_DEF)
+    masters = dict(re.findall(r"^\s*- (\S+) (\S+) ", def_section(text, "COMPONENTS", FINAL_DEF), re.M))
+    net_of = {}
+    loads = defaultdict(list)
+    for net, body in re.findall(r"^\s*- (\S+) (.*?);", def_section(text, "NETS", FINAL_DEF), re.M | re.S):
+        for connection in re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", body)[0]):
+            net_of[connection] = net
+            loads[net].append(connection)
+    if (CHAIN_7_FIRST_STAGE, "QN") not in net_of:
+        raise PlantError(f"{CHAIN_7_FIRST_STAGE} has no scan output in {FINAL_DEF}")
+    followers = []
+    nets = [net_of[(CHAIN_7_FIRST_STAGE, "QN")]]
+    while nets:
+        for name, pin in loads[nets.pop()]:
+            if pin == "SI":
+                followers.append(name)
+            elif pin == "A" and re.match(r"(BUF|HB)", masters.get(name, "")) and (name, "Y") in net_of:
+                nets.append(net_of[(name, "Y")])
+    if len(followers) != 1:
+        raise PlantError(f"the scan output of {CHAIN_7_FIRST_STAGE} reaches {len(followers)} scan inputs in "
+                         f"{FINAL_DEF}, one expected")
+    scan_input = f"( {followers[0]} SI )"
+    tail = "( scan_out_buffer_7 A )"
+    for connection in (scan_input, tail):
+        if text.count(connection) != 1:
+            raise PlantError(f"{text.count(connection)} connections {connection} in {FINAL_DEF}")
+    marker = "\0SCAN_INPUT\0"
+    text = text.replace(scan_input, marker).replace(tail, scan_input).replace(marker, tail)
+    write(FINAL_DEF, text)
 
 
 def filler_removed_after_signoff():
@@ -385,6 +465,25 @@ def spef_net_lost():
     write(path, text)
 
 
+def scan_definition_swapped():
+    """The hand-off scan definition names chain 7's first two flip-flops the other way round."""
+    path = f"{HANDOFF}_scan.txt"
+    lines = read(path).split("\n")
+    places = {}
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if len(fields) == 5 and fields[0] == "flop" and fields[1] == "7" and fields[2] in ("1", "2"):
+            places[fields[2]] = index
+    if sorted(places) != ["1", "2"]:
+        raise PlantError(f"chain 7 has no flip-flops at positions 1 and 2 in {path}")
+    first = lines[places["1"]].split("\t")
+    second = lines[places["2"]].split("\t")
+    first[3], second[3] = second[3], first[3]
+    lines[places["1"]] = "\t".join(first)
+    lines[places["2"]] = "\t".join(second)
+    write(path, "\n".join(lines))
+
+
 def liberty_fast_as_slow():
     """The hand-off's slow timing model is a copy of the fast one."""
     write(f"{HANDOFF}_slow.lib", read(f"{HANDOFF}_fast.lib"))
@@ -392,10 +491,12 @@ def liberty_fast_as_slow():
 
 FAULTS = {function.__name__: function for function in
           (scan_gate_tied, scan_flop_skipped, sram_turned, pins_swapped, slvt_library, regfile_entry_cut,
-           store_at_origin, sram_buffer_removed, scan_input_cut, filler_removed_after_signoff,
+           store_at_origin, sram_buffer_removed, scan_input_cut, scan_end_on_first_stage,
+           filler_removed_after_signoff,
            instance_power_line_cut, spare_output_used, spare_missing,
            used_spare_pin_moved, used_spare_left_tied, spare_mark_unknown, lef_pins_swapped,
-           abstract_power_pin_moved, abstract_pins_swapped, pin_order_stale, spef_net_lost, liberty_fast_as_slow)}
+           abstract_power_pin_moved, abstract_pins_swapped, pin_order_stale, spef_net_lost, liberty_fast_as_slow,
+           scan_definition_swapped)}
 
 
 def main():
@@ -403,7 +504,8 @@ def main():
     parser.add_argument("fault", choices=sorted(FAULTS))
     parser.add_argument("--release", choices=sorted(RELEASE_LAYOUTS), required=True)
     arguments = parser.parse_args()
-    global NETLIST, DEF, USED_SPARES, FINAL_NETLIST, FINAL_DEF, CTS_DEF, HANDOFF, SIGNOFF_TABLES
+    global RELEASE, NETLIST, DEF, USED_SPARES, FINAL_NETLIST, FINAL_DEF, CTS_DEF, HANDOFF, SIGNOFF_TABLES
+    RELEASE = arguments.release
     if arguments.release == "2.0":
         NETLIST = "build/grade/layout/placed.v"
         DEF = "build/grade/layout/placed.def"
@@ -415,6 +517,10 @@ def main():
     elif arguments.release == "3.0":
         NETLIST = "build/compact/layout/placed.v"
         DEF = "build/compact/layout/placed.def"
+        USED_SPARES = "compact/flow/spares_used.tsv"
+    elif arguments.release == "3.1":
+        NETLIST = "build/recovery/layout/placed.v"
+        DEF = "build/recovery/layout/placed.def"
         USED_SPARES = "compact/flow/spares_used.tsv"
     FINAL_NETLIST = f"{RELEASE_LAYOUTS[arguments.release]}/final.v"
     FINAL_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/final.def"
