@@ -88,6 +88,7 @@ HANDOFF_CELL_LEFS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_
 
 ifneq ($(filter $(RELEASE),$(HANDOFF_SCAN_RELEASES)),)
 HANDOFF_VIEWS += $(HANDOFF_DIR)/$(TOP)_scan.txt
+handoff: $(HANDOFF_DIR)/$(TOP)_scan.txt
 
 $(HANDOFF_DIR)/$(TOP)_scan.txt: $(RELEASE_LAYOUT)/final.v scripts/scan_def.py scripts/scan_chains.py
 	@mkdir -p $(@D)
