@@ -2,8 +2,8 @@
 # The tree builder gave the committed-configuration gate (an ICGx2 with 204 flip-flops) one BUFx12
 # between the gate and its seven leaf buffers, a level that no other pclk gate has, and those
 # flip-flops arrived 10 to 20 ps after the rest of pclk at SS. Here such a buffer is taken out,
-# the gate drives the leaf buffers itself from the buffer's place, and its drive is chosen among
-# the larger gates by the spread of pclk's flip-flops.
+# the gate drives the leaf buffers itself from the buffer's place, and then each of pclk's gates
+# takes the size and threshold voltage that give its flip-flops the least spread.
 
 set block [ord::get_db_block]
 set tree_clock pclk
@@ -108,23 +108,43 @@ foreach pair $gates {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $below
   $gate setLocation {*}$location
-  # drive by the spread, on the gate's own threshold voltage
-  regexp {_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> flavour
-  set best ""
-  foreach size {x5 x6p67DC x8DC} {
-    set master [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$flavour]
-    if {$master eq "NULL"} {
-      continue
-    }
-    $gate swapMaster $master
-    estimate_parasitics -placement
-    lassign [tree_spread $tree_clock] early late
-    utl::info FLW 972 [format "%s as ICG%s: %s flip-flops from %.1f to %.1f ps" [$gate getName] $size $tree_clock $early $late]
-    if {$best eq "" || $late - $early < [lindex $best 0]} {
-      set best [list [expr {$late - $early}] $master]
-    }
+}
+
+# Each gate of the clock in turn, twice over, takes the size and threshold voltage that give the
+# least spread: without its buffer the committed gate's flip-flops are no longer the late end, and
+# the staging gates' become it.
+set tree_gates {}
+foreach net [tree_nets $root] {
+  set driver [tree_driver $net]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    lappend tree_gates [$driver getInst]
   }
-  $gate swapMaster [lindex $best 1]
+}
+estimate_parasitics -placement
+lassign [tree_spread $tree_clock] early late
+set best_spread [expr {$late - $early}]
+foreach round {1 2} {
+  foreach gate $tree_gates {
+    set best [list $best_spread [$gate getMaster]]
+    foreach flavour {L SL} {
+      foreach size {x2 x2p67DC x3 x4 x4DC x5 x5p33DC x6p67DC x8DC} {
+        set master [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} {
+          utl::error FLW 975 "ICG${size}_ASAP7_75t_$flavour is not in the libraries."
+        }
+        $gate swapMaster $master
+        estimate_parasitics -placement
+        lassign [tree_spread $tree_clock] early late
+        if {$late - $early < [lindex $best 0] - 0.05} {
+          set best [list [expr {$late - $early}] $master]
+        }
+      }
+    }
+    $gate swapMaster [lindex $best 1]
+    set best_spread [lindex $best 0]
+    utl::info FLW 972 [format "Round %d: %s as %s, %s flip-flops spread over %.1f ps" $round [$gate getName] \
+      [[lindex $best 1] getName] $tree_clock $best_spread]
+  }
 }
 detailed_placement
 estimate_parasitics -placement
