@@ -448,3 +448,62 @@ The review also made lesser remarks, which the plan took in: the limit is at lea
 than release 1.3's die; release 1.3's synthesized cells cover 5,120 um2, so the 214.92 x 107.46 um
 outline starts at about 64.0% and is the largest 2:1 outline in whole row pairs under the goal;
 the region figures of the plan are route-5's.
+
+Hold and clock recovery on the compact part
+===========================================
+
+The release 3.1 plan and its locked limits were reviewed by reading, against the requirements,
+release 3.0's routed netlist, its sign-off tables at FF, the scan, repair and planted-fault
+scripts and the run records, for faults in ordinary operation, at mode changes and against the
+budgets. The premise held: a scan hop on one clock leaf carries almost no hold buffer, and a rate
+model fitted to release 3.0's hops put the buffers of chains grouped by leaf at about 900. The plan
+took in every fix below, and the last column names what covers it in this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - HR-1
+     - serious
+     - Leaves ordered by falling arrival. At FF the two ends of most hops arrive within 2 ps, so
+       the buffers pay for the derate of unshared clock levels, not for skew, and ordering by
+       arrival doubled the scan wire and put about 13 mm more of it across the north strip.
+     - Leaves are taken by place along the band, a gate's leaves together, arrival only to break
+       a tie.
+     - The hop table of release 3.0 (run record *Scan hops and hold buffers of the compact
+       part*), the chain-order stage ``recovery/flow/scan_order.tcl``, and the run record *Layout
+       runs of release 3.1*: hops by clock level, scan wire in all and across the north strip,
+       hold buffers by class and master and the global route's overflow for each ordering tried.
+   * - HR-2
+     - serious
+     - The planted scan cut ties the scan input of a chain-7 flip-flop that follows a cross-gate
+       hop in release 3.0's order, and expects the chain to end at its predecessor; both go stale
+       with any new order.
+     - The tied flip-flop and the expected text come from release 3.1's final chain 7, and the
+       release run is tried on a planted copy before the release commit.
+     - The fault ``scan_input_cut`` of ``signoff/slic_3_1.toml``: the planting script finds, in
+       the final netlist, the flip-flop that follows the chain-7 synchronizer's first stage,
+       which no chain may end on, so the expected text does not depend on the order. Planted on a
+       copy of release 3.1's final netlist before the release commit (run record *Release 3.1*).
+   * - HR-3
+     - serious
+     - Six sign-offs side by side needed about 50 GiB with the swap added by hand; seven do not
+       fit the machine's 48 GiB.
+     - ``make signoff-all`` schedules by memory and disk, at most five sign-offs at once, and
+       passes without swap.
+     - ``scripts/signoff_all.py``, which admits a run only while the runs' memory budgets and the
+       free memory hold it, logs the memory every 10 s and fails on any swap in use; its run on
+       the seven configurations is in the run record *Release 3.1*.
+
+The review also made lesser remarks, which the plan took in: the scan flip-flop's ``SI`` hold time
+at FF is up to about +7 ps for a falling input, so a hop on one leaf keeps about +17 ps; the kit's
+delay cells ``HB1xp67`` to ``HB4xp67`` match the tree's don't-use list, so repair after the tree and
+after global route could not use them; the ``pclk`` spread comes from the committed-configuration
+gate, an ``ICGx2`` driving 204 flip-flops behind an extra ``BUFx12`` level; one net choice moves all
+seven SRAM clock pins together, so their mean is aimed and their spread reported; the hand-off gave
+no scan definition.
