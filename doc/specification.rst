@@ -1681,6 +1681,92 @@ project's check named beside them on the same layout; release 1.3's are those of
      - register-file report
 
 
+Hold and clock recovery
+=======================
+
+Release 3.1 is the compact part with its hold buffers and clock tree recovered, a drop-in
+replacement for release 3.0 in the modem's compact floorplan: the same function, sources,
+constraints, bench and budgets, the same die, pins and M9 power pins, and at most 6,350 um2 of
+standard cells against release 3.0's 6,539.6 um2. Release 3.0 carried 6,985 hold buffers, 4,677 of
+them on scan paths. Its chains were stitched by place after global placement, before the clock
+tree, so neighbours in a chain hung on different clock leaves and gates, and the 5% derate of the
+clock levels that the two ends of a hop do not share was paid in buffers: a hop on one leaf
+carried 0.01 buffers, one across three to five unshared levels 1.15, while the two ends' arrivals
+mostly lay within 2 ps (run record *Scan hops and hold buffers of the compact part*; design review,
+HR-1).
+
+Chains on the clock tree
+------------------------
+
+After the clock tree and before hold repair, ``recovery/flow/scan_order.tcl`` reads the stitched
+chains from the scan ports and connects the scan inputs again; no cell moves. Chains 0 to 6 share
+the ``clk`` flip-flops in seven bands of equal length from the south, cut on the leaves' centres
+(1,044 or 1,045 each), and chain 7 keeps the 441 ``pclk`` flip-flops. In each band the chain runs
+east through the upper half and back west through the lower half. From its last flip-flop it goes
+to the nearest leaf ahead of it, takes that leaf's gate's other leaves in the half by nearest
+neighbour (a gate's leaves more than 30 um apart along the band count as two places), and each
+leaf's flip-flops by nearest neighbour; a tie within a micron goes to the earlier clock arrival.
+No chain ends on a synchronizer's first stage or a port register, each keeps its own scan-out
+buffer, and a chain inverts when it has an odd number of flip-flops.
+
+Clock tree
+----------
+
+The tree builder gave the committed-configuration gate of ``pclk`` (an ``ICGx2`` with 204
+flip-flops) a ``BUFx12`` of its own above its leaf buffers, a level that no other ``pclk`` gate
+has, and those flip-flops arrived 10 to 20 ps after the rest at SS. ``recovery/flow/pclk_tree.tcl``
+takes such a buffer out and lets the gate drive its leaves from the buffer's place, and then gives
+each ``pclk`` gate the size and threshold voltage that leave its flip-flops the least spread. The
+seven SRAM clock pins keep release 1.3's gated hookup; the driver's size is chosen with its net,
+against the registers' mean less 30 ps, moved 10.3 ps later on the estimate for its bias on the
+trunk (release 3.0's routed block).
+
+Repair
+------
+
+From the clock tree on, repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the
+tree's don't-use pattern ``*xp*`` kept out with the weak logic cells; the list of release 3.1 bars
+those by their prefixes. Hold is repaired to 10 ps after the tree and after global route, as
+before, and to 11 ps on the routed block, where release 3.0 took 13 ps: its sign-off read the
+worst hold 0.2 ps below the stage's own figure. Setup is repaired on the routed block on the paths
+under 75 ps at SS, as in release 3.0.
+
+Targets of release 3.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1, at most or at least
+   * - standard-cell area (sign-off)
+     - 6,539.6 um2
+     - 6,350 um2 (locked goal)
+   * - hold buffers on scan paths, in all (``scripts/hold_classes.py``)
+     - 4,677, 6,985
+     - 1,170, 3,500
+   * - ``pclk`` flip-flops' arrival spread at SS
+     - 22 ps
+     - 10 ps
+   * - SRAM clock pins' mean ahead of the registers' mean at SS
+     - 47.3 ps (aim 30)
+     - within 10 ps of the aim
+   * - hand-off timing model against the sign-off at setup
+     - 19.8 ps below
+     - 15 ps
+   * - power at SS
+     - 57.86 mW
+     - 57.86 mW
+
+Every other target holds as for release 3.0: hold at least +10 ps at SS, TT and FF in both modes,
+setup met at every corner, SLVT at most 35%, static IR drop within 2%. The sign-off configuration
+``signoff/slic_3_1.toml`` includes the locked ``signoff/slic_3_1.limits.toml`` (release 3.0's limits
+with the standard-cell area goal), holds the ports, pin shapes, pin order and outline to release
+3.0's routed block, and sets a hold goal of +10 ps.
+
+
 Measured figures
 ================
 

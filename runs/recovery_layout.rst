@@ -181,3 +181,53 @@ SS, where the tree stage's estimate had put it 37.0 ps ahead: the estimate reads
 on the estimate and tries six driver sizes on each candidate net. It took a ``BUFx16f`` on
 ``clknet_leaf_0_clk``, 1.2 ps from the target on the estimate (release 3.0: a ``BUFx12`` on the
 root net, 7.3 ps off).
+
+First sign-off and the ``pclk`` gates
+-------------------------------------
+
+``make signoff`` in a clean clone of ``e278262`` rebuilt rc-6 with the same final DEF
+(``5223769d...``) and ended in ``SIGNOFF FAIL`` on two items, every other check passing: the
+record, which had no row for release 3.1 yet, and the planted fault ``scan_definition_swapped``,
+whose clean copy had no scan definition, since its make rule came after the list that ``make
+handoff`` builds had been read (fixed in the hand-off rules). Its figures: 6,247.2 um2 of cells,
+57.363 mW at SS, setup +81.9 ps at SS and hold +13.1 ps. The project's checks all passed but the
+hand-off scan check, for the same missing file; the APB ports' timing model now lies at most
+4.9 ps below the sign-off at SS.
+
+The ``pclk`` flip-flops spread from 114.1 to 125.3 ps at SS on the hand-off parasitics (11.2 ps,
+``make final-report``). By gate, on the same parasitics, midway between early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Flip-flops
+     - rc-6 (ps)
+     - rc-7, flow's extraction (ps)
+   * - ``g_staging[0]`` to ``[3]``, ``ICGx5``
+     - 4 x 51
+     - 122.3 to 125.3
+     - 122.8 to 127.8
+   * - ``u_committed_gate``
+     - 204
+     - 114.1 to 115.9 (``ICGx6p67DC``, SLVT)
+     - 122.1 to 124.1 (``ICGx6p67DC``, LVT)
+   * - ``u_snapshot_gate``
+     - 20
+     - 114.9 to 116.6
+     - 118.6 to 120.2
+   * - no gate
+     - 13
+     - 116.0 to 117.1
+     - 118.8 to 119.5
+
+Without its own buffer the committed gate's flip-flops had become the early end, and the staging
+gates' the late end. rc-7 lets ``pclk_tree.tcl`` size every ``pclk`` gate in turn, twice over,
+among ``ICGx2`` to ``ICGx8DC`` in LVT and SLVT, by the spread on placement estimates: 10.3 ps
+there (131.4 to 141.6 ps, both corners loaded), and 9.2 ps at SS on the flow's own extraction of
+the routed block. An intermediate run that sized only the committed gate, weaker sizes included,
+kept the spread at 10.7 ps on the estimates. rc-7's final stage: 39,262 cells, 6,282.1 um2, 2,829
+hold buffers (572 on scan paths, 512 at ports, 73 at SRAM inputs, 1,672 other), setup +75.7 ps at
+SS and hold +13.1 ps at FF (flow's figures). The cell area moves by tens of um2 between runs that
+differ only in the ``pclk`` gates (6,247.2, 6,287.6 and 6,282.1 um2), through the repairs that
+follow.
