@@ -50,8 +50,18 @@ are floorplan candidates of the compact part (release 3.0), release 1.3's netlis
 `compact_layout.rst <compact_layout.rst>`__, with its timing by path class and power by item
 and corner in `compact_classes_power.rst <compact_classes_power.rst>`__; its picture is
 `slic_compact.png <slic_compact.png>`__, and release 3.0's clean-clone runs are in
-`release_3.0.rst <release_3.0.rst>`__. The global-route rows give the flow's figures after repair at that stage
-(overflow as congested gcells left), and cp-c's routed row the sign-off's.
+`release_3.0.rst <release_3.0.rst>`__. Runs rc-1 to rc-7 are release 3.1, cp-c's placement with
+the scan chains ordered on the clock tree, the ``pclk`` tree mended and the kit's delay cells let
+into hold repair, recorded in `recovery_layout.rst <recovery_layout.rst>`__ (with the hold buffers
+by class and master of each, and the scan wire) after the hop table of cp-c in
+`compact_scan_hops.rst <compact_scan_hops.rst>`__; rc-7 went on to GDS, sign-off and release, with
+its register file, timing by path class and power by item and corner in
+`recovery_classes_power.rst <recovery_classes_power.rst>`__, its picture `slic_3_1.png
+<slic_3_1.png>`__, the APB ports' model gap of release 3.0 traced in `handoff_model_gap.rst
+<handoff_model_gap.rst>`__, and release 3.1's clean-clone runs in `release_3.1.rst
+<release_3.1.rst>`__. Figures that a run's record does not give stand as not recorded. The
+global-route rows give the flow's figures after repair at that stage (overflow as congested
+gcells left), and the routed rows of cp-c and rc-7 the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +352,80 @@ and corner in `compact_classes_power.rst <compact_classes_power.rst>`__; its pic
      - 43,134
      - 71.0%
      - `compact_layout.rst <compact_layout.rst>`__
+   * - rc-1
+     - 7,754
+     - release 3.0's after-tree script with the delay cells let in; clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - `recovery_layout.rst <recovery_layout.rst>`__
+   * - rc-2
+     - 7,754
+     - chains ordered leaf by leaf, ``pclk`` gate mended; global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2
+     - not routed
+     - not recorded
+     - not recorded
+     - `recovery_layout.rst <recovery_layout.rst>`__
+   * - rc-3
+     - 7,754
+     - rc-2 with the SRAM driver's size in the choice; global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2
+     - not routed
+     - not recorded
+     - not recorded
+     - `recovery_layout.rst <recovery_layout.rst>`__
+   * - rc-4
+     - 7,754
+     - rc-3 with a gate's far leaves split; global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2
+     - not routed
+     - not recorded
+     - not recorded
+     - `recovery_layout.rst <recovery_layout.rst>`__
+   * - rc-5
+     - 7,754
+     - each leaf in the pass's direction; judged at the clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - `recovery_layout.rst <recovery_layout.rst>`__
+   * - rc-6
+     - 7,754
+     - rc-4 with the chain going to the nearest leaf ahead; GDS, whole sign-off
+     - +81.9
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 39,162
+     - not recorded
+     - `recovery_layout.rst <recovery_layout.rst>`__
+   * - rc-7
+     - 7,754
+     - rc-6 with every ``pclk`` gate sized by the spread; GDS, whole sign-off, 57.36 mW
+     - +82.0
+     - 0
+     - +12.9
+     - 7
+     - 0
+     - 39,262
+     - 69.8%
+     - `recovery_layout.rst <recovery_layout.rst>`__

@@ -98,6 +98,13 @@ Runs
      - 1,931 (336)
      - 6,201.0
      - none
+   * - rc-7
+     - rc-6 with every ``pclk`` gate sized by the spread (below); the release's layout
+     - 7,152 / 270 / 324
+     - 20.2, 4.7
+     - 2,059 (337)
+     - 6,236.7
+     - 7 gcell edges, one track each
 
 rc-1 was the flow before its after-tree hook took effect (the hook's folder was taken from the
 included configuration): release 3.0's scripts alone, with the delay cells let in. Repair at the
@@ -231,3 +238,64 @@ hold buffers (572 on scan paths, 512 at ports, 73 at SRAM inputs, 1,672 other), 
 SS and hold +13.1 ps at FF (flow's figures). The cell area moves by tens of um2 between runs that
 differ only in the ``pclk`` gates (6,247.2, 6,287.6 and 6,282.1 um2), through the repairs that
 follow.
+
+rc-7's global route left 7 gcell edges over their adjusted capacity by one track each, all with
+free tracks, where rc-6 had left none; the tightest area is the same north-strip gcell, (161.9,
+88.9) um, at 103% against rc-6's 102%. Its chain order is rc-6's (the stage logs the same hop
+counts and wire); what differs are the ``pclk`` gates' sizes and the repairs that follow them.
+The flow went on to detailed routing in the same run, which left no violation (0 router
+violations in the sign-off, and no DRC violation in its windows). rc-7 was not routed again from a
+global route without overflow, and its overflow is listed as it stands.
+
+On rc-7's final block, timed at FF in mode ``shift`` on the hand-off extraction (``make scan-hops
+LAYOUT=build/recovery/layout SPEF=build/handoff/3.1/slic_fast.spef``), the hops carry 552 hold
+buffers against cp-c's 4,652, and 20 more lie between the ``scan_in`` ports and the first flip-flops
+(572 in the class scan): 4 on the 7,152 hops on one leaf, 131 on the 311 hops across one or two
+unshared levels and 417 on the 283 across three to five. Taken between cell origins, as in the plan,
+the chains' wire is 19.30 mm in all and 4.57 mm horizontally across the north strip (cp-c: 20.26 and
+1.70 mm); pin to pin it is 21.16 and 5.11 mm (cp-c: 21.77 and 2.04 mm). Chains 4 to 6 carry the
+north strip's wire, as in cp-c. The hold buffers by stage, class and master
+(``scripts/hold_classes.py --by-master`` on each stage's netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - All
+     - Scan
+     - SRAM inputs
+     - Ports
+     - Other
+     - ``HB1xp67`` / ``HB2xp67`` / ``HB3xp67`` / ``HB4xp67`` / ``BUFx2``
+   * - clock tree
+     - 673
+     - 174
+     - 17
+     - 208
+     - 274
+     - 262 / 190 / 159 / 61 / 1
+   * - global route and detailed route
+     - 2,059
+     - 337
+     - 25
+     - 499
+     - 1,198
+     - 1,524 / 313 / 160 / 61 / 1
+   * - ECO stage and final
+     - 2,829
+     - 572
+     - 73
+     - 512
+     - 1,672
+     - 2,291 / 316 / 160 / 61 / 1
+   * - cp-c, final
+     - 6,985
+     - 4,677
+     - 70
+     - 738
+     - 1,500
+     - ``BUFx2`` and ``BUFx4`` only
+
+The one ``BUFx2`` is inserted by the clock-tree stage's repair, which had it before the delay cells
+were let in and keeps it as the smallest buffer that fixes its path; the release's lists bar
+nothing else.

@@ -79,6 +79,22 @@ slic_1_3,setup_slack_ns,0.080697
 slic_1_3,synth_cells,33113
 slic_1_3,timed_endpoints,32966
 slic_1_3,wire_length_um,287993
+slic_3_1,bench_cycles,6919
+slic_3_1,bench_tone_latency_cycles,12
+slic_3_1,bench_tones_per_cycle,2
+slic_3_1,cell_area_um2,6282.07
+slic_3_1,core_area_um2,21721.3
+slic_3_1,die_area_um2,23095.3
+slic_3_1,excepted_endpoints,924
+slic_3_1,exceptions,8
+slic_3_1,hold_slack_ns,0.012929
+slic_3_1,max_delays_ns,1
+slic_3_1,period_ns,1
+slic_3_1,power_mw,57.3641
+slic_3_1,setup_slack_ns,0.082044
+slic_3_1,synth_cells,33113
+slic_3_1,timed_endpoints,32966
+slic_3_1,wire_length_um,276112
 slic_compact,bench_cycles,6919
 slic_compact,bench_tone_latency_cycles,12
 slic_compact,bench_tones_per_cycle,2
