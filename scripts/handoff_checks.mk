@@ -128,9 +128,9 @@ check-handoff-scan:
 
 # Abstract against the release whose place it takes
 # The speed grade and the low-power part take release 1.2's place in the chip's floorplan, and
-# release 3.1 release 3.0's. The sign-off's frozen check holds the signal pins of the first two,
-# and this one their size, signal pins and M9 power pins as well; release 3.1 has no frozen
-# comparison, so this check alone holds its abstract to release 3.0's.
+# release 3.1 release 3.0's. The sign-off's frozen check holds their signal pins, pin order and
+# outline to the routed block of the release that they replace, and this one the abstract's size,
+# signal pins and M9 power pins as well.
 ABSTRACT_REFERENCE := build/handoff/$(if $(filter 3.1,$(RELEASE)),3.0,1.2)/$(TOP).lef
 
 .PHONY: check-abstract
