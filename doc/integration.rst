@@ -3,7 +3,7 @@ Upwelling-SLIC integration notes
 ================================
 
 Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um,
-and in release 3.0, the compact part, of 214.92 x 107.46 um (next section). It takes tones from the FFT and the interferer channel from the channel estimator on the north
+and in releases 3.0 and 3.1, the compact part, of 214.92 x 107.46 um (next two sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
 edge, sends the cleaned tones to the demodulator on the same edge, and is configured over APB from
 the west edge. Release 1.2 is eco-2, the routed layout of release 1.1 (eco-1) with one more
 engineering change. It adds the STALL status bit, built in metal alone from eleven of eco-1's spare
@@ -16,6 +16,75 @@ hand-off views from a clean checkout (``make handoff``) and writes those of rele
 ``build/handoff/1.2/``. Release 2.0, the 1.2 GHz speed grade of release 1.2, is set against
 release 1.2 in the next section. The design itself is described in *Upwelling-SLIC
 specification*, and what is seen at the ports and registers in *Upwelling-SLIC interface*.
+
+
+Release 3.1, the compact part with its hold buffers recovered
+=============================================================
+
+Release 3.1 is a drop-in replacement for release 3.0 in the modem's compact floorplan: the same
+function, sources, constraints and budgets, the same die, pins and M9 power pins, and 6,282.1 um2
+of standard cells against 6,539.6 um2. Its scan chains are ordered on the clock tree, its ``pclk``
+tree has the spread of its flip-flops taken out, and hold repair may use the kit's delay cells, so
+its routed block carries 2,829 hold buffers instead of 6,985 (specification, section Hold and
+clock recovery). ``make handoff`` (release 3.1 is now the default) writes the views under
+``build/handoff/3.1/``, with release 3.0's files and a scan definition, ``slic_scan.txt``, and
+``make check-handoff`` passes on them. The figures below come from the sign-off of rc-7, the
+release's layout, in a clean clone of ``310dc04``, and from the project's report named beside
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 3.1 against release 3.0
+   * - outline, signal and power pins
+     - The same: ``make check-abstract`` finds the LEF abstract equal to release 3.0's in size,
+       class, origin, the 388 signal pins (direction, use and shapes) and the 20 ``VDD`` and 20
+       ``VSS`` shapes on M9; the sign-off holds the ports, pin shapes, pin order and outline to
+       release 3.0's routed block. Static IR drop 2.05 mV (0.32%) at SS (sign-off), as in 3.0.
+   * - cells
+     - 39,262 placed cells (43,134) and 6,282.1 um2 of standard cells (6,539.6 um2), of which 2,829
+       hold buffers (6,985): 572 on scan paths (4,677), 512 at ports (738), 73 at SRAM inputs (70)
+       and 1,672 elsewhere (1,500), mostly the kit's ``HB1xp67`` delay cell (``scripts/hold_classes.py``).
+       SLVT 1.3% of the cells (3.6%). The 331 spare cells and 78 tie cells stand as in release 3.0.
+   * - power at SS
+     - 57.36 mW on the sustained workload (sign-off), against 57.86 mW. By item (``make
+       power-items``): the SRAM items as in 3.0 (38.00, 4.90 and 0.97 mW), and in standard cells
+       the clock network 2.62 mW, flip-flops 5.53 mW, hold buffers 0.21 mW (0.65), other logic
+       4.60 mW and leakage 0.53 mW.
+   * - power at TT and FF
+     - 59.71 mW and 64.62 mW (``make final-report``), against 60.19 and 65.27 mW.
+   * - timing views
+     - The timing models, the two SDC files, the netlist, the SPEF and the GDS are release 3.1's
+       own and must be used with it; the constraints, clocks and port budgets are release 3.0's.
+       Worst setup slack +82.0 ps at SS (+239.6 at TT, +293.8 at FF) and worst hold slack +12.9 ps
+       at FF (+20.0 at TT, +35.4 at SS), the same in both modes (sign-off), against +75.4 and
+       +13.2 ps. The models lie within 10.4 ps of the sign-off at every port and corner (``make
+       check-handoff``; release 3.0's APB ports read up to 19.8 ps below it, run record
+       *Timing model gap at the APB ports of the compact part*).
+   * - clock latency
+     - Mean latency of the ``clk`` flip-flops 236.6, 175.4 and 141.0 ps at SS, TT and FF (235.9,
+       174.9 and 140.4 ps), and of the ``pclk`` flip-flops 121.1, 87.2 and 67.7 ps, spread over
+       8.4 ps at SS from 115.9 to 124.3 ps (131.2 ps, spread 22 ps) (``make final-report``). The
+       SRAM clock pins arrive on average 27.2 ps ahead of the registers' mean at SS (the hookup's
+       aim is 30 ps; release 3.0: 47.3 ps), from 16.7 ps for ``u_tone_4`` to 55.6 ps for the
+       channel store, which is nearest the root, and 17.6 and 11.6 ps ahead on average at TT and
+       FF (``make sram-clocks``).
+   * - scan
+     - The same ports, clocks, chain lengths and inversions (chains 0 to 6 of 1,045 or 1,044
+       ``clk`` flip-flops, chain 7 the 441 ``pclk`` flip-flops, every chain but 1 and 5 inverting),
+       but a new order: each chain takes its flip-flops leaf by leaf on the clock tree, and
+       flip-flops of chains 0 to 6 may sit on another chain than in release 3.0. Test patterns of
+       release 3.0 do not apply; ``slic_scan.txt`` gives each chain's flip-flops in shift order
+       with their polarity (section Test).
+
+What stays: the die of 214.92 x 107.46 um, the pins' names, directions, positions, order, edges
+and layers, the M9 power pins, the function and register map, a read-to-output latency of 12
+cycles, an ingress delay of 3 cycles and 2.0 tones per cycle, ``clk`` at 1.0 ns and ``pclk`` at 10
+ns, mode ``shift`` at 10 ns, the port budgets, the resets and their power-up sequence, and the
+spare cells. As for releases 1.3 and 3.0, the SRAM figures rest on the kit's typical-only SRAM
+views.
 
 
 Release 3.0, the compact part
@@ -1430,6 +1499,39 @@ The release 2.0 netlist has its 7,754 flip-flops on chains of 1,045, 1,044, 1,04
 1,044 and 1,045 ``clk`` flip-flops (chains 0 to 6) and 441 ``pclk`` flip-flops, and only chains 1
 and 5 do not invert (final report). All 29 of its spare scan flip-flops are unused and on no chain.
 
+Release 3.1 keeps release 3.0's chain lengths and inversions but orders every chain on the clock
+tree, so its flip-flops stand in other places and partly on other chains than in release 3.0. Its
+hand-off views add a scan definition, ``slic_scan.txt`` (tab-separated, with its format in its
+header), which ``scripts/scan_def.py`` writes from the final netlist: for each chain its ports,
+clock, length, output polarity and ``scan_out`` driver, then its flip-flops in shift order from
+``scan_in``, each with the polarity of its scan data against ``scan_in``. ``make check-handoff``
+traces the chains in the hand-off netlist again and compares them with the definition flip-flop
+by flip-flop; it failed on a copy with two flip-flops of a chain swapped (the planted fault
+``scan_definition_swapped`` of the release 3.1 sign-off). The table below is written from the
+definition by ``python3 scripts/scan_def.py --table build/handoff/3.1/slic_scan.txt --release
+3.1``.
+
+.. list-table:: Scan chains of the release 3.1 netlist, traced from ``scan_in`` to ``scan_out``
+   :header-rows: 1
+   :widths: 16 14 18 52
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Output
+   * - 0, 2, 3, 4, 6
+     - ``clk``
+     - 1,045 each
+     - the input delayed by 1,045 shifts, inverted
+   * - 1, 5
+     - ``clk``
+     - 1,044 each
+     - the input delayed by 1,044 shifts
+   * - 7
+     - ``pclk``
+     - 441
+     - the input delayed by 441 shifts, inverted
+
 The SRAMs are not on the chains, and their enables are not gated by ``scan_en``. Each tone SRAM's
 chip and write enables come from the tone ingress's write-select register and, through a little
 logic, from the read control's registers. The channel store's come from the channel ingress's
@@ -1449,7 +1551,9 @@ parasitics at +839.4 ps of setup slack at SS (+841.0 ps in release 1.1), still o
 ``status_hold[18]`` to ``status_snapshot[18]``, and at +12.3 ps of hold at FF (+13.4 ps), now on the
 new path from ``tone_out_ready`` into the stall flag. On release 2.0 ``make scan-sim`` passes on all
 eight chains, and the release 2.0 sign-off times mode ``shift`` at +700.0 ps of setup slack at SS
-and at +13.5 ps of hold at FF. Nothing here checks capture, a pattern set or fault coverage, the
+and at +13.5 ps of hold at FF. On release 3.1 ``make scan-sim`` passes on all eight chains in
+their new order, and its sign-off times mode ``shift`` at +867.6 ps of setup slack at SS and at
++12.9 ps of hold at FF. Nothing here checks capture, a pattern set or fault coverage, the
 SRAMs' behaviour during shift, or shift with both clocks running together.
 
 
@@ -1515,6 +1619,13 @@ the path classes give the figures quoted above, and ``make equivalence-final`` f
 routed netlist equivalent to its RTL with no flip-flop renamed. The run record *Release 2.0* gives the
 runs, and the run record *Layout runs of the 1.2 GHz speed grade*
 describes the grade's layouts.
+
+Release 3.1's figures come from ``make signoff`` on rc-7 in a clean clone of ``310dc04``, which
+ended in ``SIGNOFF PASS`` with every project check passing: scan shift, SLVT share (1.3%), the
+register-file report, path classes, the final report, SRAM clocks, power items, the hand-off
+views with the scan definition, the abstract against release 3.0's, spares, identities, read
+window, SRAM enables and ``make equivalence-final``. The run record *Release 3.1* gives those runs
+and the release runs.
 
 Some checks are narrower than their names suggest. The sign-off's KLayout DRC deck ran on 58 of the
 die's 288 windows, and on release 1.2 it leaves unjudged 79,753 markers in the 12 rules that stock

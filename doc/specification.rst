@@ -1766,6 +1766,12 @@ setup met at every corner, SLVT at most 35%, static IR drop within 2%. The sign-
 with the standard-cell area goal), holds the ports, pin shapes, pin order and outline to release
 3.0's routed block, and sets a hold goal of +10 ps.
 
+Measured on rc-7, the release's layout, in its sign-off from a clean clone of ``310dc04``: 6,282.1
+um2 of standard cells, 2,829 hold buffers of which 572 on scan paths (``scripts/hold_classes.py``),
+the ``pclk`` flip-flops spread over 8.4 ps at SS, the SRAM clock pins' mean 27.2 ps ahead of the
+registers' at SS, the hand-off model within 10.4 ps of the sign-off, 57.36 mW at SS, setup +82.0 ps
+at SS and hold +12.9 ps at FF (run record *Release 3.1*).
+
 
 Measured figures
 ================
