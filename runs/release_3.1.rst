@@ -1,11 +1,11 @@
 Release 3.1
 ===========
 
-Release 3.1 is the compact part with its hold buffers and clock tree recovered, a drop-in
-replacement for release 3.0. It hands off rc-7, a layout of its own from synthesis on, with release
-3.0's sources, constraints, bench and vectors, die, signal pins, pin order and M9 power pins, and
-2,829 hold buffers instead of 6,985. Releases 1.0, 1.1, 1.2, 2.0, 1.3 and 3.0 are unchanged and
-still build from the tree.
+Release 3.1 is commit ``e4cfe30`` (``e4cfe308242a6d4719f807fce46eedbfe0702f9d``), the compact part
+with its hold buffers and clock tree recovered, a drop-in replacement for release 3.0. It hands off
+rc-7, a layout of its own from synthesis on, with release 3.0's sources, constraints, bench and
+vectors, die, signal pins, pin order and M9 power pins, and 2,829 hold buffers instead of 6,985.
+Releases 1.0, 1.1, 1.2, 2.0, 1.3 and 3.0 are unchanged and still build from the tree.
 
 How the release is built
 ------------------------
@@ -75,10 +75,22 @@ The runs
        four-state runs, the patches' identities, release 3.1's synthesis and placement, the
        floorplan check, scan shift, the early sign-off and the equivalence of the placed netlist
      - 9 min (538 s)
+   * - ``make signoff``
+     - clean clone of ``e4cfe30``, the release commit
+     - ``SIGNOFF PASS`` (31 checks passed; antenna, rebuilt and levels not applicable; 29 of 29
+       planted faults, record 18 of 18), then every project check passed, as above
+     - 29 min 21 s, layouts and views built from scratch
+   * - ``signoff run signoff/slic_3_1.toml --release``
+     - the same clone, after ``make signoff``
+     - ``SIGNOFF PASS`` (31 checks passed; antenna, rebuilt and levels not applicable; 33 of 33
+       planted faults, ``scan_input_cut`` among them with its expected text, record 18 of 18),
+       nothing open
+     - 20 min 32 s
 
-The clean clone of ``310dc04`` built rc-7 with final DEF SHA-256 ``a6bbe9b8...``, the DEF of the
-working tree, and cp-c, the frozen start and the reference of the abstract check, with its
-record's DEF.
+The clean clones of ``310dc04`` and ``e4cfe30`` built rc-7 with the same final DEF (SHA-256
+``a6bbe9b8...``), and cp-c, the frozen start and the reference of the abstract check, with its
+record's DEF (``999ff9b8...``). The release commit's ``make signoff`` printed the same figures line
+as that of ``310dc04``, quoted below.
 
 Figures
 -------
@@ -137,3 +149,64 @@ From ``make signoff`` in the clean clone of ``310dc04`` (``build/signoff_3.1.log
      - 43,134, 71.0%
      - 39,262, 69.8%
      -
+
+Clocks
+------
+
+Excerpt of ``build/checks/3.1/final_report.txt`` (clock latency, midway between early and late
+arrival, on the hand-off SPEF of each corner)::
+
+    Clock latency at the registers (ps), mode func, midway between early and late arrival
+    corner clock sinks             count     min    mean     max  sign-off mean
+    SS     clk   flip-flops         7313   226.7   236.6   249.3          236.6
+    SS     clk   SRAM clock pins       7   186.6   211.9   221.2              -
+    SS     pclk  flip-flops          441   115.9   121.1   124.3          121.1
+    TT     clk   flip-flops         7313   167.6   175.4   186.9          175.4
+    TT     clk   SRAM clock pins       7   134.1   159.1   168.0              -
+    TT     pclk  flip-flops          441    82.3    87.2    90.4           87.2
+    FF     clk   flip-flops         7313   133.6   141.0   153.0          141.0
+    FF     clk   SRAM clock pins       7   104.7   129.8   138.6              -
+    FF     pclk  flip-flops          441    62.8    67.7    70.9           67.7
+
+The ``pclk`` flip-flops spread over 8.4 ps at SS (release 3.0: 22 ps). Excerpt of
+``build/checks/3.1/sram_clocks.txt``, the seven gated SRAM clock pins (transition at the pin, early
+and late arrival, skew as the late arrival less the registers' mean, and the gate's and buffer's
+delay)::
+
+    Registers of clk, late clock arrival (ps)
+    corner registers     min    mean     max
+    SS          7320   199.5   255.1   267.0
+    TT          7320   143.0   188.6   200.8
+    FF          7320   111.6   151.3   164.4
+    
+    SRAM clock pins (ps). Transition at the pin, rise and fall; clock arrival at the pin, early and
+    late; skew, the late arrival less the registers' mean; gate (CLK to GCLK) and buffer (A to Y)
+    delay, late and rising; transition at the gate's CLK and GCLK. Arrivals are of the rising edge.
+    corner macro                           rise   fall   early    late   skew   gate buffer    CLK   GCLK
+    SS     u_tone_buffer.u_tone_0.u_ram    36.1   29.7   194.3   225.6  -29.5   25.0   44.0   96.9   17.5
+    SS     u_tone_buffer.u_tone_1.u_ram    35.8   29.5   195.1   226.7  -28.3   25.0   44.1  100.3   17.4
+    SS     u_tone_buffer.u_tone_2.u_ram    36.1   29.7   200.0   233.2  -21.8   25.1   43.8  116.3   16.8
+    SS     u_tone_buffer.u_tone_3.u_ram    35.8   29.5   201.1   234.5  -20.5   25.6   44.1  118.2   17.5
+    SS     u_tone_buffer.u_tone_4.u_ram    36.0   29.6   204.1   238.4  -16.7   26.3   44.4  125.1   18.5
+    SS     u_tone_buffer.u_tone_5.u_ram    35.5   29.1   203.3   237.5  -17.5   25.9   44.3  125.7   17.7
+    SS     u_chan_store.u_ram              36.1   29.7   173.7   199.5  -55.6   22.3   43.9   41.6   17.3
+    TT     u_tone_buffer.u_tone_0.u_ram    24.8   21.6   145.5   168.8  -19.8   17.5   30.6   91.4   12.1
+    TT     u_tone_buffer.u_tone_1.u_ram    24.6   21.3   146.4   170.0  -18.6   17.5   30.7   95.1   12.0
+    TT     u_tone_buffer.u_tone_2.u_ram    24.8   21.6   151.4   176.5  -12.1   17.5   30.5  112.3   11.7
+    TT     u_tone_buffer.u_tone_3.u_ram    24.6   21.4   152.3   177.5  -11.0   17.8   30.7  114.3   12.1
+    TT     u_tone_buffer.u_tone_4.u_ram    24.7   21.5   155.0   181.0   -7.6   18.2   30.9  121.7   12.8
+    TT     u_tone_buffer.u_tone_5.u_ram    24.3   21.0   154.4   180.5   -8.1   17.9   30.9  122.2   12.3
+    TT     u_chan_store.u_ram              24.8   21.6   125.1   143.0  -45.6   15.1   30.5   28.3   11.7
+    FF     u_tone_buffer.u_tone_0.u_ram    19.0   17.2   118.2   137.4  -14.0   13.0   23.1   91.4    9.6
+    FF     u_tone_buffer.u_tone_1.u_ram    18.7   16.9   119.1   138.6  -12.7   13.0   23.2   95.5    9.5
+    FF     u_tone_buffer.u_tone_2.u_ram    18.9   17.2   124.2   145.2   -6.1   12.8   23.0  114.1    9.4
+    FF     u_tone_buffer.u_tone_3.u_ram    18.7   16.9   125.0   146.2   -5.1   13.0   23.2  116.4    9.8
+    FF     u_tone_buffer.u_tone_4.u_ram    18.8   17.0   127.6   149.6   -1.8   13.3   23.3  124.5   10.3
+    FF     u_tone_buffer.u_tone_5.u_ram    18.4   16.6   127.2   149.2   -2.1   13.1   23.4  125.0    9.9
+    FF     u_chan_store.u_ram              19.0   17.2    97.8   111.6  -39.7   11.3   22.9   23.3    9.0
+
+The seven pins' late arrivals average 227.9, 171.0 and 139.7 ps at SS, TT and FF, 27.2, 17.6 and
+11.6 ps ahead of the registers' mean; the hookup aims at 30 ps at SS. They spread over 38.9 ps at
+SS, from the channel store (199.5 ps, 55.6 ps ahead), which hangs nearest the root, to ``u_tone_4``
+(238.4 ps, 16.7 ps ahead), with transitions of at most 36.1 ps against the macros' limit of
+227 ps. Release 3.0's pins arrived 41 to 78 ps ahead at SS, 47.3 ps on average.
