@@ -86,11 +86,50 @@ The runs
        planted faults, ``scan_input_cut`` among them with its expected text, record 18 of 18),
        nothing open
      - 20 min 32 s
+   * - ``make signoff-all``
+     - clean clone of ``e4cfe30``
+     - ``PASS`` as one run, on a machine without swap: the space check (99.7 GB free, 27.9 GB needed
+       for 15 fault copies of 0.83 GB and seven output folders), then the seven sign-offs scheduled
+       by memory, five at once at two cores each and the last two as the first ended, all ``SIGNOFF
+       PASS``: slic 30 checks passed (18 of 18 planted faults), slic_1_1 31 (20 of 20), slic_1_2 31
+       (24 of 24), slic_1200mhz 31 (24 of 24), slic_1_3 31 (26 of 26), slic_compact 30 (27 of 27),
+       slic_3_1 31 (29 of 29), each with mutants passed and record 18 of 18; then every project
+       check of release 3.1 passed (scan shift, SLVT share, register-file slack, path classes,
+       four-state starts and bench, final report, chains, SRAM clocks, power items, hand-off views
+       with the scan definition, the abstract against release 3.0's, spares and spare table,
+       identities, read window, SRAM enables and the routed netlist's equivalence). Memory in use
+       peaked at 41,468 MiB of the machine's 48,330 MiB at 12:19:52, with the five first runs in
+       their timing, and no swap was used (``build/signoff_all/peak_memory.txt``)
+     - 211 min in all: 26 min to build the seven layouts and views from scratch, 179 min for
+       the sign-offs, 5 min for the project checks
 
 The clean clones of ``310dc04`` and ``e4cfe30`` built rc-7 with the same final DEF (SHA-256
 ``a6bbe9b8...``), and cp-c, the frozen start and the reference of the abstract check, with its
-record's DEF (``999ff9b8...``). The release commit's ``make signoff`` printed the same figures line
-as that of ``310dc04``, quoted below.
+record's DEF (``999ff9b8...``), and the release commit's ``make signoff`` printed the same figures
+line as that of ``310dc04``, quoted below. The side-by-side run also built route-5, eco-1, eco-2, grade-4 and
+lp-2 with the DEFs of their records (``b4e9247b...``, ``b6a1a26f...``, ``9f641dd8...``,
+``2021c376...``, ``d3357f71...``).
+
+``make signoff-all``'s schedule, from ``build/signoff_all/schedule.log``::
+
+    release  configuration             cores    start      end minutes peak MiB  verdict
+    1.0      signoff/slic.toml             2 12:10:12 13:41:20    91.1   10,626  SIGNOFF PASS slic: 30 passed; ...
+    1.1      signoff/slic_1_1.toml         2 12:10:12 13:41:42    91.5   11,124  SIGNOFF PASS slic_1_1: 31 passed; ...
+    1.2      signoff/slic_1_2.toml         2 12:10:12 13:43:32    93.3   11,105  SIGNOFF PASS slic_1_2: 31 passed; ...
+    2.0      signoff/slic_1200mhz.toml     2 12:10:12 13:46:10    96.0   11,551  SIGNOFF PASS slic_1200mhz: 31 passed; ...
+    1.3      signoff/slic_1_3.toml         2 12:10:12 13:44:35    94.4   11,354  SIGNOFF PASS slic_1_3: 31 passed; ...
+    3.0      signoff/slic_compact.toml     2 13:41:20 15:09:00    87.7    9,600  SIGNOFF PASS slic_compact: 30 passed; ...
+    3.1      signoff/slic_3_1.toml         2 13:41:42 15:09:38    87.9   10,510  SIGNOFF PASS slic_3_1: 31 passed; ...
+    peak memory 41,468 MiB of 48,330 MiB at 2026-12-21 12:19:52, peak swap 0 MiB; 7 runs, at most 5 at once, sampled every 10 s
+    PASS signoff-all: 7 of 7 runs SIGNOFF PASS, no swap used
+
+Two weaknesses show in it. Every run's own peak (9,600 to 11,551 MiB, its processes' proportional
+sets) lay over the 9,000 MiB that the scheduler budgets for a run at two cores; the whole stayed
+within the machine because the runs did not peak together, and the scheduler also admits a run
+only while the free memory holds its budget. And releases 3.0 and 3.1 were started at two cores
+each as the first runs ended, while five were still running, and kept two cores after the others
+had ended, so 11 of the 15 cores stood idle for their last 83 minutes; the scheduler does not give
+a running sign-off more cores.
 
 Figures
 -------
