@@ -105,15 +105,27 @@ BENCH_FOURSTATE_DIR := $(CHECK_DIR)/bench_fourstate
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 BENCH_RUNS := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"])')
+BENCH_PERIOD_NS ?= 1
 
 bench-fourstate: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(BENCH_FOURSTATE_DIR)
 	@for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_FOURSTATE_DIR)/$${run#+test=}.log; \
-	  $(call simulate_rtl,$(BENCH_TOP),$(BENCH_FILES) $(RTL_FILES) $(CHECK_MODELS) tests/models/ICGx1_ASAP7_75t_L.v,$$run +period_ns=1,$$log); \
-	  tail -1 $$log | grep -qx 'BENCH PASS' || { echo "$$run: no BENCH PASS in $$log"; exit 1; }; \
+	  $(call simulate_rtl,$(BENCH_TOP),$(BENCH_FILES) $(RTL_FILES) $(CHECK_MODELS) tests/models/ICGx1_ASAP7_75t_L.v,$$run +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	  tail -1 $$log | grep -qx 'BENCH PASS' || { grep -m 8 '^ERROR' $$log; echo "$$run: no BENCH PASS in $$log"; exit 1; }; \
 	  echo "$$run: BENCH PASS"; \
 	done
+
+# One run of the bench in four states on the release's own sources, at the release's clock period,
+# with its summary lines (make RELEASE=1.2 bench-run BENCH_RUN=stall)
+BENCH_RUN ?= workload
+BENCH_RUN_DESIGN = $(or $(RELEASE_DESIGN),design.json)
+BENCH_RUN_PERIOD_NS = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BENCH_RUN_DESIGN))
+
+.PHONY: bench-run
+bench-run: $(RELEASE_DESIGN)
+	$(MAKE) -C $(RELEASE_SOURCE) bench-fourstate BENCH_RUNS=+test=$(BENCH_RUN) BENCH_PERIOD_NS=$(BENCH_RUN_PERIOD_NS)
+	@grep '^RUN ' $(RELEASE_SOURCE)/$(BENCH_FOURSTATE_DIR)/$(BENCH_RUN).log
 
 # SLVT share
 slvt-share: $(CHECK_DEF)
