@@ -159,6 +159,20 @@ patch = "tests/faults/ready_bits_unreset.patch"
 command = "make RELEASE=1.2 bench-fourstate"
 says = "no BENCH PASS"
 
+# STATUS reads of the stall run in the STALL window: a wrong PAIR_ERR in the window, and STALL
+# still clear after it
+[[fault]]
+name = "stall_window_pair_error"
+patch = "tests/faults/stall_window_pair_error.patch"
+command = "make RELEASE=1.2 bench-run BENCH_RUN=stall"
+says = "with STALL either"
+
+[[fault]]
+name = "stall_rise_late"
+patch = "tests/faults/stall_rise_late.patch"
+command = "make RELEASE=1.2 bench-run BENCH_RUN=stall"
+says = "STALL reads 0"
+
 [[fault]]
 name = "slvt_library"
 build = "python3 tests/faults/plant.py slvt_library --release 1.2"

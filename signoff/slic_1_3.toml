@@ -135,6 +135,20 @@ patch = "tests/faults/ready_bits_unreset.patch"
 command = "make RELEASE=1.3 bench-fourstate"
 says = "no BENCH PASS"
 
+# STATUS reads of the stall run in the STALL window: a wrong PAIR_ERR in the window, and STALL
+# still clear after it
+[[fault]]
+name = "stall_window_pair_error"
+patch = "tests/faults/stall_window_pair_error.patch"
+command = "make RELEASE=1.3 bench-run BENCH_RUN=stall"
+says = "with STALL either"
+
+[[fault]]
+name = "stall_rise_late"
+patch = "tests/faults/stall_rise_late.patch"
+command = "make RELEASE=1.3 bench-run BENCH_RUN=stall"
+says = "STALL reads 0"
+
 # Channel store data taken a cycle after their read window
 [[fault]]
 name = "store_data_late"
