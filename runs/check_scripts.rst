@@ -39,7 +39,12 @@ of the same layout.
      - ``tb/slic_tb.sv`` and its cases
      - Runs every run of the project's bench (the plusargs that the design file lists) in the
        four-state simulator, where the sign-off runs it in two states, and fails unless each
-       run's last line is ``BENCH PASS``.
+       run's last line is ``BENCH PASS``. A failing run's first error lines are printed.
+   * - ``bench-run``
+     - ``tb/slic_tb.sv`` and its cases
+     - Runs one run of the bench (``BENCH_RUN``, such as ``stall``) in the same way on the
+       patched sources of the release that ``RELEASE`` names, at that release's clock period,
+       and prints the run's summary lines. The planted faults of the STALL window use it.
    * - ``slvt-share``
      - ``scripts/slvt_share.py``
      - Counts SLVT cells among the placed standard cells of a DEF and fails above 35%. Cells of

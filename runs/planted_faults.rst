@@ -47,6 +47,17 @@ Faults
      - ``bench-fourstate``
      - the register file's ready bits without reset
      - ``tone_out_valid is unknown`` in run ``late_channel``, then ``no BENCH PASS``
+   * - ``stall_window_pair_error``
+     - ``bench-run BENCH_RUN=stall``
+     - PAIR_ERR inverted in the STATUS snapshot that first shows STALL set (releases 1.2 to 3.1)
+     - ``read of STATUS: 0004000e, expected 00040007 with STALL either``, at reads in the STALL
+       window of the stall run
+   * - ``stall_rise_late``
+     - ``bench-run BENCH_RUN=stall``
+     - STALL's rise let into the STATUS snapshot only at every fourth capture (releases 1.2 to
+       3.1)
+     - ``STALL reads 0 138.8 ns after the record set it to 1`` (129.0 ns at 833 ps), at four
+       reads after the STALL window
    * - ``slvt_library``
      - ``slvt-share``
      - every LVT cell with an SLVT twin placed as SLVT, as if synthesis had read the SLVT
@@ -140,6 +151,11 @@ Faults
 
 The ready bits fault is one that only four states show. With it, the sign-off's own bench, which
 runs in two states and starts every register at 0, passed all 13 of its items.
+
+The two STALL window faults change only what a STATUS read returns within 12 ``pclk`` cycles of
+STALL being set, or just after that. The stall run as it stood before its window segments passed
+on both, on release 1.2's sources at 1 ns and on release 2.0's at 833 ps, since its reads all come
+30 ``pclk`` cycles or more after the edge that set STALL.
 
 The last eight were planted on the views of route-5.
 
