@@ -56,7 +56,7 @@ Faults
      - ``bench-run BENCH_RUN=stall``
      - STALL's rise let into the STATUS snapshot only at every fourth capture (releases 1.2 to
        3.1)
-     - ``STALL reads 0 138.8 ns after the record set it to 1`` (129.0 ns at 833 ps), at four
+     - ``STALL reads 0 138.8 ns after the record set it to 1`` (129.0 ns at 833 ps), at six
        reads after the STALL window
    * - ``slvt_library``
      - ``slvt-share``
