@@ -186,7 +186,8 @@ signoff: handoff $(RELEASE_PLACED).def $(RELEASE_INPUTS) $(SIGNOFF_INPUTS)
 # Every release's sign-off, at most five side by side, each with its own output folder, then the
 # project's checks of the release that RELEASE names. scripts/signoff_all.py starts a sign-off only
 # while the runs' memory budgets, the free memory and the disk hold one more, and gives each run its
-# share of the SIGNOFF_ALL_CORES cores (-j), fewer where the budget of more cores would not fit. The
+# share of the SIGNOFF_ALL_CORES cores (-j), fewer where the budget of more cores would not fit. It
+# starts fewer runs at once rather than give a run less than four cores. The
 # sign-off plants each fault in a copy of the project under /var/tmp, as many copies at once as it
 # has cores, and no setting moves them, so the space there for the copies and every run's output
 # folder is checked before any run starts. The runs' logs, the schedule, the memory log and the

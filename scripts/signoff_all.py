@@ -16,13 +16,17 @@ from pathlib import Path
 import signoff_space
 
 # Memory of a run
-# Release 3.0's six runs at two cores peaked at 47,489 MiB in use and up to 2,487 MiB in swap, at
-# most 8,330 MiB a run, and release 1.3's five runs at three cores at 46,826 MiB, about 9,370 MiB a
-# run. A run's memory grows with its cores, as it runs more tools at once. The budget of a two-core
-# run is 8% over the first figure, and each core more or less adds or takes off 1,100 MiB, 6% over
-# the difference of the two.
-RUN_MEMORY_MIB = 9000
+# Release 3.1's seven runs at two cores each peaked at 9,600 to 11,551 MiB a run (their processes'
+# proportional sets), over the 9,000 MiB then budgeted. The budget of a two-core run is the largest
+# of those peaks, rounded up. A run's memory grows with its cores, as it runs more tools at once:
+# release 1.3's runs at three cores took about 1,040 MiB more than release 3.0's at two, and each
+# core more or less adds or takes off 1,100 MiB.
+RUN_MEMORY_MIB = 11600
 CORE_MEMORY_MIB = 1100
+
+# A run at two cores took about 90 minutes, against about 20 for the release run on all 15, so
+# fewer runs at once with more cores each finish sooner than many runs at one or two.
+MIN_CORES = 4
 
 # The machine's own share, for the OS, make and this script (an idle machine uses about 800 MiB)
 HEADROOM_MIB = 3072
@@ -270,14 +274,14 @@ def run_budget(cores, arguments):
 
 
 def plan(left, arguments, limit_mib):
-    at_once = min(arguments.max_runs, left, arguments.cores)
-    while at_once and at_once * run_budget(1, arguments) > limit_mib:
+    at_once = min(arguments.max_runs, left, max(1, arguments.cores // arguments.min_cores))
+    while at_once > 1 and at_once * run_budget(arguments.min_cores, arguments) > limit_mib:
         at_once -= 1
-    if not at_once:
+    fits = [count for count in range(1, arguments.cores // at_once + 1)
+            if at_once * run_budget(count, arguments) <= limit_mib]
+    if not fits:
         return 0, 0
-    cores = max(count for count in range(1, arguments.cores // at_once + 1)
-                if at_once * run_budget(count, arguments) <= limit_mib)
-    return at_once, cores
+    return at_once, max(fits)
 
 
 def report(schedule, total_mib):
@@ -324,6 +328,8 @@ def main():
     parser.add_argument("--logs", type=Path, required=True, help="folder of the run logs and memory log")
     parser.add_argument("--cores", type=int, default=os.cpu_count(), help="cores that the runs share")
     parser.add_argument("--max-runs", type=int, default=MAX_RUNS, help="runs at once at most")
+    parser.add_argument("--min-cores", type=int, default=MIN_CORES,
+                        help="cores of a run, below which fewer runs start at once")
     parser.add_argument("--memory", type=int, default=RUN_MEMORY_MIB, help="budget of a two-core run, MiB")
     parser.add_argument("--memory-per-core", type=int, default=CORE_MEMORY_MIB,
                         help="budget of each core more or less than two, MiB")
@@ -347,8 +353,8 @@ def main():
         if release in (run.release for run in runs):
             fail_setup(f"release {release} given twice")
         runs.append(Run(release, config, arguments.logs / f"{release}.log"))
-    if arguments.cores < 1 or arguments.max_runs < 1 or arguments.interval <= 0:
-        fail_setup("cores, runs at once and the interval must be above 0")
+    if arguments.cores < 1 or arguments.max_runs < 1 or arguments.min_cores < 1 or arguments.interval <= 0:
+        fail_setup("cores, runs at once, cores of a run and the interval must be above 0")
     if run_budget(1, arguments) <= 0:
         fail_setup(f"a one-core run's budget of {run_budget(1, arguments)} MiB is not above 0")
     command = shlex.split(arguments.command)
