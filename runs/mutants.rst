@@ -81,6 +81,18 @@ missing valid term, while the backpressure run passes on all four, because its o
 after a stall.
 
 
+A third draw (``--seed 3``) ran once on release 3.1's sources after the STALL window segments
+joined the bench (``signoff run signoff/slic_3_1.toml --only lock,design,bench,coverage,mutants
+--seed 3 -j 4``, 5 min 42 s). No test had been written against it. It caught 30 of 30 and 20 of
+20, so it left no survivor. The sign-off proved mutant 23 (bit 3 of the reset value of the scale
+unit's ``wr1_entry`` inverted) to change no output. It set aside by its rule mutant 20 (a lane
+stage gate's test enable stuck at 0, which shows only in scan mode) and 106 (``core_reset``
+inverted in the enable of the reader's read gate, ``u_read_control.u_read_gate``), whose changes
+it found limited to scan mode or to a RAM's idle pins and unused reads, and drew others in their
+place. The first run to fail was ``ingress_delay`` for 41 of the 50 caught, then
+``clip``, ``backpressure``, ``config_edge`` and ``late_channel`` for two each and ``errors`` for
+one. Coverage stayed at 1,312 of 1,312 lines and 658 of 659 branches.
+
 Proofs
 ------
 
