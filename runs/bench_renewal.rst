@@ -132,6 +132,16 @@ and the unplanted copies passed.
 The stall run as it stood before the window segments passed on both faults, at 1 ns and at
 833 ps, because its reads all came 30 ``pclk`` cycles or more after the edge that set STALL.
 
+Release 3.1 with the renewed bench
+----------------------------------
+
+``make signoff`` in a clean clone of ``44edda0`` (``SIGNOFF_FLAGS="-j 6"``, beside other work, 47
+min 53 s) ended in ``SIGNOFF PASS`` with 31 checks passed, and every project check of release 3.1
+passed after it. The bench took 2.02 s of simulation, gate-level simulation passed 24 of 24 (every
+run on the synthesized and the final netlist), the default draw caught 29 of 30 and 19 of 20 with
+survivors 2 and 95 as before, the planted faults passed 31 of 31 with the two window faults
+printing their texts, and the record passed 18 of 18 with the figures of release 3.1 unchanged.
+
 Not covered
 -----------
 
