@@ -507,3 +507,68 @@ after global route could not use them; the ``pclk`` spread comes from the commit
 gate, an ``ICGx2`` driving 204 flip-flops behind an extra ``BUFx12`` level; one net choice moves all
 seven SRAM clock pins together, so their mean is aimed and their spread reported; the hand-off gave
 no scan definition.
+
+Bench renewal
+=============
+
+The bench-renewal plan was reviewed by reading, against the requirements, the bench and its two
+release patches, the interface's STATUS, stall and reset rules, the mutant record and proof script,
+and the sign-off's rules for bench runs and mutants, for faults in ordinary operation, at resets
+and against the budgets. The plan took in every fix below, and the last column names what covers
+it in this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - BR-1
+     - serious
+     - The sign-off allows twelve bench runs. The tree has ten and the CLIP and STALL patches add
+       one each, so a new run for the window, the unreached branch or a survivor makes thirteen
+       and fails the design check of releases 1.2 to 3.1.
+     - New tests are new segments of existing runs.
+     - The window reads are segments 6 to 9 of the ``stall`` run. ``signoff run --only
+       design,bench,coverage`` on every release's sources shows 10, 11 and five times 12 runs
+       (run record *Bench renewal: STALL read window*).
+   * - BR-2
+     - serious
+     - A core reset clears every STATUS field and STATUS may show it up to 12 ``pclk`` cycles
+       late, so a stepped read checked against one vector value fails on correct RTL.
+     - A read whose span holds a core reset must equal the whole status at one ``clk`` edge of
+       its span, by the bench's record of the reset edge.
+     - The ``stall`` run's window segments across a core reset (24 reads in the span and 8 after
+       it on every release with STALL), and the planted faults ``stall_window_pair_error`` and
+       ``stall_rise_late`` of the sign-off configurations of releases 1.2 to 3.1.
+   * - BR-3
+     - serious
+     - Keeping a failing run in while asking all seven sign-offs to pass makes ``make
+       signoff-all`` fail by design.
+     - A confirmed RTL miss stays in as a failing run, and the releases that carry it stand with
+       pending rows.
+     - ``make signoff-all`` on all seven configurations with the renewed bench, which is still to
+       run. No window read found the RTL wrong, so no release has a pending row, and release
+       3.1's ``make signoff`` with the renewed bench passed (run record *Bench renewal: STALL read
+       window*).
+   * - BR-4
+     - serious
+     - The proof script copies the tree's own sources, release 1.0's. The cuts of the seven
+       releases differ, and from release 1.3 on each SRAM wrapper's clock gate stops the script,
+       so a proof on release 1.0 says nothing of release 3.1.
+     - Each proof runs on the patched RTL of every release whose cut differs, the gate's enable
+       carried to the cut's macro pins, and one proof stands for releases whose cut files hash
+       the same.
+     - Open: ``make mutant-proofs`` still proves release 1.0's cuts alone, and the proofs per
+       release are not yet in the project.
+   * - BR-5
+     - serious
+     - A cut through the lanes compares fields that differ by construction, and output equality
+       alone does not carry through an induction step for mutants 25 and 95.
+     - Mutant 25's cut keeps both lanes whole up to their outputs, and each miter asserts the
+       relation between the two copies' states, proved with the output equality.
+     - Open: the miters that carry the two copies' relation are not yet in the project, and
+       ``make mutant-proofs`` still leaves mutants 2, 95 and 25 undecided.
