@@ -1,49 +1,97 @@
 #!/usr/bin/env python3
-"""Prove that a mutant changes no output of the part of the block around it, from reset."""
+"""Decided proofs on the tone path's control and the channel loader, for every release."""
 
 import argparse
+import hashlib
 import json
 import re
 import shutil
 import subprocess
 import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+FORMAL = ROOT / "tests" / "formal"
+
+# Each release's RTL as make copies and patches it
+RELEASES = {
+    "1.0": "design.json",
+    "1.1": "build/eco/1.1/design.json",
+    "1.2": "build/eco/1.2/design.json",
+    "2.0": "build/grade/design.json",
+    "1.3": "build/lowpower/design.json",
+    "3.0": "build/compact/design.json",
+    "3.1": "build/recovery/design.json",
+}
 
 # Instances left out of a proof are cut away, and their outputs become inputs that both copies
-# share. A proof then holds whatever the rest of the block does, while a difference that it finds
-# may need inputs that the rest never gives.
+# share. A proof then holds whatever the rest of the block does.
 
 # The tone path's control: framing and writer, SRAM pool and context queue, reader
 POOL = ["u_core_reset_sync", "u_tone_ingress", "u_tone_buffer", "u_read_control"]
 
-# Everything on clk: the pool, the channel side, the register file, the lanes and the egress
-CORE = POOL + ["u_chan_ingress", "u_chan_store", "u_chan_loader", "u_scale_unit",
-               "u_work_regfile", "u_lane_0", "u_lane_1", "u_word_pipe", "u_tone_egress"]
+# The channel loader alone
+LOADER = ["u_core_reset_sync", "u_chan_loader"]
+
+# Assertions and the bind statement that gives their signals
+CHECKERS = {
+    "pool": ("pool_invariants.sv", "pool_bind.sv"),
+    "loader": ("loader_invariants.sv", "loader_bind.sv"),
+}
 
 # Each mutant as the sign-off's mutant check describes it, with the source change that gives it.
 # A register stuck at a value is written into every place that reads it (link_pending has one).
+# The line is the mutant check's in release 1.0, the text is what each release's copy must hold
+# exactly once.
 MUTANTS = {
-    2: dict(draw="default", file="rtl/tone_ingress.sv", line=290,
-            before="(~store | any_free)", after="(~(~store) | any_free)", keep=POOL,
+    2: dict(file="rtl/tone_ingress.sv", line=290,
+            before="(~store | any_free)", after="(~(~store) | any_free)",
             change="u_tone_ingress.store inverted in '~store' of step_left"),
-    95: dict(draw="default", file="rtl/tone_buffer.sv", line=171,
-             before="if (link_pending) begin", after="if (1'b1) begin", keep=POOL,
+    95: dict(file="rtl/tone_buffer.sv", line=171,
+             before="if (link_pending) begin", after="if (1'b1) begin",
              change="u_tone_buffer.link_pending stuck at 1"),
-    25: dict(draw="seed 2", file="rtl/chan_loader.sv", line=338,
-             before="load_paired ? store_rdata", after="1'b1 ? store_rdata", keep=CORE,
-             change="u_chan_loader.load_paired stuck at 1 as the condition of entry_word"),
-    103: dict(draw="default", file="rtl/read_control.sv", line=103,
-              before="(~active | last_word)", after="(~1'b0 | last_word)", keep=POOL,
+    103: dict(file="rtl/read_control.sv", line=103,
+              before="(~active | last_word)", after="(~1'b0 | last_word)",
               change="u_read_control.active stuck at 0 in '~active' of claim_start"),
 }
 
+# The relation between the two copies of each miter: every register is equal in both, but for
+# the ones named here, which are compared only through the checker's outputs (the links that the
+# reader may still follow, and the reader's SRAM while it is active).
+RELATED = {
+    95: ["u_tone_buffer.chain_next", "u_read_control.sram", "u_read_control.sram_end"],
+}
 
-def fail(message):
-    """Stop on a flow fault, with a code of its own so that no caller takes it for a result."""
-    print(message, file=sys.stderr)
-    sys.exit(3)
+# Assertions that follow from the others within one cycle, proved that way
+CONSEQUENCES = {
+    "pool": ["claim_room"],
+    "loader": [],
+}
+
+# Proofs and what each must give. A miter needs its cut's pool invariants proved first.
+PROOFS = {
+    "pool": dict(kind="invariants", keep=POOL, checker="pool", expect="PROVED",
+                 title="pool invariants"),
+    "loader": dict(kind="invariants", keep=LOADER, checker="loader", expect="PROVED",
+                   title="loader read pointer"),
+    "2": dict(kind="miter", keep=POOL, checker="pool", mutant=2, expect="PROVED", title="mutant 2"),
+    "95": dict(kind="miter", keep=POOL, checker="pool", mutant=95, expect="PROVED",
+               title="mutant 95"),
+    "103": dict(kind="miter", keep=POOL, checker="pool", mutant=103, expect="DIFFERS",
+                title="mutant 103"),
+    "same": dict(kind="miter", keep=POOL, checker="pool", mutant=None, expect="PROVED",
+                 title="design against itself"),
+}
+
+# Faults planted in scratch copies, each of which must make its assertion fail: a wrong
+# invariant in a copy of the checker, or a fault in a copy of the RTL.
+FAULTS = {}
+
+
+class FlowError(Exception):
+    pass
 
 
 def run(command, log, cwd, seconds=None):
@@ -54,41 +102,87 @@ def run(command, log, cwd, seconds=None):
                                   timeout=seconds).returncode
         except subprocess.TimeoutExpired:
             out.write(f"\nstopped after {seconds} seconds\n")
-            return -1
+            return None
 
 
-def mutate(work, mutant, same):
-    """Copy the design's RTL, and change the one line of the mutant in the copy."""
-    files = json.loads((ROOT / "design.json").read_text())["files"]
-    copies = {}
-    for variant in ("gold", "gate"):
-        folder = work / variant
-        folder.mkdir(parents=True)
-        for name in files:
-            shutil.copy(ROOT / name, folder / Path(name).name)
-        copies[variant] = [folder / Path(name).name for name in files]
-
-    if same:
-        return copies
-
-    target = work / "gate" / Path(mutant["file"]).name
-    lines = target.read_text().split("\n")
-    index = mutant["line"] - 1
-    if lines[index].count(mutant["before"]) != 1:
-        fail(f"{mutant['file']}:{mutant['line']} does not hold '{mutant['before']}' once")
-    lines[index] = lines[index].replace(mutant["before"], mutant["after"])
-    target.write_text("\n".join(lines))
-    return copies
+def yosys(script, work, name):
+    path = work / f"{name}.ys"
+    path.write_text(script)
+    if run(["yosys", "-q", "-s", str(path)], work / f"{name}.log", work) != 0:
+        raise FlowError(f"yosys failed, see {work}/{name}.log")
 
 
-def read_script(variant, files, keep, work):
+def release_files(release):
+    design = ROOT / RELEASES[release]
+    if not design.is_file():
+        raise FlowError(f"release {release}: no {RELEASES[release]}, make builds it")
+    return [ROOT / name for name in json.loads(design.read_text())["files"]]
+
+
+def read_design(files):
     sources = " ".join(str(path) for path in files)
-    return f"""read_verilog -sv -lib {ROOT}/tests/formal/cells.v
+    return f"""read_verilog -sv -lib {FORMAL}/cells.v
 read_slang --top slic --keep-hierarchy --single-unit --ignore-timing --ignore-assertions {sources}
 hierarchy -top slic
-cd slic
+"""
+
+
+def cut_files(release, keep, work):
+    """The files of the kept instances' modules and of the top, and their common hash."""
+    files = release_files(release)
+    yosys(read_design(files) + f"write_json {work}/hierarchy.json\n", work, "hierarchy")
+    modules = json.loads((work / "hierarchy.json").read_text())["modules"]
+
+    def source(module):
+        return (work / modules[module]["attributes"]["src"].split(":")[0]).resolve()
+
+    used = {source("slic")}
+    pending = [cell["type"] for name, cell in modules["slic"]["cells"].items() if name in keep]
+    if len(pending) != len(keep):
+        raise FlowError(f"release {release}: the top has not every instance of {keep}")
+    while pending:
+        module = pending.pop()
+        if module not in modules:
+            raise FlowError(f"release {release}: no module {module}")
+        if modules[module]["attributes"].get("blackbox"):
+            continue
+        used.add(source(module))
+        pending += [cell["type"] for cell in modules[module]["cells"].values()
+                    if not cell["type"].startswith("$")]
+    total = hashlib.sha256()
+    for path in sorted(used, key=lambda path: path.name):
+        total.update(path.name.encode() + b"\0" + hashlib.sha256(path.read_bytes()).digest())
+    return sorted(used, key=lambda path: path.name), total.hexdigest()
+
+
+def copy_design(release, folder, mutant=None, plant=None):
+    """Copy a release's RTL, with a mutant's or a planted fault's change found by its text."""
+    folder.mkdir(parents=True)
+    copies = []
+    for path in release_files(release):
+        shutil.copy(path, folder / path.name)
+        copies.append(folder / path.name)
+    found = None
+    for change in (mutant, plant):
+        if change is None:
+            continue
+        target = folder / Path(change["file"]).name
+        text = target.read_text()
+        if text.count(change["before"]) != 1:
+            raise FlowError(f"release {release}: {change['file']} holds '{change['before']}' "
+                            f"{text.count(change['before'])} times, not once")
+        found = text[:text.index(change["before"])].count("\n") + 1
+        target.write_text(text.replace(change["before"], change["after"]))
+    return copies, found
+
+
+def cut_script(files, keep, work, name, signals=()):
+    # The checker's signals are kept, since a mutant may leave one of them unread.
+    kept = "".join(f"setattr -set keep 1 w:{signal}\n" for signal in signals
+                   if not re.search(r"[][*?]", signal))
+    return read_design(files) + f"""cd slic
 select c:u_*
-select -del {' '.join(f"c:{name}" for name in keep)}
+select -del {' '.join(f"c:{instance}" for instance in keep)}
 expose -evert
 cd ..
 flatten
@@ -97,22 +191,21 @@ select t:fakeram_256x128 t:fakeram7_128x64
 expose -evert
 cd ..
 proc
-delete t:$scopeinfo
+{kept}delete t:$scopeinfo
 memory -nomap
 memory_map
-opt_clean
-write_json {work}/{variant}.json
+write_json {work}/{name}.json
 """
 
 
-def ungate(path):
+def ungate(design):
     """Clock each flip-flop behind a clock gate from the gate's clock, with the gate's enable.
 
-    The gate's test enable is left out, so the proof holds scan_en at 0.
+    The gate's test enable is left out, so the proofs hold scan_en at 0. An SRAM macro behind a
+    gate of its own has its clock pin compared as that gate's enable, since the macro sees an edge
+    exactly where the gate is enabled.
     """
-    design = json.loads(path.read_text())
     module = design["modules"]["slic"]
-    design["modules"] = {"slic": module}
     cells = module["cells"]
     gates = {}
     for name, cell in list(cells.items()):
@@ -120,7 +213,7 @@ def ungate(path):
             gates[tuple(cell["connections"]["GCLK"])] = cell["connections"]
             del cells[name]
     if not gates:
-        fail(f"{path}: no clock gate found")
+        raise FlowError("no clock gate found")
 
     moved = 0
     for name, cell in cells.items():
@@ -132,110 +225,571 @@ def ungate(path):
         gate = gates[clock]
         connections = cell["connections"]
         connections["CLK"] = gate["CLK"]
-        if cell["type"] == "$dff":
-            cell["type"] = "$dffe"
-            cell["parameters"]["EN_POLARITY"] = "1"
-            connections["EN"] = gate["ENA"]
-            cell["port_directions"]["EN"] = "input"
-        else:
-            fail(f"{path}: {name} has an enable behind a clock gate")
+        if cell["type"] != "$dff":
+            raise FlowError(f"{name} has an enable behind a clock gate")
+        cell["type"] = "$dffe"
+        cell["parameters"]["EN_POLARITY"] = "1"
+        connections["EN"] = gate["ENA"]
+        cell["port_directions"]["EN"] = "input"
         moved += 1
 
-    # no gated clock may be left anywhere
+    macro_clocks = 0
+    for name, port in module["ports"].items():
+        clock = tuple(port["bits"])
+        if clock in gates and port["direction"] == "output" and name.endswith(".clk"):
+            port["bits"] = gates[clock]["ENA"]
+            module["netnames"][name]["bits"] = gates[clock]["ENA"]
+            macro_clocks += 1
+
+    # no gated clock may be left anywhere else
     gated_bits = {bit for clock in gates for bit in clock}
     for name, cell in cells.items():
         for pin, bits in cell["connections"].items():
             if gated_bits & set(bits):
-                fail(f"{path}: gated clock reaches pin {pin} of {name}")
+                raise FlowError(f"gated clock reaches pin {pin} of {name}")
     for name, port in module["ports"].items():
         if gated_bits & set(port["bits"]):
-            fail(f"{path}: gated clock reaches port {name}")
-    path.write_text(json.dumps(design))
-    return moved
+            raise FlowError(f"gated clock reaches port {name}")
+    return moved, macro_clocks
 
 
-def miter_script(work):
+def parse_bind(path):
+    """Ports of the bound checker and the top's signals that drive them."""
+    text = re.sub(r"//[^\n]*", "", path.read_text())
+    match = re.search(r"bind\s+slic\s+(\w+)\s+(\w+)\s*\((.*)\)\s*;", text, re.S)
+    if not match:
+        raise FlowError(f"{path}: no bind statement into slic")
+    module, instance, body = match.groups()
+    connections = {}
+    for port, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\{[^}]*\})*)\)", body):
+        expression = " ".join(expression.split())
+        if not expression:
+            continue
+        if expression.startswith("{"):
+            connections[port] = [part.strip() for part in expression.strip("{}").split(",")]
+        else:
+            connections[port] = [expression]
+    return module, instance, connections
+
+
+def attach_checker(design, checker_name, checker_file, work):
+    """Add the checker to the cut, driven from the signals that its bind statement names."""
+    module_name, instance, connections = parse_bind(FORMAL / CHECKERS[checker_name][1])
+    yosys(f"""read_slang --top {module_name} {checker_file}
+proc
+opt_clean
+write_json {work}/checker.json
+""", work, "checker")
+    checker = json.loads((work / "checker.json").read_text())["modules"][module_name]
+    top = design["modules"]["slic"]
+    names = top["netnames"]
+    next_bit = 2 + max(bit for net in names.values() for bit in net["bits"] if isinstance(bit, int))
+
+    extra = set(connections) - set(checker["ports"])
+    if extra:
+        raise FlowError(f"the bind statement names ports that {module_name} lacks: {sorted(extra)}")
+    pins = {}
+    directions = {}
+    for port, info in checker["ports"].items():
+        directions[port] = info["direction"]
+        width = len(info["bits"])
+        if info["direction"] == "output":
+            bits = list(range(next_bit, next_bit + width))
+            next_bit += width
+            name = f"{instance}.{port}"
+            names[name] = dict(hide_name=0, bits=bits, attributes={})
+            top["ports"][f"relation.{port}"] = dict(direction="output", bits=bits)
+            pins[port] = bits
+            continue
+        if port not in connections:
+            raise FlowError(f"checker input {port} is not bound")
+        bits = []
+        for signal in reversed(connections[port]):
+            if signal not in names:
+                raise FlowError(f"the cut has no signal {signal} for checker input {port}")
+            bits += names[signal]["bits"]
+        if len(bits) != width:
+            raise FlowError(f"checker input {port} has {width} bits, {connections[port]} {len(bits)}")
+        pins[port] = bits
+    top["cells"][instance] = dict(hide_name=0, type=module_name, parameters={}, attributes={},
+                                  port_directions=directions, connections=pins)
+    design["modules"][module_name] = checker
+
+
+def expose_state(design, related, common):
+    """Make every register an output, but for those that the miter compares through the checker.
+
+    Each register is named by a wire that both copies have, so that the miter pairs them.
+    """
+    module = design["modules"]["slic"]
+    names = {name: net for name, net in module["netnames"].items() if name in common}
+    skipped = {bit for name in related for bit in names[name]["bits"]}
+    state_bits = set()
+    for cell in module["cells"].values():
+        if "dff" in cell["type"] and cell["type"].startswith("$"):
+            state_bits |= {bit for bit in cell["connections"]["Q"] if isinstance(bit, int)}
+
+    def rank(name):
+        return ("$" in name, len(name), name)
+
+    chosen = {}
+    for name in sorted(names, key=rank):
+        for bit in names[name]["bits"]:
+            if isinstance(bit, int) and bit in state_bits and bit not in chosen:
+                chosen[bit] = name
+    groups = {}
+    for name in sorted(names):
+        bits = [bit for bit in names[name]["bits"]
+                if isinstance(bit, int) and chosen.get(bit) == name and bit not in skipped]
+        if bits:
+            groups[name] = bits
+    chosen_bits = {}
+    for name, bits in groups.items():
+        module["ports"][f"state.{name}"] = dict(direction="output", bits=bits)
+        chosen_bits[name] = [names[name]["bits"].index(bit) for bit in bits]
+    return chosen_bits
+
+
+def expose_like(design, chosen_bits):
+    """Make the same wires outputs in the other copy, or say which one it lacks."""
+    module = design["modules"]["slic"]
+    for name, positions in chosen_bits.items():
+        net = module["netnames"].get(name)
+        if net is None or max(positions) >= len(net["bits"]):
+            return name
+        module["ports"][f"state.{name}"] = dict(direction="output",
+                                                bits=[net["bits"][index] for index in positions])
+    return None
+
+
+def build_copy(release, proof, variant, work, mutant, plant, checker_file, related, checks):
+    folder = work / variant
+    files, found = copy_design(release, folder, mutant, plant)
+    signals = [signal for path in parse_bind(FORMAL / CHECKERS[proof["checker"]][1])[2].values()
+               for signal in path]
+    yosys(cut_script(files, proof["keep"], work, f"{variant}_cut", signals), work, f"{variant}_cut")
+    design = json.loads((work / f"{variant}_cut.json").read_text())
+    design["modules"] = {"slic": design["modules"]["slic"]}
+    moved, macro_clocks = ungate(design)
+    attach_checker(design, proof["checker"], checker_file, folder)
+    (work / f"{variant}_checked.json").write_text(json.dumps(design))
+    yosys(f"""read_json {work}/{variant}_checked.json
+hierarchy -top slic
+flatten
+opt_clean
+write_json {work}/{variant}_flat.json
+""", work, f"{variant}_flat")
+    design = json.loads((work / f"{variant}_flat.json").read_text())
+    cells = design["modules"]["slic"]["cells"]
+    for name in [name for name, cell in cells.items() if cell["type"] == "$check"]:
+        if checks == "drop":
+            del cells[name]
+        else:
+            cells[name]["parameters"]["FLAVOR"] = checks
+    return dict(found=found, moved=moved, macro_clocks=macro_clocks, design=design)
+
+
+def prepare(work, top, outputs=True):
     # Both copies start from zeros, which holds the core reset for the synchroniser's first two
-    # cycles. Undefined values (an index out of range) are made 0 in both copies alike.
-    return f"""read_json {work}/gold.json
+    # cycles. Undefined values (an index out of range) are made 0 in both copies alike. A model
+    # of invariants alone needs no outputs, and drops the logic that only they read.
+    drop = "" if outputs else f"delete -port {top}/o:*\n"
+    return f"""hierarchy -top {top}
+{drop}async2sync
+dffunmap
+opt_expr
+setundef -zero -undriven
+setundef -zero
+setundef -zero -init
+opt_clean
+write_rtlil {work}/model.il
+"""
+
+
+SMT_SCRIPT = """read_rtlil {work}/model.il
+prep -top model
+hierarchy -smtcheck
+scc -select; simplemap; select -clear
+memory_nordff
+async2sync
+chformal -assume -early
+opt_clean
+formalff -setundef -clk2ff -ff2anyinit -hierarchy
+chformal -live -fair -cover -remove
+opt_clean
+setundef -undriven -anyseq
+opt -fast
+opt_clean
+delete */t:$print
+formalff -assume
+dffunmap
+write_smt2 -wires {work}/model.smt2
+"""
+
+# The solver reads one SMT-LIB file and prints sat or unsat.
+SOLVER_MAIN = ("import sys, bitwuzla\n"
+               "bitwuzla.Parser(bitwuzla.TermManager(), bitwuzla.Options()).parse(sys.argv[1])\n")
+
+
+def solve(solver, path, seconds):
+    try:
+        answer = subprocess.run([solver, "-c", SOLVER_MAIN, str(path)], capture_output=True,
+                                text=True, timeout=seconds)
+    except subprocess.TimeoutExpired:
+        return "timeout"
+    words = answer.stdout.split()
+    if answer.returncode != 0 or len(words) != 1 or words[0] not in ("sat", "unsat"):
+        raise FlowError(f"the solver gave no answer on {path}: {answer.stdout[-200:]} "
+                        f"{answer.stderr[-400:]}")
+    return words[0]
+
+
+def states(count):
+    text = "".join(f"(declare-fun s{k} () |model_s|)\n(assert (|model_h| s{k}))\n"
+                   f"(assert (|model_u| s{k}))\n" for k in range(count))
+    return text + "".join(f"(assert (|model_t| s{k} s{k + 1}))\n" for k in range(count - 1))
+
+
+def check(work, consequences, depth, seconds, pool, solver):
+    """Prove every assertion of the model by induction, each in a query of its own.
+
+    The base case checks every assertion from the initial state for depth+1 cycles. The step
+    assumes every assertion and assumption in one cycle and asks for each invariant whether it
+    can fail in the next. A consequence is asked for in the same cycle as the invariants that
+    it follows from, so it may also be assumed in the step.
+    """
+    (work / "smt.ys").write_text(SMT_SCRIPT.format(work=work))
+    if run(["yosys", "-q", "-s", str(work / "smt.ys")], work / "smt.log", work) != 0:
+        raise FlowError(f"writing the SMT model failed, see {work}/smt.log")
+    model = (work / "model.smt2").read_text()
+    asserts = [(int(number), name) for number, name in
+               re.findall(r"; yosys-smt2-assert (\d+) (\S+)", model)]
+    if not asserts:
+        raise FlowError(f"{work}/model.smt2 holds no assertion")
+    header = "(set-logic QF_UFBV)\n" + model
+    queries = work / "queries"
+    queries.mkdir()
+
+    # A checker is settled from its first core reset on, and before that only the initial
+    # state exists. That is proved here as one more invariant, and assumed in the step.
+    settled = [name for name in re.findall(r"; yosys-smt2-wire (\S+) 1", model)
+               if name.split(".")[-2:] == ["u_pool_invariants", "settled"]
+               or name == "u_pool_invariants.settled"]
+    started = "".join(f"(define-fun started ((state |model_s|)) Bool (=> (not (|model_n {name}| "
+                      f"state)) (|model_i| state)))\n" for name in settled[:1])
+    if started:
+        header += started
+        assumed = "(assert (started s0))\n"
+    else:
+        assumed = ""
+
+    def implied(name):
+        return name.split(".")[-1] in consequences
+
+    base = header + states(depth + 1) + "(assert (|model_i| s0))\n(assert (|model_is| s0))\n"
+    base += "".join(f"(assert (not (|model_is| s{k})))\n" for k in range(1, depth + 1))
+    base += "(assert (not (and " + " ".join(f"(|model_a| s{k})" for k in range(depth + 1))
+    base += ")))\n(check-sat)\n"
+    jobs = [("base case", queries / "base.smt2", base)]
+    if started:
+        jobs.append(("started", queries / "started.smt2",
+                     header + states(2) + assumed + "(assert (not (started s1)))\n(check-sat)\n"))
+    for number, name in asserts:
+        if implied(name):
+            text = header + states(1) + assumed + "".join(f"(assert (|model_a {other}| s0))\n"
+                                               for other, name_other in asserts
+                                               if not implied(name_other))
+            text += f"(assert (not (|model_a {number}| s0)))\n(check-sat)\n"
+        else:
+            text = header + states(2) + assumed + "(assert (|model_a| s0))\n"
+            text += f"(assert (not (|model_a {number}| s1)))\n(check-sat)\n"
+        jobs.append((name, queries / f"a{number}.smt2", text))
+    for _, path, text in jobs:
+        path.write_text(text)
+
+    def timed(job):
+        start = time.monotonic()
+        return job[0], solve(solver, job[1], seconds), time.monotonic() - start
+
+    answers = list(pool.map(timed, jobs))
+    (work / "answers.txt").write_text("".join(f"{name} {answer} {seconds:.1f}\n"
+                                              for name, answer, seconds in answers))
+    return [(name, answer) for name, answer, _ in answers]
+
+
+def bounded_difference(release, proof, work, mutant, frames, seconds):
+    """Look for a difference at the outputs alone from reset, with the copies as they are."""
+    for variant, change in (("plain_gold", None), ("plain_gate", mutant)):
+        files, _ = copy_design(release, work / variant, change)
+        yosys(cut_script(files, proof["keep"], work, variant), work, variant)
+        design = json.loads((work / f"{variant}.json").read_text())
+        design["modules"] = {"slic": design["modules"]["slic"]}
+        ungate(design)
+        (work / f"{variant}.json").write_text(json.dumps(design))
+    yosys(f"""read_json {work}/plain_gold.json
 rename slic gold
-read_json {work}/gate.json
+read_json {work}/plain_gate.json
 rename slic gate
-miter -equiv -flatten gold gate miter
-hierarchy -top miter
+miter -equiv -flatten gold gate plain
+hierarchy -top plain
 async2sync
 dffunmap
 techmap
 opt_expr
+setundef -zero -undriven
 setundef -zero
 opt_clean
 aigmap
 setundef -zero -init
 opt_clean
-stat
-write_aiger -map {work}/miter.map {work}/miter.aig
-"""
+write_aiger -map {work}/plain.map {work}/plain.aig
+""", work, "plain")
+    run(["yosys-abc", "-c", f"read_aiger {work}/plain.aig; strash; bmc3 -F {frames} -T {seconds}; "
+         "print_status"], work / "bounded.log", work, seconds + 120)
+    text = (work / "bounded.log").read_text()
+    asserted = re.search(r"was asserted in frame (\d+)", text)
+    reached = re.findall(r"No output asserted in (\d+) frames", text)
+    return int(asserted.group(1)) if asserted else None, int(reached[-1]) if reached else 0
+
+
+def base_failures(work, asserts, depth, seconds, pool, solver):
+    """Name the assertions that fail from the initial state, once the base case has failed."""
+    model = (work / "model.smt2").read_text()
+    header = "(set-logic QF_UFBV)\n" + model + states(depth + 1)
+    header += "(assert (|model_i| s0))\n(assert (|model_is| s0))\n"
+    header += "".join(f"(assert (not (|model_is| s{k})))\n" for k in range(1, depth + 1))
+    jobs = []
+    for number, name in asserts:
+        path = work / "queries" / f"base_{number}.smt2"
+        path.write_text(header + "(assert (not (and " + " ".join(
+            f"(|model_a {number}| s{k})" for k in range(depth + 1)) + ")))\n(check-sat)\n")
+        jobs.append((name, path))
+    answers = pool.map(lambda job: (job[0], solve(solver, job[1], seconds)), jobs)
+    return [name for name, answer in answers if answer == "sat"]
+
+
+def short(name):
+    """An assertion's label, or what the miter compares."""
+    if name == "started":
+        return name
+    if "pool_invariants" in name or "loader_invariants" in name:
+        return re.sub(r"^.*?_invariants\.", "", name)
+    return "outputs and registers equal"
+
+
+def prove(release, key, out, args, pool, solver, plant_name=None, invariants=None):
+    proof = PROOFS[key]
+    name = f"{key}_{release}" if plant_name is None else f"fault_{plant_name}_{release}"
+    work = (out / name).resolve()
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    start = time.monotonic()
+    result = dict(release=release, proof=key, title=proof["title"])
+
+    # a planted fault goes into a scratch copy of the checker or of the RTL
+    checker_file = FORMAL / CHECKERS[proof["checker"]][0]
+    plant = FAULTS.get(plant_name)
+    rtl_plant = None
+    if plant and plant["file"].startswith("tests/formal/"):
+        scratch = work / "checker" / checker_file.name
+        scratch.parent.mkdir()
+        text = checker_file.read_text()
+        if text.count(plant["before"]) != 1:
+            raise FlowError(f"fault {plant_name}: the checker holds '{plant['before']}' "
+                            f"{text.count(plant['before'])} times, not once")
+        scratch.write_text(text.replace(plant["before"], plant["after"]))
+        checker_file = scratch
+    elif plant:
+        rtl_plant = plant
+
+    consequences = CONSEQUENCES[proof["checker"]]
+    mutant = MUTANTS.get(proof.get("mutant"))
+    if proof["kind"] == "invariants":
+        copy = build_copy(release, proof, "gold", work, None, rtl_plant, checker_file, [], "assert")
+        (work / "gold.json").write_text(json.dumps(copy["design"]))
+        result["found"] = copy["found"]
+        yosys(f"read_json {work}/gold.json\nrename slic model\n" + prepare(work, "model", False),
+              work, "model")
+    else:
+        # The miter assumes the pool's invariants on the design's copy, which the invariant
+        # proof of the same cut has proved, and compares the copies' registers and outputs.
+        if invariants is None or invariants.get("verdict") != "PROVED":
+            result.update(verdict="UNDECIDED", seconds=time.monotonic() - start,
+                          note="the pool invariants of this cut are not proved")
+            return result
+        related = RELATED.get(proof.get("mutant"), [])
+        gold = build_copy(release, proof, "gold", work, None, None, checker_file, related, "assume")
+        gate = build_copy(release, proof, "gate", work, mutant, None, checker_file, related, "drop")
+        common = (set(gold["design"]["modules"]["slic"]["netnames"])
+                  & set(gate["design"]["modules"]["slic"]["netnames"]))
+        chosen_bits = expose_state(gold["design"], related, common)
+        lacking = expose_like(gate["design"], chosen_bits)
+        for variant, copy in (("gold", gold), ("gate", gate)):
+            (work / f"{variant}.json").write_text(json.dumps(copy["design"]))
+        result["found"] = gate["found"]
+        result["registers"] = sum(len(positions) for positions in chosen_bits.values())
+        if lacking:
+            result["note"] = f"the mutant has no register {lacking}, so only outputs are compared"
+            frame, reached = bounded_difference(release, proof, work, mutant, 40, args.seconds)
+            result.update(verdict="DIFFERS" if frame is not None else "UNDECIDED", frame=frame,
+                          reached=reached, seconds=time.monotonic() - start)
+            return result
+        yosys(f"""read_json {work}/gold.json
+rename slic gold
+read_json {work}/gate.json
+rename slic gate
+miter -equiv -flatten -make_assert gold gate model
+""" + prepare(work, "model"), work, "model")
+
+    answers = check(work, consequences, args.depth, args.seconds, pool, solver)
+    failed = [short(name) for name, answer in answers if answer == "sat" and name != "base case"]
+    open_ones = [short(name) for name, answer in answers if answer == "timeout"]
+    base_failed = dict(answers)["base case"] == "sat"
+    if base_failed:
+        model = (work / "model.smt2").read_text()
+        asserts = [(int(number), label) for number, label in
+                   re.findall(r"; yosys-smt2-assert (\d+) (\S+)", model)]
+        result["base"] = [short(name) for name in
+                          base_failures(work, asserts, args.depth, args.seconds, pool, solver)]
+    result["failed"] = failed
+    result["timeouts"] = open_ones
+    result["queries"] = len(answers)
+
+    if not failed and not open_ones and not base_failed:
+        result["verdict"] = "PROVED"
+    elif proof["kind"] == "miter" and plant_name is None:
+        frame, reached = bounded_difference(release, proof, work, mutant, 40, args.seconds)
+        result["verdict"] = "DIFFERS" if frame is not None else "UNDECIDED"
+        result["frame"] = frame
+        result["reached"] = reached
+    elif base_failed:
+        result["verdict"] = "FAILS"
+    else:
+        result["verdict"] = "UNDECIDED"
+    result["seconds"] = time.monotonic() - start
+    return result
+
+
+def report(result, digest, proved_on):
+    line = (f"{result['title']:26s} release {result['release']:4s} cut {digest[:12]} "
+            f"{result['verdict']:9s} {result['seconds']:6.1f} s")
+    notes = []
+    if proved_on != result["release"]:
+        notes.append(f"by the proof on release {proved_on}")
+    if result.get("found"):
+        notes.append(f"change at line {result['found']}")
+    if result.get("registers"):
+        notes.append(f"{result['registers']} register bits related")
+    if result.get("base"):
+        notes.append("fails from reset: " + ", ".join(sorted(set(result["base"]))))
+    if result.get("failed"):
+        notes.append("step fails: " + ", ".join(sorted(set(result["failed"]))))
+    if result.get("timeouts"):
+        notes.append("no answer in time: " + ", ".join(sorted(set(result["timeouts"]))))
+    if result.get("frame") is not None:
+        notes.append(f"outputs differ in frame {result['frame']}")
+    elif "reached" in result:
+        notes.append(f"no output difference in {result['reached']} frames")
+    if result.get("note"):
+        notes.append(result["note"])
+    if result.get("error"):
+        notes.append(result["error"])
+    return line + (f" ({'; '.join(notes)})" if notes else "")
+
+
+def solver_python(path):
+    """The Python that carries the solver, checked before any proof starts."""
+    python = ROOT / path
+    try:
+        subprocess.run([str(python), "-c", "import bitwuzla"], check=True, capture_output=True)
+    except (OSError, subprocess.CalledProcessError):
+        raise FlowError(f"no solver: {python} cannot import bitwuzla (make builds it)")
+    return str(python)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mutant", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("proofs", nargs="*", help=f"any of {', '.join(PROOFS)} (all by default)")
+    parser.add_argument("--release", action="append", choices=list(RELEASES),
+                        help="releases to prove (every release by default)")
     parser.add_argument("--out", default="build/formal")
-    parser.add_argument("--seconds", type=int, default=900)
-    parser.add_argument("--frames", type=int, default=60)
-    parser.add_argument("--same", action="store_true", help="leave the mutation out, to check the flow")
+    parser.add_argument("--depth", type=int, default=2, help="cycles of the base case after reset")
+    parser.add_argument("--seconds", type=int, default=600, help="time limit of one query")
+    parser.add_argument("--jobs", type=int, default=4, help="solver processes at once")
+    parser.add_argument("--solver-python", default="build/formal/venv/bin/python")
+    parser.add_argument("--plant", choices=sorted(FAULTS), action="append",
+                        help="a planted fault, which must make its assertion fail")
     args = parser.parse_args()
 
-    mutant = dict(MUTANTS[args.mutant])
-    name = f"mutant_{args.mutant}"
-    if args.same:
-        mutant["change"] = "unchanged design"
-        name += "_same"
-    work = (ROOT / args.out / name).resolve()
-    if work.exists():
-        shutil.rmtree(work)
-    work.mkdir(parents=True)
-    copies = mutate(work, mutant, args.same)
+    unknown = [key for key in args.proofs if key not in PROOFS]
+    if unknown:
+        parser.error(f"no proof {', '.join(unknown)}")
+    out = (ROOT / args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    try:
+        solver = solver_python(args.solver_python)
+    except FlowError as error:
+        print(error)
+        return 3
+    start = time.monotonic()
+    status = 0
 
-    # both versions with the same cut
-    for variant in ("gold", "gate"):
-        script = work / f"{variant}.ys"
-        script.write_text(read_script(variant, copies[variant], mutant["keep"], work))
-        if run(["yosys", "-q", "-s", str(script)], work / f"{variant}.log", work) != 0:
-            fail(f"mutant {args.mutant}: reading the {variant} design failed, see {work}/{variant}.log")
-        gated = ungate(work / f"{variant}.json")
-        print(f"mutant {args.mutant}: {variant}, {gated} flip-flops behind clock gates")
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        if args.plant:
+            for fault_name in args.plant:
+                fault = FAULTS[fault_name]
+                release = (args.release or ["1.0"])[0]
+                result = prove(release, fault["proof"], out, args, pool, solver, fault_name)
+                seen = set(result.get("base", [])) | set(result.get("failed", []))
+                caught = result["verdict"] != "PROVED" and fault["assertion"] in seen
+                print(f"fault {fault_name:24s} release {release:4s} {result['verdict']:9s} "
+                      f"{result['seconds']:6.1f} s {'caught' if caught else 'MISSED'} by "
+                      f"{fault['assertion']} ({fault['change']}; fails: "
+                      f"{', '.join(sorted(seen)) or 'none'})", flush=True)
+                status |= 0 if caught else 1
+            print(f"total {time.monotonic() - start:.0f} s")
+            return status
 
-    (work / "miter.ys").write_text(miter_script(work))
-    if run(["yosys", "-s", str(work / "miter.ys")], work / "miter.log", work) != 0:
-        fail(f"mutant {args.mutant}: building the miter failed, see {work}/miter.log")
+        # one proof for every set of releases with byte-identical cut files
+        releases = args.release or list(RELEASES)
+        keys = args.proofs or list(PROOFS)
+        groups = {}
+        for key in keys:
+            keep = tuple(PROOFS[key]["keep"])
+            if keep in groups:
+                continue
+            groups[keep] = {}
+            for release in releases:
+                work = out / "cuts" / f"{PROOFS[key]['checker']}_{release}"
+                if work.exists():
+                    shutil.rmtree(work)
+                work.mkdir(parents=True)
+                files, digest = cut_files(release, list(keep), work)
+                groups[keep].setdefault(digest, dict(releases=[], files=files))["releases"].append(release)
+            for digest, group in groups[keep].items():
+                print(f"cut {digest[:12]} ({', '.join(path.name for path in group['files'])}): "
+                      f"releases {', '.join(group['releases'])}", flush=True)
 
-    # unbounded proof, then a bounded search if it gives no answer
-    prove = (f"read_aiger {work}/miter.aig; strash; dprove; print_status; "
-             f"read_aiger {work}/miter.aig; strash; dc2; scorr; pdr -T {args.seconds}; print_status")
-    run(["yosys-abc", "-c", prove], work / "prove.log", work, 2 * args.seconds + 600)
-    text = (work / "prove.log").read_text()
-    proved = re.search(r"Networks are equivalent|Property proved", text)
-    differs = re.search(r"was asserted in frame|Networks are not equivalent", text, re.IGNORECASE)
-    if proved and differs:
-        fail(f"mutant {args.mutant}: the prover gave both answers, see {work}/prove.log")
-    if proved:
-        print(f"mutant {args.mutant}: PROVED, no output differs from reset on ({mutant['change']})")
-        return 0
-    if differs:
-        print(f"mutant {args.mutant}: DIFFERS, the miter finds a difference ({mutant['change']})")
-        return 1
-
-    bounded = f"read_aiger {work}/miter.aig; strash; bmc3 -F {args.frames} -T {args.seconds}; print_status"
-    run(["yosys-abc", "-c", bounded], work / "bounded.log", work, args.seconds + 300)
-    text = (work / "bounded.log").read_text()
-    if re.search(r"was asserted in frame", text):
-        print(f"mutant {args.mutant}: DIFFERS, found by the bounded search ({mutant['change']})")
-        return 1
-    reached = re.findall(r"No output asserted in (\d+) frames", text)
-    print(f"mutant {args.mutant}: UNDECIDED, no difference within {reached[-1] if reached else 0} "
-          f"cycles from reset ({mutant['change']})")
-    return 2
+        invariants = {}
+        for key in sorted(keys, key=lambda key: PROOFS[key]["kind"] != "invariants"):
+            proof = PROOFS[key]
+            for digest, group in groups[tuple(proof["keep"])].items():
+                first = group["releases"][0]
+                try:
+                    result = prove(first, key, out, args, pool, solver,
+                                   invariants=invariants.get((proof["checker"], digest)))
+                except FlowError as error:
+                    result = dict(release=first, proof=key, title=proof["title"],
+                                  verdict="ERROR", seconds=0.0, error=str(error))
+                if proof["kind"] == "invariants":
+                    invariants[(proof["checker"], digest)] = result
+                for release in group["releases"]:
+                    print(report(dict(result, release=release), digest, first), flush=True)
+                if result["verdict"] != proof["expect"]:
+                    status = 1
+    print(f"total {time.monotonic() - start:.0f} s")
+    return status
 
 
 if __name__ == "__main__":
