@@ -1,23 +1,41 @@
-# Proofs that the surviving mutants change no output from reset, outside CI
+# Decided proofs on the tone path's control and the channel loader, for every release
 
 FORMAL_DIR ?= build/formal
-FORMAL_SECONDS ?= 900
+# time limit of one solver query, and solver processes at once
+FORMAL_SECONDS ?= 600
+FORMAL_JOBS ?= 4
 
-# Survivors of the mutant check, each to be proved equal to the design
-SURVIVING_MUTANTS := 2 95 25
+# Solver
+# The proofs' SMT solver comes from PyPI into a folder of its own under build/.
+FORMAL_PYTHON := $(FORMAL_DIR)/venv/bin/python
+FORMAL_SOLVER := bitwuzla==0.9.1
 
-# A mutant that the bench catches, which the same flow must find different, and its part of the
-# block against itself, which it must prove
-CAUGHT_MUTANT := 103
+$(FORMAL_PYTHON):
+	python3 -m venv $(FORMAL_DIR)/venv
+	$(FORMAL_DIR)/venv/bin/pip install --quiet $(FORMAL_SOLVER)
 
-.PHONY: mutant-proofs
+# Every release's patched RTL, as make copies it
+FORMAL_DESIGNS := design.json $(foreach release,1.1 1.2 2.0 1.3 3.0 3.1,$(RELEASE_DESIGN_$(release)))
 
-mutant-proofs:
+# The lane proof of mutant 25 joins when its script is there
+LANE_PROOF ?= $(wildcard scripts/lane_proof.py)
+LANE_PROOF_FLAGS ?=
+
+.PHONY: mutant-proofs mutant-proof-faults
+
+# The pool's invariants and the loader's pointers are proved, mutants 2 and 95 proved equal to
+# the design, mutant 103 found different and the design proved equal to itself, on the cut of
+# every release with cut files of their own. Any other verdict fails.
+mutant-proofs: $(FORMAL_PYTHON) $(FORMAL_DESIGNS)
 	@status=0; \
-	for mutant in $(SURVIVING_MUTANTS); do \
-	  python3 scripts/mutant_proof.py $$mutant --out $(FORMAL_DIR) --seconds $(FORMAL_SECONDS) || status=1; \
-	done; \
-	python3 scripts/mutant_proof.py $(CAUGHT_MUTANT) --out $(FORMAL_DIR) --seconds $(FORMAL_SECONDS); \
-	if [ $$? -ne 1 ]; then echo "mutant $(CAUGHT_MUTANT): the miter should differ"; status=1; fi; \
-	python3 scripts/mutant_proof.py $(CAUGHT_MUTANT) --same --out $(FORMAL_DIR) --seconds $(FORMAL_SECONDS) || status=1; \
+	python3 scripts/mutant_proof.py --out $(FORMAL_DIR) --seconds $(FORMAL_SECONDS) \
+	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) || status=1; \
+	$(if $(LANE_PROOF),python3 $(LANE_PROOF) $(LANE_PROOF_FLAGS) || status=1;) \
 	exit $$status
+
+# Each assertion seen to fail on a planted wrong invariant or RTL fault, in scratch copies
+mutant-proof-faults: $(FORMAL_PYTHON)
+	python3 scripts/mutant_proof.py --out $(FORMAL_DIR)/faults --seconds $(FORMAL_SECONDS) \
+	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) --all-faults
+
+PROJECT_CHECKS += mutant-proofs

@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -87,16 +88,158 @@ PROOFS = {
 
 # Faults planted in scratch copies, each of which must make its assertion fail: a wrong
 # invariant in a copy of the checker, or a fault in a copy of the RTL.
-FAULTS = {}
+FAULTS = {
+    'free_count': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='free_count',
+                   before="used           <= used + 3'(alloc_valid) - 3'(release_valid);",
+                   after="used           <= used + 3'(alloc_valid);",
+                   change='the ghost count misses releases'),
+    'rank_range': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='rank_range',
+                   before='ranks_in_range &= !in_use[i] || rank[i] < used;',
+                   after="ranks_in_range &= !in_use[i] || rank[i] < used - 3'd1;",
+                   change='ranks below the count less one'),
+    'rank_unique': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='rank_unique',
+                   before="rank[alloc_sram]   <= used - 3'(release_valid);",
+                   after="rank[alloc_sram]   <= 3'd0;",
+                   change='every new SRAM ranked first'),
+    'reader_first': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='reader_first',
+                   before="reader_first: assert (!active || (in_use[sram] && rank[sram] == 3'd0));",
+                   after="reader_first: assert (!active || (in_use[sram] && rank[sram] == 3'd1));",
+                   change="the reader's SRAM ranked second"),
+    'reader_left': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='reader_left',
+                   before='assign keep_current = current_valid & ~claim_hit;',
+                   after='assign keep_current = current_valid;',
+                   change='the writer keeps a claimed SRAM'),
+    'reader_count': dict(proof='pool', file='rtl/read_control.sv', assertion='reader_count',
+                   before="last_word  <= remain == 10'd2;",
+                   after="last_word  <= remain == 10'd3;",
+                   change='the last word flagged one word early'),
+    'reader_address': dict(proof='pool', file='rtl/read_control.sv', assertion='reader_address',
+                   before="assign inner_end        = addr + 8'd1 == sram_last;",
+                   after="assign inner_end        = addr + 8'd2 == sram_last;",
+                   change='the SRAM end flagged one word early'),
+    'reader_word': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='reader_word',
+                   before="read_position  <= read_position + W'(read_issue);",
+                   after="read_position  <= read_position + W'(read_issue & ~sram_end);",
+                   change='the ghost reader misses SRAM ends'),
+    'reader_inside': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='reader_inside',
+                   before="reader_inside: assert (in_use_count == 3'd0 || read_offset < W'(size[first]));",
+                   after="reader_inside: assert (in_use_count == 3'd0 || read_offset == '0);",
+                   change="the reader's next word always first in its SRAM"),
+    'writer_last': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='writer_last',
+                   before="&& rank[current_sram] == used - 3'd1));",
+                   after="&& rank[current_sram] == used - 3'd2));",
+                   change="the writer's SRAM ranked second last"),
+    'writer_open': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='writer_open',
+                   before="current_addr  <= keep_current ? current_addr + 8'd1 : 8'd1;",
+                   after="current_addr  <= keep_current ? current_addr + 8'd1 : 8'd0;",
+                   change="a new SRAM's next address left at 0"),
+    'writer_idle': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='writer_idle',
+                   before="writer_idle: assert (written || (in_use_count == 3'd0 && current_sram == 3'd0",
+                   after="writer_idle: assert (written || (in_use_count == 3'd0 && current_sram == 3'd1",
+                   change='the idle writer in SRAM 1'),
+    'writer_previous': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='writer_previous',
+                   before='previous_sram   <= current_sram;',
+                   after='previous_sram   <= target_sram;',
+                   change='the writer records the new SRAM as its predecessor'),
+    'writer_word': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='writer_word',
+                   before="write_position <= write_position + W'(store_step);",
+                   after="write_position <= write_position + W'(step);",
+                   change='the ghost writer counts unstored steps'),
+    'origin_next': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='origin_next',
+                   before='origin[alloc_sram] <= write_position;',
+                   after="origin[alloc_sram] <= write_position + W'(1);",
+                   change="a new SRAM's first word numbered one late"),
+    'span_order': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='span_order',
+                   before="&& origin[j] - origin[i] <= W'(rank[j] - rank[i]) * W'(256);",
+                   after="&& origin[j] - origin[i] <= W'(rank[j] - rank[i]) * W'(255);",
+                   change='at most 255 words in an SRAM'),
+    'writer_span': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='writer_span',
+                   before="&& write_position - origin[i] <= W'(used - rank[i]) * W'(256));",
+                   after="&& write_position - origin[i] <= W'(used - rank[i]) * W'(128));",
+                   change='at most 128 words in an SRAM'),
+    'link_register': dict(proof='pool', file='rtl/tone_buffer.sv', assertion='link_register',
+                   before='link_from    <= link_sram;',
+                   after='link_from    <= alloc_sram;',
+                   change='the link written from the new SRAM'),
+    'link_next': dict(proof='pool', file='rtl/tone_buffer.sv', assertion='link_next',
+                   before='chain_next[link_from] <= link_to;',
+                   after='chain_next[link_from] <= link_from;',
+                   change='every link names its own SRAM'),
+    'link_reached': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='link_reached',
+                   before='link_reached: assert (!(active && sram_end && !last_word) || link_due[sram]);',
+                   after='link_reached: assert (!(active && sram_end) || link_due[sram]);',
+                   change="a link due at a symbol's last word too"),
+    'link_late': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='link_late',
+                   before='link_late: assert (!(link_pending && active) || reader_stop != write_position);',
+                   after="link_late: assert (!(link_pending && active) || reader_stop != write_position - W'(1));",
+                   change="the reader's symbol never ends one word before the writer"),
+    'run_last': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='run_last',
+                   before='run_last: assert (symbol_open || queue_end == write_position);',
+                   after='run_last: assert (symbol_open || queue_end == read_position);',
+                   change='the last symbol ends at the reader'),
+    'open_count': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='open_count',
+                   before="assign at_cap     = word_count == 10'd600;",
+                   after="assign at_cap     = word_count == 10'd601;",
+                   change='a symbol capped at 601 words'),
+    'words_ahead': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='words_ahead',
+                   before='words_ahead: assert (reader_ahead <= write_ahead',
+                   after='words_ahead: assert (reader_ahead < write_ahead',
+                   change="the reader's symbol never ends at the writer"),
+    'queue_shape': dict(proof='pool', file='rtl/context_fifo.sv', assertion='queue_shape',
+                   before="write_ptr <= (write_ptr == PTR_W'(STORE - 1)) ? '0 : write_ptr + 1'b1;",
+                   after="write_ptr <= write_ptr + 1'b1;",
+                   change="the queue's write pointer without its wrap"),
+    'alloc_free': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='alloc_free',
+                   before='assign step_kept = movable & (~store | current_valid | any_free);',
+                   after='assign step_kept = movable;',
+                   change='the writer takes an SRAM with none free'),
+    'release_first': dict(proof='pool', file='rtl/read_control.sv', assertion='release_first',
+                   before='assign release_sram  = sram;',
+                   after='assign release_sram  = context_start_sram;',
+                   change="the next symbol's SRAM released"),
+    'symbol_run': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='symbol_run',
+                   before="assign stored_count = (next_word & ~at_cap) ? word_count + 10'd1 : word_count;",
+                   after='assign stored_count = word_count;',
+                   change="a closed symbol's count without its last word"),
+    'symbol_order': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='symbol_order',
+                   before='|| run_stop[k] - read_position <= write_ahead;',
+                   after='|| run_stop[k] - read_position < write_ahead;',
+                   change="every symbol ends before the writer's next word"),
+    'claim_room': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='claim_room',
+                   before="claim_room: assert (!claim_taken || in_use_count <= 3'd2);",
+                   after="claim_room: assert (!claim_taken || in_use_count <= 3'd1);",
+                   change='a claim with one SRAM in use at most'),
+    'started': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='started',
+                   before="settled <= 1'b1;",
+                   after='settled <= !settled;',
+                   change='the checker unsettled again'),
+    'read_pointer': dict(proof='loader', depth=24, file='rtl/chan_loader.sv', assertion='read_pointer',
+                   before="desc_read_ptr <= (desc_read_ptr == DESC_W'(DESC_DEPTH - 1)) ? '0 : desc_read_ptr + 1'b1;",
+                   after="desc_read_ptr <= desc_read_ptr + 1'b1;",
+                   change='the read pointer without its wrap'),
+    'write_pointer': dict(proof='loader', depth=24, file='rtl/chan_loader.sv', assertion='write_pointer',
+                   before="desc_write_ptr <= (desc_write_ptr == DESC_W'(DESC_DEPTH - 1)) ? '0 : desc_write_ptr + 1'b1;",
+                   after="desc_write_ptr <= desc_write_ptr + 1'b1;",
+                   change='the write pointer without its wrap'),
+    'sram_clock_enable': dict(proof='same', release='1.3', file='rtl/tone_sram.sv',
+                              assertion='outputs and registers equal',
+                              before='.enable      (ce),',
+                              after='.enable      (we),',
+                              change='an SRAM clock gate enabled by writes alone, in one copy'),
+}
 
 
 class FlowError(Exception):
     pass
 
 
+# Every tool and solver process takes one of these, so that the proofs keep to their cores.
+SLOTS = threading.BoundedSemaphore(4)
+
+
 def run(command, log, cwd, seconds=None):
     """Run a tool into its log. A tool stopped at its time limit leaves its log as far as it got."""
-    with open(log, "w") as out:
+    with SLOTS, open(log, "w") as out:
         try:
             return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT,
                                   timeout=seconds).returncode
@@ -433,8 +576,9 @@ SOLVER_MAIN = ("import sys, bitwuzla\n"
 
 def solve(solver, path, seconds):
     try:
-        answer = subprocess.run([solver, "-c", SOLVER_MAIN, str(path)], capture_output=True,
-                                text=True, timeout=seconds)
+        with SLOTS:
+            answer = subprocess.run([solver, "-c", SOLVER_MAIN, str(path)], capture_output=True,
+                                    text=True, timeout=seconds)
     except subprocess.TimeoutExpired:
         return "timeout"
     words = answer.stdout.split()
@@ -450,7 +594,7 @@ def states(count):
     return text + "".join(f"(assert (|model_t| s{k} s{k + 1}))\n" for k in range(count - 1))
 
 
-def check(work, consequences, depth, seconds, pool, solver):
+def check(work, consequences, depth, seconds, pool, solver, only=None):
     """Prove every assertion of the model by induction, each in a query of its own.
 
     The base case checks every assertion from the initial state for depth+1 cycles. The step
@@ -491,10 +635,12 @@ def check(work, consequences, depth, seconds, pool, solver):
     base += "(assert (not (and " + " ".join(f"(|model_a| s{k})" for k in range(depth + 1))
     base += ")))\n(check-sat)\n"
     jobs = [("base case", queries / "base.smt2", base)]
-    if started:
+    if started and only in (None, "started"):
         jobs.append(("started", queries / "started.smt2",
                      header + states(2) + assumed + "(assert (not (started s1)))\n(check-sat)\n"))
     for number, name in asserts:
+        if only is not None and short(name).split(".")[-1] != only:
+            continue
         if implied(name):
             text = header + states(1) + assumed + "".join(f"(assert (|model_a {other}| s0))\n"
                                                for other, name_other in asserts
@@ -577,7 +723,7 @@ def short(name):
     return "outputs and registers equal"
 
 
-def prove(release, key, out, args, pool, solver, plant_name=None, invariants=None):
+def prove(release, key, out, args, pool, solver, plant_name=None, invariants=None, depth=None):
     proof = PROOFS[key]
     name = f"{key}_{release}" if plant_name is None else f"fault_{plant_name}_{release}"
     work = (out / name).resolve()
@@ -605,6 +751,13 @@ def prove(release, key, out, args, pool, solver, plant_name=None, invariants=Non
 
     consequences = CONSEQUENCES[proof["checker"]]
     mutant = MUTANTS.get(proof.get("mutant"))
+    if proof["kind"] == "miter" and plant:
+        # a fault planted in one copy of a miter must show at the outputs
+        frame, reached = bounded_difference(release, proof, work, plant, 40, args.seconds)
+        found = copy_design(release, work / "located", plant)[1]
+        result.update(verdict="DIFFERS" if frame is not None else "UNDECIDED", frame=frame,
+                      reached=reached, found=found, seconds=time.monotonic() - start)
+        return result
     if proof["kind"] == "invariants":
         copy = build_copy(release, proof, "gold", work, None, rtl_plant, checker_file, [], "assert")
         (work / "gold.json").write_text(json.dumps(copy["design"]))
@@ -642,7 +795,11 @@ rename slic gate
 miter -equiv -flatten -make_assert gold gate model
 """ + prepare(work, "model"), work, "model")
 
-    answers = check(work, consequences, args.depth, args.seconds, pool, solver)
+    target = FAULTS[plant_name]["assertion"] if plant_name else None
+    depth = depth or args.depth
+    answers = check(work, consequences, depth, args.seconds, pool, solver, target)
+    if target and len(answers) < 2:
+        raise FlowError(f"fault {plant_name}: the model has no assertion {target}")
     failed = [short(name) for name, answer in answers if answer == "sat" and name != "base case"]
     open_ones = [short(name) for name, answer in answers if answer == "timeout"]
     base_failed = dict(answers)["base case"] == "sat"
@@ -651,7 +808,7 @@ miter -equiv -flatten -make_assert gold gate model
         asserts = [(int(number), label) for number, label in
                    re.findall(r"; yosys-smt2-assert (\d+) (\S+)", model)]
         result["base"] = [short(name) for name in
-                          base_failures(work, asserts, args.depth, args.seconds, pool, solver)]
+                          base_failures(work, asserts, depth, args.seconds, pool, solver)]
     result["failed"] = failed
     result["timeouts"] = open_ones
     result["queries"] = len(answers)
@@ -720,8 +877,13 @@ def main():
     parser.add_argument("--solver-python", default="build/formal/venv/bin/python")
     parser.add_argument("--plant", choices=sorted(FAULTS), action="append",
                         help="a planted fault, which must make its assertion fail")
+    parser.add_argument("--all-faults", action="store_true", help="plant every fault in turn")
     args = parser.parse_args()
+    if args.all_faults:
+        args.plant = list(FAULTS)
 
+    global SLOTS
+    SLOTS = threading.BoundedSemaphore(args.jobs)
     unknown = [key for key in args.proofs if key not in PROOFS]
     if unknown:
         parser.error(f"no proof {', '.join(unknown)}")
@@ -739,14 +901,22 @@ def main():
         if args.plant:
             for fault_name in args.plant:
                 fault = FAULTS[fault_name]
-                release = (args.release or ["1.0"])[0]
-                result = prove(release, fault["proof"], out, args, pool, solver, fault_name)
-                seen = set(result.get("base", [])) | set(result.get("failed", []))
+                release = fault.get("release", "1.0")
+                result = prove(release, fault["proof"], out, args, pool, solver, fault_name,
+                               depth=fault.get("depth", args.depth))
+                seen = {name.split(".")[-1] for name in
+                        result.get("base", []) + result.get("failed", [])}
+                if result["verdict"] == "DIFFERS":
+                    seen.add(fault["assertion"])
+                    seen.add(f"outputs differ in frame {result['frame']}")
                 caught = result["verdict"] != "PROVED" and fault["assertion"] in seen
-                print(f"fault {fault_name:24s} release {release:4s} {result['verdict']:9s} "
-                      f"{result['seconds']:6.1f} s {'caught' if caught else 'MISSED'} by "
-                      f"{fault['assertion']} ({fault['change']}; fails: "
-                      f"{', '.join(sorted(seen)) or 'none'})", flush=True)
+                how = ("from reset" if fault["assertion"] in
+                       {name.split(".")[-1] for name in result.get("base", [])}
+                       or result["verdict"] == "DIFFERS" else "in the step")
+                print(f"fault {fault_name:16s} release {release:4s} "
+                      f"{('caught ' + how) if caught else 'MISSED':18s} {result['seconds']:6.1f} s "
+                      f"({fault['change']}; fails: {', '.join(sorted(seen)) or 'none'})",
+                      flush=True)
                 status |= 0 if caught else 1
             print(f"total {time.monotonic() - start:.0f} s")
             return status
@@ -771,23 +941,36 @@ def main():
                 print(f"cut {digest[:12]} ({', '.join(path.name for path in group['files'])}): "
                       f"releases {', '.join(group['releases'])}", flush=True)
 
-        invariants = {}
-        for key in sorted(keys, key=lambda key: PROOFS[key]["kind"] != "invariants"):
-            proof = PROOFS[key]
-            for digest, group in groups[tuple(proof["keep"])].items():
+        # The proofs run side by side, each miter once its cut's invariants are proved.
+        tasks = {}
+        with ThreadPoolExecutor(max_workers=64) as proofs:
+            def one(key, digest, group):
+                proof = PROOFS[key]
                 first = group["releases"][0]
+                invariants = None
+                if proof["kind"] == "miter":
+                    invariants = tasks[("pool", digest)].result()
                 try:
-                    result = prove(first, key, out, args, pool, solver,
-                                   invariants=invariants.get((proof["checker"], digest)))
+                    return prove(first, key, out, args, pool, solver, invariants=invariants)
                 except FlowError as error:
-                    result = dict(release=first, proof=key, title=proof["title"],
-                                  verdict="ERROR", seconds=0.0, error=str(error))
-                if proof["kind"] == "invariants":
-                    invariants[(proof["checker"], digest)] = result
-                for release in group["releases"]:
-                    print(report(dict(result, release=release), digest, first), flush=True)
-                if result["verdict"] != proof["expect"]:
-                    status = 1
+                    return dict(release=first, proof=key, title=proof["title"], verdict="ERROR",
+                                seconds=0.0, error=str(error))
+
+            needed = set(keys)
+            if any(PROOFS[key]["kind"] == "miter" for key in keys):
+                needed.add("pool")
+            order = sorted(needed, key=lambda key: (PROOFS[key]["kind"] != "invariants", key))
+            for key in order:
+                for digest, group in groups[tuple(PROOFS[key]["keep"])].items():
+                    tasks[(key, digest)] = proofs.submit(one, key, digest, group)
+            for key in order:
+                for digest, group in groups[tuple(PROOFS[key]["keep"])].items():
+                    result = tasks[(key, digest)].result()
+                    for release in group["releases"]:
+                        print(report(dict(result, release=release), digest,
+                                     group["releases"][0]), flush=True)
+                    if result["verdict"] != PROOFS[key]["expect"]:
+                        status = 1
     print(f"total {time.monotonic() - start:.0f} s")
     return status
 

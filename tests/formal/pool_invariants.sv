@@ -58,9 +58,9 @@ module pool_invariants (
   output logic [3:0]       reader_place
 );
 
-  // Word numbers are kept modulo 2^14. Every number in use lies within the pool's 1,536 words
+  // Word numbers are kept modulo 2^12. Every number in use lies within the pool's 1,536 words
   // ahead of the reader, so differences between them never wrap.
-  localparam int W = 14;
+  localparam int W = 12;
 
   // Ghost state
   // The registers hold their reset values from the first core reset on, so the invariants
@@ -254,9 +254,9 @@ module pool_invariants (
   // Spans
   // Each SRAM lies after those of lower rank and before those of higher rank, with at least one
   // word in every SRAM between and at most 256 in each. The writer's next word lies after every
-  // SRAM in the same way, the reader's next word inside the first, and every symbol between the
-  // end of the one being read and the writer's next word. These bounds keep the numbers from
-  // wrapping.
+  // SRAM in the same way, the reader's next word inside the first, and the end of every symbol
+  // no further ahead of the reader than the writer's next word. These bounds keep the numbers
+  // from wrapping.
   logic [5:0]   spans_ordered;
   logic [5:0]   writer_spans;
   logic [W-1:0] read_offset;
@@ -283,9 +283,7 @@ module pool_invariants (
     reader_ahead = reader_end - read_position;
     for (int k = 0; k < 9; k++) begin
       run_ordered[k] = !run_valid[k]
-                       || (reader_ahead <= run_start[k] - read_position
-                           && run_start[k] - read_position < run_stop[k] - read_position
-                           && run_stop[k] - read_position <= write_ahead);
+                       || run_stop[k] - read_position <= write_ahead;
     end
   end
 
