@@ -1,9 +1,10 @@
 # Decided proofs on the tone path's control and the channel loader, for every release
 
 FORMAL_DIR ?= build/formal
-# time limit of one solver query, and solver processes at once
+# time limit of one solver query, solver processes at once, and the releases (all by default)
 FORMAL_SECONDS ?= 600
 FORMAL_JOBS ?= 4
+FORMAL_RELEASES ?=
 
 # Solver
 # The proofs' SMT solver comes from PyPI into a folder of its own under build/.
@@ -15,7 +16,8 @@ $(FORMAL_PYTHON):
 	$(FORMAL_DIR)/venv/bin/pip install --quiet $(FORMAL_SOLVER)
 
 # Every release's patched RTL, as make copies it
-FORMAL_DESIGNS := design.json $(foreach release,1.1 1.2 2.0 1.3 3.0 3.1,$(RELEASE_DESIGN_$(release)))
+FORMAL_DESIGNS := design.json \
+  $(foreach release,1.1 1.2 2.0 1.3 3.0 3.1,$(RELEASE_DESIGN_$(release)))
 
 # The lane proof of mutant 25 joins when its script is there
 LANE_PROOF ?= $(wildcard scripts/lane_proof.py)
@@ -29,12 +31,14 @@ LANE_PROOF_FLAGS ?=
 mutant-proofs: $(FORMAL_PYTHON) $(FORMAL_DESIGNS)
 	@status=0; \
 	python3 scripts/mutant_proof.py --out $(FORMAL_DIR) --seconds $(FORMAL_SECONDS) \
-	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) || status=1; \
+	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) \
+	  $(addprefix --release ,$(FORMAL_RELEASES)) || status=1; \
 	$(if $(LANE_PROOF),python3 $(LANE_PROOF) $(LANE_PROOF_FLAGS) || status=1;) \
 	exit $$status
 
-# Each assertion seen to fail on a planted wrong invariant or RTL fault, in scratch copies
-mutant-proof-faults: $(FORMAL_PYTHON)
+# Each assertion seen to fail on a planted wrong invariant or RTL fault, in scratch copies, and
+# an SRAM clock gate's fault in one copy of a miter seen at the outputs
+mutant-proof-faults: $(FORMAL_PYTHON) design.json $(RELEASE_DESIGN_1.3)
 	python3 scripts/mutant_proof.py --out $(FORMAL_DIR)/faults --seconds $(FORMAL_SECONDS) \
 	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) --all-faults
 

@@ -87,145 +87,218 @@ PROOFS = {
 }
 
 # Faults planted in scratch copies, each of which must make its assertion fail: a wrong
-# invariant in a copy of the checker, or a fault in a copy of the RTL.
+# invariant in a copy of the checker, or a fault in a copy of the RTL. A fault in a miter goes
+# into one copy only and must show at the outputs.
+CHECKER = "tests/formal/pool_invariants.sv"
+
 FAULTS = {
-    'free_count': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='free_count',
-                   before="used           <= used + 3'(alloc_valid) - 3'(release_valid);",
-                   after="used           <= used + 3'(alloc_valid);",
-                   change='the ghost count misses releases'),
-    'rank_range': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='rank_range',
-                   before='ranks_in_range &= !in_use[i] || rank[i] < used;',
-                   after="ranks_in_range &= !in_use[i] || rank[i] < used - 3'd1;",
-                   change='ranks below the count less one'),
-    'rank_unique': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='rank_unique',
-                   before="rank[alloc_sram]   <= used - 3'(release_valid);",
-                   after="rank[alloc_sram]   <= 3'd0;",
-                   change='every new SRAM ranked first'),
-    'reader_first': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='reader_first',
-                   before="reader_first: assert (!active || (in_use[sram] && rank[sram] == 3'd0));",
-                   after="reader_first: assert (!active || (in_use[sram] && rank[sram] == 3'd1));",
-                   change="the reader's SRAM ranked second"),
-    'reader_left': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='reader_left',
-                   before='assign keep_current = current_valid & ~claim_hit;',
-                   after='assign keep_current = current_valid;',
-                   change='the writer keeps a claimed SRAM'),
-    'reader_count': dict(proof='pool', file='rtl/read_control.sv', assertion='reader_count',
-                   before="last_word  <= remain == 10'd2;",
-                   after="last_word  <= remain == 10'd3;",
-                   change='the last word flagged one word early'),
-    'reader_address': dict(proof='pool', file='rtl/read_control.sv', assertion='reader_address',
-                   before="assign inner_end        = addr + 8'd1 == sram_last;",
-                   after="assign inner_end        = addr + 8'd2 == sram_last;",
-                   change='the SRAM end flagged one word early'),
-    'reader_word': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='reader_word',
-                   before="read_position  <= read_position + W'(read_issue);",
-                   after="read_position  <= read_position + W'(read_issue & ~sram_end);",
-                   change='the ghost reader misses SRAM ends'),
-    'reader_inside': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='reader_inside',
-                   before="reader_inside: assert (in_use_count == 3'd0 || read_offset < W'(size[first]));",
-                   after="reader_inside: assert (in_use_count == 3'd0 || read_offset == '0);",
-                   change="the reader's next word always first in its SRAM"),
-    'writer_last': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='writer_last',
-                   before="&& rank[current_sram] == used - 3'd1));",
-                   after="&& rank[current_sram] == used - 3'd2));",
-                   change="the writer's SRAM ranked second last"),
-    'writer_open': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='writer_open',
-                   before="current_addr  <= keep_current ? current_addr + 8'd1 : 8'd1;",
-                   after="current_addr  <= keep_current ? current_addr + 8'd1 : 8'd0;",
-                   change="a new SRAM's next address left at 0"),
-    'writer_idle': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='writer_idle',
-                   before="writer_idle: assert (written || (in_use_count == 3'd0 && current_sram == 3'd0",
-                   after="writer_idle: assert (written || (in_use_count == 3'd0 && current_sram == 3'd1",
-                   change='the idle writer in SRAM 1'),
-    'writer_previous': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='writer_previous',
-                   before='previous_sram   <= current_sram;',
-                   after='previous_sram   <= target_sram;',
-                   change='the writer records the new SRAM as its predecessor'),
-    'writer_word': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='writer_word',
-                   before="write_position <= write_position + W'(store_step);",
-                   after="write_position <= write_position + W'(step);",
-                   change='the ghost writer counts unstored steps'),
-    'origin_next': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='origin_next',
-                   before='origin[alloc_sram] <= write_position;',
-                   after="origin[alloc_sram] <= write_position + W'(1);",
-                   change="a new SRAM's first word numbered one late"),
-    'span_order': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='span_order',
-                   before="&& origin[j] - origin[i] <= W'(rank[j] - rank[i]) * W'(256);",
-                   after="&& origin[j] - origin[i] <= W'(rank[j] - rank[i]) * W'(255);",
-                   change='at most 255 words in an SRAM'),
-    'writer_span': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='writer_span',
-                   before="&& write_position - origin[i] <= W'(used - rank[i]) * W'(256));",
-                   after="&& write_position - origin[i] <= W'(used - rank[i]) * W'(128));",
-                   change='at most 128 words in an SRAM'),
-    'link_register': dict(proof='pool', file='rtl/tone_buffer.sv', assertion='link_register',
-                   before='link_from    <= link_sram;',
-                   after='link_from    <= alloc_sram;',
-                   change='the link written from the new SRAM'),
-    'link_next': dict(proof='pool', file='rtl/tone_buffer.sv', assertion='link_next',
-                   before='chain_next[link_from] <= link_to;',
-                   after='chain_next[link_from] <= link_from;',
-                   change='every link names its own SRAM'),
-    'link_reached': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='link_reached',
-                   before='link_reached: assert (!(active && sram_end && !last_word) || link_due[sram]);',
-                   after='link_reached: assert (!(active && sram_end) || link_due[sram]);',
-                   change="a link due at a symbol's last word too"),
-    'link_late': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='link_late',
-                   before='link_late: assert (!(link_pending && active) || reader_stop != write_position);',
-                   after="link_late: assert (!(link_pending && active) || reader_stop != write_position - W'(1));",
-                   change="the reader's symbol never ends one word before the writer"),
-    'run_last': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='run_last',
-                   before='run_last: assert (symbol_open || queue_end == write_position);',
-                   after='run_last: assert (symbol_open || queue_end == read_position);',
-                   change='the last symbol ends at the reader'),
-    'open_count': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='open_count',
-                   before="assign at_cap     = word_count == 10'd600;",
-                   after="assign at_cap     = word_count == 10'd601;",
-                   change='a symbol capped at 601 words'),
-    'words_ahead': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='words_ahead',
-                   before='words_ahead: assert (reader_ahead <= write_ahead',
-                   after='words_ahead: assert (reader_ahead < write_ahead',
-                   change="the reader's symbol never ends at the writer"),
-    'queue_shape': dict(proof='pool', file='rtl/context_fifo.sv', assertion='queue_shape',
-                   before="write_ptr <= (write_ptr == PTR_W'(STORE - 1)) ? '0 : write_ptr + 1'b1;",
-                   after="write_ptr <= write_ptr + 1'b1;",
-                   change="the queue's write pointer without its wrap"),
-    'alloc_free': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='alloc_free',
-                   before='assign step_kept = movable & (~store | current_valid | any_free);',
-                   after='assign step_kept = movable;',
-                   change='the writer takes an SRAM with none free'),
-    'release_first': dict(proof='pool', file='rtl/read_control.sv', assertion='release_first',
-                   before='assign release_sram  = sram;',
-                   after='assign release_sram  = context_start_sram;',
-                   change="the next symbol's SRAM released"),
-    'symbol_run': dict(proof='pool', file='rtl/tone_ingress.sv', assertion='symbol_run',
-                   before="assign stored_count = (next_word & ~at_cap) ? word_count + 10'd1 : word_count;",
-                   after='assign stored_count = word_count;',
-                   change="a closed symbol's count without its last word"),
-    'symbol_order': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='symbol_order',
-                   before='|| run_stop[k] - read_position <= write_ahead;',
-                   after='|| run_stop[k] - read_position < write_ahead;',
-                   change="every symbol ends before the writer's next word"),
-    'claim_room': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='claim_room',
-                   before="claim_room: assert (!claim_taken || in_use_count <= 3'd2);",
-                   after="claim_room: assert (!claim_taken || in_use_count <= 3'd1);",
-                   change='a claim with one SRAM in use at most'),
-    'started': dict(proof='pool', file='tests/formal/pool_invariants.sv', assertion='started',
-                   before="settled <= 1'b1;",
-                   after='settled <= !settled;',
-                   change='the checker unsettled again'),
-    'read_pointer': dict(proof='loader', depth=24, file='rtl/chan_loader.sv', assertion='read_pointer',
-                   before="desc_read_ptr <= (desc_read_ptr == DESC_W'(DESC_DEPTH - 1)) ? '0 : desc_read_ptr + 1'b1;",
-                   after="desc_read_ptr <= desc_read_ptr + 1'b1;",
-                   change='the read pointer without its wrap'),
-    'write_pointer': dict(proof='loader', depth=24, file='rtl/chan_loader.sv', assertion='write_pointer',
-                   before="desc_write_ptr <= (desc_write_ptr == DESC_W'(DESC_DEPTH - 1)) ? '0 : desc_write_ptr + 1'b1;",
-                   after="desc_write_ptr <= desc_write_ptr + 1'b1;",
-                   change='the write pointer without its wrap'),
-    'sram_clock_enable': dict(proof='same', release='1.3', file='rtl/tone_sram.sv',
-                              assertion='outputs and registers equal',
-                              before='.enable      (ce),',
-                              after='.enable      (we),',
-                              change='an SRAM clock gate enabled by writes alone, in one copy'),
+    "free_count": dict(
+        proof="pool", file=CHECKER,
+        assertion="free_count",
+        before="used           <= used + 3'(alloc_valid) - 3'(release_valid);",
+        after="used           <= used + 3'(alloc_valid);",
+        change="the ghost count misses releases"),
+    "rank_range": dict(
+        proof="pool", file=CHECKER,
+        assertion="rank_range",
+        before="ranks_in_range &= !in_use[i] || rank[i] < used;",
+        after="ranks_in_range &= !in_use[i] || rank[i] < used - 3'd1;",
+        change="ranks below the count less one"),
+    "rank_unique": dict(
+        proof="pool", file=CHECKER,
+        assertion="rank_unique",
+        before="rank[alloc_sram]   <= used - 3'(release_valid);",
+        after="rank[alloc_sram]   <= 3'd0;",
+        change="every new SRAM ranked first"),
+    "reader_first": dict(
+        proof="pool", file=CHECKER,
+        assertion="reader_first",
+        before="reader_first: assert (!active || (in_use[sram] && rank[sram] == 3'd0));",
+        after="reader_first: assert (!active || (in_use[sram] && rank[sram] == 3'd1));",
+        change="the reader's SRAM ranked second"),
+    "reader_left": dict(
+        proof="pool", file="rtl/tone_ingress.sv",
+        assertion="reader_left",
+        before="assign keep_current = current_valid & ~claim_hit;",
+        after="assign keep_current = current_valid;",
+        change="the writer keeps a claimed SRAM"),
+    "reader_count": dict(
+        proof="pool", file="rtl/read_control.sv",
+        assertion="reader_count",
+        before="last_word  <= remain == 10'd2;",
+        after="last_word  <= remain == 10'd3;",
+        change="the last word flagged one word early"),
+    "reader_address": dict(
+        proof="pool", file="rtl/read_control.sv",
+        assertion="reader_address",
+        before="assign inner_end        = addr + 8'd1 == sram_last;",
+        after="assign inner_end        = addr + 8'd2 == sram_last;",
+        change="the SRAM end flagged one word early"),
+    "reader_word": dict(
+        proof="pool", file=CHECKER,
+        assertion="reader_word",
+        before="read_position  <= read_position + W'(read_issue);",
+        after="read_position  <= read_position + W'(read_issue & ~sram_end);",
+        change="the ghost reader misses SRAM ends"),
+    "reader_inside": dict(
+        proof="pool", file=CHECKER,
+        assertion="reader_inside",
+        before="reader_inside: assert (in_use_count == 3'd0 || read_offset < W'(size[first]));",
+        after="reader_inside: assert (in_use_count == 3'd0 || read_offset == '0);",
+        change="the reader's next word always first in its SRAM"),
+    "writer_last": dict(
+        proof="pool", file=CHECKER,
+        assertion="writer_last",
+        before="&& rank[current_sram] == used - 3'd1));",
+        after="&& rank[current_sram] == used - 3'd2));",
+        change="the writer's SRAM ranked second last"),
+    "writer_open": dict(
+        proof="pool", file="rtl/tone_ingress.sv",
+        assertion="writer_open",
+        before="current_addr  <= keep_current ? current_addr + 8'd1 : 8'd1;",
+        after="current_addr  <= keep_current ? current_addr + 8'd1 : 8'd0;",
+        change="a new SRAM's next address left at 0"),
+    "writer_idle": dict(
+        proof="pool", file=CHECKER,
+        assertion="writer_idle",
+        before="writer_idle: assert (written || (in_use_count == 3'd0 && current_sram == 3'd0",
+        after="writer_idle: assert (written || (in_use_count == 3'd0 && current_sram == 3'd1",
+        change="the idle writer in SRAM 1"),
+    "writer_previous": dict(
+        proof="pool", file="rtl/tone_ingress.sv",
+        assertion="writer_previous",
+        before="previous_sram   <= current_sram;",
+        after="previous_sram   <= target_sram;",
+        change="the writer records the new SRAM as its predecessor"),
+    "writer_word": dict(
+        proof="pool", file=CHECKER,
+        assertion="writer_word",
+        before="write_position <= write_position + W'(store_step);",
+        after="write_position <= write_position + W'(step);",
+        change="the ghost writer counts unstored steps"),
+    "origin_next": dict(
+        proof="pool", file=CHECKER,
+        assertion="origin_next",
+        before="origin[alloc_sram] <= write_position;",
+        after="origin[alloc_sram] <= write_position + W'(1);",
+        change="a new SRAM's first word numbered one late"),
+    "span_order": dict(
+        proof="pool", file=CHECKER,
+        assertion="span_order",
+        before="&& origin[j] - origin[i] <= W'(rank[j] - rank[i]) * W'(256);",
+        after="&& origin[j] - origin[i] <= W'(rank[j] - rank[i]) * W'(255);",
+        change="at most 255 words in an SRAM"),
+    "writer_span": dict(
+        proof="pool", file=CHECKER,
+        assertion="writer_span",
+        before="&& write_position - origin[i] <= W'(used - rank[i]) * W'(256));",
+        after="&& write_position - origin[i] <= W'(used - rank[i]) * W'(128));",
+        change="at most 128 words in an SRAM"),
+    "link_register": dict(
+        proof="pool", file="rtl/tone_buffer.sv",
+        assertion="link_register",
+        before="link_from    <= link_sram;",
+        after="link_from    <= alloc_sram;",
+        change="the link written from the new SRAM"),
+    "link_next": dict(
+        proof="pool", file="rtl/tone_buffer.sv",
+        assertion="link_next",
+        before="chain_next[link_from] <= link_to;",
+        after="chain_next[link_from] <= link_from;",
+        change="every link names its own SRAM"),
+    "link_reached": dict(
+        proof="pool", file=CHECKER,
+        assertion="link_reached",
+        before="link_reached: assert (!(active && sram_end && !last_word) || link_due[sram]);",
+        after="link_reached: assert (!(active && sram_end) || link_due[sram]);",
+        change="a link due at a symbol's last word too"),
+    "link_late": dict(
+        proof="pool", file=CHECKER,
+        assertion="link_late",
+        before="link_late: assert (!(link_pending && active) || reader_stop != write_position);",
+        after="link_late: assert (!(link_pending && active) || reader_stop != write_position - "
+              "W'(1));",
+        change="the reader's symbol never ends one word before the writer"),
+    "run_last": dict(
+        proof="pool", file=CHECKER,
+        assertion="run_last",
+        before="run_last: assert (symbol_open || queue_end == write_position);",
+        after="run_last: assert (symbol_open || queue_end == read_position);",
+        change="the last symbol ends at the reader"),
+    "open_count": dict(
+        proof="pool", file="rtl/tone_ingress.sv",
+        assertion="open_count",
+        before="assign at_cap     = word_count == 10'd600;",
+        after="assign at_cap     = word_count == 10'd601;",
+        change="a symbol capped at 601 words"),
+    "words_ahead": dict(
+        proof="pool", file=CHECKER,
+        assertion="words_ahead",
+        before="words_ahead: assert (reader_ahead <= write_ahead",
+        after="words_ahead: assert (reader_ahead < write_ahead",
+        change="the reader's symbol never ends at the writer"),
+    "queue_shape": dict(
+        proof="pool", file="rtl/context_fifo.sv",
+        assertion="queue_shape",
+        before="write_ptr <= (write_ptr == PTR_W'(STORE - 1)) ? '0 : write_ptr + 1'b1;",
+        after="write_ptr <= write_ptr + 1'b1;",
+        change="the queue's write pointer without its wrap"),
+    "alloc_free": dict(
+        proof="pool", file="rtl/tone_ingress.sv",
+        assertion="alloc_free",
+        before="assign step_kept = movable & (~store | current_valid | any_free);",
+        after="assign step_kept = movable;",
+        change="the writer takes an SRAM with none free"),
+    "release_first": dict(
+        proof="pool", file="rtl/read_control.sv",
+        assertion="release_first",
+        before="assign release_sram  = sram;",
+        after="assign release_sram  = context_start_sram;",
+        change="the next symbol's SRAM released"),
+    "symbol_run": dict(
+        proof="pool", file="rtl/tone_ingress.sv",
+        assertion="symbol_run",
+        before="assign stored_count = (next_word & ~at_cap) ? word_count + 10'd1 : word_count;",
+        after="assign stored_count = word_count;",
+        change="a closed symbol's count without its last word"),
+    "symbol_order": dict(
+        proof="pool", file=CHECKER,
+        assertion="symbol_order",
+        before="|| run_stop[k] - read_position <= write_ahead;",
+        after="|| run_stop[k] - read_position < write_ahead;",
+        change="every symbol ends before the writer's next word"),
+    "claim_room": dict(
+        proof="pool", file=CHECKER,
+        assertion="claim_room",
+        before="claim_room: assert (!claim_taken || in_use_count <= 3'd2);",
+        after="claim_room: assert (!claim_taken || in_use_count <= 3'd1);",
+        change="a claim with one SRAM in use at most"),
+    "started": dict(
+        proof="pool", file=CHECKER,
+        assertion="started",
+        before="settled <= 1'b1;",
+        after="settled <= !settled;",
+        change="the checker unsettled again"),
+    "read_pointer": dict(
+        proof="loader", depth=24, file="rtl/chan_loader.sv",
+        assertion="read_pointer",
+        before="desc_read_ptr <= (desc_read_ptr == DESC_W'(DESC_DEPTH - 1)) ? '0 : desc_read_ptr "
+               "+ 1'b1;",
+        after="desc_read_ptr <= desc_read_ptr + 1'b1;",
+        change="the read pointer without its wrap"),
+    "write_pointer": dict(
+        proof="loader", depth=24, file="rtl/chan_loader.sv",
+        assertion="write_pointer",
+        before="desc_write_ptr <= (desc_write_ptr == DESC_W'(DESC_DEPTH - 1)) ? '0 : "
+               "desc_write_ptr + 1'b1;",
+        after="desc_write_ptr <= desc_write_ptr + 1'b1;",
+        change="the write pointer without its wrap"),
+    "sram_clock_enable": dict(
+        proof="same", release="1.3", file="rtl/tone_sram.sv",
+        assertion="outputs equal",
+        before=".enable      (ce),",
+        after=".enable      (we),",
+        change="an SRAM clock gate enabled by writes alone, in one copy"),
 }
 
 
@@ -660,7 +733,7 @@ def check(work, consequences, depth, seconds, pool, solver, only=None):
     answers = list(pool.map(timed, jobs))
     (work / "answers.txt").write_text("".join(f"{name} {answer} {seconds:.1f}\n"
                                               for name, answer, seconds in answers))
-    return [(name, answer) for name, answer, _ in answers]
+    return answers
 
 
 def bounded_difference(release, proof, work, mutant, frames, seconds):
@@ -762,6 +835,7 @@ def prove(release, key, out, args, pool, solver, plant_name=None, invariants=Non
         copy = build_copy(release, proof, "gold", work, None, rtl_plant, checker_file, [], "assert")
         (work / "gold.json").write_text(json.dumps(copy["design"]))
         result["found"] = copy["found"]
+        result["macro_clocks"] = copy["macro_clocks"]
         yosys(f"read_json {work}/gold.json\nrename slic model\n" + prepare(work, "model", False),
               work, "model")
     else:
@@ -781,6 +855,7 @@ def prove(release, key, out, args, pool, solver, plant_name=None, invariants=Non
         for variant, copy in (("gold", gold), ("gate", gate)):
             (work / f"{variant}.json").write_text(json.dumps(copy["design"]))
         result["found"] = gate["found"]
+        result["macro_clocks"] = gold["macro_clocks"]
         result["registers"] = sum(len(positions) for positions in chosen_bits.values())
         if lacking:
             result["note"] = f"the mutant has no register {lacking}, so only outputs are compared"
@@ -797,9 +872,11 @@ miter -equiv -flatten -make_assert gold gate model
 
     target = FAULTS[plant_name]["assertion"] if plant_name else None
     depth = depth or args.depth
-    answers = check(work, consequences, depth, args.seconds, pool, solver, target)
-    if target and len(answers) < 2:
+    timed = check(work, consequences, depth, args.seconds, pool, solver, target)
+    if target and len(timed) < 2:
         raise FlowError(f"fault {plant_name}: the model has no assertion {target}")
+    answers = [(name, answer) for name, answer, _ in timed]
+    result["solver"] = sum(seconds for _, _, seconds in timed)
     failed = [short(name) for name, answer in answers if answer == "sat" and name != "base case"]
     open_ones = [short(name) for name, answer in answers if answer == "timeout"]
     base_failed = dict(answers)["base case"] == "sat"
@@ -838,6 +915,10 @@ def report(result, digest, proved_on):
         notes.append(f"change at line {result['found']}")
     if result.get("registers"):
         notes.append(f"{result['registers']} register bits related")
+    if result.get("macro_clocks"):
+        notes.append(f"{result['macro_clocks']} SRAM clocks as their gates' enables")
+    if result.get("queries"):
+        notes.append(f"{result['queries']} queries, {result['solver']:.0f} s of solver time")
     if result.get("base"):
         notes.append("fails from reset: " + ", ".join(sorted(set(result["base"]))))
     if result.get("failed"):
