@@ -96,66 +96,300 @@ one. Coverage stayed at 1,312 of 1,312 lines and 658 of 659 branches.
 Proofs
 ------
 
-``scripts/mutant_proof.py`` tries to prove each survivor equal to the design. It copies the RTL
-that ``design.json`` lists, writes the sign-off's change into the copy at the line that the
-mutant check gives, and reads both versions with the same cut. Instances outside the part around
-the mutant are cut away, so their outputs become inputs that both copies share, and their inputs
-become outputs that are compared. The pool cut keeps the core-reset synchroniser,
-``tone_ingress``, ``tone_buffer`` and ``read_control``. The core cut keeps every ``clk`` unit and
-leaves out only the APB side. The SRAM macros are cut at their pins in the same way, so their
-addresses, enables and write data are compared and their read data are shared. A proof over a
-cut holds for any behaviour of what was cut away, which is more than the block needs, while a
-difference may need inputs that the rest of the block never gives.
+``make mutant-proofs`` proves mutants 2 and 95 equal to the design on every release, finds
+mutant 103 different, proves the design equal to itself, and proves the one unreached branch
+unreachable. It runs ``scripts/mutant_proof.py`` and then the lanes' proof of mutant 25 when its
+script is there (``LANE_PROOF`` in ``scripts/formal.mk``). It is one of the project's checks that
+``make signoff`` runs, and it fails on any verdict but the expected one, so an undecided proof or a
+query stopped at its time limit fails it.
 
-Each flip-flop behind a clock gate is clocked from the gate's clock with the gate's enable, which
-holds ``scan_en`` at 0. Both copies start from zeros, so the synchroniser keeps the core in reset
-for the first two cycles and every trace starts with a reset. Undefined values (an index out of
-range) are 0 in both copies. The miter of the two copies then goes to ABC as an AIG, first
-through ``dprove`` and then through ``pdr`` with a limit of 900 seconds, and when neither
-answers, through a bounded search with ``bmc3`` under the same limit. Mutant 25, whose miter is
-nearly six times larger, was run with a limit of 300 seconds (``--seconds 300``), which stops the
-unbounded step as a whole after 1,200 seconds.
+Each proof reads a release's patched RTL as make copies it, keeps a cut of the block and makes the
+outputs of the instances cut away inputs, which both copies of a miter share. The pool cut keeps the
+core-reset synchroniser, ``tone_ingress``, ``tone_buffer`` and ``read_control``, so the egress's
+``advance`` signals, the register file's ready bits and frees, the configuration and the SRAMs' read
+data are free inputs, and a proof holds whatever they do. The SRAM macros are cut at their pins,
+whose addresses, enables and write data are compared. A flip-flop behind a clock gate is clocked
+with the gate's enable, which holds ``scan_en`` at 0 as the functional mode does. From release 1.3
+on each tone SRAM has a gate of its own, and its clock pin is compared as that gate's enable, since
+the macro sees an edge exactly where the gate is enabled. Both copies start from zeros, so the
+synchroniser holds the core in reset for the first two cycles.
 
-The flow was seen to fail on a bad input. On the pool cut, ``dprove`` finds mutant 103, which
-the late-channel run catches, different eight cycles after the start, and it proves the unchanged
-design equal to itself in under a minute. The proofs of the three
-survivors did not finish.
+Invariants
+~~~~~~~~~~
+
+The pool's invariants are assertions on the unchanged RTL, in ``tests/formal/pool_invariants.sv``,
+which ``tests/formal/pool_bind.sv`` binds into ``slic``. The checker keeps a little state of its
+own: each SRAM's rank in the chain (0 for the reader's), the count of SRAMs in use, a number for
+every word stored since reset and each SRAM's first word number, and for every symbol the number
+of the word after its last, in a copy of the context queue that is written where the queue is.
+The assertions hold from the first core reset on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Assertions
+     - What they say
+   * - ``free_count``, ``rank_range``, ``rank_unique``
+     - the SRAMs that are not free are counted by the checker and hold the ranks 0 to n-1, each
+       once
+   * - ``reader_first``, ``reader_left``, ``reader_count``, ``reader_address``, ``reader_word``,
+       ``reader_inside``
+     - the active reader's SRAM is in use with rank 0 and is never the writer's open SRAM, its
+       remaining count, last-word flag and SRAM-end flag agree with its address, the SRAM's last
+       address and its symbol's end, and the reader's next word lies in the rank-0 SRAM
+   * - ``writer_last``, ``writer_open``, ``writer_idle``, ``writer_previous``, ``writer_word``
+     - the writer's SRAM has the highest rank and holds a word once open, nothing is in use
+       before the first store, the SRAM that the writer left last has the rank below its own,
+       and the writer's next word follows the words of its SRAM
+   * - ``origin_next``, ``span_order``, ``writer_span``
+     - each SRAM's first word follows the last word of the SRAM ranked before it, with between
+       1 and 256 words in each SRAM in between
+   * - ``link_register``, ``link_next``
+     - every SRAM in use but the writer's has a link that names the next SRAM in the chain, or
+       that link is the one being written at this edge, from the writer's previous SRAM to its
+       current one
+   * - ``link_reached``, ``link_late``
+     - once the reader can reach a link (it reads the last word of its SRAM inside a symbol) the
+       link is written, and a link being written is never one that the reader's symbol needs
+   * - ``symbol_run``, ``symbol_order``, ``run_last``, ``words_ahead``, ``open_count``
+     - the symbol being read, each queued symbol in order and the open symbol start where the
+       one before ends, in SRAMs in use and with counts that agree with their word numbers, up
+       to the writer's next word
+   * - ``queue_shape``, ``alloc_free``, ``release_first``
+     - the context queue's count and pointers agree, the writer takes only a free SRAM and the
+       reader frees only the rank-0 SRAM
+   * - ``claim_room``
+     - when the writer takes a claim, at most two SRAMs are in use, so one is free; this follows
+       from the others within one cycle and is proved that way
+   * - ``started``
+     - before the first core reset there is only the initial state; the script adds and proves it
+
+``symbol_run`` and ``symbol_order`` stand for each queue slot, the head and the open symbol, and
+``origin_next``, ``span_order`` and ``writer_span`` for each SRAM, so the checker has 61
+assertions, 63 queries with the base case and ``started``.
+
+The proof is a 1-induction, one SMT query for each assertion: the step assumes every assertion
+in one cycle and asks whether this one can fail in the next, and the base case asks whether any
+fails in the first three cycles from zeros. The queries go to Bitwuzla, which ``make`` installs
+from PyPI into ``build/formal/venv``. We chose this after two attempts gave no answer. A
+k-induction of the whole set with Yices through SymbiYosys, and ABC's ``pdr`` on the same model,
+gave no answer in 5 to 20 minutes, and Yices left 19 of the single queries without an answer in
+two minutes each. The word numbers make
+the queries arithmetic, and even a query in which every register holds its value took Yices more
+than a minute, while Bitwuzla answered it in one second, because it replaces the next cycle's
+registers by the previous cycle's before it searches.
+
+Miters
+~~~~~~
+
+Each miter holds the design and the mutant and asserts a relation between their registers together
+with equal outputs, so that the relation carries through the step. The design's copy assumes the
+pool invariants, as the invariant proof of the same cut has proved them, and a miter is not run
+until that proof has passed. For mutant 2 and for the design against itself every register of the
+two copies is equal, the checker's own included; the invariant ``claim_room`` means that the
+inverted term never decides a step. For mutant 95 every register is equal but the links and the
+reader's SRAM and SRAM-end flag. The links are equal wherever the reader may still follow them
+(``needed_links``, the checker's output), and the reader's SRAM and flag while it is active
+(``reader_place``). The mutant writes the link of the writer's current SRAM every cycle, with the
+lowest free SRAM. That link is not needed until the writer moves on, and then both copies write the
+right one. After a symbol's last word the reader's SRAM and flag may follow such a link, but they
+are used again only after the next symbol's load has set them. A miter whose step fails gets a
+bounded search for a difference at the outputs from reset (ABC's ``bmc3``, 40 cycles); a difference
+is a verdict of DIFFERS, and no difference leaves it UNDECIDED.
+
+The mutants are found in each release's copy by their text, once in each file: mutant 95's
+``if (link_pending)`` moves from line 171 to line 177 of ``tone_buffer.sv`` from release 1.3 on,
+and mutants 2 and 103 stay at lines 290 and 103.
+
+Results
+~~~~~~~
+
+One proof stands for the releases whose cut files (the top and the modules of the kept
+instances) are byte-identical, by the sha256 of those files. Releases 1.1 and 1.2 change
+``slic.sv`` and release 1.3 also ``tone_buffer.sv`` and ``tone_sram.sv``, so the pool has four
+cuts. The figures below are from one ``make mutant-proofs`` on four cores, which took 8 min 35 s
+(32.6 min of processor time, most of it in the four invariant proofs). Times are solver seconds,
+summed over each proof's queries.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Draw
-     - Cut
-     - Unbounded proof
-     - Bounded search from reset
-   * - 2
-     - seed 1
-     - pool, 2,460 flip-flops in the miter
-     - ``dprove`` undecided after 215 s, ``pdr`` undecided in frame 12 after 900 s
-     - no difference in 13 cycles, ``bmc3`` stopped at 900 s
-   * - 95
-     - seed 1
-     - pool, 2,459 flip-flops in the miter
-     - ``dprove`` undecided after 215 s, ``pdr`` undecided in frame 12 after 900 s
-     - no difference in 13 cycles, ``bmc3`` stopped at 900 s
-   * - 25
-     - seed 2
-     - core, 14,128 flip-flops in the miter
-     - ``dprove`` stopped at 1,200 s without an answer, ``pdr`` not reached
-     - no difference in 11 cycles, ``bmc3`` stopped at 300 s (19 cycles in ``dprove``'s own check)
+   * - Pool cut
+     - Releases
+     - Invariants
+     - Mutant 2
+     - Mutant 95
+     - Mutant 103
+     - Design against itself
+   * - ``b8d61c24e8e6``
+     - 1.0
+     - PROVED, 373 s
+     - PROVED, 20 s
+     - PROVED, 22 s
+     - DIFFERS in cycle 7
+     - PROVED, 23 s
+   * - ``9df9ebf267cc``
+     - 1.1
+     - PROVED, 369 s
+     - PROVED, 32 s
+     - PROVED, 23 s
+     - DIFFERS in cycle 7
+     - PROVED, 20 s
+   * - ``46d041ac002b``
+     - 1.2, 2.0
+     - PROVED, 389 s
+     - PROVED, 23 s
+     - PROVED, 27 s
+     - DIFFERS in cycle 7
+     - PROVED, 43 s
+   * - ``1dca803f5d32``
+     - 1.3, 3.0, 3.1
+     - PROVED, 373 s
+     - PROVED, 18 s
+     - PROVED, 23 s
+     - DIFFERS in cycle 7
+     - PROVED, 31 s
 
-So 2, 95 and 25 stay open, each with its argument above. The bounded searches reach only a few
-cycles past the reset, which is far short of the 1,536 cycles that the writer needs to fill the
-pool, so they add little to the random-traffic runs. For mutant 2 we also checked by hand the
-condition under which the change can act at all, the reader claiming the writer's SRAM while a
-word waits and no SRAM is free, on the design alone (about 350 flip-flops in its cone of influence).
-``pdr`` reached frame 11 in 600 seconds without an answer, and ``bmc3`` found no such state in
-19 cycles from reset. That check is not kept. A proof of these mutants will need invariants of
-the pool written out by hand, such as that the SRAMs in use are exactly the chain from the
-reader's SRAM to the writer's.
+The largest invariant queries are ``reader_first``, ``release_first``, ``link_reached`` and the
+``symbol_run`` of each slot, at 15 to 35 s each. ``make mutant-proofs FORMAL_RELEASES=3.1`` proves
+one cut only.
 
-``scripts/formal.mk`` gives the proofs the make target ``mutant-proofs``, which CI does not run.
-Each proof writes its copies, logs and AIG under ``build/formal/mutant_N``. The target fails while
-any survivor is unproved, and also when mutant 103 is not found different or the unchanged design
-is not proved.
+The unreached branch
+~~~~~~~~~~~~~~~~~~~~
+
+The coverage's one unreached branch is the else arm of the read index's clamp in
+``chan_loader.sv`` (line 151, ``desc_read_ptr < DESC_W'(DESC_DEPTH)``). The pointer is reset to 0
+and wraps from 8 to 0, so the arm is unreachable. ``tests/formal/loader_invariants.sv`` asserts
+that both descriptor pointers stay below 9 from the initial state on, bound by
+``tests/formal/loader_bind.sv``, and the proof keeps the synchroniser and ``chan_loader`` alone. It
+is PROVED on the loader's four cuts (``f5c37637274f`` for 1.0, ``ae3592c3a4d7`` for 1.1,
+``c528ecc7ed01`` for 1.2 and 2.0, ``48c484e35f06`` for 1.3, 3.0 and 3.1) in 2 s each.
+
+Seen to fail
+~~~~~~~~~~~~
+
+``make mutant-proof-faults`` plants a fault for each assertion in a scratch copy of the checker
+(a wrong invariant) or of release 1.0's RTL, and asks for that assertion alone. Every one fails
+there, in 3 min 32 s in all. A failed step means that the assertion can no longer be proved, and
+a failure from reset is a trace of at most 24 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Assertion
+     - Planted fault
+     - Fails
+   * - ``free_count``
+     - the checker's count misses releases
+     - in the step
+   * - ``rank_range``
+     - ranks asserted below the count less one
+     - in the step
+   * - ``rank_unique``
+     - every new SRAM ranked first
+     - in the step
+   * - ``reader_first``
+     - the reader's SRAM asserted to rank second
+     - in the step
+   * - ``reader_left``
+     - ``tone_ingress``: the writer keeps an SRAM that the reader claims
+     - in the step
+   * - ``reader_count``
+     - ``read_control``: the last word flagged one word early
+     - in the step
+   * - ``reader_address``
+     - ``read_control``: the SRAM end flagged one word early
+     - in the step
+   * - ``reader_word``
+     - the checker's reader number misses SRAM ends
+     - in the step
+   * - ``reader_inside``
+     - the reader's next word asserted to be its SRAM's first
+     - in the step
+   * - ``writer_last``
+     - the writer's SRAM asserted to rank second last
+     - in the step
+   * - ``writer_open``
+     - ``tone_ingress``: a new SRAM's next address left at 0
+     - in the step
+   * - ``writer_idle``
+     - the idle writer asserted to be in SRAM 1
+     - from reset
+   * - ``writer_previous``
+     - ``tone_ingress``: the new SRAM recorded as the predecessor
+     - in the step
+   * - ``writer_word``
+     - the checker's writer number counts steps that store nothing
+     - in the step
+   * - ``origin_next``
+     - a new SRAM's first word numbered one late
+     - in the step
+   * - ``span_order``
+     - at most 255 words asserted in an SRAM
+     - in the step
+   * - ``writer_span``
+     - at most 128 words asserted in an SRAM
+     - in the step
+   * - ``link_register``
+     - ``tone_buffer``: the link written from the new SRAM
+     - in the step
+   * - ``link_next``
+     - ``tone_buffer``: every link names its own SRAM
+     - in the step
+   * - ``link_reached``
+     - a link asserted due at a symbol's last word too
+     - in the step
+   * - ``link_late``
+     - the reader's symbol asserted never to end one word before the writer
+     - in the step
+   * - ``run_last``
+     - the last symbol asserted to end at the reader
+     - in the step
+   * - ``open_count``
+     - ``tone_ingress``: a symbol capped at 601 words
+     - in the step
+   * - ``words_ahead``
+     - the reader's symbol asserted never to end at the writer
+     - from reset
+   * - ``queue_shape``
+     - ``context_fifo``: the write pointer without its wrap
+     - in the step
+   * - ``alloc_free``
+     - ``tone_ingress``: the writer takes an SRAM with none free
+     - in the step
+   * - ``release_first``
+     - ``read_control``: the next symbol's SRAM released
+     - in the step
+   * - ``symbol_run``
+     - ``tone_ingress``: a closed symbol's count without its last word
+     - in the step
+   * - ``symbol_order``
+     - every symbol asserted to end before the writer's next word
+     - in the step
+   * - ``claim_room``
+     - a claim asserted with one SRAM in use at most
+     - in the step
+   * - ``started``
+     - the checker unsettled again
+     - in the step
+   * - ``read_pointer``
+     - ``chan_loader``: the read pointer without its wrap
+     - from reset
+   * - ``write_pointer``
+     - ``chan_loader``: the write pointer without its wrap
+     - from reset
+   * - outputs equal
+     - release 1.3's ``tone_sram``: the SRAM clock gate enabled by writes alone, in one copy of
+       the design against itself
+     - from reset, cycle 5
+
+Mutant 103 is found different in cycle 7 on every cut, and the design is proved equal to itself.
+The lanes' proof of mutant 25 is not part of these figures.
+
+We also gave the project's equivalence checker (``tools/``) mutant 2 against the design, as gate
+netlists of release 1.0's pool cut, in its mode that compares two designs after a reset with
+their registers free. It stopped after 9 minutes, at its budget of 600 s, without an answer. It
+found no relation between the copies and named the inverted step term as the suspect. It would
+need the pool's invariants, which it does not find by itself, so it does not serve these proofs.
