@@ -253,7 +253,7 @@ summed over each proof's queries.
 
 The largest invariant queries are ``reader_first``, ``release_first``, ``link_reached`` and the
 ``symbol_run`` of each slot, at 15 to 35 s each. ``make mutant-proofs FORMAL_RELEASES=3.1`` proves
-one cut only.
+release 3.1's cuts alone, which took 2 min 43 s with the solver's installation.
 
 The unreached branch
 ~~~~~~~~~~~~~~~~~~~~

@@ -912,7 +912,10 @@ def report(result, digest, proved_on):
     if proved_on != result["release"]:
         notes.append(f"by the proof on release {proved_on}")
     if result.get("found"):
-        notes.append(f"change at line {result['found']}")
+        mutant = MUTANTS.get(PROOFS[result["proof"]].get("mutant"), {})
+        moved = mutant and mutant["line"] != result["found"]
+        notes.append(f"change at line {result['found']}"
+                     + (f", line {mutant['line']} in the mutant check's release 1.0" if moved else ""))
     if result.get("registers"):
         notes.append(f"{result['registers']} register bits related")
     if result.get("macro_clocks"):
