@@ -63,10 +63,11 @@ module pool_invariants (
   localparam int W = 12;
 
   // Ghost state
-  // The registers hold their reset values from the first core reset on, so the invariants
-  // hold in every cycle after it, in a later reset too. An SRAM takes the next rank when it is
-  // allocated, and every rank above the released SRAM's moves down by one when it is released.
-  // The queue copy is written exactly where the context queue writes its slots and its head.
+  // The invariants are asserted once a core reset has passed (settled), in a later reset too,
+  // since the pool's registers then hold what a reset or normal operation left in them. An SRAM
+  // takes the next rank when it is allocated, and every rank above the released SRAM's moves down
+  // by one when it is released. The queue copy is written exactly where the context queue writes
+  // its slots and its head.
   logic              settled;
   logic [5:0][2:0]   rank;
   logic [2:0]        used;
