@@ -562,13 +562,17 @@ it in this repository.
      - Each proof runs on the patched RTL of every release whose cut differs, the gate's enable
        carried to the cut's macro pins, and one proof stands for releases whose cut files hash
        the same.
-     - Open: ``make mutant-proofs`` still proves release 1.0's cuts alone, and the proofs per
-       release are not yet in the project.
+     - ``make mutant-proofs``, which proves the pool's invariants and mutants 2 and 95 on the
+       pool's four cuts (releases 1.0, 1.1, 1.2 and 2.0, 1.3 to 3.1) with one verdict per release
+       and its time (run record *Mutants*, section Proofs). Open for mutant 25, whose proof on the
+       lanes is not yet in the project, so the target still fails.
    * - BR-5
      - serious
      - A cut through the lanes compares fields that differ by construction, and output equality
        alone does not carry through an induction step for mutants 25 and 95.
      - Mutant 25's cut keeps both lanes whole up to their outputs, and each miter asserts the
        relation between the two copies' states, proved with the output equality.
-     - Open: the miters that carry the two copies' relation are not yet in the project, and
-       ``make mutant-proofs`` still leaves mutants 2, 95 and 25 undecided.
+     - The miters of mutants 2 and 95 assert the copies' relation with equal outputs and assume
+       only the invariants that the same cut has proved; each invariant fails on its planted
+       fault (``make mutant-proof-faults``) and mutant 103 is found different. Open for mutant
+       25, whose relation across the lanes is not yet proved.

@@ -98,10 +98,11 @@ Proofs
 
 ``make mutant-proofs`` proves mutants 2 and 95 equal to the design on every release, finds
 mutant 103 different, proves the design equal to itself, and proves the one unreached branch
-unreachable. It runs ``scripts/mutant_proof.py`` and then the lanes' proof of mutant 25 when its
-script is there (``LANE_PROOF`` in ``scripts/formal.mk``). It is one of the project's checks that
-``make signoff`` runs, and it fails on any verdict but the expected one, so an undecided proof or a
-query stopped at its time limit fails it.
+unreachable. It runs ``scripts/mutant_proof.py`` and then the lanes' proof of mutant 25
+(``LANE_PROOF`` in ``scripts/formal.mk``), which is not yet in the project, so the target prints
+mutant 25 as undecided and fails. It fails on any verdict but the expected one, so an undecided
+proof or a query stopped at its time limit fails it, and it joins the project checks of ``make
+signoff`` once mutant 25 has its proof.
 
 Each proof reads a release's patched RTL as make copies it, keeps a cut of the block and makes the
 outputs of the instances cut away inputs, which both copies of a miter share. The pool cut keeps the

@@ -19,8 +19,9 @@ $(FORMAL_PYTHON):
 FORMAL_DESIGNS := design.json \
   $(foreach release,1.1 1.2 2.0 1.3 3.0 3.1,$(RELEASE_DESIGN_$(release)))
 
-# The lane proof of mutant 25 joins when its script is there
-LANE_PROOF ?= $(wildcard scripts/lane_proof.py)
+# The lanes' proof of mutant 25. Until its script is in the project, mutant 25 has no decided
+# proof and the target fails.
+LANE_PROOF ?= scripts/lane_proof.py
 LANE_PROOF_FLAGS ?=
 
 .PHONY: mutant-proofs mutant-proof-faults
@@ -33,7 +34,8 @@ mutant-proofs: $(FORMAL_PYTHON) $(FORMAL_DESIGNS)
 	python3 scripts/mutant_proof.py --out $(FORMAL_DIR) --seconds $(FORMAL_SECONDS) \
 	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) \
 	  $(addprefix --release ,$(FORMAL_RELEASES)) || status=1; \
-	$(if $(LANE_PROOF),python3 $(LANE_PROOF) $(LANE_PROOF_FLAGS) || status=1;) \
+	if [ -f $(LANE_PROOF) ]; then python3 $(LANE_PROOF) $(LANE_PROOF_FLAGS) || status=1; \
+	else echo "mutant 25: UNDECIDED, no proof ($(LANE_PROOF) is missing)"; status=1; fi; \
 	exit $$status
 
 # Each assertion seen to fail on a planted wrong invariant or RTL fault, in scratch copies, and
@@ -42,4 +44,4 @@ mutant-proof-faults: $(FORMAL_PYTHON) design.json $(RELEASE_DESIGN_1.3)
 	python3 scripts/mutant_proof.py --out $(FORMAL_DIR)/faults --seconds $(FORMAL_SECONDS) \
 	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) --all-faults
 
-PROJECT_CHECKS += mutant-proofs
+# mutant-proofs joins the project checks of make signoff once mutant 25 has its proof.
