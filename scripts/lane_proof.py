@@ -767,11 +767,11 @@ def base(work, seconds):
     return "fail" if "model found: FAIL!" in text else "open"
 
 
-def search(work, frames, seconds):
-    """A bounded search from reset for a difference at the outputs alone, and its frame."""
+def search(work, frames, seconds, keep="c:output_equal_*"):
+    """A bounded search from reset for a failure of the kept assertions (the outputs' by default)."""
     (work / "search.ys").write_text(f"""read_rtlil {work}/miter.il
 chformal -lower
-chformal -remove t:$assert c:output_equal_* %d
+chformal -remove t:$assert {keep} %d
 opt_clean
 async2sync
 techmap
@@ -796,15 +796,26 @@ write_aiger -zinit -map {work}/search.aim -ywmap {work}/search.ywa {work}/search
     return "open", int(reached[-1]) if reached else 0
 
 
-def proof(work, files, args):
-    """Base, step and, when the step fails, a bounded search, with the verdict."""
+def proof(work, files, args, same=False, plant_name=None, only=None, search_only=False, reach=None):
+    """Base, step and, when the step fails, a bounded search, with the verdict.
+
+    For the planted faults, only keeps the step cases whose goal starts with it, search_only
+    runs the bounded search alone, and reach names assertions that a bounded search from reset
+    looks for a failure of after the step.
+    """
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     start = time.monotonic()
-    details = build(work, files, args.same, args.plant)
+    details = build(work, files, same, plant_name)
     built = time.monotonic()
-    step_cases = cases(goals(work))
+    if search_only:
+        found, frame = search(work, args.frames or 40, args.seconds)
+        verdict = "DIFFERS" if found == "fail" else "UNDECIDED"
+        note = (f"outputs differ in cycle {frame} from reset (trace {work}/search.aiw)" if found == "fail"
+                else f"no output difference in {frame} cycles from reset")
+        return dict(verdict=verdict, seconds=time.monotonic() - start, note=note, failed=[], reached=None)
+    step_cases = [case for case in cases(goals(work)) if not only or case["goal"].startswith(only)]
     batches = [[(number, case) for number, case in enumerate(step_cases) if number % args.jobs == worker]
                for worker in range(args.jobs)]
     outcomes = {}
@@ -823,7 +834,11 @@ def proof(work, files, args):
     note = (f"{len(details['control'])} control, {len(details['data'])} data and {details['guarded']} "
             f"guarded register bits a copy, {details['gates']} clock gates of which {details['macro_clocks']} "
             f"clock a macro, {len(step_cases)} step cases")
-    if initial == "pass" and not failed and not open_:
+    reached = None
+    if reach:
+        found, frame = search(work, args.frames or 40, args.seconds, reach)
+        reached = frame if found == "fail" else None
+    if initial == "pass" and not failed and not open_ and reached is None:
         verdict = "PROVED"
     else:
         verdict = "UNDECIDED"
@@ -833,6 +848,8 @@ def proof(work, files, args):
             note += f", step fails at {failed[0]}" + (f" and {len(failed) - 1} more" if len(failed) > 1 else "")
         if open_:
             note += f", step open at {open_[0]}" + (f" and {len(open_) - 1} more" if len(open_) > 1 else "")
+        if reached is not None:
+            note += f", the planted assertion fails from reset in cycle {reached}"
         if args.frames:
             found, frame = search(work, args.frames, args.seconds)
             if found == "fail":
@@ -840,24 +857,67 @@ def proof(work, files, args):
                 note += f", outputs differ in cycle {frame} from reset (trace {work}/search.aiw)"
             else:
                 note += f", no output difference in {frame} cycles from reset"
-    return dict(verdict=verdict, seconds=time.monotonic() - start, note=note)
+    return dict(verdict=verdict, seconds=time.monotonic() - start, note=note, failed=failed, reached=reached)
+
+
+def faults(args, release):
+    """The unchanged design proved, and the proof seen to fail on each planted fault.
+
+    A wrong relation or invariant must fail the step at its own goals, and the RTL fault, which
+    lets the lanes apply an interferer rebuilt from an unpaired entry, must give a difference at
+    the outputs.
+    """
+    runs = [
+        ("unchanged", dict(same=True), lambda result: result["verdict"] == "PROVED"),
+        ("with plant relation", dict(plant_name="relation", only="relation_lane",
+                                     reach="c:relation_lane0_now.stage_2"),
+         lambda result: any(".stage_2" in label for label in result["failed"])
+         and result["reached"] is not None),
+        ("with plant invariant", dict(plant_name="invariant", only="invariants_next"),
+         lambda result: bool(result["failed"])),
+        ("with plant rtl", dict(plant_name="rtl", search_only=True),
+         lambda result: result["verdict"] == "DIFFERS"),
+    ]
+    status = 0
+    try:
+        files = release_files(release, not args.no_make)
+    except FlowError as error:
+        print(f"mutant 25 release {release}: UNDECIDED 0 s (flow fault: {error})")
+        return 1
+    for label, options, expected in runs:
+        work = (ROOT / args.out / f"{release}_{label.split()[-1]}").resolve()
+        try:
+            result = proof(work, files, args, **options)
+        except FlowError as error:
+            result = dict(verdict="UNDECIDED", seconds=0, note=f"flow fault: {error}", failed=[], reached=None)
+        seen = expected(result)
+        print(f"mutant 25 release {release} {label}: {result['verdict']} {result['seconds']:.0f} s "
+              f"({result['note']}), {'as expected' if seen else 'NOT AS EXPECTED'}", flush=True)
+        if not seen:
+            status = 1
+    return status
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("releases", nargs="*", default=list(RELEASES), help="releases, all by default")
-    parser.add_argument("--out", default="build/formal_lane")
+    parser.add_argument("--out", default="build/formal_lane", help="folder of the proofs' files")
     parser.add_argument("--seconds", type=int, default=600, help="limit of each solver run")
     parser.add_argument("--frames", type=int, default=0,
                         help="cycles of the bounded search for a difference when the step fails")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="tool processes at once")
     parser.add_argument("--same", action="store_true", help="leave the mutation out, to check the flow")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="plant a fault, to see the proof fail")
+    parser.add_argument("--faults", action="store_true",
+                        help="see the flow fail on each planted fault and pass on the unchanged design, "
+                             "on the first release given (1.0 by default)")
     parser.add_argument("--no-make", action="store_true", help="take the releases' copies as they are")
     args = parser.parse_args()
     for release in args.releases:
         if release not in RELEASES:
             parser.error(f"release {release} is none of {' '.join(RELEASES)}")
+    if args.faults:
+        return faults(args, args.releases[0] if args.releases != list(RELEASES) else "1.0")
 
     suffix = ("_same" if args.same else "") + (f"_{args.plant}" if args.plant else "")
     label = (" unchanged" if args.same else "") + (f" with plant {args.plant}" if args.plant else "")
@@ -906,7 +966,7 @@ def main():
         first = members[0][0]
         work = (ROOT / args.out / f"{first}{suffix}").resolve()
         try:
-            result = proof(work, members[0][1], args)
+            result = proof(work, members[0][1], args, args.same, args.plant)
         except FlowError as error:
             result = dict(verdict="UNDECIDED", seconds=0, note=f"flow fault: {error}")
         for release, _ in members:
