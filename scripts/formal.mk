@@ -19,16 +19,19 @@ $(FORMAL_PYTHON):
 FORMAL_DESIGNS := design.json \
   $(foreach release,1.1 1.2 2.0 1.3 3.0 3.1,$(RELEASE_DESIGN_$(release)))
 
-# The lanes' proof of mutant 25. Until its script is in the project, mutant 25 has no decided
-# proof and the target fails.
+# The lanes' proof of mutant 25, on the copies that the pool's proofs made. Without its script
+# mutant 25 has no decided proof and the target fails.
 LANE_PROOF ?= scripts/lane_proof.py
-LANE_PROOF_FLAGS ?=
+LANE_PROOF_FLAGS = --no-make --out $(FORMAL_DIR)/lane --jobs $(FORMAL_JOBS) --seconds $(FORMAL_SECONDS) \
+  $(FORMAL_RELEASES)
 
 .PHONY: mutant-proofs mutant-proof-faults
 
-# The pool's invariants and the loader's pointers are proved, mutants 2 and 95 proved equal to
-# the design, mutant 103 found different and the design proved equal to itself, on the cut of
+# The pool's invariants and the loader's pointers are proved, mutants 2, 95 and 25 proved equal
+# to the design, mutant 103 found different and the design proved equal to itself, on the cut of
 # every release with cut files of their own. Any other verdict fails.
+PROJECT_CHECKS += mutant-proofs
+
 mutant-proofs: $(FORMAL_PYTHON) $(FORMAL_DESIGNS)
 	@status=0; \
 	python3 scripts/mutant_proof.py --out $(FORMAL_DIR) --seconds $(FORMAL_SECONDS) \
@@ -39,9 +42,13 @@ mutant-proofs: $(FORMAL_PYTHON) $(FORMAL_DESIGNS)
 	exit $$status
 
 # Each assertion seen to fail on a planted wrong invariant or RTL fault, in scratch copies, and
-# an SRAM clock gate's fault in one copy of a miter seen at the outputs
+# an SRAM clock gate's fault in one copy of a miter seen at the outputs. The lanes' proof plants
+# a wrong relation, a wrong invariant and an RTL fault on release 1.0.
 mutant-proof-faults: $(FORMAL_PYTHON) design.json $(RELEASE_DESIGN_1.3)
+	@status=0; \
 	python3 scripts/mutant_proof.py --out $(FORMAL_DIR)/faults --seconds $(FORMAL_SECONDS) \
-	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) --all-faults
+	  --jobs $(FORMAL_JOBS) --solver-python $(FORMAL_PYTHON) --all-faults || status=1; \
+	python3 $(LANE_PROOF) --faults --no-make --out $(FORMAL_DIR)/lane_faults --jobs $(FORMAL_JOBS) \
+	  --seconds $(FORMAL_SECONDS) || status=1; \
+	exit $$status
 
-# mutant-proofs joins the project checks of make signoff once mutant 25 has its proof.
