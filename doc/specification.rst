@@ -381,7 +381,7 @@ run to its last, when all of the following hold:
 - the tone input is continuous, with a word offered in each cycle and each symbol's first word
   right after the previous symbol's last word,
 - each symbol has 6 to 100 RBs (36 to 600 words, a multiple of 6) and no length or pairing error,
-- each channel symbol is complete in the store before its tone symbol's first word is accepted,
+- the channel stream offers a word in every cycle from the run's first tone word on,
 - ``tone_out_ready`` stays high,
 - the symbols follow up to four carriers in a fixed rotation, which is a pattern of one to four
   symbols repeated, and the run starts with the longest symbol of the pattern.
