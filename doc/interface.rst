@@ -263,14 +263,15 @@ longer can stall both streams for good.
 Each input has a two-word skid buffer at its pins, so its ready output falls two words after the
 logic behind it stops taking words. ``tone_in_ready`` falls when the tone buffer has no free SRAM
 for the next word, or when a symbol is about to close while the context FIFO already holds eight
-closed symbols. While the oldest buffered symbol waits for its channel, the reader reads nothing,
-and the writer fills each SRAM to its end. With all six SRAMs free when that symbol begins, and
-the symbol running on past its first SRAM before it closes, the tone buffer therefore stores
-exactly 1,536 words (six full SRAMs) before it stops. Before ``tone_in_ready`` falls, the port
-accepts those words, the two words that then wait in the skid buffer, and any words that are
-dropped (see `Tone symbols`_). The reader closes the SRAM in which the next symbol starts as soon
-as it takes that symbol, so a short symbol that closes inside its first SRAM leaves the rest of
-that SRAM unused until it is read.
+closed symbols. The reader takes a symbol's context before its RBs are ready, so the symbol that it
+holds is not among the eight. While the oldest buffered symbol waits for its channel, the reader
+reads nothing, and the writer fills each SRAM to its end. With all six SRAMs free when that symbol
+begins, and the symbol running on past its first SRAM before it closes, the tone buffer therefore
+stores exactly 1,536 words (six full SRAMs) before it stops. Before ``tone_in_ready`` falls, the
+port accepts those words, the two words that then wait in the skid buffer, and any words that are
+dropped (see `Tone symbols`_). The reader closes the SRAM in which the next symbol starts as soon as
+it takes that symbol, so a short symbol that closes inside its first SRAM leaves the rest of that
+SRAM unused until it is read.
 
 The channel stream may run ahead until the store holds 128 RBs or the tag queue holds the tags
 of eight channel symbols. A full tag queue holds back every channel word, not only a ``first``,
