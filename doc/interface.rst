@@ -553,12 +553,15 @@ Resets
 ======
 
 Each reset alone affects only its own domain, except for what the configuration handshake carries
-across. Both resets need their clocks running. To be sure of a reset, its pin must be held low for
-at least three cycles of its own clock (3 ns for ``rst_n`` in ``func``, 30 ns for ``presetn``).
-Such a pulse always spans two rising edges, and a pulse that does is always seen. A shorter pulse,
-such as a ``presetn`` pulse shorter than one ``pclk`` period, can be missed. When it is seen, it
-acts as a full reset of at least one cycle, never as a partial one. At power-up both resets are
-held low for at least three edges of each clock, and they may be released in either order.
+across. Both resets need their clocks running. Apart from that, ``pclk`` may stop at any time, and
+``clk`` while PENDING is 0. The block goes on where it stopped when the clock returns, and the
+figures in ``pclk`` cycles in this document assume both clocks running. To be sure of a reset, its
+pin must be held low for at least three cycles of its own clock (3 ns for ``rst_n`` in ``func``,
+30 ns for ``presetn``). Such a pulse always spans two rising edges, and a pulse that does is always
+seen. A shorter pulse, such as a ``presetn`` pulse shorter than one ``pclk`` period, can be missed.
+When it is seen, it acts as a full reset of at least one cycle, never as a partial one. At power-up
+both resets are held low for at least three edges of each clock, and they may be released in either
+order.
 
 Edges below are rising edges of the reset's own clock, numbered from 1 after the pin changes.
 Which of two edges applies depends on where the pin change falls against the clock. The earlier
