@@ -642,10 +642,20 @@ when the release meets an edge.
      - ``apb_ready`` low during the window
 
 After a core reset with the tone ingress idle, PENDING reads 0 again within 15 ``pclk`` cycles
-of the rise of ``rst_n``. In the first cycle after a core reset ends, a stream transfer completes
-normally, and a symbol opened then uses the defaults unless the reload copy happens before its
-``first`` word. In the first cycle after an APB reset ends, reads return the reset values and
-COMMIT reads 1, while writes to the CARRIER registers and to COMMIT fail because PENDING is 1.
+of the rise of ``rst_n``. After an APB reset with the tone ingress idle, PENDING reads 0 again
+within 9 ``pclk`` cycles of the rise of ``presetn``, and at power-up within 9 ``pclk`` cycles of
+the later release. With ``presetn`` rising clear of an edge, ``apb_reset`` falls at edge 2. The
+committed copy is cleared once more at edge 3, where no request may rise, so the request rises at
+edge 4. The core copies and acknowledges within four ``clk`` cycles, the acknowledge is seen after
+edge 6 and drops the request at edge 7, and its fall is seen after edge 9, which clears PENDING.
+When ``rst_n`` is released last, the request is either up already as the core leaves reset, and
+PENDING clears after ``pclk`` edge 6 of that release, or it rises by edge 4 of the ``presetn``
+release.
+
+In the first cycle after a core reset ends, a stream transfer completes normally, and a symbol
+opened then uses the defaults unless the reload copy happens before its ``first`` word. In the first
+cycle after an APB reset ends, reads return the reset values and COMMIT reads 1, while writes to the
+CARRIER registers and to COMMIT fail because PENDING is 1.
 
 STATUS holds no reset value at power-up and is valid from its first refresh, within 12 ``pclk``
 cycles after both resets end.
