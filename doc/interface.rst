@@ -744,7 +744,8 @@ Configuration
    * - the core's copy and a ``first`` taken at the same ``clk`` edge
      - the symbol uses the configuration from before the copy
    * - a reload after a core reset and a commit
-     - one copy of the committed words serves both
+     - one copy of the committed words serves both, and PENDING reads 0 by the later of the two
+       figures for a commit and for a core reset (see `Registers`_ and `Resets`_)
    * - a commit completing at the ``pclk`` edge at which the synchronised reload flag rises
      - the commit goes ahead, one copy serves both
    * - the acknowledge clearing PENDING at the edge that completes a write
