@@ -537,12 +537,16 @@ the outcome of a write.
 A commit copies the staging registers into the committed copy and sets PENDING at the edge that
 completes the write, so the read that follows the COMMIT write directly returns PENDING as 1. The
 core takes the committed words into its active configuration at its next symbol boundary and
-acknowledges. A symbol boundary is a cycle in which the tone ingress has no symbol open, so an
-idle ingress takes the words at once, and a back-to-back stream offers one boundary between each
-``last`` word and the next ``first``. PENDING is 1 from the COMMIT write, or from a reset or a
-reload request (see `Resets`_), until the request and the acknowledge of that handshake are both
-low again. With the tone ingress idle, PENDING reads 0 within 10 ``pclk`` cycles of the edge that
-completed the COMMIT write.
+acknowledges. A symbol boundary is a cycle in which the framing, the ingress logic that takes words
+from the skid buffer, has no symbol open. The framing lags the port while words wait in the skid
+buffer, which lasts as long as the tone buffer or the context FIFO is full, and a ``first`` that
+closes an open symbol leaves one boundary cycle before the new symbol opens. The tone ingress is
+idle when the framing has no symbol open and no word waits in the skid buffer. An idle ingress
+takes the words at once, and a back-to-back stream offers one boundary between each ``last`` word
+and the next ``first``. PENDING is 1 from the COMMIT write, or from a reset or a reload request (see
+`Resets`_), until the request and the acknowledge of that handshake are both low again. With the
+tone ingress idle, PENDING reads 0 within 10 ``pclk`` cycles of the edge that completed the COMMIT
+write.
 
 A driver configures the block by writing the CARRIER registers, writing 1 to COMMIT, and reading
 COMMIT until PENDING is 0. For example, to cancel the first two symbols of carrier 1 at the
