@@ -325,9 +325,9 @@ below 36 (6 RBs) or above 600 (100 RBs), or when it is closed by a new ``first``
    * - ``first`` while a symbol is open
      - the open symbol closes at its previous word with a length error, and the new symbol opens
    * - a word after the 600th of a symbol
-     - taken and dropped, length error. The symbol stays open until its ``last`` or a new
-       ``first``. Its stored part ends with word 599, the 600th, which carries ``last`` on the
-       output.
+     - taken and dropped, length error. LEN_ERR is set when the symbol closes. The symbol stays
+       open until its ``last`` or a new ``first``. Its stored part ends with word 599, the 600th,
+       which carries ``last`` on the output.
 
 A symbol with a length error is still buffered, read and sent out with the same latency, and none
 of its tones is cancelled. Its RBs, ``ceil(min(words, 600) / 6)`` of them, take part in pairing
