@@ -263,14 +263,15 @@ longer can stall both streams for good.
 Each input has a two-word skid buffer at its pins, so its ready output falls two words after the
 logic behind it stops taking words. ``tone_in_ready`` falls when the tone buffer has no free SRAM
 for the next word, or when a symbol is about to close while the context FIFO already holds eight
-closed symbols. While the oldest buffered symbol waits for its channel, the reader reads nothing,
-and the writer fills each SRAM to its end. With all six SRAMs free when that symbol begins, and
-the symbol running on past its first SRAM before it closes, the tone buffer therefore stores
-exactly 1,536 words (six full SRAMs) before it stops. Before ``tone_in_ready`` falls, the port
-accepts those words, the two words that then wait in the skid buffer, and any words that are
-dropped (see `Tone symbols`_). The reader closes the SRAM in which the next symbol starts as soon
-as it takes that symbol, so a short symbol that closes inside its first SRAM leaves the rest of
-that SRAM unused until it is read.
+closed symbols. The reader takes a symbol's context before its RBs are ready, so the symbol that it
+holds is not among the eight. While the oldest buffered symbol waits for its channel, the reader
+reads nothing, and the writer fills each SRAM to its end. With all six SRAMs free when that symbol
+begins, and the symbol running on past its first SRAM before it closes, the tone buffer therefore
+stores exactly 1,536 words (six full SRAMs) before it stops. Before ``tone_in_ready`` falls, the
+port accepts those words, the two words that then wait in the skid buffer, and any words that are
+dropped (see `Tone symbols`_). The reader closes the SRAM in which the next symbol starts as soon as
+it takes that symbol, so a short symbol that closes inside its first SRAM leaves the rest of that
+SRAM unused until it is read.
 
 The channel stream may run ahead until the store holds 128 RBs or the tag queue holds the tags
 of eight channel symbols. A full tag queue holds back every channel word, not only a ``first``,
@@ -324,9 +325,9 @@ below 36 (6 RBs) or above 600 (100 RBs), or when it is closed by a new ``first``
    * - ``first`` while a symbol is open
      - the open symbol closes at its previous word with a length error, and the new symbol opens
    * - a word after the 600th of a symbol
-     - taken and dropped, length error. The symbol stays open until its ``last`` or a new
-       ``first``. Its stored part ends with word 599, the 600th, which carries ``last`` on the
-       output.
+     - taken and dropped, length error. LEN_ERR is set when the symbol closes. The symbol stays
+       open until its ``last`` or a new ``first``. Its stored part ends with word 599, the 600th,
+       which carries ``last`` on the output.
 
 A symbol with a length error is still buffered, read and sent out with the same latency, and none
 of its tones is cancelled. Its RBs, ``ceil(min(words, 600) / 6)`` of them, take part in pairing
@@ -536,12 +537,16 @@ the outcome of a write.
 A commit copies the staging registers into the committed copy and sets PENDING at the edge that
 completes the write, so the read that follows the COMMIT write directly returns PENDING as 1. The
 core takes the committed words into its active configuration at its next symbol boundary and
-acknowledges. A symbol boundary is a cycle in which the tone ingress has no symbol open, so an
-idle ingress takes the words at once, and a back-to-back stream offers one boundary between each
-``last`` word and the next ``first``. PENDING is 1 from the COMMIT write, or from a reset or a
-reload request (see `Resets`_), until the request and the acknowledge of that handshake are both
-low again. With the tone ingress idle, PENDING reads 0 within 10 ``pclk`` cycles of the edge that
-completed the COMMIT write.
+acknowledges. A symbol boundary is a cycle in which the framing, the ingress logic that takes words
+from the skid buffer, has no symbol open. The framing lags the port while words wait in the skid
+buffer, which lasts as long as the tone buffer or the context FIFO is full, and a ``first`` that
+closes an open symbol leaves one boundary cycle before the new symbol opens. The tone ingress is
+idle when the framing has no symbol open and no word waits in the skid buffer. An idle ingress
+takes the words at once, and a back-to-back stream offers one boundary between each ``last`` word
+and the next ``first``. PENDING is 1 from the COMMIT write, or from a reset or a reload request (see
+`Resets`_), until the request and the acknowledge of that handshake are both low again. With the
+tone ingress idle, PENDING reads 0 within 10 ``pclk`` cycles of the edge that completed the COMMIT
+write.
 
 A driver configures the block by writing the CARRIER registers, writing 1 to COMMIT, and reading
 COMMIT until PENDING is 0. For example, to cancel the first two symbols of carrier 1 at the
@@ -552,12 +557,15 @@ Resets
 ======
 
 Each reset alone affects only its own domain, except for what the configuration handshake carries
-across. Both resets need their clocks running. To be sure of a reset, its pin must be held low for
-at least three cycles of its own clock (3 ns for ``rst_n`` in ``func``, 30 ns for ``presetn``).
-Such a pulse always spans two rising edges, and a pulse that does is always seen. A shorter pulse,
-such as a ``presetn`` pulse shorter than one ``pclk`` period, can be missed. When it is seen, it
-acts as a full reset of at least one cycle, never as a partial one. At power-up both resets are
-held low for at least three edges of each clock, and they may be released in either order.
+across. Both resets need their clocks running. Apart from that, ``pclk`` may stop at any time, and
+``clk`` while PENDING is 0. The block goes on where it stopped when the clock returns, and the
+figures in ``pclk`` cycles in this document assume both clocks running. To be sure of a reset, its
+pin must be held low for at least three cycles of its own clock (3 ns for ``rst_n`` in ``func``,
+30 ns for ``presetn``). Such a pulse always spans two rising edges, and a pulse that does is always
+seen. A shorter pulse, such as a ``presetn`` pulse shorter than one ``pclk`` period, can be missed.
+When it is seen, it acts as a full reset of at least one cycle, never as a partial one. At power-up
+both resets are held low for at least three edges of each clock, and they may be released in either
+order.
 
 Edges below are rising edges of the reset's own clock, numbered from 1 after the pin changes.
 Which of two edges applies depends on where the pin change falls against the clock. The earlier
@@ -638,10 +646,20 @@ when the release meets an edge.
      - ``apb_ready`` low during the window
 
 After a core reset with the tone ingress idle, PENDING reads 0 again within 15 ``pclk`` cycles
-of the rise of ``rst_n``. In the first cycle after a core reset ends, a stream transfer completes
-normally, and a symbol opened then uses the defaults unless the reload copy happens before its
-``first`` word. In the first cycle after an APB reset ends, reads return the reset values and
-COMMIT reads 1, while writes to the CARRIER registers and to COMMIT fail because PENDING is 1.
+of the rise of ``rst_n``. After an APB reset with the tone ingress idle, PENDING reads 0 again
+within 9 ``pclk`` cycles of the rise of ``presetn``, and at power-up within 9 ``pclk`` cycles of
+the later release. With ``presetn`` rising clear of an edge, ``apb_reset`` falls at edge 2. The
+committed copy is cleared once more at edge 3, where no request may rise, so the request rises at
+edge 4. The core copies and acknowledges within four ``clk`` cycles, the acknowledge is seen after
+edge 6 and drops the request at edge 7, and its fall is seen after edge 9, which clears PENDING.
+When ``rst_n`` is released last, the request is either up already as the core leaves reset, and
+PENDING clears after ``pclk`` edge 6 of that release, or it rises by edge 4 of the ``presetn``
+release.
+
+In the first cycle after a core reset ends, a stream transfer completes normally, and a symbol
+opened then uses the defaults unless the reload copy happens before its ``first`` word. In the first
+cycle after an APB reset ends, reads return the reset values and COMMIT reads 1, while writes to the
+CARRIER registers and to COMMIT fail because PENDING is 1.
 
 STATUS holds no reset value at power-up and is valid from its first refresh, within 12 ``pclk``
 cycles after both resets end.
@@ -730,7 +748,8 @@ Configuration
    * - the core's copy and a ``first`` taken at the same ``clk`` edge
      - the symbol uses the configuration from before the copy
    * - a reload after a core reset and a commit
-     - one copy of the committed words serves both
+     - one copy of the committed words serves both, and PENDING reads 0 by the later of the two
+       figures for a commit and for a core reset (see `Registers`_ and `Resets`_)
    * - a commit completing at the ``pclk`` edge at which the synchronised reload flag rises
      - the commit goes ahead, one copy serves both
    * - the acknowledge clearing PENDING at the edge that completes a write
