@@ -273,11 +273,17 @@ dropped (see `Tone symbols`_). The reader closes the SRAM in which the next symb
 it takes that symbol, so a short symbol that closes inside its first SRAM leaves the rest of that
 SRAM unused until it is read.
 
-The channel stream may run ahead until the store holds 128 RBs or the tag queue holds the tags
-of eight channel symbols. A full tag queue holds back every channel word, not only a ``first``,
-until the loader takes the oldest symbol's ``first`` from the store, so the eighth symbol's later
-RBs wait too. ``chan_in_ready`` also falls for single cycles when the loader reads the store while
-words arrive.
+The channel stream may run ahead of the tone stream by up to 16 steps of the tag order (see
+`Pairing`_), which is four symbols of one carrier. The block writes a channel symbol into the store
+only while its tags are at most 16 steps newer than those of the newest tone symbol that the
+framing has opened, or older, and holds it at the pins until then. It also holds the channel stream
+while the store holds 128 RBs or the tag queue holds the tags of eight channel symbols. A full tag
+queue holds back every channel word, not only a ``first``, until the loader takes the oldest
+symbol's ``first`` from the store, so the eighth symbol's later RBs wait too. After a core reset
+``chan_in_ready`` stays low until the framing has opened the first tone symbol after the reset.
+``chan_in_ready`` also falls for single cycles when the loader reads the store while words arrive,
+and each ``first`` waits a cycle at the pins for its check, so a channel stream that offers a word
+in every cycle loses one cycle per symbol.
 
 Output stalls
 -------------
@@ -398,8 +404,29 @@ and is discarded, channel 6 likewise, and channel 7 is paired. From tone 7 on bo
 aligned again. Had the channel stream been ahead instead, channel 7 would be newer than tones 5
 and 6, both would leave uncancelled, channel 7 would stay in the store, and tone 7 would pair.
 
+While the store is empty, a channel ``first`` that waits at the pins for the tone stream (see `Flow
+between the streams`_) counts as the head of the store for RB 0 of a tone symbol. If it is newer,
+the tone symbol is unpaired as in the table, and if its tags are equal, RB 0 waits for it. The
+loader never consumes it there. So a tone symbol whose channel symbol was lost or dropped never
+waits for a channel symbol that the block holds back.
+
+The bound on the channel stream's lead keeps the sources within reach of the order across any
+number of core resets. The channel source is at most one of its own symbols beyond the 16 steps
+ahead of the newest tone symbol that the framing has opened, because that symbol's ``first`` waits
+at the pins. A core reset drops that ``first`` and at most the word behind it, and the pins then
+take no channel word until a newer tone symbol has begun. With symbols numbered 0 to 15, the first
+channel symbol that the loader sees after a reset is therefore at most 20 steps newer than the
+first tone symbol after it, five symbols of one carrier. The tone symbols before that channel
+symbol leave uncancelled, and from its own tone symbol on the streams pair again.
+
 The tags count symbols modulo 16. A source that numbers symbols 0 to 13 and then wraps is ordered
-correctly as long as the streams are less than six symbols apart.
+correctly as long as the streams are less than six symbols apart, because a wrap between two
+symbols adds two symbols to their distance by the tags. The block keeps such a channel source
+less than six symbols ahead, since by the tags its lead is at most four symbols and one more waits
+at the pins. The block bounds only the channel stream. The tone source must itself stay less than
+six symbols ahead of the channel source with such numbering, or less than eight symbols of one
+carrier when it numbers 0 to 15, also when a core reset drops the tone symbols buffered in the
+block.
 
 
 Cancellation
@@ -587,8 +614,8 @@ rises until the edge at which it falls, and the ports behind it take no transfer
      - the edge at which ``core_reset`` rises
    * - the registers take their reset values
      - each edge after that while ``core_reset`` is high
-   * - ``core_reset`` falls after ``rst_n`` rises. The input ready outputs are high from just
-       after this edge.
+   * - ``core_reset`` falls after ``rst_n`` rises. ``tone_in_ready`` is high from just after this
+       edge, and ``chan_in_ready`` from two edges after the framing opens the first tone symbol.
      - 2 or 3
    * - first edge at which a stream transfer can complete
      - 3 or 4
@@ -656,8 +683,9 @@ When ``rst_n`` is released last, the request is either up already as the core le
 PENDING clears after ``pclk`` edge 6 of that release, or it rises by edge 4 of the ``presetn``
 release.
 
-In the first cycle after a core reset ends, a stream transfer completes normally, and a symbol
-opened then uses the defaults unless the reload copy happens before its ``first`` word. In the first
+In the first cycle after a core reset ends, a tone or output transfer completes normally, and a
+symbol opened then uses the defaults unless the reload copy happens before its ``first`` word. The
+channel input waits for the first tone symbol (see `Flow between the streams`_). In the first
 cycle after an APB reset ends, reads return the reset values and COMMIT reads 1, while writes to the
 CARRIER registers and to COMMIT fail because PENDING is 1.
 

@@ -692,6 +692,22 @@ full behind a held word. The store has one port, and the loader gets it first. W
 reads, a waiting stream word stays in the skid buffer for that cycle, and ``chan_in_ready`` may
 fall for a cycle.
 
+The ingress also bounds how far the channel stream runs ahead. It keeps the tags of the newest
+tone symbol from ``ld_open`` (see below), and a ``first`` is written only while its tags are at
+most ``LEAD`` = 16 steps newer than those, modulo 64, or older. The check is registered, so each
+``first`` spends one cycle in the head of the skid buffer before it can be written, and a tone
+symbol opened in that cycle only shortens the lead. After a core reset there are no tone tags
+until the first ``ld_open``, and until then the skid buffer's ready register stays low, so that
+back-to-back core resets cannot drop channel words without a tone symbol between them. With an
+empty store, a ``first`` that waits for its lead is also loaded into the head registers, marked
+held. The loader may end a tone symbol against it as against a newer head, waits at RB 0 while
+its tags are equal, and never pops or reads it. Without this a tone symbol whose channel symbol
+was lost could wait for good, with the tone buffer full and the channel stream held back. The
+sizes follow from the tag order in *Upwelling-SLIC interface*, section Pairing: a channel source
+16 steps and one symbol ahead, which then loses that symbol at a core reset, is at most 20 steps
+ahead of the tone source's next symbol, and 28 by the tags of a source that numbers 0 to 13 and
+wraps in between. Both are within the 32 steps that the order resolves.
+
 The tone ingress tells the loader about each symbol with three registered one-cycle pulses:
 ``ld_open`` with the symbol's carrier and symbol index, ``ld_rb_done`` when RB ``k`` of the open
 symbol is complete and is not its last RB, and ``ld_close`` when the symbol closes with its last RB
@@ -745,9 +761,11 @@ changes only after a boundary cycle.
 
 A core reset sets a reload flag in ``clk`` that stays set until the committed words have been
 copied again, and it returns the active copy to the defaults. The ``pclk`` side synchronises the
-flag and raises a request whenever it reads 1 and the handshake is idle, so a core reset of any
-width restores the committed configuration. The core clears the flag at the edge of the copy, and
-one copy serves a commit and a reload together.
+flag and asks for a send whenever it reads 1, the handshake is idle and no send is already
+wanted, so a core reset of any width restores the committed configuration. The flag still reads 1
+at the edge that raises the request, so a send is not asked for again there, and each reload
+takes one round of the handshake. The core clears the flag at the edge of the copy, and one copy
+serves a commit and a reload together.
 
 An APB reset drops the request at its first reset edge. The committed copy returns to the
 defaults one ``pclk`` cycle later, from a flip-flop that follows the synchronised reset, when the
