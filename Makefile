@@ -108,6 +108,7 @@ include grade/grade.mk
 include lowpower/lowpower.mk
 include compact/compact.mk
 include recovery/recovery.mk
+include realign/realign.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff_checks.mk
