@@ -47,8 +47,8 @@ check-handoff:
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$part || status=1; done; exit $$status
 
 # LEF abstract and pin order
-# The compact part's outline is its own.
-HANDOFF_OUTLINE = $(if $(filter 3.0 3.1,$(RELEASE)),compact/flow/outline.tcl,flow/outline.tcl)
+# The compact part's outline is its own, and releases 3.1 and 3.2 keep it.
+HANDOFF_OUTLINE = $(if $(filter 3.0 3.1 3.2,$(RELEASE)),compact/flow/outline.tcl,flow/outline.tcl)
 
 check-handoff-lef:
 	python3 scripts/check_handoff_views.py lef --lef $(HANDOFF_CHECK_VIEWS)/$(TOP).lef \
@@ -127,21 +127,24 @@ check-handoff-scan:
 	  --check $(HANDOFF_CHECK_VIEWS)/$(TOP)_scan.txt
 
 # Abstract against the release whose place it takes
-# The speed grade and the low-power part take release 1.2's place in the chip's floorplan, and
-# release 3.1 release 3.0's. The sign-off's frozen check holds their signal pins, pin order and
-# outline to the routed block of the release that they replace, and this one the abstract's size,
-# signal pins and M9 power pins as well.
-ABSTRACT_REFERENCE := build/handoff/$(if $(filter 3.1,$(RELEASE)),3.0,1.2)/$(TOP).lef
+# The speed grade and the low-power part take release 1.2's place in the chip's floorplan, release
+# 3.1 release 3.0's and release 3.2 release 3.1's. The sign-off's frozen check holds their signal
+# pins, pin order and outline to the routed block of the release that they replace, and this one
+# the abstract's size, signal pins and M9 power pins as well.
+ABSTRACT_REFERENCE_RELEASE_3.1 := 3.0
+ABSTRACT_REFERENCE_RELEASE_3.2 := 3.1
+ABSTRACT_REFERENCE_RELEASE := $(or $(ABSTRACT_REFERENCE_RELEASE_$(RELEASE)),1.2)
+ABSTRACT_REFERENCE := build/handoff/$(ABSTRACT_REFERENCE_RELEASE)/$(TOP).lef
 
 .PHONY: check-abstract
-ifneq ($(filter 2.0 1.3 3.1,$(RELEASE)),)
+ifneq ($(filter 2.0 1.3 3.1 3.2,$(RELEASE)),)
 PROJECT_CHECKS += check-abstract
 # The planted abstract faults of the sign-off run the check in a copy of the project, so the
 # reference abstract must exist before the sign-off starts.
 SIGNOFF_INPUTS += $(ABSTRACT_REFERENCE)
 
 $(ABSTRACT_REFERENCE): FORCE
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=$(if $(filter 3.1,$(RELEASE)),3.0,1.2) $@
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) RELEASE=$(ABSTRACT_REFERENCE_RELEASE) $@
 endif
 
 # Abstract of the compact part against release 1.3's

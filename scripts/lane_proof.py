@@ -26,6 +26,7 @@ RELEASES = {
     "1.3": "build/lowpower/design.json",
     "3.0": "build/compact/design.json",
     "3.1": "build/recovery/design.json",
+    "3.2": "build/realign/design.json",
 }
 
 # Mutant 25: an unpaired entry takes the channel store's read data instead of zero

@@ -25,6 +25,7 @@ RELEASES = {
     "1.3": "build/lowpower/design.json",
     "3.0": "build/compact/design.json",
     "3.1": "build/recovery/design.json",
+    "3.2": "build/realign/design.json",
 }
 
 # Instances left out of a proof are cut away, and their outputs become inputs that both copies
