@@ -155,6 +155,20 @@ patch = "tests/faults/stall_rise_late.patch"
 command = "make RELEASE=3.2 bench-run BENCH_RUN=stall"
 says = "STALL reads 0"
 
+# Release 3.2's mend taken back: channel firsts let in whatever their lead, and a reload that asks
+# for a second send at the edge that raises its request
+[[fault]]
+name = "channel_lead_unbounded"
+patch = "tests/faults/channel_lead_unbounded.patch"
+command = "make RELEASE=3.2 bench-run BENCH_RUN=core_reset"
+says = "left cancelled with another channel than its own"
+
+[[fault]]
+name = "reload_sent_twice"
+patch = "tests/faults/reload_sent_twice.patch"
+command = "make RELEASE=3.2 bench-run BENCH_RUN=config"
+says = "PENDING reads 1 15.15 pclk cycles after a 1-cycle core reset pulse"
+
 # Channel store data taken a cycle after their read window
 [[fault]]
 name = "store_data_late"
