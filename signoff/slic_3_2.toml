@@ -169,6 +169,13 @@ patch = "tests/faults/reload_sent_twice.patch"
 command = "make RELEASE=3.2 bench-run BENCH_RUN=config"
 says = "PENDING reads 1 15.15 pclk cycles after a 1-cycle core reset pulse"
 
+# The held channel first not shown at the head: tones whose channel symbols were lost hang
+[[fault]]
+name = "held_head_missing"
+patch = "tests/faults/held_head_missing.patch"
+command = "make RELEASE=3.2 bench-run BENCH_RUN=core_reset"
+says = "tone words taken after the last core reset never left"
+
 # Channel store data taken a cycle after their read window
 [[fault]]
 name = "store_data_late"
