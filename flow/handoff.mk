@@ -72,10 +72,31 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/extract/$(TOP).spef
 HANDOFF_SDC_SETTINGS = HANDOFF_ODB=$(abspath $(RELEASE_LAYOUT)/final.odb) HANDOFF_LIBS="$(call corner_libs,$(CORNER_CODE_slow))" \
   HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_slow.spef) HANDOFF_REFERENCE=$(abspath $(HANDOFF_DIR)/logs/sdc_$*_reference.txt)
 
+# From release 3.2 on, each clock's reference register is the one nearest the mean clock arrival at
+# all three corners, chosen by the sign-off's helper in a session that holds them all
+# (flow/handoff_reference.tcl), and the constraints' port delays count from it. Chosen at SS alone,
+# release 3.2's lay 3.1 ps later than the mean at FF, where the sign-off takes its own.
+HANDOFF_REFERENCE_RELEASES := 3.2
+ifneq ($(filter $(RELEASE),$(HANDOFF_REFERENCE_RELEASES)),)
+HANDOFF_SDC_REFERENCE_SETTING = HANDOFF_REFERENCE_PINS=$(abspath $(HANDOFF_DIR)/logs/reference_$*.txt)
+$(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_DIR)/$(TOP)_$(mode).sdc: $(HANDOFF_DIR)/logs/reference_$(mode).txt))
+endif
+
+$(HANDOFF_DIR)/logs/reference_%.txt: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(RELEASE_SDC) \
+    flow/handoff_reference.tcl
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$(abspath $(RELEASE_LAYOUT)/final.odb) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_slow.spef) \
+	  HANDOFF_REFERENCE_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call corner_libs,$(CORNER_CODE_$(corner)))") \
+	  HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $(RELEASE_SDC)) HANDOFF_REFERENCE_PINS=$(abspath $@) \
+	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_reference.tcl > $(HANDOFF_DIR)/logs/reference_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/logs/reference_$*.log; exit 1; }
+
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(RELEASE_SDC) flow/handoff_sdc.tcl \
     flow/handoff_sdc_check.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_SDC_SETTINGS) HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $(RELEASE_SDC)) HANDOFF_MODE_SDC=$(abspath $@) \
+	  $(HANDOFF_SDC_REFERENCE_SETTING) \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1
 	$(HANDOFF_SDC_SETTINGS) HANDOFF_MODE_SDC=$(abspath $@) HANDOFF_READBACK=$(abspath $(HANDOFF_DIR)/logs/readback_$*.sdc) \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_sdc_check.tcl > $(HANDOFF_DIR)/logs/sdc_check_$*.log 2>&1 \

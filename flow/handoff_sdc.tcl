@@ -77,6 +77,34 @@ set channel [open $written]
 set lines [split [string trimright [read $channel] \n] \n]
 close $channel
 
+# Reference registers chosen over every corner
+# Where HANDOFF_REFERENCE_PINS names them (flow/handoff_reference.tcl), each clock's port delays
+# count from that register instead of the one nearest the mean at SS alone, and the written file
+# that the read-back is held to changes with them. The delays themselves stay as the budgets give
+# them, since they count from the reference pin's arrival.
+if {[info exists ::env(HANDOFF_REFERENCE_PINS)]} {
+  set channel [open $::env(HANDOFF_REFERENCE_PINS)]
+  set chosen [dict create {*}[read $channel]]
+  close $channel
+  set pattern {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]}
+  set replaced 0
+  set lines [lmap line $lines {
+    if {[regexp -- $pattern $line match clock pin] && [dict exists $chosen $clock]} {
+      set line [string map [list "\{$pin\}" "\{[dict get $chosen $clock]\}"] $line]
+      incr replaced
+    }
+    set line
+  }]
+  if {!$replaced} {
+    puts "Error: no port delay has a reference pin of the clocks in $::env(HANDOFF_REFERENCE_PINS)"
+    exit 1
+  }
+  set channel [open $written w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "reference pins: $replaced port delays count from [dict values $chosen]"
+}
+
 # Each port delay counts once for every edge and side that it sets.
 set port_delays 0
 foreach line [regexp -all -inline -line {^set_(?:input|output)_delay .*} [join $lines \n]] {
