@@ -563,9 +563,9 @@ it in this repository.
        carried to the cut's macro pins, and one proof stands for releases whose cut files hash
        the same.
      - ``make mutant-proofs``, which proves the pool's invariants and mutants 2 and 95 on the
-       pool's four cuts (releases 1.0, 1.1, 1.2 and 2.0, 1.3 to 3.1) with one verdict per release
-       and its time (run record *Mutants*, section Proofs). Open for mutant 25, whose proof on the
-       lanes is not yet in the project, so the target still fails.
+       pool's cuts (releases 1.0, 1.1, 1.2 and 2.0, 1.3 to 3.1, 3.2) and mutant 25 on the lanes'
+       cuts, with one verdict per release and its time (run record *Mutants*, section Proofs), and
+       is one of the project checks of ``make signoff``.
    * - BR-5
      - serious
      - A cut through the lanes compares fields that differ by construction, and output equality
@@ -574,5 +574,8 @@ it in this repository.
        relation between the two copies' states, proved with the output equality.
      - The miters of mutants 2 and 95 assert the copies' relation with equal outputs and assume
        only the invariants that the same cut has proved; each invariant fails on its planted
-       fault (``make mutant-proof-faults``) and mutant 103 is found different. Open for mutant
-       25, whose relation across the lanes is not yet proved.
+       fault (``make mutant-proof-faults``) and mutant 103 is found different. Mutant 25's proof
+       asserts the relation of the two copies across the loader, scale unit, register file,
+       reader and lanes together with the invariants it needs, and a planted wrong relation, a
+       planted wrong invariant and a planted RTL fault each fail it (run record *Mutants*, section
+       Mutant 25).

@@ -203,6 +203,117 @@ The mutants are found in each release's copy by their text, once in each file: m
 ``if (link_pending)`` moves from line 171 to line 177 of ``tone_buffer.sv`` from release 1.3 on,
 and mutants 2 and 103 stay at lines 290 and 103.
 
+Mutant 25
+~~~~~~~~~
+
+``scripts/lane_proof.py`` proves mutant 25 of the second draw (an unpaired register-file entry
+takes the channel store's read data instead of zero) equal to the design on every release. Its cut
+keeps the core-reset synchroniser, ``chan_loader``, ``scale_unit``, ``work_regfile``,
+``read_control``, ``tone_buffer`` without its context queue, both lanes and ``tone_egress``, whose
+``advance`` the reader and the lanes depend on. The lanes read h and scale at their combine stage
+and h again at their rebuild read, so the two copies do differ inside the cut. With lane 0's
+stage-2 relation left unguarded, a bounded search from reset finds that stage holding different
+channel words in both copies in cycle 21, after the combine stage read an unpaired entry.
+
+The proof asserts a relation between the two copies and proves it together with equal outputs.
+The relation is in ``tests/formal/lane_relation.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Registers of the mutant
+     - Differ from the design's only while
+   * - the loader's channel word
+     - it is not written as a paired entry
+   * - h and noise of an entry, staged or in the array
+     - the entry's channel-valid flag is clear
+   * - each scale-unit stage and the staged scale
+     - the flag of the entry that the stage carries is clear
+   * - the scale of an entry
+     - the entry is not ready or its flag is clear
+   * - lane stages 2 to 7
+     - the stage is empty or its entry's flag is clear
+   * - lane stages 8 to 10
+     - the stage's apply bit is clear
+   * - every other register
+     - never
+
+The relation needs invariants of the design, which ``tests/formal/lane_invariants.sv`` asserts and
+the same induction proves. The loader's write stages hold its latest entries in order, the ready
+bits mark the oldest of its entries behind those, and its count agrees with both. The reader's
+count is the RB ends in its word stages plus the RB being read, and each word stage up to the
+rebuild read holds the entry of its RB. The loader and the reader free the same oldest entry, and
+the reader holds only ready entries. So an entry is never written while a tone of it lies between
+the combine and the rebuild read, and the flag that the apply bit takes is the one that guarded
+the combine read.
+
+The proof is a 1-induction on both copies started from zeros, with ``scan_en`` held at 0 by the
+clock gates as in the other proofs and, from release 1.3 on, each tone SRAM's gate enable compared
+at its clock pin. Every output bit of the cut is compared in every cycle, whether its valid is
+set or not. The mutant's control registers, those whose next value reads no guarded register
+through any path (1,650 of 5,521 bits a copy in release 1.0), are the design's in the step, and an
+assertion proves that both copies give them the same next values. The step is split into 89 cases,
+each a combinational miter that ABC proves with ``iprove``: one for each assertion or line of
+assertions, and two for an assertion whose registers are computed from a guarded group through
+the multipliers, the divider or the rounding, one with the group's guard and the copy's group tied
+to the design's, and one without the guard. The ties let the two copies' multipliers merge. Without
+them the SAT solver of Yosys gave no answer on the combine stage's step in ten minutes, and ABC's
+``ind`` on the whole miter none in 78 minutes, when we stopped it. The mutation is found in each
+release's copy of ``chan_loader.sv`` by its text, which must occur exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Releases
+     - Cut
+     - Verdict
+     - Proof
+   * - 1.0
+     - ``d21e03145817``
+     - PROVED
+     - 201 s
+   * - 1.1
+     - ``ec743e1021d3``
+     - PROVED
+     - 215 s
+   * - 1.2, 2.0
+     - ``fd7fd9123aae``
+     - PROVED
+     - 225 s
+   * - 1.3, 3.0, 3.1
+     - ``50b3d7593512``
+     - PROVED
+     - 212 s
+   * - 3.2
+     - ``aad3a833bace``
+     - PROVED
+     - 256 s
+
+The cut is the sha256 of the cut's files (the top and the modules of the kept instances). The
+whole run, with make's copies and the cut hashes, took 14 min 21 s on four cores (``--jobs 4``),
+and release 3.1 alone 3 min 40 s. Release 3.2's loader takes a held channel ``first`` as a head that
+it never pops or reads, a new input of the cut that both copies share, and its proof took 256 s in
+``make mutant-proofs FORMAL_RELEASES=3.2``. The CLIP flag of release 1.1 on is set only on a tone that is applied, and the
+STALL flag of release 1.2 on only from the egress's control, so both copies agree on them.
+
+``python3 scripts/lane_proof.py --faults`` sees the flow fail on planted faults in release 1.0,
+in 9 minutes. The unchanged design is proved equal to itself. A relation that compares lane stage
+2 whatever the entry's flag fails in the step at stage 2 of both lanes and from reset in cycle 21.
+Write stages asserted one entry off fail in the step at that invariant. Lanes that apply the
+rebuilt interferer whatever the entry's flag, in both copies, give a difference at
+``tone_out_data`` in cycle 31 from reset (DIFFERS).
+
+The proof does not cover scan shift (``scan_en`` at 1), nor initial states other than zeros in
+both copies. The parts cut away may do anything, which covers more than the block does.
+
+``python3 scripts/lane_proof.py [RELEASE ...] [--jobs N] [--seconds S]`` makes the releases'
+copies, prints one line for each release with its verdict (PROVED, DIFFERS or UNDECIDED), its
+seconds and its cut, and fails unless every release is proved. A solver run stopped at its limit
+(600 s by default) leaves the release UNDECIDED. ``make mutant-proofs`` runs it after the pool's
+proofs, on the same copies, with their jobs, limit and releases, and keeps its files in
+``build/formal/lane``; ``make mutant-proof-faults`` runs its ``--faults``.
+
 Results
 ~~~~~~~
 
@@ -251,10 +362,26 @@ summed over each proof's queries.
      - PROVED, 23 s
      - DIFFERS in cycle 7
      - PROVED, 31 s
+   * - ``30ef481b32eb``
+     - 3.2
+     - PROVED, 613 s
+     - PROVED, 31 s
+     - PROVED, 28 s
+     - DIFFERS in cycle 7
+     - PROVED, 26 s
 
 The largest invariant queries are ``reader_first``, ``release_first``, ``link_reached`` and the
 ``symbol_run`` of each slot, at 15 to 35 s each. ``make mutant-proofs FORMAL_RELEASES=3.1`` proves
-release 3.1's cuts alone, which took 2 min 43 s with the solver's installation.
+release 3.1's cuts alone, which took 2 min 43 s with the solver's installation. Release 3.2 changes
+``slic.sv`` and ``chan_loader.sv``, so it has a pool, loader and lane cut of its own. Its row
+comes from ``make mutant-proofs FORMAL_RELEASES=3.2`` in a clean clone of ``387aa09``, which
+proved every item of release 3.2 in 8 min 15 s on four cores beside other runs.
+
+In a clean clone of ``d9b61af``, where ``make mutant-proofs`` first ran the lanes' proof and
+joined the project checks, ``make mutant-proofs`` and ``make mutant-proof-faults`` both passed
+on releases 1.0 to 3.1 (41 min 13 s together, beside a layout and a sign-off): every invariant,
+loader pointer, mutant 2, 95 and 25 and the design against itself PROVED, mutant 103 DIFFERS in
+cycle 7, and every planted fault caught, the lanes' four as expected.
 
 The unreached branch
 ~~~~~~~~~~~~~~~~~~~~
@@ -264,8 +391,9 @@ The coverage's one unreached branch is the else arm of the read index's clamp in
 and wraps from 8 to 0, so the arm is unreachable. ``tests/formal/loader_invariants.sv`` asserts
 that both descriptor pointers stay below 9 from the initial state on, bound by
 ``tests/formal/loader_bind.sv``, and the proof keeps the synchroniser and ``chan_loader`` alone. It
-is PROVED on the loader's four cuts (``f5c37637274f`` for 1.0, ``ae3592c3a4d7`` for 1.1,
-``c528ecc7ed01`` for 1.2 and 2.0, ``48c484e35f06`` for 1.3, 3.0 and 3.1) in 2 s each.
+is PROVED on the loader's five cuts (``f5c37637274f`` for 1.0, ``ae3592c3a4d7`` for 1.1,
+``c528ecc7ed01`` for 1.2 and 2.0, ``48c484e35f06`` for 1.3, 3.0 and 3.1, ``6ba910026cfa`` for 3.2)
+in 2 s each.
 
 Seen to fail
 ~~~~~~~~~~~~
