@@ -95,6 +95,22 @@ slic_3_1,setup_slack_ns,0.082044
 slic_3_1,synth_cells,33113
 slic_3_1,timed_endpoints,32966
 slic_3_1,wire_length_um,276112
+slic_3_2,bench_cycles,6859
+slic_3_2,bench_tone_latency_cycles,12
+slic_3_2,bench_tones_per_cycle,2
+slic_3_2,cell_area_um2,6280.5
+slic_3_2,core_area_um2,21721.3
+slic_3_2,die_area_um2,23095.3
+slic_3_2,excepted_endpoints,924
+slic_3_2,exceptions,8
+slic_3_2,hold_slack_ns,0.013007
+slic_3_2,max_delays_ns,1
+slic_3_2,period_ns,1
+slic_3_2,power_mw,57.5045
+slic_3_2,setup_slack_ns,0.083734
+slic_3_2,synth_cells,33159
+slic_3_2,timed_endpoints,33006
+slic_3_2,wire_length_um,273772
 slic_compact,bench_cycles,6919
 slic_compact,bench_tone_latency_cycles,12
 slic_compact,bench_tones_per_cycle,2
