@@ -3,7 +3,7 @@ Upwelling-SLIC integration notes
 ================================
 
 Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um,
-and in releases 3.0 and 3.1, the compact part, of 214.92 x 107.46 um (next two sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
+and in releases 3.0 to 3.2, the compact part, of 214.92 x 107.46 um (next three sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
 edge, sends the cleaned tones to the demodulator on the same edge, and is configured over APB from
 the west edge. Release 1.2 is eco-2, the routed layout of release 1.1 (eco-1) with one more
 engineering change. It adds the STALL status bit, built in metal alone from eleven of eco-1's spare
@@ -17,6 +17,66 @@ hand-off views from a clean checkout (``make handoff``) and writes those of rele
 release 1.2 in the next section. The design itself is described in *Upwelling-SLIC
 specification*, and what is seen at the ports and registers in *Upwelling-SLIC interface*.
 
+
+Release 3.2, release 3.1 with two faults mended
+===============================================
+
+Release 3.2 is a drop-in replacement for release 3.1 in the modem's compact floorplan: the same die,
+pins, pin order, M9 power pins, spare cells, constraints and budgets, and the same function except
+for two faults of releases 1.0 to 3.1, which release 3.2 mends and the earlier releases keep.
+
+- With the channel stream ahead of the tone stream across core resets, releases 1.0 to 3.1 can
+  cancel tone symbols with another symbol's channel, and go on doing so until the streams are
+  restarted together. Release 3.2 takes a channel symbol only while it is at most 16 tag steps
+  newer than the newest tone symbol begun (four symbols of one carrier), and after a core reset
+  ``chan_in_ready`` stays low until the first tone symbol has begun, so the channel estimator is
+  held until the tone stream resumes (*Upwelling-SLIC interface*, sections Flow between the
+  streams and Pairing). The tone source must itself stay less than 32 steps ahead of the channel
+  source, also across a core reset.
+- In releases 1.0 to 3.1 a reload after a core reset takes two rounds of the configuration
+  handshake, and PENDING can read 1 up to 15.15 ``pclk`` cycles after a one-cycle ``rst_n`` pulse.
+  In release 3.2 it reads 0 within 9.15 ``pclk`` cycles in the bench's sweep of 1- to 3-cycle
+  pulses, within the interface's 15.
+
+``make handoff`` (release 3.2 is now the default) writes the views under ``build/handoff/3.2/``,
+with release 3.1's files. Release 3.2's hand-off constraints count each clock's port delays from
+the register nearest the mean clock arrival at all three corners, where release 3.1's took the one
+nearest it at SS, so the chip's port budgets are the same numbers from a slightly different
+reference register. The figures below come from the sign-off of rl-1, the release's layout, run once with
+``--record`` before the release, and from the project's report named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 3.2 against release 3.1
+   * - outline, signal and power pins
+     - The same: the sign-off holds the ports, pin shapes, pin order and outline to release 3.1's
+       routed block, and ``make check-abstract`` compares the LEF abstract with release 3.1's.
+       Static IR drop 2.05 mV (0.33%) at SS (sign-off), against 0.32%.
+   * - cells
+     - 39,828 placed cells (39,262) and 6,280.5 um2 of standard cells (6,282.1 um2), of which
+       3,421 hold buffers (2,829): 593 on scan paths (572), 253 at ports (512), 76 at SRAM inputs
+       (73) and 2,499 elsewhere (1,672) (``scripts/hold_classes.py``). SLVT 1.3% of the cells
+       (1.3%). The 331 spare cells and 78 tie cells stand as in release 3.1.
+   * - power at SS, TT and FF
+     - 57.50 mW on the sustained workload at SS (sign-off), against 57.36 mW; 59.88 and 64.81 mW
+       at TT and FF (``make final-report``), against 59.71 and 64.62 mW.
+   * - timing views
+     - The timing models, the two SDC files, the netlist, the SPEF and the GDS are release 3.2's
+       own and must be used with it. Worst setup slack +83.7 ps at SS (+224.4 at TT, +280.3 at FF)
+       and worst hold slack +13.0 ps at FF (+20.5 at TT, +33.6 at SS), the same in both modes
+       (sign-off), against +82.0 and +12.9 ps.
+   * - clock latency
+     - Mean latency of the ``clk`` flip-flops 237.5, 175.9 and 140.9 ps at SS, TT and FF (236.6,
+       175.4 and 141.0 ps), and of the ``pclk`` flip-flops 126.9, 92.5 and 72.8 ps, spread over
+       6.0 ps at SS (``make final-report``). The SRAM clock pins arrive on average 28.9 ps ahead
+       of the registers' mean at SS (27.2 ps).
+   * - scan
+     - The same ports, clocks and polarity rules, with 7,764 flip-flops against 7,754, ordered on
+       the clock tree as in release 3.1; ``slic_scan.txt`` gives each chain's flip-flops in shift
+       order with their polarity. Test patterns of release 3.1 do not apply.
 
 Release 3.1, the compact part with its hold buffers recovered
 =============================================================

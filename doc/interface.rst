@@ -615,7 +615,9 @@ rises until the edge at which it falls, and the ports behind it take no transfer
    * - the registers take their reset values
      - each edge after that while ``core_reset`` is high
    * - ``core_reset`` falls after ``rst_n`` rises. ``tone_in_ready`` is high from just after this
-       edge, and ``chan_in_ready`` from two edges after the framing opens the first tone symbol.
+       edge. ``chan_in_ready`` stays low until the first tone symbol after the reset begins, and
+       is high from just after the third edge after the transfer of its ``first`` word, when no
+       tone word waits in the skid buffer.
      - 2 or 3
    * - first edge at which a stream transfer can complete
      - 3 or 4

@@ -59,9 +59,12 @@ its register file, timing by path class and power by item and corner in
 `recovery_classes_power.rst <recovery_classes_power.rst>`__, its picture `slic_3_1.png
 <slic_3_1.png>`__, the APB ports' model gap of release 3.0 traced in `handoff_model_gap.rst
 <handoff_model_gap.rst>`__, and release 3.1's clean-clone runs in `release_3.1.rst
-<release_3.1.rst>`__. Figures that a run's record does not give stand as not recorded. The
+<release_3.1.rst>`__. Run rl-1 is release 3.2, release 3.1's flow from synthesis on with the
+channel lead bound and the single reload round in the RTL; it went to GDS, sign-off and release,
+recorded with the faults, the tests and the clean-clone runs in `release_3.2.rst
+<release_3.2.rst>`__, and its picture is `slic_3_2.png <slic_3_2.png>`__. Figures that a run's record does not give stand as not recorded. The
 global-route rows give the flow's figures after repair at that stage (overflow as congested
-gcells left), and the routed rows of cp-c and rc-7 the sign-off's.
+gcells left), and the routed rows of cp-c, rc-7 and rl-1 the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -429,3 +432,14 @@ gcells left), and the routed rows of cp-c and rc-7 the sign-off's.
      - 39,262
      - 69.8%
      - `recovery_layout.rst <recovery_layout.rst>`__
+   * - rl-1
+     - 7,764
+     - release 3.1's flow on release 3.2's RTL; GDS, whole sign-off, 57.50 mW
+     - +83.7
+     - 0
+     - +13.0
+     - 3
+     - 0
+     - 39,828
+     - 69.8%
+     - `release_3.2.rst <release_3.2.rst>`__
