@@ -550,10 +550,10 @@ it in this repository.
        signoff-all`` fail by design.
      - A confirmed RTL miss stays in as a failing run, and the releases that carry it stand with
        pending rows.
-     - ``make signoff-all`` on all seven configurations with the renewed bench, which is still to
-       run. No window read found the RTL wrong, so no release has a pending row, and release
-       3.1's ``make signoff`` with the renewed bench passed (run record *Bench renewal: STALL read
-       window*).
+     - ``make signoff-all`` with the renewed bench passed on all eight configurations, release 3.2's
+       included, from a clean clone of ``6ffc146``, and every project check passed after it. No
+       window read found the RTL wrong, so no release has a pending row (run record *Bench
+       renewal: STALL read window*, section All releases with the renewed bench).
    * - BR-4
      - serious
      - The proof script copies the tree's own sources, release 1.0's. The cuts of the seven

@@ -142,6 +142,31 @@ run on the synthesized and the final netlist), the default draw caught 29 of 30 
 survivors 2 and 95 as before, the planted faults passed 31 of 31 with the two window faults
 printing their texts, and the record passed 18 of 18 with the figures of release 3.1 unchanged.
 
+All releases with the renewed bench
+-----------------------------------
+
+``make signoff-all`` in a clean clone of ``6ffc146`` (release 3.2's record commit, whose sources
+and layouts are those of ``86d1e06``) built every release's layout and hand-off views from
+committed files, then ran the eight configurations' sign-offs three at a time at five cores each.
+All eight ended in ``SIGNOFF PASS``, no swap was used, and every project check of release 3.2
+passed after them. The run took 3 h 18 min from the first build step, of which the sign-offs
+took 1 h 59 min. From ``build/signoff_all/schedule.log``::
+
+    release  configuration             cores    start      end minutes peak MiB  verdict
+    1.0      signoff/slic.toml             5 10:17:27 10:58:06    40.6   12,855  SIGNOFF PASS
+    1.1      signoff/slic_1_1.toml         5 10:17:27 10:59:16    41.8   11,675  SIGNOFF PASS
+    1.2      signoff/slic_1_2.toml         5 10:17:27 10:59:48    42.4   12,723  SIGNOFF PASS
+    2.0      signoff/slic_1200mhz.toml     5 10:58:06 11:39:12    41.1   12,141  SIGNOFF PASS
+    1.3      signoff/slic_1_3.toml         5 10:59:16 11:40:20    41.1   11,916  SIGNOFF PASS
+    3.0      signoff/slic_compact.toml     5 10:59:49 11:37:54    38.1   10,616  SIGNOFF PASS
+    3.1      signoff/slic_3_1.toml         5 11:37:54 12:14:34    36.7   11,441  SIGNOFF PASS
+    3.2      signoff/slic_3_2.toml         5 11:39:12 12:16:10    37.0   11,935  SIGNOFF PASS
+    peak memory 31,098 MiB of 48,330 MiB at 2026-12-22 10:30:54, peak swap 0 MiB
+    PASS signoff-all: 8 of 8 runs SIGNOFF PASS, no swap used
+
+Releases 1.0 and 3.0 report 30 checks passed and the others 31, since those two have no frozen
+comparison. Each run's peak stayed under its budget of 14,900 MiB at five cores.
+
 Not covered
 -----------
 
