@@ -117,6 +117,7 @@ include lowpower/lowpower.mk
 include compact/compact.mk
 include recovery/recovery.mk
 include realign/realign.mk
+include pairing/pairing.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff_checks.mk
