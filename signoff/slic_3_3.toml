@@ -172,7 +172,7 @@ says = "PENDING reads 1 15.15 pclk cycles after a 1-cycle core reset pulse"
 # The held channel first not shown at the head: tones whose channel symbols were lost hang
 [[fault]]
 name = "held_head_missing"
-patch = "tests/faults/held_head_missing.patch"
+patch = "tests/faults/pairing_held_head_missing.patch"
 command = "make RELEASE=3.3 bench-run BENCH_RUN=core_reset"
 says = "tone words taken after the last core reset never left"
 
