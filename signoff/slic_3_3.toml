@@ -176,6 +176,37 @@ patch = "tests/faults/pairing_held_head_missing.patch"
 command = "make RELEASE=3.3 bench-run BENCH_RUN=core_reset"
 says = "tone words taken after the last core reset never left"
 
+# Release 3.3's mend taken back, or its tone bound moved
+[[fault]]
+name = "tone_lead_unbounded"
+patch = "tests/faults/tone_lead_unbounded.patch"
+command = "make RELEASE=3.3 bench-run BENCH_RUN=core_reset"
+says = "left cancelled with another channel than its own"
+
+[[fault]]
+name = "held_before_check"
+patch = "tests/faults/held_before_check.patch"
+command = "make RELEASE=3.3 bench-run BENCH_RUN=late_channel"
+says = "ERROR: output word 4920:"
+
+[[fault]]
+name = "tone_waiting_ignored"
+patch = "tests/faults/tone_waiting_ignored.patch"
+command = "make RELEASE=3.3 bench-run BENCH_RUN=mixed"
+says = "output stopped at word 4980 of 5088"
+
+[[fault]]
+name = "tone_wrap_unbounded"
+patch = "tests/faults/tone_wrap_unbounded.patch"
+command = "make RELEASE=3.3 bench-run BENCH_RUN=late_channel"
+says = "the tone input stopped at word 506 of 1152"
+
+[[fault]]
+name = "tone_first_lead_short"
+patch = "tests/faults/tone_first_lead_short.patch"
+command = "make RELEASE=3.3 bench-run BENCH_RUN=late_channel"
+says = "tone input stalled ahead of a late channel"
+
 # Channel store data taken a cycle after their read window
 [[fault]]
 name = "store_data_late"
