@@ -262,12 +262,14 @@ longer can stall both streams for good.
 
 Each input has a two-word skid buffer at its pins, so its ready output falls two words after the
 logic behind it stops taking words. ``tone_in_ready`` falls when the tone buffer has no free SRAM
-for the next word, or when a symbol is about to close while the context FIFO already holds eight
-closed symbols. The reader takes a symbol's context before its RBs are ready, so the symbol that it
-holds is not among the eight. While the oldest buffered symbol waits for its channel, the reader
-reads nothing, and the writer fills each SRAM to its end. With all six SRAMs free when that symbol
-begins, and the symbol running on past its first SRAM before it closes, the tone buffer therefore
-stores exactly 1,536 words (six full SRAMs) before it stops. Before ``tone_in_ready`` falls, the
+for the next word, when a symbol is about to close while the context FIFO already holds eight
+closed symbols, or when a ``first`` waits for the channel stream (below). The reader takes a
+symbol's context before its RBs are ready, so the symbol that it holds is not among the eight.
+While the oldest buffered symbol waits for its channel, the reader reads nothing, and the writer
+fills each SRAM to its end. With all six SRAMs free when that symbol begins, and the symbol running
+on past its first SRAM before it closes, the tone buffer therefore stores exactly 1,536 words (six
+full SRAMs) before it stops, unless a ``first`` is held for the channel stream earlier. Before
+``tone_in_ready`` falls, the
 port accepts those words, the two words that then wait in the skid buffer, and any words that are
 dropped (see `Tone symbols`_). The reader closes the SRAM in which the next symbol starts as soon as
 it takes that symbol, so a short symbol that closes inside its first SRAM leaves the rest of that
@@ -284,6 +286,22 @@ symbol's ``first`` from the store, so the eighth symbol's later RBs wait too. Af
 ``chan_in_ready`` also falls for single cycles when the loader reads the store while words arrive,
 and each ``first`` waits a cycle at the pins for its check, so a channel stream that offers a word
 in every cycle loses one cycle per symbol.
+
+The tone stream is held against the channel stream in the same way. A tone ``first`` opens its
+symbol only while its tags are at most 8 steps newer than those of the newest channel ``first``
+that the channel input has taken since the core reset, or older. When the tone symbol's number is
+the lower of the two, the limit is 16 steps, because a source that numbers symbols 0 to 13 adds 8
+steps to the tag distance at each wrap. Until the channel input has taken a ``first`` after a core
+reset, the first tone symbol after the reset stands in for it, with a limit of 4 steps and no wider
+one across a wrap. No limit applies while a channel ``first`` waits at the pins, two or more wait
+in the store, or one waits in the store behind its head, since the channel stream is then level
+with the tone stream, ahead of it or catching up, whatever its tags read across a wrap. A held
+``first`` waits at the head of the tone skid buffer, so ``tone_in_ready`` falls two words later. The
+limits let in the tones of symbol ``n+1`` once channel symbol ``n-1`` has been taken, and the first
+two symbols of a carrier after a core reset with no channel at all, so an estimator that keeps to
+the rule above is never held for good. The ``first`` of tone symbol ``n+2`` then waits only until the
+channel input has taken the ``first`` of channel symbol ``n``, a few cycles for an estimator that
+sends it as soon as tone symbol ``n+1`` is complete.
 
 Output stalls
 -------------
@@ -410,24 +428,33 @@ the tone symbol is unpaired as in the table, and if its tags are equal, RB 0 wai
 loader never consumes it there. So a tone symbol whose channel symbol was lost or dropped never
 waits for a channel symbol that the block holds back.
 
-The bound on the channel stream's lead keeps the sources within reach of the order across any
-number of core resets. The channel source is at most one of its own symbols beyond the 16 steps
-ahead of the newest tone symbol that the framing has opened, because that symbol's ``first`` waits
-at the pins. A core reset drops that ``first`` and at most the word behind it, and the pins then
-take no channel word until a newer tone symbol has begun. With symbols numbered 0 to 15, the first
-channel symbol that the loader sees after a reset is therefore at most 20 steps newer than the
-first tone symbol after it, five symbols of one carrier. The tone symbols before that channel
-symbol leave uncancelled, and from its own tone symbol on the streams pair again.
+The two bounds keep the sources within reach of the order across core resets. A core reset drops
+the ``first`` that waits at either input, and the source then goes on with its next symbol, so each
+source is at most one of its own symbols beyond its bound. After a core reset the channel input
+takes nothing until a tone symbol has opened, and the first channel symbol that the loader sees is
+at most 20 steps newer than the first tone symbol after the reset (five symbols of one carrier).
+In the other direction, with one carrier, a core reset leaves the tone source at most 12 steps
+ahead of the channel source (three symbols), or as far ahead as the previous core reset left it
+plus 12 steps less 4 for each channel symbol taken in between, whichever is more. With four
+carriers the figures are 9 steps, and 6 steps less 1 for each channel symbol. The tone symbols
+before the first channel symbol after a reset leave uncancelled, the older channel symbols are
+discarded, and from then on the streams pair again.
 
-The tags count symbols modulo 16. A source that numbers symbols 0 to 13 and then wraps is ordered
-correctly as long as the streams are less than six symbols apart, because a wrap between two
-symbols adds two symbols to their distance by the tags. The block keeps such a channel source
-less than six symbols ahead, since by the tags its lead is at most four symbols and one more waits
-at the pins. The block bounds only the channel stream. The tone source must itself stay less than
-six symbols ahead of the channel source with such numbering, or less than eight symbols of one
-carrier when it numbers 0 to 15, also when a core reset drops the tone symbols buffered in the
-block.
+The block keeps no state across a core reset, and it must take the first tone symbols after a reset
+before it has seen the channel source, because an estimator may wait for them. So a channel source
+that takes less than three symbols between core resets (one carrier) falls further behind at each.
+The order resolves 31 steps. With one carrier, a tone source 12 steps ahead after one core reset
+can be 36 steps ahead after two more with no channel symbol taken between them, and the order then
+takes the first channel symbol for a newer one and pairs later tone symbols with a channel symbol 16
+symbols older. With four carriers this takes four more such resets.
 
+The tags count symbols modulo 16. A source that numbers symbols 0 to 13 and then wraps adds 8
+steps at each wrap between the two streams, so each distance above can read up to 8 steps larger by
+the tags, 28 steps for a channel stream ahead, which the order still resolves. Across a wrap of the
+symbol numbers the tone stream may run 16 steps ahead of the channel stream by the tags, whatever
+the numbering. A core reset there leaves it up to 20 steps ahead by the tags, and with one carrier
+a single further core reset before the channel input has taken a ``first`` can then take it 32
+steps ahead.
 
 Cancellation
 ============

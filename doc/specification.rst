@@ -699,14 +699,37 @@ most ``LEAD`` = 16 steps newer than those, modulo 64, or older. The check is reg
 symbol opened in that cycle only shortens the lead. After a core reset there are no tone tags
 until the first ``ld_open``, and until then the skid buffer's ready register stays low, so that
 back-to-back core resets cannot drop channel words without a tone symbol between them. With an
-empty store, a ``first`` that waits for its lead is also loaded into the head registers, marked
-held. The loader may end a tone symbol against it as against a newer head, waits at RB 0 while
+empty store, a ``first`` that its check has held back is also loaded into the head registers,
+marked held. A ``first`` is not shown before its check, because it may be older than the loader's
+tone symbol. The loader may end a tone symbol against it as against a newer head, waits at RB 0 while
 its tags are equal, and never pops or reads it. Without this a tone symbol whose channel symbol
 was lost could wait for good, with the tone buffer full and the channel stream held back. The
 sizes follow from the tag order in *Upwelling-SLIC interface*, section Pairing: a channel source
 16 steps and one symbol ahead, which then loses that symbol at a core reset, is at most 20 steps
 ahead of the tone source's next symbol, and 28 by the tags of a source that numbers 0 to 13 and
 wraps in between. Both are within the 32 steps that the order resolves.
+
+The tone ingress bounds the other direction. It keeps the tags of the newest channel ``first`` that
+the channel skid buffer has taken since the core reset, and a tone ``first`` opens its symbol only
+while its tags are at most ``LEAD`` = 8 steps newer, modulo 64, or older, or at most ``WRAP_LEAD`` =
+16 steps when its symbol number is below the reference's. Before the first channel ``first`` after a
+core reset, the first tone symbol after the reset is the reference, with ``FIRST_LEAD`` = 4 and no
+wrap allowance. No bound applies while the channel skid buffer holds a ``first`` or the tag queue
+holds one that the loader cannot take in the same cycle (two or more, or one behind the head of
+the store), because the channel
+stream is then level or ahead, or its older symbols are being discarded, and a wrap of the symbol
+numbers between the streams would otherwise hold the tone stream for good. The check is registered
+with the head's framing flags. It is formed for both skid slots and for the pins, against the
+reference that the registers will hold, and the next head picks one, so a ``first`` that is let in
+opens without a lost cycle and the throughput stays at one word a cycle. Every term of the check
+still holds in the cycle after it is formed, except that the first channel ``first`` after a core
+reset replaces the first tone symbol a cycle late, which can let in one more symbol within the
+first tone symbol's 4 steps. The sizes
+follow from the estimator's rule in *Upwelling-SLIC interface*, section Flow between the streams:
+8 steps let in the tones of symbol ``n+1`` once channel symbol ``n-1`` has been taken, 16 do the same
+across the wrap of a source that numbers 0 to 13, and 4 let in the first two symbols of a carrier
+after a core reset. A tone source 8 steps and one symbol ahead of the newest channel ``first``, which
+then loses that symbol at a core reset, is at most 12 steps ahead of the channel source.
 
 The tone ingress tells the loader about each symbol with three registered one-cycle pulses:
 ``ld_open`` with the symbol's carrier and symbol index, ``ld_rb_done`` when RB ``k`` of the open
