@@ -3,7 +3,7 @@ Upwelling-SLIC integration notes
 ================================
 
 Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um,
-and in releases 3.0 to 3.2, the compact part, of 214.92 x 107.46 um (next three sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
+and in releases 3.0 to 3.3, the compact part, of 214.92 x 107.46 um (next four sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
 edge, sends the cleaned tones to the demodulator on the same edge, and is configured over APB from
 the west edge. Release 1.2 is eco-2, the routed layout of release 1.1 (eco-1) with one more
 engineering change. It adds the STALL status bit, built in metal alone from eleven of eco-1's spare
@@ -18,6 +18,71 @@ release 1.2 in the next section. The design itself is described in *Upwelling-SL
 specification*, and what is seen at the ports and registers in *Upwelling-SLIC interface*.
 
 
+Release 3.3, release 3.2 with its pairing mended
+================================================
+
+Release 3.3 is a drop-in replacement for release 3.2 in the modem's compact floorplan: the same die,
+pins, pin order, M9 power pins, spare cells, constraints and budgets, and the same function except
+for three pairing faults, which release 3.3 mends.
+
+- A channel source that is only late let the tone stream run as far ahead as the tone buffer holds,
+  and a core reset could then take it beyond the tag order's reach, so that later tone symbols were
+  cancelled with the channel of the symbol 16 before them. Releases 1.0 to 3.2 carry this. Release
+  3.3 holds a tone ``first`` while it is more than 8 tag steps newer than the newest channel
+  ``first`` taken (16 across a wrap of the symbol numbers, 4 from the first tone symbol after a core
+  reset), unless a channel ``first`` waits in the block. ``tone_in_ready`` can therefore fall for a
+  late channel stream where it did not before, and an estimator that keeps to the interface's rule
+  (channel symbol ``n`` sent without waiting for the tones of symbol ``n+2``) is never held for
+  good (*Upwelling-SLIC interface*, sections Flow between the streams and Pairing).
+- In release 3.2 a channel stream eight symbols of one carrier late stops both streams for good,
+  and a channel symbol older than a closed tone symbol can fail it with PAIR_ERR. Release 3.3 does
+  neither.
+- The block keeps no state across a core reset, so a channel source that takes fewer than three
+  symbols of one carrier between core resets falls further behind at each, and after enough of
+  them the order can still pair tone symbols with older channel symbols. The interface gives the
+  figures.
+
+``make handoff`` (release 3.3 is now the default) writes the views under ``build/handoff/3.3/``,
+with release 3.2's files. The figures below come from the sign-off of pr-1, the release's layout,
+run once with ``--record`` before the release, and from the project's report named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 3.3 against release 3.2
+   * - outline, signal and power pins
+     - The same: the sign-off holds the ports, pin shapes, pin order and outline to release 3.2's
+       routed block, and ``make check-abstract`` compares the LEF abstract with release 3.2's.
+       Static IR drop 2.06 mV (0.33%) at SS (sign-off), against 0.33%.
+   * - cells
+     - 39,567 placed cells (39,828) and 6,238.6 um2 of standard cells (6,280.5 um2), of which
+       3,130 hold buffers (3,421): 421 on scan paths (593), 433 at ports (253), 54 at SRAM inputs
+       (76) and 2,222 elsewhere (2,499) (``scripts/hold_classes.py``). SLVT 2.3% of the cells
+       (1.3%). The 331 spare cells stand as in release 3.2 (``make check-spares``).
+   * - power at SS, TT and FF
+     - 57.39 mW on the sustained workload at SS (sign-off), against 57.50 mW; 59.69 and 64.56 mW
+       at TT and FF (``make final-report``), against 59.88 and 64.81 mW.
+   * - timing views
+     - The timing models, the two SDC files, the netlist, the SPEF and the GDS are release 3.3's
+       own and must be used with it. Worst setup slack +78.7 ps at SS (+209.2 at TT, +278.3 at FF)
+       and worst hold slack +13.3 ps at FF (+20.0 at TT, +32.6 at SS), the same in both modes
+       (sign-off), against +83.7 and +13.0 ps. The model of ``tone_in_valid`` gives up to 4.0 ps
+       more setup slack than the routed block at SS and TT (3.9 ps more than the sign-off at TT),
+       on paths with more than 150 ps of slack, where the project's check allows 3 ps. Every other
+       port's model lies within the check's allowances, except ``apb_addr[5]`` at SS, 17.1 ps below
+       the sign-off on a path with 1.45 ns of slack.
+   * - clock latency
+     - Mean latency of the ``clk`` flip-flops 266.2, 195.9 and 155.9 ps at SS, TT and FF (237.5,
+       175.9 and 140.9 ps), and of the ``pclk`` flip-flops 138.1, 100.0 and 78.5 ps, spread over
+       4.5 ps at SS (``make final-report``). The SRAM clock pins arrive on average 40.6 ps ahead
+       of the registers' mean at SS (28.9 ps).
+   * - scan
+     - The same ports, clocks and polarity rules, with 7,773 flip-flops against 7,764, ordered on
+       the clock tree as in release 3.2; ``slic_scan.txt`` gives each chain's flip-flops in shift
+       order with their polarity. Test patterns of release 3.2 do not apply.
+
 Release 3.2, release 3.1 with two faults mended
 ===============================================
 
@@ -31,8 +96,9 @@ for two faults of releases 1.0 to 3.1, which release 3.2 mends and the earlier r
   newer than the newest tone symbol begun (four symbols of one carrier), and after a core reset
   ``chan_in_ready`` stays low until the first tone symbol has begun, so the channel estimator is
   held until the tone stream resumes (*Upwelling-SLIC interface*, sections Flow between the
-  streams and Pairing). The tone source must itself stay less than 32 steps ahead of the channel
-  source, also across a core reset.
+  streams and Pairing). A late channel source can still fall out of the tag order's reach across
+  a core reset in release 3.2, which release 3.3 mends with two faults of release 3.2's bound
+  (section Release 3.3).
 - In releases 1.0 to 3.1 a reload after a core reset takes two rounds of the configuration
   handshake, and PENDING can read 1 up to 15.15 ``pclk`` cycles after a one-cycle ``rst_n`` pulse.
   In release 3.2 it reads 0 within 9.15 ``pclk`` cycles in the bench's sweep of 1- to 3-cycle

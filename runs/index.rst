@@ -62,9 +62,13 @@ its register file, timing by path class and power by item and corner in
 <release_3.1.rst>`__. Run rl-1 is release 3.2, release 3.1's flow from synthesis on with the
 channel lead bound and the single reload round in the RTL; it went to GDS, sign-off and release,
 recorded with the faults, the tests and the clean-clone runs in `release_3.2.rst
-<release_3.2.rst>`__, and its picture is `slic_3_2.png <slic_3_2.png>`__. Figures that a run's record does not give stand as not recorded. The
-global-route rows give the flow's figures after repair at that stage (overflow as congested
-gcells left), and the routed rows of cp-c, rc-7 and rl-1 the sign-off's.
+<release_3.2.rst>`__, and its picture is `slic_3_2.png <slic_3_2.png>`__. Run pr-1 is release
+3.3, release 3.2's flow from synthesis on with the tone stream bound in the RTL; it went to GDS,
+sign-off and release, recorded with the faults, the tests and the runs in `release_3.3.rst
+<release_3.3.rst>`__, and its picture is `slic_3_3.png <slic_3_3.png>`__. Figures that a run's
+record does not give stand as not recorded. The global-route rows give the flow's figures after
+repair at that stage (overflow as congested gcells left), and the routed rows of cp-c, rc-7, rl-1
+and pr-1 the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -443,3 +447,14 @@ gcells left), and the routed rows of cp-c, rc-7 and rl-1 the sign-off's.
      - 39,828
      - 69.8%
      - `release_3.2.rst <release_3.2.rst>`__
+   * - pr-1
+     - 7,773
+     - release 3.2's flow on release 3.3's RTL; GDS, whole sign-off, 57.39 mW
+     - +78.7
+     - 0
+     - +13.3
+     - 1
+     - 0
+     - 39,567
+     - 69.6%
+     - `release_3.3.rst <release_3.3.rst>`__

@@ -111,6 +111,22 @@ slic_3_2,setup_slack_ns,0.083734
 slic_3_2,synth_cells,33159
 slic_3_2,timed_endpoints,33006
 slic_3_2,wire_length_um,273772
+slic_3_3,bench_cycles,6859
+slic_3_3,bench_tone_latency_cycles,12
+slic_3_3,bench_tones_per_cycle,2
+slic_3_3,cell_area_um2,6238.56
+slic_3_3,core_area_um2,21721.3
+slic_3_3,die_area_um2,23095.3
+slic_3_3,excepted_endpoints,924
+slic_3_3,exceptions,8
+slic_3_3,hold_slack_ns,0.013275
+slic_3_3,max_delays_ns,1
+slic_3_3,period_ns,1
+slic_3_3,power_mw,57.385
+slic_3_3,setup_slack_ns,0.07872
+slic_3_3,synth_cells,33334
+slic_3_3,timed_endpoints,33042
+slic_3_3,wire_length_um,279061
 slic_compact,bench_cycles,6919
 slic_compact,bench_tone_latency_cycles,12
 slic_compact,bench_tones_per_cycle,2
