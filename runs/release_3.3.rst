@@ -1,7 +1,8 @@
 Release 3.3
 ===========
 
-Release 3.3 is release 3.2 with three pairing faults mended, a drop-in replacement for it. The first sits in RTL that no release patch touched before,
+Release 3.3 is commit ``d4e4a56`` (``d4e4a567cce3b857d2c89e2bf639402313b61af8``), release 3.2 with
+three pairing faults mended, a drop-in replacement for it. The first sits in RTL that no release patch touched before,
 so releases 1.0 to 3.2 all carry it. The other two came with release 3.2's channel bound.
 
 The faults
@@ -170,13 +171,16 @@ The hand-off timing models' check failed on pr-1 at two ports, and nothing was c
     FAIL SS apb_addr[5] setup: +1450.5 ps from the model, +1467.6 ps at sign-off, +1453.4 ps on the routed block
 
 The model of ``tone_in_valid`` is 4.0 and 3.1 ps more optimistic than the routed block under the
-same constraints, against the 3 ps that the check allows. The block's worst path from the port at
-TT ends at ``u_tone_ingress.skid_count[0]`` through four hold buffers, with the clock port's own
-driver at 2.1 ps and 8.1 ps of slew, and the model's setup table for the pin is interpolated
-between its 5 and 10 ps rows there. The cause of the extra 1 ps was not found. At SS the
-sign-off's row for ``apb_addr[5]`` is a later path than the block's worst (14.2 ps later), just
-under the 15 ps at which the check takes the block instead, and the model agrees with the block
-within 2.9 ps. Both are open.
+same constraints, against the 3 ps that the check allows. Timed by the router at TT, the block's
+worst path from the port ends at ``u_tone_ingress.skid_count[0]`` through four hold buffers, 218.6 ps
+of data path against 184.4 ps of clock latency from the clock port and a setup time of 10.1 ps, so
+the setup arc that the model should carry at the session's slews (8.2 ps at the clock pin, 5.9 ps
+at the data pin) is 44.3 ps. The model's table gives 41.2 ps there, and 41.5 ps even at zero slew on both pins, so the
+arc that the model writer derived for this pin is short by about 3 ps;
+launch and the clock pin's own delay agree between the two sessions within 0.05 ps. Why the
+writer's arc is short was not found. At SS the sign-off's row for ``apb_addr[5]`` is a later path
+than the block's worst (14.2 ps later), just under the 15 ps at which the check takes the block
+instead, and the model agrees with the block within 2.9 ps. Both are open.
 
 The runs
 --------
@@ -194,3 +198,22 @@ The runs
        of 39 planted faults); its figures became slic_3_3's rows of runs/signoff.csv. Of the
        project checks only ``make check-handoff`` failed (section Layout)
      - 69 min 50 s, with the layouts and views already built
+   * - ``make signoff``
+     - clean clone of ``d4e4a56``, the release commit
+     - ``SIGNOFF PASS`` (31 checks passed; antenna, rebuilt and levels not applicable; 39 of 39
+       planted faults, record 18 of 18); pr-1's final DEF (sha256 ``59c4d53e0bcf``) and rl-1's
+       (``4688bb146aef``) came out as in the working tree. Every project check passed but ``make
+       check-handoff``, with the same three lines as above, so the target failed
+     - 72 min 5 s, layouts and views built from scratch, beside the release run and CI
+   * - ``signoff run signoff/slic_3_3.toml --release``
+     - the same clone, after the sign-off part of ``make signoff``
+     - ``SIGNOFF FAIL``: 30 checks passed and faults failed, 42 of 43 planted faults, because
+       ``liberty_fast_as_slow``'s command ``make check-handoff-liberty-slow`` fails without the
+       fault; record 18 of 18
+     - 27 min 33 s, beside the project checks
+   * - ``.ci/run`` (``make ci``), empty ``HOME`` and stripped environment
+     - clean clone of ``d4e4a56``
+     - passed: lock, design, bench, coverage and mutants on release 3.3's sources, their
+       four-state runs, the patches' identities, release 3.3's synthesis and placement, the
+       floorplan check, scan shift, the early sign-off and the equivalence of the placed netlist
+     - 6 min 25 s, beside the clean-clone sign-off
