@@ -126,6 +126,7 @@ include compact/compact.mk
 include recovery/recovery.mk
 include realign/realign.mk
 include pairing/pairing.mk
+include reach/reach.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff_checks.mk
