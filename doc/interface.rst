@@ -278,30 +278,40 @@ SRAM unused until it is read.
 The channel stream may run ahead of the tone stream by up to 16 steps of the tag order (see
 `Pairing`_), which is four symbols of one carrier. The block writes a channel symbol into the store
 only while its tags are at most 16 steps newer than those of the newest tone symbol that the
-framing has opened, or older, and holds it at the pins until then. It also holds the channel stream
-while the store holds 128 RBs or the tag queue holds the tags of eight channel symbols. A full tag
-queue holds back every channel word, not only a ``first``, until the loader takes the oldest
-symbol's ``first`` from the store, so the eighth symbol's later RBs wait too. After a core reset
-``chan_in_ready`` stays low until the framing has opened the first tone symbol after the reset.
+framing has opened, or at most 28 steps older, and holds it at the pins until then. It also holds
+the channel stream while the store holds 128 RBs or the tag queue holds the tags of eight channel
+symbols. A full tag queue holds back every channel word, not only a ``first``, until the loader
+takes the oldest symbol's ``first`` from the store, so the eighth symbol's later RBs wait too.
+After power-up ``chan_in_ready`` stays low until the framing has opened the first tone symbol.
 ``chan_in_ready`` also falls for single cycles when the loader reads the store while words arrive,
 and each ``first`` waits a cycle at the pins for its check, so a channel stream that offers a word
 in every cycle loses one cycle per symbol.
 
 The tone stream is held against the channel stream in the same way. A tone ``first`` opens its
-symbol only while its tags are at most 8 steps newer than those of the newest channel ``first``
-that the channel input has taken since the core reset, or older. When the tone symbol's number is
-the lower of the two, the limit is 16 steps, because a source that numbers symbols 0 to 13 adds 8
-steps to the tag distance at each wrap. Until the channel input has taken a ``first`` after a core
-reset, the first tone symbol after the reset stands in for it, with a limit of 4 steps and no wider
-one across a wrap. No limit applies while a channel ``first`` waits at the pins, two or more wait
-in the store, or one waits in the store behind its head, since the channel stream is then level
-with the tone stream, ahead of it or catching up, whatever its tags read across a wrap. A held
-``first`` waits at the head of the tone skid buffer, so ``tone_in_ready`` falls two words later. The
-limits let in the tones of symbol ``n+1`` once channel symbol ``n-1`` has been taken, and the first
-two symbols of a carrier after a core reset with no channel at all, so an estimator that keeps to
-the rule above is never held for good. The ``first`` of tone symbol ``n+2`` then waits only until the
-channel input has taken the ``first`` of channel symbol ``n``, a few cycles for an estimator that
-sends it as soon as tone symbol ``n+1`` is complete.
+symbol only while its tags are at most 16 steps newer than those of the newest channel ``first``
+that the channel input has taken, or at most 28 steps older. When the tone symbol's number is the
+lower of the two, the limit is 24 steps, because a source that numbers symbols 0 to 13 adds 8 steps
+to the tag distance at each wrap. While a channel ``first`` waits at the pins, two or more wait in
+the store, or one waits in the store behind its head, the limit is 28 steps, so that the loader
+gets a tone symbol against which it can give up older channel symbols. Until the channel input has
+taken its first ``first`` after power-up, the first tone symbol after power-up stands in for it,
+with a limit of 4 steps and no wider one. A held ``first`` waits at the head of the tone skid
+buffer, so ``tone_in_ready`` falls two words later. The limits let in the tones of symbol ``n+1``
+once channel symbol ``n-3`` has been taken (one carrier), and the first two symbols of a carrier
+after power-up with no channel at all. An estimator that keeps to the rule above is therefore
+never held for good by the limits, also when it loses up to two channel symbols of one carrier in
+a row, or eleven with four carriers. The ``first`` of tone symbol ``n+2`` waits at most until the
+channel input has taken the ``first`` of channel symbol ``n-2``.
+
+The loader waits at a tone symbol whose channel symbol was lost until the next channel ``first``
+arrives, so the tones of that symbol and of every symbol up to the one that the estimator waits for
+must fit the tone buffer. With symbols of 100 RBs a single lost channel symbol can therefore stall
+an estimator that waits for the tones of symbol ``n+1``.
+
+Both bounds hold across core resets. The newest channel ``first`` taken and the newest tone symbol
+opened are kept through a core reset, and a ``first`` that waits at the head of either skid buffer
+is kept with the word behind it (see `Resets`_), so a source never gets past a ``first`` that its
+bound holds back, however many core resets come.
 
 Output stalls
 -------------
@@ -428,33 +438,23 @@ the tone symbol is unpaired as in the table, and if its tags are equal, RB 0 wai
 loader never consumes it there. So a tone symbol whose channel symbol was lost or dropped never
 waits for a channel symbol that the block holds back.
 
-The two bounds keep the sources within reach of the order across core resets. A core reset drops
-the ``first`` that waits at either input, and the source then goes on with its next symbol, so each
-source is at most one of its own symbols beyond its bound. After a core reset the channel input
-takes nothing until a tone symbol has opened, and the first channel symbol that the loader sees is
-at most 20 steps newer than the first tone symbol after the reset (five symbols of one carrier).
-In the other direction, with one carrier, a core reset leaves the tone source at most 12 steps
-ahead of the channel source (three symbols), or as far ahead as the previous core reset left it
-plus 12 steps less 4 for each channel symbol taken in between, whichever is more. With four
-carriers the figures are 9 steps, and 6 steps less 1 for each channel symbol. The tone symbols
-before the first channel symbol after a reset leave uncancelled, the older channel symbols are
-discarded, and from then on the streams pair again.
+The two bounds keep the sources within reach of the order across core resets. Every tone symbol
+that opens is at most 28 steps newer than the newest channel ``first`` taken, and every channel
+symbol written at most 16 steps newer than the newest tone symbol opened. Both references survive a
+core reset, and a ``first`` that waits at either input is kept, so the first channel symbol that the
+loader sees after a reset is at most 28 steps older and at most 16 steps newer than the tone
+symbols around it, whatever came before. The tone symbols before the first channel symbol after a
+reset leave uncancelled, the older channel symbols are discarded, and from then on the streams pair
+again.
 
-The block keeps no state across a core reset, and it must take the first tone symbols after a reset
-before it has seen the channel source, because an estimator may wait for them. So a channel source
-that takes less than three symbols between core resets (one carrier) falls further behind at each.
-The order resolves 31 steps. With one carrier, a tone source 12 steps ahead after one core reset
-can be 36 steps ahead after two more with no channel symbol taken between them, and the order then
-takes the first channel symbol for a newer one and pairs later tone symbols with a channel symbol 16
-symbols older. With four carriers this takes four more such resets.
+Symbols lost before the block stay within reach as long as the next ``first`` of a stream that
+arrives is at most 35 steps newer than the reference of its bound, because a lead of 36 steps or
+more reads as older. With one carrier and a tone stream 16 steps ahead, that is three lost tone
+symbols in a row.
 
 The tags count symbols modulo 16. A source that numbers symbols 0 to 13 and then wraps adds 8
-steps at each wrap between the two streams, so each distance above can read up to 8 steps larger by
-the tags, 28 steps for a channel stream ahead, which the order still resolves. Across a wrap of the
-symbol numbers the tone stream may run 16 steps ahead of the channel stream by the tags, whatever
-the numbering. A core reset there leaves it up to 20 steps ahead by the tags, and with one carrier
-a single further core reset before the channel input has taken a ``first`` can then take it 32
-steps ahead.
+steps at each wrap between the two streams, so a distance across a wrap reads 8 steps larger by the
+tags, which the limits above allow for.
 
 Cancellation
 ============
@@ -641,10 +641,9 @@ rises until the edge at which it falls, and the ports behind it take no transfer
      - the edge at which ``core_reset`` rises
    * - the registers take their reset values
      - each edge after that while ``core_reset`` is high
-   * - ``core_reset`` falls after ``rst_n`` rises. ``tone_in_ready`` is high from just after this
-       edge. ``chan_in_ready`` stays low until the first tone symbol after the reset begins, and
-       is high from just after the third edge after the transfer of its ``first`` word, when no
-       tone word waits in the skid buffer.
+   * - ``core_reset`` falls after ``rst_n`` rises. ``tone_in_ready`` and ``chan_in_ready`` are
+       high from just after this edge, unless two kept words fill that input's skid buffer, or,
+       for ``chan_in_ready``, no tone symbol has opened since power-up.
      - 2 or 3
    * - first edge at which a stream transfer can complete
      - 3 or 4
@@ -679,7 +678,11 @@ when the release meets an edge.
      - Core reset (``rst_n``)
      - APB reset (``presetn``)
    * - words taken and not yet sent
-     - dropped, a symbol being sent is cut without ``last``, and output resumes with a ``first``
+     - dropped, a symbol being sent is cut without ``last``, and output resumes with a ``first``,
+       except a ``first`` that waits in an input's skid buffer (see below)
+     - kept
+   * - newest channel ``first`` taken, newest tone symbol opened
+     - kept
      - kept
    * - tone buffer, channel store, register file, pipeline
      - emptied
@@ -713,8 +716,16 @@ PENDING clears after ``pclk`` edge 6 of that release, or it rises by edge 4 of t
 release.
 
 In the first cycle after a core reset ends, a tone or output transfer completes normally, and a
-symbol opened then uses the defaults unless the reload copy happens before its ``first`` word. The
-channel input waits for the first tone symbol (see `Flow between the streams`_). In the first
+symbol opened then uses the defaults unless the reload copy happens before its ``first`` word.
+
+A core reset keeps the ``first`` word at the head of each input's skid buffer, a tone ``first``
+whose symbol has not opened or a channel ``first`` not yet written, together with the word behind
+it. When the head is not a ``first`` but the word behind it is, that ``first`` alone is kept. A
+source that goes on after the reset with the rest of its cut symbol thus completes the kept symbol,
+and the ``first`` then waits for its bound as before the reset (see `Flow between the streams`_). A
+kept tone symbol leaves uncancelled, whatever the configuration when it opens. The kept words and the two bounds' references are cleared only when ``core_reset`` and the
+APB reset are active together, as at power-up. For that the core has a second synchroniser on
+``presetn``, in ``clk``. In the first
 cycle after an APB reset ends, reads return the reset values and COMMIT reads 1, while writes to the
 CARRIER registers and to COMMIT fail because PENDING is 1.
 

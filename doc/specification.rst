@@ -694,42 +694,50 @@ fall for a cycle.
 
 The ingress also bounds how far the channel stream runs ahead. It keeps the tags of the newest
 tone symbol from ``ld_open`` (see below), and a ``first`` is written only while its tags are at
-most ``LEAD`` = 16 steps newer than those, modulo 64, or older. The check is registered, so each
-``first`` spends one cycle in the head of the skid buffer before it can be written, and a tone
-symbol opened in that cycle only shortens the lead. After a core reset there are no tone tags
-until the first ``ld_open``, and until then the skid buffer's ready register stays low, so that
-back-to-back core resets cannot drop channel words without a tone symbol between them. With an
-empty store, a ``first`` that its check has held back is also loaded into the head registers,
-marked held. A ``first`` is not shown before its check, because it may be older than the loader's
-tone symbol. The loader may end a tone symbol against it as against a newer head, waits at RB 0 while
-its tags are equal, and never pops or reads it. Without this a tone symbol whose channel symbol
-was lost could wait for good, with the tone buffer full and the channel stream held back. The
-sizes follow from the tag order in *Upwelling-SLIC interface*, section Pairing: a channel source
-16 steps and one symbol ahead, which then loses that symbol at a core reset, is at most 20 steps
-ahead of the tone source's next symbol, and 28 by the tags of a source that numbers 0 to 13 and
-wraps in between. Both are within the 32 steps that the order resolves.
+most ``LEAD`` = 16 steps newer than those, modulo 64, or at most ``REACH`` = 28 steps older. Leads
+of 17 to 35 steps are held. The check is registered, so each ``first`` spends one cycle in the head
+of the skid buffer before it can be written, and a tone symbol opened in that cycle only shortens
+the lead. Until the first ``ld_open`` after power-up there are no tone tags and the skid buffer's
+ready register stays low. With an empty store, a ``first`` that its check has held back is also
+loaded into the head registers, marked held. A ``first`` is not shown before its check. The loader
+may end a tone symbol against it as against a newer head, waits at RB 0 while its tags are equal,
+and never pops or reads it. Without this a tone symbol whose channel symbol was lost could wait for
+good, with the tone buffer full and the channel stream held back. Since the bound holds back only
+a ``first`` more than 16 steps newer than the newest tone symbol opened, a held head is newer than
+every tone symbol that the loader can be working on.
 
 The tone ingress bounds the other direction. It keeps the tags of the newest channel ``first`` that
-the channel skid buffer has taken since the core reset, and a tone ``first`` opens its symbol only
-while its tags are at most ``LEAD`` = 8 steps newer, modulo 64, or older, or at most ``WRAP_LEAD`` =
-16 steps when its symbol number is below the reference's. Before the first channel ``first`` after a
-core reset, the first tone symbol after the reset is the reference, with ``FIRST_LEAD`` = 4 and no
-wrap allowance. No bound applies while the channel skid buffer holds a ``first`` or the tag queue
-holds one that the loader cannot take in the same cycle (two or more, or one behind the head of
-the store), because the channel
-stream is then level or ahead, or its older symbols are being discarded, and a wrap of the symbol
-numbers between the streams would otherwise hold the tone stream for good. The check is registered
+the channel skid buffer has taken, and a tone ``first`` opens its symbol only while its tags are at
+most ``LEAD`` = 16 steps newer, modulo 64, or at most ``REACH`` = 28 steps older, or at most
+``WRAP_LEAD`` = 24 steps newer when its symbol number is below the reference's, or at most
+``WAIT_LEAD`` = 28 steps newer while the channel skid buffer holds a ``first`` or the tag queue
+holds one that the loader cannot take in the same cycle (two or more, or one behind the head of the
+store). The waiting allowance lets the loader have a tone symbol against which it can discard older
+channel symbols that fill the store, which after a core reset can hold a 100-RB symbol and the
+start of the next. Before the first channel ``first`` after power-up, the first tone symbol after
+power-up is the reference, with ``FIRST_LEAD`` = 4 and no other allowance. The check is registered
 with the head's framing flags. It is formed for both skid slots and for the pins, against the
 reference that the registers will hold, and the next head picks one, so a ``first`` that is let in
 opens without a lost cycle and the throughput stays at one word a cycle. Every term of the check
-still holds in the cycle after it is formed, except that the first channel ``first`` after a core
-reset replaces the first tone symbol a cycle late, which can let in one more symbol within the
-first tone symbol's 4 steps. The sizes
-follow from the estimator's rule in *Upwelling-SLIC interface*, section Flow between the streams:
-8 steps let in the tones of symbol ``n+1`` once channel symbol ``n-1`` has been taken, 16 do the same
-across the wrap of a source that numbers 0 to 13, and 4 let in the first two symbols of a carrier
-after a core reset. A tone source 8 steps and one symbol ahead of the newest channel ``first``, which
-then loses that symbol at a core reset, is at most 12 steps ahead of the channel source.
+still holds in the cycle after it is formed, except that the first channel ``first`` after
+power-up replaces the first tone symbol a cycle late, which can let in one more symbol within the
+first tone symbol's 4 steps.
+
+Both references are kept across core resets and are cleared by ``power_reset``, which is
+``core_reset`` while ``presetn``, through a synchroniser of its own in ``clk``, is low as well. A core
+reset also keeps the ``first`` at the head of each skid buffer with the word behind it, or a
+``first`` behind a head that is not one, moved to the head. A source therefore never gets past a
+``first`` that a bound holds back, and no number of core resets widens the distance between the
+streams. The kept tone slots' cancel masks are cleared with the reset. The sizes follow from the
+estimator's rule and the tag order in *Upwelling-SLIC interface*, sections Flow between the
+streams and Pairing. 16 steps let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has
+been taken, which leaves room for two lost channel symbols of one carrier, 24 do the same across the
+8 extra steps of a wrap of a source that numbers 0 to 13, and 4 let in the first two symbols of a
+carrier after power-up. A held ``first`` is at most one symbol beyond its limit, at most 28 steps
+newer for either stream, and a stream is never more than 28 steps behind the other's reference, so
+every lead that the flow allows reads right in both checks, which take 36 to 63 steps as older. The
+loader then compares tags at most 28 steps apart after any number of core resets, within the 31
+steps that its order resolves.
 
 The tone ingress tells the loader about each symbol with three registered one-cycle pulses:
 ``ld_open`` with the symbol's carrier and symbol index, ``ld_rb_done`` when RB ``k`` of the open
@@ -840,7 +848,9 @@ The two clocks are asynchronous to each other. Setup uncertainty is 30 ps and ho
 Both resets are active low and asynchronous at their pins. Each passes through a two-flop
 ``sync_cell`` in its own domain, which has no reset of its own. The logic then uses active-high
 synchronous resets, ``core_reset = ~rst_n_sync`` in ``clk`` and ``apb_reset = ~presetn_sync`` in
-``pclk``. No flip-flop in the design has an asynchronous reset. The control flip-flops are reset
+``pclk``. ``presetn`` also has a synchroniser in ``clk``, and ``power_reset = core_reset &
+~presetn_core_sync`` clears the few registers that a core reset alone keeps (see `Channel store and
+pairing`_). No flip-flop in the design has an asynchronous reset. The control flip-flops are reset
 synchronously, so a reset needs its clock running. The synchronisers, the status crossing (see
 `Configuration`_) and the data registers that are always written before they are read, such as
 the skid-buffer and FIFO entries and the channel markers, take no reset. ``tone_in_ready``,
@@ -894,7 +904,7 @@ corner are given in *Upwelling-SLIC integration notes*, section Clocks.
      - pin to ``clk``
      - ``sync_cell``
    * - ``presetn``
-     - pin to ``pclk``
+     - pin to ``pclk``, and pin to ``clk`` for ``power_reset``
      - ``sync_cell``
    * - configuration request, status request
      - ``pclk`` to ``clk``
