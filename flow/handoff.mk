@@ -45,14 +45,27 @@ $(HANDOFF_DIR)/views.sdc: $(RELEASE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
+# The model writer leaves out the paths through an arc between two outputs of a cell, such as a full
+# adder's CON to SN. On pr-1 that made the setup arc of tone_in_valid 3.1 ps short at TT and 9.4 ps
+# short at SS. From release 3.3 on, the session that writes a model also times each input as the
+# writer does, and every setup or hold arc that lies below the timer's worst margin is raised to it,
+# the whole table by the same amount.
+HANDOFF_RAISED_RELEASES := 3.3
+HANDOFF_RAISED = $(filter $(RELEASE),$(HANDOFF_RAISED_RELEASES))
+
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/views.sdc \
-    flow/handoff_timing.tcl
+    flow/handoff_timing.tcl scripts/raise_model_arcs.py
 	@mkdir -p $(HANDOFF_DIR)/logs
 	HANDOFF_ODB=$(abspath $<) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" \
 	  HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/views.sdc) \
-	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$*.spef) HANDOFF_LIBERTY=$(abspath $@) \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$*.spef) \
+	  HANDOFF_LIBERTY=$(abspath $(if $(HANDOFF_RAISED),$(HANDOFF_DIR)/logs/written_$*.lib,$@)) \
+	  HANDOFF_MARGINS=$(if $(HANDOFF_RAISED),$(abspath $(HANDOFF_DIR)/logs/margins_$*.tsv)) \
 	  HANDOFF_TIMER_SETTINGS="$(HANDOFF_TIMER_SETTINGS)" \
 	  $(ROUTER) $(ROUTER_FLAGS) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1
+	$(if $(HANDOFF_RAISED),python3 scripts/raise_model_arcs.py --written $(HANDOFF_DIR)/logs/written_$*.lib \
+	  --margins $(HANDOFF_DIR)/logs/margins_$*.tsv --output $@ > $(HANDOFF_DIR)/logs/raise_$*.log \
+	  || { cat $(HANDOFF_DIR)/logs/raise_$*.log; exit 1; })
 
 # The parasitics are extracted once, with vias priced, by the extractor that
 # tools/tools.mk names, and copied for each corner.
