@@ -89,7 +89,10 @@ handoff-budgets: $(HANDOFF_ARRIVAL_RUNS)
 # Timing models
 # Each corner's model is timed as one cell, and the routed block as it stands, both under the
 # hand-off constraints with the port delays counted from the clock pins, and both are compared
-# with the sign-off's slack at each port.
+# with the sign-off's slack at each port. The sign-off lists one path an end point, so where it
+# lists no path from an input at the end point of the block's worst path from it, its row for that
+# input is a later path (on pr-1 at SS, apb_addr[5]'s row ends at apb_rdata[1], 14.2 ps after its
+# path to apb_rdata[24], whose row starts at apb_addr[3]), and the model is held to the block.
 check-handoff-liberty:
 	status=0; for corner in $(HANDOFF_CORNERS); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-handoff-liberty-$$corner || status=1; done; exit $$status

@@ -210,27 +210,33 @@ def command_pin_referred(arguments):
 
 # Comparison with the sign-off
 
-def read_model_slacks(path):
+def read_model_slacks(path, endpoints=False):
+    """Worst slack at each port, with the end points of an input's worst paths where the table has them."""
+    columns = ["port", "direction", "max", "min"] + (["max_endpoint", "min_endpoint"] if endpoints else [])
     slacks = {}
+    ends = {}
     with open(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
-        if header != ["port", "direction", "max", "min"]:
+        if header != columns:
             raise CheckError(f"{path}: unexpected header {header}")
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
+            if len(fields) != len(columns):
                 raise CheckError(f"{path}: unparsed line: {line.strip()}")
-            port, direction, worst_max, worst_min = fields
+            port, direction, worst_max, worst_min = fields[:4]
             slacks[port] = (direction, float(worst_max), float(worst_min))
+            if endpoints:
+                ends[port] = {"max": fields[4], "min": fields[5]}
     if not slacks:
         raise CheckError(f"{path}: no ports")
-    return slacks
+    return (slacks, ends) if endpoints else slacks
 
 
 def read_signoff_slacks(path):
-    """Worst sign-off slack at each port, in ps, from the per-endpoint slack rows."""
+    """Worst sign-off slack at each port, in ps, and the start points listed at each end point."""
     ports = {}
     rows = []
+    starts = defaultdict(set)
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -246,17 +252,18 @@ def read_signoff_slacks(path):
         raise CheckError(f"{path}: no port rows or no slack rows")
     worst = {}
     for _, side, _, _, slack, end, start in rows:
+        starts[(end, side)].add(start)
         for port in (end, start):
             if port in ports:
                 key = (port, side)
                 worst[key] = min(worst.get(key, math.inf), 1000.0 * float(slack))
-    return ports, worst
+    return ports, worst, starts
 
 
 def command_compare(arguments):
     model = read_model_slacks(arguments.model)
-    block = read_model_slacks(arguments.block)
-    ports, signoff = read_signoff_slacks(arguments.signoff)
+    block, block_ends = read_model_slacks(arguments.block, endpoints=True)
+    ports, signoff, signoff_starts = read_signoff_slacks(arguments.signoff)
     corner = arguments.corner
 
     tolerances = {"setup": arguments.setup_tolerance, "hold": arguments.hold_tolerance}
@@ -267,7 +274,9 @@ def command_compare(arguments):
 
     # The sign-off lists the worst path of each end point only. Where an input's own worst path ends
     # at a register whose worst path starts elsewhere, its rows show a later path or none, and the
-    # model is then held to the routed block under the same constraints.
+    # model is then held to the routed block under the same constraints. That is so where the
+    # sign-off lists no path from the input at the end point of the block's worst path from it, or
+    # where the block's path is beyond the tolerance below the sign-off's.
     groups = defaultdict(lambda: {"signoff": [], "block": [], "constant": [], "failed": []})
     for port in sorted(ports):
         interface = interface_of(port)
@@ -289,10 +298,12 @@ def command_compare(arguments):
                           f"{'no row' if reference is None else f'{reference:+.1f} ps'} at sign-off")
                     group["failed"].append(port)
                 continue
+            endpoint = block_ends.get(port, {}).get(side, "-")
+            listed = endpoint == "-" or port in signoff_starts.get((endpoint, side), ())
             if reference is not None and agrees(check, found, reference):
                 group["signoff"].append((found - reference, port))
             elif (direction == "input" and agrees(check, found, routed)
-                  and (reference is None or routed < reference - tolerances[check][1])):
+                  and (reference is None or not listed or routed < reference - tolerances[check][1])):
                 group["block"].append((found - routed, port))
             else:
                 print(f"FAIL {corner} {port} {check}: {found:+.1f} ps from the model, "
