@@ -65,7 +65,9 @@ recorded with the faults, the tests and the clean-clone runs in `release_3.2.rst
 <release_3.2.rst>`__, and its picture is `slic_3_2.png <slic_3_2.png>`__. Run pr-1 is release
 3.3, release 3.2's flow from synthesis on with the tone stream bound in the RTL; it went to GDS,
 sign-off and release, recorded with the faults, the tests and the runs in `release_3.3.rst
-<release_3.3.rst>`__, and its picture is `slic_3_3.png <slic_3_3.png>`__. Figures that a run's
+<release_3.3.rst>`__, its hand-off model's short setup arc at ``tone_in_valid`` traced in
+`handoff_model_paths.rst <handoff_model_paths.rst>`__, and its picture is `slic_3_3.png
+<slic_3_3.png>`__. Figures that a run's
 record does not give stand as not recorded. The global-route rows give the flow's figures after
 repair at that stage (overflow as congested gcells left), and the routed rows of cp-c, rc-7, rl-1
 and pr-1 the sign-off's.
