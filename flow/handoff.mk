@@ -47,10 +47,10 @@ $(HANDOFF_DIR)/views.sdc: $(RELEASE_SDC)
 
 # The model writer leaves out the paths through an arc between two outputs of a cell, such as a full
 # adder's CON to SN. On pr-1 that made the setup arc of tone_in_valid 3.1 ps short at TT and 9.4 ps
-# short at SS. From release 3.3 on, the session that writes a model also times each input as the
+# short at SS. From release 3.4 on, the session that writes a model also times each input as the
 # writer does, and every setup or hold arc that lies below the timer's worst margin is raised to it,
 # the whole table by the same amount.
-HANDOFF_RAISED_RELEASES := 3.3
+HANDOFF_RAISED_RELEASES := 3.4
 HANDOFF_RAISED = $(filter $(RELEASE),$(HANDOFF_RAISED_RELEASES))
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/views.sdc \

@@ -95,7 +95,7 @@ block lay more than 15 ps below the sign-off. The model agrees with the block wi
 Fix
 ---
 
-From release 3.3 on, the session that writes each corner's model times every input that the
+From release 3.4 on, the session that writes each corner's model times every input that the
 constraints time against a clock as the writer does, and ``scripts/raise_model_arcs.py`` raises
 each setup or hold arc that lies below the timer's worst margin to it, the whole table by the same
 amount (``flow/handoff_timing.tcl``, ``HANDOFF_RAISED_RELEASES`` in ``flow/handoff.mk``). The
@@ -106,7 +106,10 @@ FF by 0.02 ps. For other releases the session stops after the writer, as before.
 The check's block session now names the end point of each input's worst path, and the model is
 held to the block wherever the sign-off lists no path from the input at that end point.
 
-``make RELEASE=3.3 check-handoff-liberty`` on pr-1, in ps:
+The fix was tried on pr-1 in a working copy with release 3.3 in ``HANDOFF_RAISED_RELEASES``, which
+the project's tree does not keep: release 3.3 was handed off with the models as written, and only
+release 3.4 on gets raised arcs. ``make RELEASE=3.3 check-handoff-liberty`` on pr-1 in that copy, in
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -147,12 +150,14 @@ held to the block wherever the sign-off lists no path from the input at that end
      - FAIL
      - ok, against the block
 
-Every line of the check then passed at SS, TT and FF, and ``make RELEASE=3.3 check-handoff`` passed.
-The models as released still fail the changed check at ``tone_in_valid``, at SS (+4.0 ps on the
+Every line of the check then passed at SS, TT and FF, and ``make RELEASE=3.3 check-handoff`` passed
+in that copy. The models as released still fail the changed check at ``tone_in_valid``, at SS (+4.0 ps on the
 block) and TT (+3.9 ps on the sign-off, +3.1 ps on the block). The planted fault that copies the
 fast model over the slow one still gives ``FAIL SS tone output setup: no port compared``.
 
 Not done: no whole sign-off and no clean-clone ``make signoff`` were run. The models of releases
 3.0 to 3.2 were not rebuilt, though their script stops right after the writer as before. Output
 arcs are not raised: the writer may miss a path through such an arc to an output too, and the check
-found pr-1's output arcs within 0.2 ps of the block. Release 3.3's hand-off models change with this.
+found pr-1's output arcs within 0.2 ps of the block. In the tree, release 3.3's models stay as written,
+so its check still fails at ``tone_in_valid``, while the end-point comparison now holds its
+``apb_addr[5]`` row to the block.
