@@ -277,41 +277,46 @@ SRAM unused until it is read.
 
 The channel stream may run ahead of the tone stream by up to 16 steps of the tag order (see
 `Pairing`_), which is four symbols of one carrier. The block writes a channel symbol into the store
-only while its tags are at most 16 steps newer than those of the newest tone symbol that the
-framing has opened, or at most 28 steps older, and holds it at the pins until then. It also holds
-the channel stream while the store holds 128 RBs or the tag queue holds the tags of eight channel
-symbols. A full tag queue holds back every channel word, not only a ``first``, until the loader
-takes the oldest symbol's ``first`` from the store, so the eighth symbol's later RBs wait too.
-After power-up ``chan_in_ready`` stays low until the framing has opened the first tone symbol.
-``chan_in_ready`` also falls for single cycles when the loader reads the store while words arrive,
-and each ``first`` waits a cycle at the pins for its check, so a channel stream that offers a word
-in every cycle loses one cycle per symbol.
+only while its tags are at most 16 steps newer than those of the newest tone ``first`` since the
+core reset, whether that ``first`` waits at the head of the tone skid buffer or its symbol has
+opened, or older, and holds it at the pins until then. A lead of 33 steps or more counts as older. It
+also holds the channel stream while the store holds 128 RBs or the tag queue holds the tags of eight
+channel symbols. A full tag queue holds back every channel word, not only a ``first``, until the
+loader takes the oldest symbol's ``first`` from the store, so the eighth symbol's later RBs wait too.
+After power-up and after every core reset, ``chan_in_ready`` stays low until a tone ``first`` has
+reached the head of the tone skid buffer, and rises at the second edge after that. ``chan_in_ready``
+also falls for single cycles when the loader reads the store while words arrive, and each ``first``
+waits a cycle at the pins for its check, so a channel stream that offers a word in every cycle loses
+one cycle per symbol.
 
 The tone stream is held against the channel stream in the same way. A tone ``first`` opens its
 symbol only while its tags are at most 16 steps newer than those of the newest channel ``first``
-that the channel input has taken, or at most 28 steps older. When the tone symbol's number is the
-lower of the two, the limit is 24 steps, because a source that numbers symbols 0 to 13 adds 8 steps
-to the tag distance at each wrap. While a channel ``first`` waits at the pins, two or more wait in
-the store, or one waits in the store behind its head, the limit is 28 steps, so that the loader
-gets a tone symbol against which it can give up older channel symbols. Until the channel input has
-taken its first ``first`` after power-up, the first tone symbol after power-up stands in for it,
-with a limit of 4 steps and no wider one. A held ``first`` waits at the head of the tone skid
-buffer, so ``tone_in_ready`` falls two words later. The limits let in the tones of symbol ``n+1``
-once channel symbol ``n-3`` has been taken (one carrier), and the first two symbols of a carrier
-after power-up with no channel at all. An estimator that keeps to the rule above is therefore
-never held for good by the limits, also when it loses up to two channel symbols of one carrier in
-a row, or eleven with four carriers. The ``first`` of tone symbol ``n+2`` waits at most until the
-channel input has taken the ``first`` of channel symbol ``n-2``.
+that the channel input has taken, or older. A lead of 32 steps or more counts as older, so the two
+bounds never hold each other. When the tone symbol's number is the lower of the two, the limit is
+24 steps, because a source that numbers symbols 0 to 13 adds 8 steps to the tag distance at each
+wrap. While a channel ``first`` waits at the pins, two or more wait in the store, or one waits in
+the store behind its head, the limit is 28 steps, so that the loader gets a tone symbol against
+which it can give up older channel symbols that fill the store. Until the channel input takes a
+``first``, the tone stream is also held to 12 steps past an anchor: the first tone symbol after
+power-up, or after a core reset once a channel ``first`` has been taken since the anchor was set.
+A held ``first`` waits at the head of the tone skid buffer, so ``tone_in_ready`` falls two words
+later. The limits let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has been taken
+(one carrier), and the first four symbols of a carrier after the anchor with no channel at all. An
+estimator that keeps to the rule above is therefore never held for good by the limits, also when it
+loses up to two channel symbols of one carrier in a row, or eleven with four carriers. The
+``first`` of tone symbol ``n+2`` waits at most until the channel input has taken the ``first`` of
+channel symbol ``n-2``.
 
 The loader waits at a tone symbol whose channel symbol was lost until the next channel ``first``
 arrives, so the tones of that symbol and of every symbol up to the one that the estimator waits for
 must fit the tone buffer. With symbols of 100 RBs a single lost channel symbol can therefore stall
 an estimator that waits for the tones of symbol ``n+1``.
 
-Both bounds hold across core resets. The newest channel ``first`` taken and the newest tone symbol
-opened are kept through a core reset, and a ``first`` that waits at the head of either skid buffer
-is kept with the word behind it (see `Resets`_), so a source never gets past a ``first`` that its
-bound holds back, however many core resets come.
+The tone bound holds across core resets. The newest channel ``first`` taken and the anchor are kept
+through a core reset, and so is a tone ``first`` that waits at the head of the tone skid buffer (see
+`Resets`_), so the tone source never gets past a ``first`` that the bound holds back, however many
+core resets come. The channel bound needs nothing kept, because the channel input takes no word
+after a core reset until the tone stream has shown where it stands.
 
 Output stalls
 -------------
@@ -440,17 +445,22 @@ waits for a channel symbol that the block holds back.
 
 The two bounds keep the sources within reach of the order across core resets. Every tone symbol
 that opens is at most 28 steps newer than the newest channel ``first`` taken, and every channel
-symbol written at most 16 steps newer than the newest tone symbol opened. Both references survive a
-core reset, and a ``first`` that waits at either input is kept, so the first channel symbol that the
-loader sees after a reset is at most 28 steps older and at most 16 steps newer than the tone
-symbols around it, whatever came before. The tone symbols before the first channel symbol after a
-reset leave uncancelled, the older channel symbols are discarded, and from then on the streams pair
-again.
+symbol written at most 16 steps newer than the newest tone ``first``. The tone bound's reference
+and a waiting tone ``first`` survive a core reset, and the channel input waits for the tone stream
+after it, so the first channel symbol that the loader sees after a reset is at most 28 steps older
+and at most 16 steps newer than the tone symbols around it, whatever came before. The tone symbols
+before the first channel symbol after a reset leave uncancelled, the older channel symbols are
+discarded, and from then on the streams pair again.
 
-Symbols lost before the block stay within reach as long as the next ``first`` of a stream that
-arrives is at most 35 steps newer than the reference of its bound, because a lead of 36 steps or
-more reads as older. With one carrier and a tone stream 16 steps ahead, that is three lost tone
-symbols in a row.
+Sources that restart their numbering at a core reset leave the kept reference meaningless. The
+anchor then holds the tone stream to 12 steps past its first symbol after that reset until the
+channel input takes a ``first``, and the channel input waits for the tone stream, so the two
+restarted streams stay within reach of each other and pair from the channel source's first symbol.
+
+Symbols lost before the block stay within reach as long as the next ``first`` of the tone stream
+that arrives is at most 31 steps newer than the newest channel ``first`` taken, and the next of the
+channel stream at most 32 steps newer than the newest tone ``first``. With one carrier and a tone
+stream 16 steps ahead, that is two lost tone symbols in a row.
 
 The tags count symbols modulo 16. A source that numbers symbols 0 to 13 and then wraps adds 8
 steps at each wrap between the two streams, so a distance across a wrap reads 8 steps larger by the
@@ -641,9 +651,10 @@ rises until the edge at which it falls, and the ports behind it take no transfer
      - the edge at which ``core_reset`` rises
    * - the registers take their reset values
      - each edge after that while ``core_reset`` is high
-   * - ``core_reset`` falls after ``rst_n`` rises. ``tone_in_ready`` and ``chan_in_ready`` are
-       high from just after this edge, unless two kept words fill that input's skid buffer, or,
-       for ``chan_in_ready``, no tone symbol has opened since power-up.
+   * - ``core_reset`` falls after ``rst_n`` rises. ``tone_in_ready`` is high from just after this
+       edge, unless two kept words fill the tone skid buffer. ``chan_in_ready`` stays low until a
+       tone ``first`` reaches the head of the tone skid buffer, and is high from just after the
+       second edge after that, two edges after this one for a kept ``first``.
      - 2 or 3
    * - first edge at which a stream transfer can complete
      - 3 or 4
@@ -679,9 +690,9 @@ when the release meets an edge.
      - APB reset (``presetn``)
    * - words taken and not yet sent
      - dropped, a symbol being sent is cut without ``last``, and output resumes with a ``first``,
-       except a ``first`` that waits in an input's skid buffer (see below)
+       except a tone ``first`` that waits in the tone skid buffer (see below)
      - kept
-   * - newest channel ``first`` taken, newest tone symbol opened
+   * - newest channel ``first`` taken and the tone stream's anchor
      - kept
      - kept
    * - tone buffer, channel store, register file, pipeline
@@ -718,16 +729,14 @@ release.
 In the first cycle after a core reset ends, a tone or output transfer completes normally, and a
 symbol opened then uses the defaults unless the reload copy happens before its ``first`` word.
 
-A core reset keeps the ``first`` word at the head of each input's skid buffer, a tone ``first``
-whose symbol has not opened or a channel ``first`` not yet written, together with the word behind
-it. When the head is not a ``first`` but the word behind it is, that ``first`` alone is kept. A
-source that goes on after the reset with the rest of its cut symbol thus completes the kept symbol,
-and the ``first`` then waits for its bound as before the reset (see `Flow between the streams`_). A
-kept tone symbol leaves uncancelled, whatever the configuration when it opens. The kept words and the two bounds' references are cleared only when ``core_reset`` and the
-APB reset are active together, as at power-up. For that the core has a second synchroniser on
-``presetn``, in ``clk``. In the first
-cycle after an APB reset ends, reads return the reset values and COMMIT reads 1, while writes to the
-CARRIER registers and to COMMIT fail because PENDING is 1.
+A core reset keeps the tone ``first`` at the head of the tone skid buffer, whose symbol has not
+opened, together with the word behind it. When the head is not a ``first`` but the word behind it
+is, that ``first`` alone is kept. A source that goes on after the reset with the rest of its cut
+symbol thus completes the kept symbol, and the ``first`` then waits for the tone bound as before the
+reset (see `Flow between the streams`_). A kept tone symbol leaves uncancelled, whatever the
+configuration when it opens. The kept words, the newest channel ``first`` taken and the anchor are
+cleared only when ``core_reset`` and the APB reset are active together, as at power-up. For that
+the core has a second synchroniser on ``presetn``, in ``clk``.
 
 STATUS holds no reset value at power-up and is valid from its first refresh, within 12 ``pclk``
 cycles after both resets end.

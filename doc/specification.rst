@@ -693,51 +693,57 @@ reads, a waiting stream word stays in the skid buffer for that cycle, and ``chan
 fall for a cycle.
 
 The ingress also bounds how far the channel stream runs ahead. It keeps the tags of the newest
-tone symbol from ``ld_open`` (see below), and a ``first`` is written only while its tags are at
-most ``LEAD`` = 16 steps newer than those, modulo 64, or at most ``REACH`` = 28 steps older. Leads
-of 17 to 35 steps are held. The check is registered, so each ``first`` spends one cycle in the head
-of the skid buffer before it can be written, and a tone symbol opened in that cycle only shortens
-the lead. Until the first ``ld_open`` after power-up there are no tone tags and the skid buffer's
-ready register stays low. With an empty store, a ``first`` that its check has held back is also
-loaded into the head registers, marked held. A ``first`` is not shown before its check. The loader
-may end a tone symbol against it as against a newer head, waits at RB 0 while its tags are equal,
-and never pops or reads it. Without this a tone symbol whose channel symbol was lost could wait for
-good, with the tone buffer full and the channel stream held back. Since the bound holds back only
-a ``first`` more than 16 steps newer than the newest tone symbol opened, a held head is newer than
-every tone symbol that the loader can be working on.
+tone ``first`` since the core reset, from the head of the tone skid buffer (``head_waits``,
+``head_tags``) or, failing that, from ``ld_open`` (see below), and a channel ``first`` is written only
+while its tags are at most ``LEAD`` = 16 steps newer than those, modulo 64, or older. Leads of 17 to
+32 steps are held, and 33 or more count as older. The check is registered, so each ``first`` spends
+one cycle in the head of the skid buffer before it can be written, and a newer tone ``first`` only
+shortens the lead. Until there is a tone ``first`` after power-up or a core reset, the skid buffer's
+ready register stays low, so that a channel source cannot move on across core resets while the tone
+source stands still. With an empty store, a ``first`` that its check has held back is also loaded
+into the head registers, marked held. A ``first`` is not shown before its check. The loader may end
+a tone symbol against it as against a newer head, waits at RB 0 while its tags are equal, and never
+pops or reads it. Without this a tone symbol whose channel symbol was lost could wait for good, with
+the tone buffer full and the channel stream held back. Since the bound holds back only a ``first``
+more than 16 steps newer than the newest tone ``first``, a held head is newer than every tone symbol
+that the loader can be working on.
 
 The tone ingress bounds the other direction. It keeps the tags of the newest channel ``first`` that
 the channel skid buffer has taken, and a tone ``first`` opens its symbol only while its tags are at
-most ``LEAD`` = 16 steps newer, modulo 64, or at most ``REACH`` = 28 steps older, or at most
-``WRAP_LEAD`` = 24 steps newer when its symbol number is below the reference's, or at most
-``WAIT_LEAD`` = 28 steps newer while the channel skid buffer holds a ``first`` or the tag queue
-holds one that the loader cannot take in the same cycle (two or more, or one behind the head of the
-store). The waiting allowance lets the loader have a tone symbol against which it can discard older
-channel symbols that fill the store, which after a core reset can hold a 100-RB symbol and the
-start of the next. Before the first channel ``first`` after power-up, the first tone symbol after
-power-up is the reference, with ``FIRST_LEAD`` = 4 and no other allowance. The check is registered
-with the head's framing flags. It is formed for both skid slots and for the pins, against the
-reference that the registers will hold, and the next head picks one, so a ``first`` that is let in
-opens without a lost cycle and the throughput stays at one word a cycle. Every term of the check
-still holds in the cycle after it is formed, except that the first channel ``first`` after
-power-up replaces the first tone symbol a cycle late, which can let in one more symbol within the
-first tone symbol's 4 steps.
+most ``LEAD`` = 16 steps newer, modulo 64, or older (32 steps or more), or at most ``WRAP_LEAD`` = 24
+steps newer when its symbol number is below the reference's, or at most ``WAIT_LEAD`` = 28 steps
+newer while the channel skid buffer holds a ``first`` or the tag queue holds one that the loader
+cannot take in the same cycle (two or more, or one behind the head of the store). The waiting
+allowance lets the loader have a tone symbol against which it can discard older channel symbols that
+fill the store, as after lost tone symbols with 100-RB channel symbols. The tone bound holds leads of
+17 to 31 steps and the channel bound 17 to 32, so for the same two ``first`` words at most one of them
+holds, and the two bounds never hold each other.
 
-Both references are kept across core resets and are cleared by ``power_reset``, which is
-``core_reset`` while ``presetn``, through a synchroniser of its own in ``clk``, is low as well. A core
-reset also keeps the ``first`` at the head of each skid buffer with the word behind it, or a
-``first`` behind a head that is not one, moved to the head. A source therefore never gets past a
-``first`` that a bound holds back, and no number of core resets widens the distance between the
-streams. The kept tone slots' cancel masks are cleared with the reset. The sizes follow from the
-estimator's rule and the tag order in *Upwelling-SLIC interface*, sections Flow between the
-streams and Pairing. 16 steps let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has
-been taken, which leaves room for two lost channel symbols of one carrier, 24 do the same across the
-8 extra steps of a wrap of a source that numbers 0 to 13, and 4 let in the first two symbols of a
-carrier after power-up. A held ``first`` is at most one symbol beyond its limit, at most 28 steps
-newer for either stream, and a stream is never more than 28 steps behind the other's reference, so
-every lead that the flow allows reads right in both checks, which take 36 to 63 steps as older. The
-loader then compares tags at most 28 steps apart after any number of core resets, within the 31
-steps that its order resolves.
+Until the channel skid buffer takes a ``first``, the tone ingress also holds the tone stream to
+``FIRST_LEAD`` = 12 steps past an anchor, the first tone symbol opened after power-up or after a core
+reset. A core reset moves the anchor only if a channel ``first`` has been taken since it was set, so
+core resets with no channel symbol between them cannot move the tone stream on, and sources that
+restart their numbering at a core reset are held to 12 steps past their first tone symbol after it.
+The checks are registered with the head's framing flags. They are formed for both skid slots and
+for the pins, against the reference that the registers will hold, and the next head picks one, so a
+``first`` that is let in opens without a lost cycle and the throughput stays at one word a cycle.
+Every term still holds in the cycle after it is formed, except that a channel ``first`` lifts the
+anchor a cycle late, which can let in one more symbol within the anchor's 12 steps.
+
+The tone bound's reference and the anchor are kept across core resets and are cleared by
+``power_reset``, which is ``core_reset`` while ``presetn``, through a synchroniser of its own in
+``clk``, is low as well. A core reset also keeps the tone ``first`` at the head of the skid buffer
+with the word behind it, or a ``first`` behind a head that is not one, moved to the head, and clears
+the skid slots' cancel masks. The tone source therefore never gets past a ``first`` that the bound
+holds back, and no number of core resets widens the distance between the streams. The sizes follow
+from the estimator's rule and the tag order in *Upwelling-SLIC interface*, sections Flow between the
+streams and Pairing. 16 steps let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has been
+taken, which leaves room for two lost channel symbols of one carrier, 24 do the same across the 8
+extra steps of a wrap of a source that numbers 0 to 13, and 12 do the same from the anchor. A held
+``first`` is at most one symbol beyond its limit, at most 28 steps newer for either stream, and a
+stream that keeps its numbering is never more than 28 steps behind the other's reference, so every
+lead that the flow allows reads right in both checks. The loader then compares tags at most 28 steps
+apart after any number of core resets, within the 31 steps that its order resolves.
 
 The tone ingress tells the loader about each symbol with three registered one-cycle pulses:
 ``ld_open`` with the symbol's carrier and symbol index, ``ld_rb_done`` when RB ``k`` of the open
