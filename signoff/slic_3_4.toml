@@ -72,7 +72,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "presetn"]
-reason = "asynchronous reset pins, each into a two-flop synchroniser in its own domain"
+reason = "asynchronous reset pins, each into a two-flop synchroniser in its own domain, and presetn into a second one in clk, which with the core reset clears what a core reset alone keeps"
 
 # Configuration and status handshakes
 [[crossing]]
