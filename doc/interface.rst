@@ -279,8 +279,7 @@ The channel stream may run ahead of the tone stream by up to 16 steps of the tag
 `Pairing`_), which is four symbols of one carrier. The block writes a channel symbol into the store
 only while its tags are at most 16 steps newer than those of the newest tone ``first`` since the
 core reset, whether that ``first`` waits at the head of the tone skid buffer or its symbol has
-opened, or older, and holds it at the pins until then. A lead of 33 steps or more counts as older. It
-also holds the channel stream while the store holds 128 RBs or the tag queue holds the tags of eight
+opened, or at most 35 steps older, and holds it at the pins until then. It also holds the channel stream while the store holds 128 RBs or the tag queue holds the tags of eight
 channel symbols. A full tag queue holds back every channel word, not only a ``first``, until the
 loader takes the oldest symbol's ``first`` from the store, so the eighth symbol's later RBs wait too.
 After power-up and after every core reset, ``chan_in_ready`` stays low until a tone ``first`` has
@@ -291,8 +290,8 @@ one cycle per symbol.
 
 The tone stream is held against the channel stream in the same way. A tone ``first`` opens its
 symbol only while its tags are at most 16 steps newer than those of the newest channel ``first``
-that the channel input has taken, or older. A lead of 32 steps or more counts as older, so the two
-bounds never hold each other. When the tone symbol's number is the lower of the two, the limit is
+that the channel input has taken, or at most 28 steps older. Leads of 17 to 35 steps are held, and
+the channel bound holds only leads of 17 to 28 steps, so the two bounds never hold each other. When the tone symbol's number is the lower of the two, the limit is
 24 steps, because a source that numbers symbols 0 to 13 adds 8 steps to the tag distance at each
 wrap. While a channel ``first`` waits at the pins, two or more wait in the store, or one waits in
 the store behind its head, the limit is 28 steps, so that the loader gets a tone symbol against
@@ -458,9 +457,10 @@ channel input takes a ``first``, and the channel input waits for the tone stream
 restarted streams stay within reach of each other and pair from the channel source's first symbol.
 
 Symbols lost before the block stay within reach as long as the next ``first`` of the tone stream
-that arrives is at most 31 steps newer than the newest channel ``first`` taken, and the next of the
-channel stream at most 32 steps newer than the newest tone ``first``. With one carrier and a tone
-stream 16 steps ahead, that is two lost tone symbols in a row.
+that arrives is at most 35 steps newer than the newest channel ``first`` taken, and the next of the
+channel stream at most 28 steps newer than the newest tone ``first``. With one carrier and a tone
+stream 16 steps ahead, that is three lost tone symbols in a row, and with a channel stream 16 steps
+ahead, two lost channel symbols.
 
 The tags count symbols modulo 16. A source that numbers symbols 0 to 13 and then wraps adds 8
 steps at each wrap between the two streams, so a distance across a wrap reads 8 steps larger by the

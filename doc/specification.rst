@@ -695,8 +695,8 @@ fall for a cycle.
 The ingress also bounds how far the channel stream runs ahead. It keeps the tags of the newest
 tone ``first`` since the core reset, from the head of the tone skid buffer (``head_waits``,
 ``head_tags``) or, failing that, from ``ld_open`` (see below), and a channel ``first`` is written only
-while its tags are at most ``LEAD`` = 16 steps newer than those, modulo 64, or older. Leads of 17 to
-32 steps are held, and 33 or more count as older. The check is registered, so each ``first`` spends
+while its tags are at most ``LEAD`` = 16 steps newer than those, modulo 64, or at most ``REACH`` = 35
+steps older. Leads of 17 to 28 steps are held. The check is registered, so each ``first`` spends
 one cycle in the head of the skid buffer before it can be written, and a newer tone ``first`` only
 shortens the lead. Until there is a tone ``first`` after power-up or a core reset, the skid buffer's
 ready register stays low, so that a channel source cannot move on across core resets while the tone
@@ -710,14 +710,15 @@ that the loader can be working on.
 
 The tone ingress bounds the other direction. It keeps the tags of the newest channel ``first`` that
 the channel skid buffer has taken, and a tone ``first`` opens its symbol only while its tags are at
-most ``LEAD`` = 16 steps newer, modulo 64, or older (32 steps or more), or at most ``WRAP_LEAD`` = 24
+most ``LEAD`` = 16 steps newer, modulo 64, or at most ``REACH`` = 28 steps older, or at most ``WRAP_LEAD`` = 24
 steps newer when its symbol number is below the reference's, or at most ``WAIT_LEAD`` = 28 steps
 newer while the channel skid buffer holds a ``first`` or the tag queue holds one that the loader
 cannot take in the same cycle (two or more, or one behind the head of the store). The waiting
 allowance lets the loader have a tone symbol against which it can discard older channel symbols that
-fill the store, as after lost tone symbols with 100-RB channel symbols. The tone bound holds leads of
-17 to 31 steps and the channel bound 17 to 32, so for the same two ``first`` words at most one of them
-holds, and the two bounds never hold each other.
+fill the store, as after lost tone symbols with 100-RB channel symbols. The tone bound holds leads up
+to 35 steps, so that the next symbol after one let in at 28 steps is held too, and the channel bound
+holds leads of 17 to 28 steps, so for the same two ``first`` words at most one of them holds, and the
+two bounds never hold each other.
 
 Until the channel skid buffer takes a ``first``, the tone ingress also holds the tone stream to
 ``FIRST_LEAD`` = 12 steps past an anchor, the first tone symbol opened after power-up or after a core
@@ -740,9 +741,9 @@ from the estimator's rule and the tag order in *Upwelling-SLIC interface*, secti
 streams and Pairing. 16 steps let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has been
 taken, which leaves room for two lost channel symbols of one carrier, 24 do the same across the 8
 extra steps of a wrap of a source that numbers 0 to 13, and 12 do the same from the anchor. A held
-``first`` is at most one symbol beyond its limit, at most 28 steps newer for either stream, and a
-stream that keeps its numbering is never more than 28 steps behind the other's reference, so every
-lead that the flow allows reads right in both checks. The loader then compares tags at most 28 steps
+``first`` is at most one symbol beyond its limit, at most 32 steps newer for the tone stream and 28
+for the channel stream, and a stream that keeps its numbering is never more than 28 steps behind the
+other's reference, so every lead that the flow allows reads right in both checks. The loader then compares tags at most 28 steps
 apart after any number of core resets, within the 31 steps that its order resolves.
 
 The tone ingress tells the loader about each symbol with three registered one-cycle pulses:
