@@ -126,7 +126,24 @@ puts $channel [join $lines \n]
 close $channel
 
 # Reference figures for the read-back
-# The helper has asked for arrivals, so the parasitics are read again before timing.
+# The port delays that now count from the chosen reference registers replace the helper's, so that
+# the figures are those of the file as written. The helper has asked for arrivals, so the
+# parasitics are read again before timing.
+if {[info exists ::env(HANDOFF_REFERENCE_PINS)]} {
+  set moved [file rootname $::env(HANDOFF_REFERENCE)]_delays.sdc
+  set channel [open $moved w]
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      puts $channel $line
+    }
+  }
+  close $channel
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  read_sdc $moved
+}
 read_spef $::env(HANDOFF_SPEF)
 with_output_to_variable report { report_checks -path_delay max -digits 3 }
 set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \(} $report]
