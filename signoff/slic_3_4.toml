@@ -155,14 +155,8 @@ patch = "tests/faults/stall_rise_late.patch"
 command = "make RELEASE=3.4 bench-run BENCH_RUN=stall"
 says = "STALL reads 0"
 
-# Release 3.2's mend taken back: channel firsts let in whatever their lead, and a reload that asks
-# for a second send at the edge that raises its request
-[[fault]]
-name = "channel_lead_unbounded"
-patch = "tests/faults/channel_lead_unbounded.patch"
-command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
-says = "left cancelled with another channel than its own"
-
+# Release 3.2's single reload taken back: a reload that asks for a second send at the edge that
+# raises its request (its channel bound is planted as release 3.4's, below)
 [[fault]]
 name = "reload_sent_twice"
 patch = "tests/faults/reload_sent_twice.patch"
@@ -176,36 +170,85 @@ patch = "tests/faults/pairing_held_head_missing.patch"
 command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
 says = "tone words taken after the last core reset never left"
 
-# Release 3.3's mend taken back, or its tone bound moved
+# Release 3.4's mend taken back, or its limits moved
 [[fault]]
-name = "tone_lead_unbounded"
-patch = "tests/faults/tone_lead_unbounded.patch"
+name = "reach_tone_lead_unbounded"
+patch = "tests/faults/reach_tone_lead_unbounded.patch"
 command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
-says = "left cancelled with another channel than its own"
+says = "case E: tone symbol 16 (carrier 0, symbol 0) RB 0 left cancelled with another channel than its own"
 
+[[fault]]
+name = "reach_tone_lead_narrow"
+patch = "tests/faults/reach_tone_lead_narrow.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
+says = "segment 10: the tone port took 218 words with 4 channel symbols sent, expected 290"
+
+[[fault]]
+name = "reach_tone_waiting_ignored"
+patch = "tests/faults/reach_tone_waiting_ignored.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
+says = "segment 15: 1800 of 8400 output words left in 20000 cycles"
+
+[[fault]]
+name = "reach_tone_wrap_ignored"
+patch = "tests/faults/reach_tone_wrap_ignored.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
+says = "segment 9: the tone input stopped at word 2 of 1152"
+
+[[fault]]
+name = "reach_tone_first_lead_short"
+patch = "tests/faults/reach_tone_first_lead_short.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
+says = "segment 12: the tone port took 74 words with 0 channel symbols sent, expected 146"
+
+[[fault]]
+name = "reach_tone_older_early"
+patch = "tests/faults/reach_tone_older_early.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
+says = "segment 16: 1800 of 2760 output words left in 20000 cycles"
+
+[[fault]]
+name = "reach_reference_reset"
+patch = "tests/faults/reach_reference_reset.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
+says = "case H: the tone port took 362 words before the channel source started, expected 218"
+
+[[fault]]
+name = "reach_tone_first_dropped"
+patch = "tests/faults/reach_tone_first_dropped.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
+says = "case F: 0 of 36 words of tone symbol 6 left, whose first the stopped port held at the last core reset"
+
+[[fault]]
+name = "reach_anchor_rearmed"
+patch = "tests/faults/reach_anchor_rearmed.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
+says = "case F: tone symbol 16 (carrier 0, symbol 0) RB 0 left cancelled with another channel than its own"
+
+[[fault]]
+name = "reach_anchor_ignored"
+patch = "tests/faults/reach_anchor_ignored.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
+says = "case E: 2 tone words taken after the last core reset never left"
+
+[[fault]]
+name = "reach_channel_lead_unbounded"
+patch = "tests/faults/reach_channel_lead_unbounded.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
+says = "case A: 2 tone words taken after the last core reset never left"
+
+[[fault]]
+name = "reach_channel_reference_opened"
+patch = "tests/faults/reach_channel_reference_opened.patch"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
+says = "segment 8: the tone input stopped at word 2 of 1080, tone_in_ready 0, with 1 of 32 channel symbols sent"
+
+# Release 3.3's held channel first shown before its check
 [[fault]]
 name = "held_before_check"
 patch = "tests/faults/held_before_check.patch"
 command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
 says = "ERROR: output word 4920:"
-
-[[fault]]
-name = "tone_waiting_ignored"
-patch = "tests/faults/tone_waiting_ignored.patch"
-command = "make RELEASE=3.4 bench-run BENCH_RUN=mixed"
-says = "output stopped at word 4980 of 5088"
-
-[[fault]]
-name = "tone_wrap_unbounded"
-patch = "tests/faults/tone_wrap_unbounded.patch"
-command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
-says = "the tone input stopped at word 506 of 1152"
-
-[[fault]]
-name = "tone_first_lead_short"
-patch = "tests/faults/tone_first_lead_short.patch"
-command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
-says = "tone input stalled ahead of a late channel"
 
 # Channel store data taken a cycle after their read window
 [[fault]]
