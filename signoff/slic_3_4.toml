@@ -167,8 +167,8 @@ says = "PENDING reads 1 15.15 pclk cycles after a 1-cycle core reset pulse"
 [[fault]]
 name = "held_head_missing"
 patch = "tests/faults/pairing_held_head_missing.patch"
-command = "make RELEASE=3.4 bench-run BENCH_RUN=core_reset"
-says = "tone words taken after the last core reset never left"
+command = "make RELEASE=3.4 bench-run BENCH_RUN=late_channel"
+says = "ERROR: segment 17: 1800 of 9000 output words left in 20000 cycles"
 
 # Release 3.4's mend taken back, or its limits moved
 [[fault]]
