@@ -299,7 +299,8 @@ which it can give up older channel symbols that fill the store. Until the channe
 ``first``, the tone stream is also held to 12 steps past an anchor: the first tone symbol after
 power-up, or after a core reset once a channel ``first`` has been taken since the anchor was set.
 A held ``first`` waits at the head of the tone skid buffer, so ``tone_in_ready`` falls two words
-later. The limits let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has been taken
+later, and once the channel input takes the ``first`` that lets it in, ``tone_in_ready`` is high
+again from just after the third edge after that transfer. The limits let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has been taken
 (one carrier), and the first four symbols of a carrier after the anchor with no channel at all. An
 estimator that keeps to the rule above is therefore never held for good by the limits, also when it
 loses up to two channel symbols of one carrier in a row, or eleven with four carriers. The
