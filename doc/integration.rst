@@ -3,7 +3,7 @@ Upwelling-SLIC integration notes
 ================================
 
 Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um,
-and in releases 3.0 to 3.3, the compact part, of 214.92 x 107.46 um (next four sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
+and in releases 3.0 to 3.4, the compact part, of 214.92 x 107.46 um (next four sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
 edge, sends the cleaned tones to the demodulator on the same edge, and is configured over APB from
 the west edge. Release 1.2 is eco-2, the routed layout of release 1.1 (eco-1) with one more
 engineering change. It adds the STALL status bit, built in metal alone from eleven of eco-1's spare
@@ -17,6 +17,66 @@ hand-off views from a clean checkout (``make handoff``) and writes those of rele
 release 1.2 in the next section. The design itself is described in *Upwelling-SLIC
 specification*, and what is seen at the ports and registers in *Upwelling-SLIC interface*.
 
+
+Release 3.4, release 3.3 with its flow control mended
+=====================================================
+
+Release 3.4 is a drop-in replacement for release 3.3 in the modem's compact floorplan: the same die,
+pins, pin order, M9 power pins, spare cells, constraints and budgets, and the same function except
+for the flow control between the tone and channel streams, which release 3.4 mends.
+
+- In release 3.3, three core resets with no channel symbol between them could take the tone source
+  beyond the tag order's reach, an older channel symbol held at a reset could fail a tone symbol,
+  the tone bound was lifted whenever a channel ``first`` waited, and an estimator that waits for the
+  tones of symbol ``n+1`` stopped both streams for good when it lost a channel symbol. Releases 1.0
+  to 3.3 carry the first; releases 3.2 and 3.3 the others that their bounds brought.
+- Release 3.4 keeps the tone bound's reference and the tone ``first`` that it holds through a core
+  reset, so no number of core resets widens the distance between the sources, and only the core and
+  APB resets together, as at power-up, clear them. A kept tone symbol leaves uncancelled. The tone
+  stream may lead the newest channel symbol taken by 16 tag steps (24 across a wrap of symbols
+  numbered 0 to 13), and until the channel input takes a ``first`` it is also held to 12 steps past
+  its first symbol after power-up or after a core reset, so ``tone_in_ready`` falls at other points
+  than in release 3.3. ``chan_in_ready`` stays low after every core reset until a tone ``first`` has
+  reached the tone input's skid buffer head (*Upwelling-SLIC interface*, sections Flow between the
+  streams, Pairing and Resets).
+- An estimator that keeps to the interface's rule is held for good by the bounds only once it loses
+  three channel symbols of one carrier in a row, and by the tone buffer when the tones it waits for
+  do not fit (with 100-RB symbols, one lost symbol).
+
+``make handoff`` (release 3.4 is now the default) writes the views under ``build/handoff/3.4/``, with
+release 3.3's files. Release 3.4's timing models are raised where the model writer leaves out paths
+through a full adder's arc between its two outputs, 5 of 896 arcs at each corner, at
+``tone_in_carrier[1:0]`` and ``tone_in_symbol[2:0]``. The figures below come from the sign-off of
+rh-1, the release's layout, run once with ``--record`` before the release, and from the project's
+report named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 3.4 against release 3.3
+   * - outline, signal and power pins
+     - The same: the sign-off holds the ports, pin shapes, pin order and outline to release 3.3's
+       routed block, and ``make check-abstract`` compares the LEF abstract with release 3.3's.
+       Static IR drop 2.06 mV (0.33%) at SS (sign-off), against 0.33%.
+   * - cells
+     - 39,293 placed cells (39,567) and 6,265.4 um2 of standard cells (6,238.6 um2), of which
+       2,655 hold buffers (3,130): 518 on scan paths (421), 292 at ports (433), 46 at SRAM inputs
+       (54) and 1,799 elsewhere (2,222) (``scripts/hold_classes.py``). SLVT 1.3% of the cells (2.3%). The 331
+       spare cells stand as in release 3.3 (``make check-spares``).
+   * - power at SS, TT and FF
+     - 57.43 mW on the sustained workload at SS (sign-off), against 57.39 mW; 59.80 and 64.72 mW at TT and FF
+       (``make final-report``), against 59.69 and 64.56 mW.
+   * - timing views
+     - The timing models, the two SDC files, the netlist, the SPEF and the GDS are release 3.4's
+       own and must be used with it. Worst setup slack +78.2 ps at SS (+198.2 at TT, +261.9 at FF)
+       and worst hold slack +12.9 ps at FF (+19.6 at TT, +35.3 at SS), the same in both modes
+       (sign-off), against +78.7 and +13.3 ps. Every port's model lies within the project check's allowances at SS, TT and FF.
+   * - scan
+     - The same ports, clocks and polarity rules, with 7,782 flip-flops against 7,773, ordered on
+       the clock tree as in release 3.3; ``slic_scan.txt`` gives each chain's flip-flops in shift
+       order with their polarity. Test patterns of release 3.3 do not apply.
 
 Release 3.3, release 3.2 with its pairing mended
 ================================================

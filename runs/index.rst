@@ -67,10 +67,12 @@ recorded with the faults, the tests and the clean-clone runs in `release_3.2.rst
 sign-off and release, recorded with the faults, the tests and the runs in `release_3.3.rst
 <release_3.3.rst>`__, its hand-off model's short setup arc at ``tone_in_valid`` traced in
 `handoff_model_paths.rst <handoff_model_paths.rst>`__, and its picture is `slic_3_3.png
-<slic_3_3.png>`__. Figures that a run's
-record does not give stand as not recorded. The global-route rows give the flow's figures after
-repair at that stage (overflow as congested gcells left), and the routed rows of cp-c, rc-7, rl-1
-and pr-1 the sign-off's.
+<slic_3_3.png>`__. Run rh-1 is release 3.4, release 3.3's flow from synthesis on with the stream
+bounds' flow control mended in the RTL; it went to GDS, sign-off and release, recorded with the
+faults, the tests and the runs in `release_3.4.rst <release_3.4.rst>`__, and its picture is
+`slic_3_4.png <slic_3_4.png>`__. Figures that a run's record does not give stand as not recorded.
+The global-route rows give the flow's figures after repair at that stage (overflow as congested
+gcells left), and the routed rows of cp-c, rc-7, rl-1, pr-1 and rh-1 the sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -460,3 +462,14 @@ and pr-1 the sign-off's.
      - 39,567
      - 69.6%
      - `release_3.3.rst <release_3.3.rst>`__
+   * - rh-1
+     - 7,782
+     - release 3.3's flow on release 3.4's RTL; GDS, whole sign-off, 57.43 mW
+     - +78.2
+     - 0
+     - +12.9
+     - 1
+     - 0
+     - 39,293
+     - 69.8%
+     - `release_3.4.rst <release_3.4.rst>`__

@@ -127,6 +127,22 @@ slic_3_3,setup_slack_ns,0.07872
 slic_3_3,synth_cells,33334
 slic_3_3,timed_endpoints,33042
 slic_3_3,wire_length_um,279061
+slic_3_4,bench_cycles,6859
+slic_3_4,bench_tone_latency_cycles,12
+slic_3_4,bench_tones_per_cycle,2
+slic_3_4,cell_area_um2,6265.45
+slic_3_4,core_area_um2,21721.3
+slic_3_4,die_area_um2,23095.3
+slic_3_4,excepted_endpoints,928
+slic_3_4,exceptions,8
+slic_3_4,hold_slack_ns,0.012944
+slic_3_4,max_delays_ns,1
+slic_3_4,period_ns,1
+slic_3_4,power_mw,57.4336
+slic_3_4,setup_slack_ns,0.078205
+slic_3_4,synth_cells,33615
+slic_3_4,timed_endpoints,33078
+slic_3_4,wire_length_um,276685
 slic_compact,bench_cycles,6919
 slic_compact,bench_tone_latency_cycles,12
 slic_compact,bench_tones_per_cycle,2
