@@ -1,8 +1,8 @@
 Release 3.4
 ===========
 
-Release 3.4 is release 3.3 with its pairing's flow control mended, a drop-in replacement for it. The
-commit that names it is given in the README's section Release 3.4.
+Release 3.4 is commit ``5e03198`` (``5e03198feb83d7e1df5d8ac812bef2fb1f5ee84c``), release 3.3 with
+its pairing's flow control mended, a drop-in replacement for it.
 
 The faults
 ----------
@@ -233,3 +233,41 @@ sign-off's unless a project check is named.
 Placement left 1 congested gcell and the global route 1 gcell edge one track over its adjusted
 capacity, with free tracks, as in pr-1; detailed routing went on from there and the sign-off's DRC
 found no violation. No run was made from an overflow-free global route.
+
+The runs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - Verdict
+     - Time
+   * - ``make signoff SIGNOFF_FLAGS="--record -j 8"``
+     - the working tree at ``d6d1566``, before the exact rise of ``tone_in_ready``, with the documents
+       in progress
+     - ``SIGNOFF PASS`` (30 checks passed; antenna, rebuilt, levels and record not applicable; 46
+       of 46 planted faults); its figures became slic_3_4's rows of runs/signoff.csv. Every
+       project check passed, ``make check-handoff`` at SS, TT and FF among them
+     - 48 min 6 s, with synthesis and rh-1 rebuilt
+   * - ``make signoff SIGNOFF_FLAGS="-j 8"``
+     - clean clone of ``5e03198``, the release commit
+     - ``SIGNOFF PASS`` (31 checks passed; antenna, rebuilt and levels not applicable; 46 of 46
+       planted faults, record 18 of 18); rh-1's final DEF (sha256 ``b87fbea4f241``) and pr-1's
+       (``59c4d53e0bcf``) came out as in the working tree; every project check passed (mutant
+       proofs on all ten releases, equivalence, hand-off views and models, abstract against
+       release 3.3's, chains, spares, read window, SRAM enables, identities); the target exited 0.
+       The mutant draw left survivors 2 and 95, which the mutant proofs give as equal
+     - 45 min 55 s, layouts and views built from scratch
+   * - ``signoff run signoff/slic_3_4.toml --release -j 6``
+     - the same clone, after the sign-off part of ``make signoff``
+     - ``SIGNOFF PASS`` (31 checks passed; antenna, rebuilt and levels not applicable; 50 of 50
+       planted faults, ``liberty_fast_as_slow`` among them, record 18 of 18)
+     - 22 min 28 s, beside the project checks
+   * - ``.ci/run`` (``make ci``), empty ``HOME`` and stripped environment
+     - clean clone of ``5e03198``
+     - passed: lock, design, bench, coverage and mutants on release 3.4's sources, their
+       four-state runs, the patches' identities, release 3.4's synthesis and placement, the
+       floorplan check, scan shift, the early sign-off and the equivalence of the placed netlist
+     - 4 min 16 s, beside the clean-clone project checks
