@@ -135,6 +135,7 @@ include recovery/recovery.mk
 include realign/realign.mk
 include pairing/pairing.mk
 include reach/reach.mk
+include restart/restart.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/handoff_checks.mk

@@ -297,23 +297,24 @@ wrap. While a channel ``first`` waits at the pins, two or more wait in the store
 the store behind its head, the limit is 28 steps, so that the loader gets a tone symbol against
 which it can give up older channel symbols that fill the store. Until the channel input takes a
 ``first``, the tone stream is also held to 12 steps past an anchor: the first tone symbol after
-power-up, or after a core reset once a channel ``first`` has been taken since the anchor was set.
+power-up, after a core reset once a channel ``first`` has been taken since the anchor was set, or
+after a core reset at which the sources restart their numbering (see `Pairing`_).
 A held ``first`` waits at the head of the tone skid buffer, so ``tone_in_ready`` falls two words
 later, and once the channel input takes the ``first`` that lets it in, ``tone_in_ready`` is high
-again from just after the third edge after that transfer. The limits let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has been taken
+again from just after the second edge after that transfer. The limits let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has been taken
 (one carrier), and the first four symbols of a carrier after the anchor with no channel at all. An
 estimator that keeps to the rule above is therefore never held for good by the limits, also when it
-loses up to two channel symbols of one carrier in a row, or eleven with four carriers. The
+loses up to two channel symbols of one carrier in a row, or eight with four carriers. The
 ``first`` of tone symbol ``n+2`` waits at most until the channel input has taken the ``first`` of
 channel symbol ``n-2``.
 
 The loader waits at a tone symbol whose channel symbol was lost until the next channel ``first``
 arrives, so the tones of that symbol and of every symbol up to the one that the estimator waits for
-must fit the tone buffer. With symbols of 100 RBs a single lost channel symbol can therefore stall
+must fit the tone buffer and the context FIFO's eight closed symbols. With symbols of 100 RBs a single lost channel symbol can therefore stall
 an estimator that waits for the tones of symbol ``n+1``.
 
 The tone bound holds across core resets. The newest channel ``first`` taken and the anchor are kept
-through a core reset, and so is a tone ``first`` that waits at the head of the tone skid buffer (see
+through a core reset, unless the sources restart their numbering at it (see `Pairing`_), and so is a tone ``first`` that waits at the head of the tone skid buffer (see
 `Resets`_), so the tone source never gets past a ``first`` that the bound holds back, however many
 core resets come. The channel bound needs nothing kept, because the channel input takes no word
 after a core reset until the tone stream has shown where it stands.
@@ -453,9 +454,21 @@ before the first channel symbol after a reset leave uncancelled, the older chann
 discarded, and from then on the streams pair again.
 
 Sources that restart their numbering at a core reset leave the kept reference meaningless. The
-anchor then holds the tone stream to 12 steps past its first symbol after that reset until the
-channel input takes a ``first``, and the channel input waits for the tone stream, so the two
-restarted streams stay within reach of each other and pair from the channel source's first symbol.
+block tells a restart by the first tone ``first`` that it takes after a core reset at which the
+tone skid buffer keeps no ``first``. A source that goes on with its numbering sends that ``first``
+at most 12 steps after the newest tone ``first`` taken before the reset, which is the next symbol of
+any carrier, also across a wrap of the symbol numbers. Any other ``first`` restarts the tone bound as
+at power-up: the kept reference is dropped, and the anchor moves to that ``first`` and holds the tone
+stream to 12 steps past it until the channel input takes a ``first``. The channel input waits for
+the tone stream, so the two restarted streams stay within reach of each other and pair from the
+channel source's first symbol.
+
+A restarted ``first`` that lies 0 to 12 steps after the newest tone ``first`` before the reset cannot
+be told from a source that goes on, and the kept reference judges it. With one carrier numbered 0 to
+13 this is a restart at symbol 0 after symbol 13 or symbol 0. The restarted streams then pair as long
+as the newest channel ``first`` taken before the reset is at most 8 steps older than the newest tone
+``first``. A ``first`` that a core reset keeps belongs to the numbering before the reset, so the
+kept reference judges the stream after such a reset as well.
 
 Symbols lost before the block stay within reach as long as the next ``first`` of the tone stream
 that arrives is at most 35 steps newer than the newest channel ``first`` taken, and the next of the
@@ -694,7 +707,7 @@ when the release meets an edge.
        except a tone ``first`` that waits in the tone skid buffer (see below)
      - kept
    * - newest channel ``first`` taken and the tone stream's anchor
-     - kept
+     - kept, unless the first tone ``first`` after the reset restarts the numbering (see `Pairing`_)
      - kept
    * - tone buffer, channel store, register file, pipeline
      - emptied
