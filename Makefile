@@ -11,11 +11,12 @@ SDC := constraints/$(TOP).sdc
 # part, release 1.3 in a smaller outline (compact/), release 3.1 the compact part with its
 # hold buffers and clock tree recovered (recovery/), release 3.2 release 3.1 with an RTL mend and
 # new bench runs (realign/), release 3.3 release 3.2 with three pairing faults mended and new bench
-# runs (pairing/), and release 3.4 release 3.3 with the stream positions kept across core resets and
-# new bench runs (reach/), each with a layout of its own. RELEASE picks the release that make
-# signoff and the project's checks take, by default the newest (3.4).
-RELEASES := 1.0 1.1 1.2 2.0 1.3 3.0 3.1 3.2 3.3 3.4
-RELEASE ?= 3.4
+# runs (pairing/), release 3.4 release 3.3 with the stream positions kept across core resets and
+# new bench runs (reach/), and release 3.5 release 3.4 with restarted numbering recognised after a
+# core reset and new bench runs (restart/), each with a layout of its own. RELEASE picks the release
+# that make signoff and the project's checks take, by default the newest (3.5).
+RELEASES := 1.0 1.1 1.2 2.0 1.3 3.0 3.1 3.2 3.3 3.4 3.5
+RELEASE ?= 3.5
 CONFIG_1.0 := signoff/$(TOP).toml
 CONFIG_1.1 := signoff/$(TOP)_1_1.toml
 CONFIG_1.2 := signoff/$(TOP)_1_2.toml
@@ -26,6 +27,7 @@ CONFIG_3.1 := signoff/$(TOP)_3_1.toml
 CONFIG_3.2 := signoff/$(TOP)_3_2.toml
 CONFIG_3.3 := signoff/$(TOP)_3_3.toml
 CONFIG_3.4 := signoff/$(TOP)_3_4.toml
+CONFIG_3.5 := signoff/$(TOP)_3_5.toml
 CONFIG = $(or $(CONFIG_$(RELEASE)),$(error RELEASE $(RELEASE) is none of $(RELEASES)))
 RELEASE_LAYOUT_1.0 := build/layout
 RELEASE_LAYOUT_1.1 := build/eco/1.1/layout
@@ -37,6 +39,7 @@ RELEASE_LAYOUT_3.1 := build/recovery/layout
 RELEASE_LAYOUT_3.2 := build/realign/layout
 RELEASE_LAYOUT_3.3 := build/pairing/layout
 RELEASE_LAYOUT_3.4 := build/reach/layout
+RELEASE_LAYOUT_3.5 := build/restart/layout
 RELEASE_LAYOUT = $(RELEASE_LAYOUT_$(RELEASE))
 # The tree holds release 1.0's sources, and a patched copy under build/ those of a later one.
 RELEASE_SOURCE_1.0 := .
@@ -49,9 +52,10 @@ RELEASE_SOURCE_3.1 := build/recovery/source
 RELEASE_SOURCE_3.2 := build/realign/source
 RELEASE_SOURCE_3.3 := build/pairing/source
 RELEASE_SOURCE_3.4 := build/reach/source
+RELEASE_SOURCE_3.5 := build/restart/source
 RELEASE_SOURCE = $(RELEASE_SOURCE_$(RELEASE))
 # Constraints and limits: the tree's, and the speed grade's, the low-power part's, the compact
-# part's and release 3.1's own limits, which releases 3.2 to 3.4 keep
+# part's and release 3.1's own limits, which releases 3.2 to 3.5 keep
 RELEASE_SDC = $(if $(filter 2.0,$(RELEASE)),grade/constraints/$(TOP).sdc,$(SDC))
 RELEASE_LIMITS_2.0 := signoff/$(TOP)_1200mhz.limits.toml
 RELEASE_LIMITS_1.3 := signoff/$(TOP)_1_3.limits.toml
@@ -60,6 +64,7 @@ RELEASE_LIMITS_3.1 := signoff/$(TOP)_3_1.limits.toml
 RELEASE_LIMITS_3.2 := signoff/$(TOP)_3_1.limits.toml
 RELEASE_LIMITS_3.3 := signoff/$(TOP)_3_1.limits.toml
 RELEASE_LIMITS_3.4 := signoff/$(TOP)_3_1.limits.toml
+RELEASE_LIMITS_3.5 := signoff/$(TOP)_3_1.limits.toml
 RELEASE_LIMITS = $(or $(RELEASE_LIMITS_$(RELEASE)),signoff/$(TOP).limits.toml)
 # Placement under the layout checks: route-5's for the releases built on it, else the release's own
 RELEASE_PLACED_2.0 := build/grade/layout/placed
@@ -69,6 +74,7 @@ RELEASE_PLACED_3.1 := build/recovery/layout/placed
 RELEASE_PLACED_3.2 := build/realign/layout/placed
 RELEASE_PLACED_3.3 := build/pairing/layout/placed
 RELEASE_PLACED_3.4 := build/reach/layout/placed
+RELEASE_PLACED_3.5 := build/restart/layout/placed
 RELEASE_PLACED = $(or $(RELEASE_PLACED_$(RELEASE)),build/layout/placed)
 
 # What a release's sign-off reads: its layout, the layout that its frozen comparison starts from
@@ -82,6 +88,7 @@ FROZEN_START_3.1 := $(RELEASE_LAYOUT_3.0)/final.def
 FROZEN_START_3.2 := $(RELEASE_LAYOUT_3.1)/final.def
 FROZEN_START_3.3 := $(RELEASE_LAYOUT_3.2)/final.def
 FROZEN_START_3.4 := $(RELEASE_LAYOUT_3.3)/final.def
+FROZEN_START_3.5 := $(RELEASE_LAYOUT_3.4)/final.def
 release_inputs = $(RELEASE_LAYOUT_$(1))/final.def $(RELEASE_LAYOUT_$(1))/final.gds $(FROZEN_START_$(1)) \
   $(if $(filter-out 1.0,$(1)),eco-source-$(1))
 RELEASE_INPUTS = $(call release_inputs,$(RELEASE))
@@ -94,6 +101,7 @@ RELEASE_DESIGN_3.1 := build/recovery/design.json
 RELEASE_DESIGN_3.2 := build/realign/design.json
 RELEASE_DESIGN_3.3 := build/pairing/design.json
 RELEASE_DESIGN_3.4 := build/reach/design.json
+RELEASE_DESIGN_3.5 := build/restart/design.json
 RELEASE_DESIGN = $(RELEASE_DESIGN_$(RELEASE))
 
 RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
@@ -186,8 +194,8 @@ bench: $(RELEASE_DESIGN)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS)
 
 # The placement of the tree's RTL is release 1.0's; the speed grade, the low-power and the compact
-# parts and releases 3.1 to 3.4 have their own.
-EARLY_CONFIG = $(if $(filter 2.0 1.3 3.0 3.1 3.2 3.3 3.4,$(RELEASE)),$(CONFIG_$(RELEASE)),$(CONFIG_1.0))
+# parts and releases 3.1 to 3.5 have their own.
+EARLY_CONFIG = $(if $(filter 2.0 1.3 3.0 3.1 3.2 3.3 3.4 3.5,$(RELEASE)),$(CONFIG_$(RELEASE)),$(CONFIG_1.0))
 
 early: $(RELEASE_PLACED).def $(RELEASE_DESIGN)
 	signoff run $(EARLY_CONFIG) --early $<
@@ -231,7 +239,7 @@ HANDOFF_RELEASES := $(addprefix handoff-,$(RELEASES))
 $(HANDOFF_RELEASES): handoff-%:
 	$(MAKE) handoff RELEASE=$*
 
-signoff-all: $(HANDOFF_RELEASES) place grade-place lowpower-place compact-place recovery-place realign-place pairing-place reach-place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
+signoff-all: $(HANDOFF_RELEASES) place grade-place lowpower-place compact-place recovery-place realign-place pairing-place reach-place restart-place $(foreach release,$(RELEASES),$(call release_inputs,$(release)))
 	status=0; python3 scripts/signoff_all.py --cores $(SIGNOFF_ALL_CORES) --logs $(SIGNOFF_ALL_LOGS) \
 	  --signoff-flags='$(SIGNOFF_FLAGS)' $(foreach release,$(RELEASES),$(release)=$(CONFIG_$(release))) \
 	  || status=$$?; [ $$status -ne 2 ] || exit 2; \
@@ -246,8 +254,8 @@ ci:
 	$(MAKE) bench
 	$(MAKE) -C $(RELEASE_SOURCE) fourstate bench-fourstate
 	$(MAKE) check-identities
-	$(MAKE) reach-place
+	$(MAKE) restart-place
 	$(MAKE) check-floorplan
 	$(MAKE) scan-sim
 	$(MAKE) early
-	$(MAKE) equivalence-reach-placed
+	$(MAKE) equivalence-restart-placed

@@ -38,7 +38,7 @@ $(HANDOFF_DIR)/$(TOP).lef: $(RELEASE_LAYOUT)/final.odb flow/handoff_abstract.tcl
 # From release 3.1 on, the timer takes the inputs of a gate one by one, as the
 # sign-off's does, so that the models carry the sign-off's arc delays. Earlier
 # releases keep the models that they were released with.
-HANDOFF_SIGNOFF_TIMER_RELEASES := 3.1 3.2 3.3 3.4
+HANDOFF_SIGNOFF_TIMER_RELEASES := 3.1 3.2 3.3 3.4 3.5
 HANDOFF_TIMER_SETTINGS = $(if $(filter $(RELEASE),$(HANDOFF_SIGNOFF_TIMER_RELEASES)),$(TIMER_SIGNOFF_SETTINGS))
 
 $(HANDOFF_DIR)/views.sdc: $(RELEASE_SDC)
@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/views.sdc: $(RELEASE_SDC)
 # short at SS. From release 3.4 on, the session that writes a model also times each input as the
 # writer does, and every setup or hold arc that lies below the timer's worst margin is raised to it,
 # the whole table by the same amount.
-HANDOFF_RAISED_RELEASES := 3.4
+HANDOFF_RAISED_RELEASES := 3.4 3.5
 HANDOFF_RAISED = $(filter $(RELEASE),$(HANDOFF_RAISED_RELEASES))
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/views.sdc \
@@ -89,7 +89,7 @@ HANDOFF_SDC_SETTINGS = HANDOFF_ODB=$(abspath $(RELEASE_LAYOUT)/final.odb) HANDOF
 # all three corners, chosen by the sign-off's helper in a session that holds them all
 # (flow/handoff_reference.tcl), and the constraints' port delays count from it. Chosen at SS alone,
 # release 3.2's lay 3.1 ps later than the mean at FF, where the sign-off takes its own.
-HANDOFF_REFERENCE_RELEASES := 3.2 3.3 3.4
+HANDOFF_REFERENCE_RELEASES := 3.2 3.3 3.4 3.5
 ifneq ($(filter $(RELEASE),$(HANDOFF_REFERENCE_RELEASES)),)
 HANDOFF_SDC_REFERENCE_SETTING = HANDOFF_REFERENCE_PINS=$(abspath $(HANDOFF_DIR)/logs/reference_$*.txt)
 $(foreach mode,$(HANDOFF_MODES),$(eval $(HANDOFF_DIR)/$(TOP)_$(mode).sdc: $(HANDOFF_DIR)/logs/reference_$(mode).txt))
@@ -117,7 +117,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(RELEASE_LAYOUT)/final.odb $(HANDOFF_DIR)/$(TOP)_s
 	grep -h '^ok ' $(HANDOFF_DIR)/logs/sdc_check_$*.log
 
 # Scan definition, written from the routed netlist for the releases listed here
-HANDOFF_SCAN_RELEASES := 3.1 3.2 3.3 3.4
+HANDOFF_SCAN_RELEASES := 3.1 3.2 3.3 3.4 3.5
 HANDOFF_CELL_LEFS = $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
 
 ifneq ($(filter $(RELEASE),$(HANDOFF_SCAN_RELEASES)),)

@@ -158,11 +158,12 @@ FLOORPLAN_CHECK_ARGS_1.3 = --netlist $(LP_SYNTH_NETLIST) --config lowpower/flow/
 # The compact part has an outline of its own; the check takes its die, and the channel width and
 # store place from its layout settings.
 FLOORPLAN_CHECK_ARGS_3.0 = --netlist $(CP_SYNTH_NETLIST) --config compact/flow/config.mk --utilization report --die 214.92 107.46
-# Releases 3.1 to 3.4 keep the compact part's die, and their settings include the compact part's.
+# Releases 3.1 to 3.5 keep the compact part's die, and their settings include the compact part's.
 FLOORPLAN_CHECK_ARGS_3.1 = --netlist $(RC_SYNTH_NETLIST) --config recovery/flow/config.mk --utilization report --die 214.92 107.46
 FLOORPLAN_CHECK_ARGS_3.2 = --netlist $(RL_SYNTH_NETLIST) --config recovery/flow/config.mk --utilization report --die 214.92 107.46
 FLOORPLAN_CHECK_ARGS_3.3 = --netlist $(PR_SYNTH_NETLIST) --config recovery/flow/config.mk --utilization report --die 214.92 107.46
 FLOORPLAN_CHECK_ARGS_3.4 = --netlist $(RH_SYNTH_NETLIST) --config recovery/flow/config.mk --utilization report --die 214.92 107.46
+FLOORPLAN_CHECK_ARGS_3.5 = --netlist $(RS_SYNTH_NETLIST) --config recovery/flow/config.mk --utilization report --die 214.92 107.46
 FLOORPLAN_CHECK_ARGS = $(or $(FLOORPLAN_CHECK_ARGS_$(RELEASE)),--netlist $(SYNTH_NETLIST) --config flow/config.mk)
 
 check-floorplan: $(RELEASE_PLACED).def

@@ -201,10 +201,10 @@ final-report: $(FINAL_LAYOUT) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF_SS) $(F
 PROJECT_CHECKS += final-report
 
 # Scan chains of the routed block
-# Releases 3.1 to 3.4 order their chains on the clock tree, after the placement that
+# Releases 3.1 to 3.5 order their chains on the clock tree, after the placement that
 # check-floorplan reads, so the same chain rules are held on the routed DEF, whose chains are the
 # ones released.
-CHAIN_CHECK_RELEASES := 3.1 3.2 3.3 3.4
+CHAIN_CHECK_RELEASES := 3.1 3.2 3.3 3.4 3.5
 CHAIN_CHECK_DEF ?= $(RELEASE_LAYOUT)/final.def
 CHAIN_CHECK_REPORT := $(CHECK_DIR)/chains.txt
 
@@ -218,7 +218,7 @@ check-chains: $(CHAIN_CHECK_DEF) scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --scan-only --def $(CHAIN_CHECK_DEF) > $(CHAIN_CHECK_REPORT); \
 	  status=$$?; cat $(CHAIN_CHECK_REPORT); exit $$status
 
-# Gated SRAM clocks of releases 1.3 and 3.0 to 3.4
+# Gated SRAM clocks of releases 1.3 and 3.0 to 3.5
 # make signoff takes the routed block with the hand-off SPEF of each corner. A CHECK_LAYOUT given on
 # the command line takes its place, timed on estimates unless CHECK_SPEF or CHECK_SPEF_SS, _TT and
 # _FF name its parasitics, so that a clock-tree layout can be read before routing.
@@ -233,7 +233,7 @@ SRAM_CLOCKS_LAYOUT = $(FINAL_LAYOUT)
 sram_clocks_spef = $(FINAL_SPEF_$(1))
 endif
 
-ifneq ($(filter 1.3 3.0 3.1 3.2 3.3 3.4,$(RELEASE)),)
+ifneq ($(filter 1.3 3.0 3.1 3.2 3.3 3.4 3.5,$(RELEASE)),)
 PROJECT_CHECKS += sram-clocks
 endif
 

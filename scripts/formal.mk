@@ -17,7 +17,7 @@ $(FORMAL_PYTHON):
 
 # Every release's patched RTL, as make copies it
 FORMAL_DESIGNS := design.json \
-  $(foreach release,1.1 1.2 2.0 1.3 3.0 3.1 3.2 3.3 3.4,$(RELEASE_DESIGN_$(release)))
+  $(foreach release,1.1 1.2 2.0 1.3 3.0 3.1 3.2 3.3 3.4 3.5,$(RELEASE_DESIGN_$(release)))
 
 # The lanes' proof of mutant 25, on the copies that the pool's proofs made. Without its script
 # mutant 25 has no decided proof and the target fails.

@@ -47,8 +47,8 @@ check-handoff:
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$part || status=1; done; exit $$status
 
 # LEF abstract and pin order
-# The compact part's outline is its own, and releases 3.1 to 3.4 keep it.
-HANDOFF_OUTLINE = $(if $(filter 3.0 3.1 3.2 3.3 3.4,$(RELEASE)),compact/flow/outline.tcl,flow/outline.tcl)
+# The compact part's outline is its own, and releases 3.1 to 3.5 keep it.
+HANDOFF_OUTLINE = $(if $(filter 3.0 3.1 3.2 3.3 3.4 3.5,$(RELEASE)),compact/flow/outline.tcl,flow/outline.tcl)
 
 check-handoff-lef:
 	python3 scripts/check_handoff_views.py lef --lef $(HANDOFF_CHECK_VIEWS)/$(TOP).lef \
@@ -131,19 +131,20 @@ check-handoff-scan:
 
 # Abstract against the release whose place it takes
 # The speed grade and the low-power part take release 1.2's place in the chip's floorplan, release
-# 3.1 release 3.0's, release 3.2 release 3.1's, release 3.3 release 3.2's and release 3.4 release
-# 3.3's. The sign-off's frozen check holds their signal pins, pin order and outline to the routed
+# 3.1 release 3.0's, release 3.2 release 3.1's, release 3.3 release 3.2's, release 3.4 release
+# 3.3's and release 3.5 release 3.4's. The sign-off's frozen check holds their signal pins, pin order and outline to the routed
 # block of the release that they replace, and this one the abstract's size, signal pins and M9 power
 # pins as well.
 ABSTRACT_REFERENCE_RELEASE_3.1 := 3.0
 ABSTRACT_REFERENCE_RELEASE_3.2 := 3.1
 ABSTRACT_REFERENCE_RELEASE_3.3 := 3.2
 ABSTRACT_REFERENCE_RELEASE_3.4 := 3.3
+ABSTRACT_REFERENCE_RELEASE_3.5 := 3.4
 ABSTRACT_REFERENCE_RELEASE := $(or $(ABSTRACT_REFERENCE_RELEASE_$(RELEASE)),1.2)
 ABSTRACT_REFERENCE := build/handoff/$(ABSTRACT_REFERENCE_RELEASE)/$(TOP).lef
 
 .PHONY: check-abstract
-ifneq ($(filter 2.0 1.3 3.1 3.2 3.3 3.4,$(RELEASE)),)
+ifneq ($(filter 2.0 1.3 3.1 3.2 3.3 3.4 3.5,$(RELEASE)),)
 PROJECT_CHECKS += check-abstract
 # The planted abstract faults of the sign-off run the check in a copy of the project, so the
 # reference abstract must exist before the sign-off starts.

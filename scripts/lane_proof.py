@@ -29,6 +29,7 @@ RELEASES = {
     "3.2": "build/realign/design.json",
     "3.3": "build/pairing/design.json",
     "3.4": "build/reach/design.json",
+    "3.5": "build/restart/design.json",
 }
 
 # Mutant 25: an unpaired entry takes the channel store's read data instead of zero

@@ -28,6 +28,7 @@ RELEASES = {
     "3.2": "build/realign/design.json",
     "3.3": "build/pairing/design.json",
     "3.4": "build/reach/design.json",
+    "3.5": "build/restart/design.json",
 }
 
 # Instances left out of a proof are cut away, and their outputs become inputs that both copies

@@ -1,4 +1,4 @@
-# SRAM read window of releases 1.3 and 3.0 to 3.4, included by the top Makefile after
+# SRAM read window of releases 1.3 and 3.0 to 3.5, included by the top Makefile after
 # scripts/checks.mk
 
 # Release 1.3 gates each SRAM clock with its enable, so a macro's read data hold until its next
@@ -6,13 +6,14 @@
 # release's sources takes tests/readwindow/read_window.patch, which gives that guard back on the free
 # clock, and every bench run and both four-state starts must still pass on it, with a monitor bound
 # into each consumer that stops at the first unknown word it takes. Releases 3.0 and 3.1, the compact
-# part and its recovery, are checked on their own copies of the same sources, and releases 3.2 to 3.4
+# part and its recovery, are checked on their own copies of the same sources, and releases 3.2 to 3.5
 # on their mended copies; any other release takes release 1.3's.
 READ_WINDOW_FROM_3.0 := $(CP_SOURCE)
 READ_WINDOW_FROM_3.1 := $(RC_SOURCE)
 READ_WINDOW_FROM_3.2 := $(RL_SOURCE)
 READ_WINDOW_FROM_3.3 := $(PR_SOURCE)
 READ_WINDOW_FROM_3.4 := $(RH_SOURCE)
+READ_WINDOW_FROM_3.5 := $(RS_SOURCE)
 READ_WINDOW_RELEASE := $(if $(READ_WINDOW_FROM_$(RELEASE)),$(RELEASE),1.3)
 READ_WINDOW_FROM := $(or $(READ_WINDOW_FROM_$(RELEASE)),$(LP_SOURCE))
 READ_WINDOW_DIR := build/checks/$(READ_WINDOW_RELEASE)/read_window
@@ -73,6 +74,6 @@ check-read-window: $(READ_WINDOW_SOURCE)/design.json
 	else echo "FAIL read window: release $(READ_WINDOW_RELEASE) takes SRAM read data outside the cycle after a read, or a run failed"; fi; \
 	exit $$status
 
-ifneq ($(filter 1.3 3.0 3.1 3.2 3.3 3.4,$(RELEASE)),)
+ifneq ($(filter 1.3 3.0 3.1 3.2 3.3 3.4 3.5,$(RELEASE)),)
 PROJECT_CHECKS += check-read-window
 endif

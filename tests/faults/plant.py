@@ -15,7 +15,8 @@ DEF = "build/layout/placed.def"
 RELEASE_LAYOUTS = {"1.0": "build/layout", "1.1": "build/eco/1.1/layout", "1.2": "build/eco/1.2/layout",
                    "2.0": "build/grade/layout", "1.3": "build/lowpower/layout", "3.0": "build/compact/layout",
                    "3.1": "build/recovery/layout", "3.2": "build/realign/layout",
-                   "3.3": "build/pairing/layout", "3.4": "build/reach/layout"}
+                   "3.3": "build/pairing/layout", "3.4": "build/reach/layout",
+                   "3.5": "build/restart/layout"}
 RELEASE = None
 FINAL_NETLIST = None
 FINAL_DEF = None
@@ -218,7 +219,7 @@ def sram_buffer_removed():
 # this flop in any order.
 CHAIN_7_FIRST_STAGE = "u_apb_config.u_config_commit.u_config_ack_sync.first_stage$_DFF_P_"
 SCAN_CUT_AFTER = {"3.1": CHAIN_7_FIRST_STAGE, "3.2": CHAIN_7_FIRST_STAGE, "3.3": CHAIN_7_FIRST_STAGE,
-                  "3.4": CHAIN_7_FIRST_STAGE}
+                  "3.4": CHAIN_7_FIRST_STAGE, "3.5": CHAIN_7_FIRST_STAGE}
 SCAN_CUT_FLOP = "u_apb_config.g_staging[3].mask[2][5]$_DFFE_PP_"
 
 
@@ -535,6 +536,10 @@ def main():
     elif arguments.release == "3.4":
         NETLIST = "build/reach/layout/placed.v"
         DEF = "build/reach/layout/placed.def"
+        USED_SPARES = "compact/flow/spares_used.tsv"
+    elif arguments.release == "3.5":
+        NETLIST = "build/restart/layout/placed.v"
+        DEF = "build/restart/layout/placed.def"
         USED_SPARES = "compact/flow/spares_used.tsv"
     FINAL_NETLIST = f"{RELEASE_LAYOUTS[arguments.release]}/final.v"
     FINAL_DEF = f"{RELEASE_LAYOUTS[arguments.release]}/final.def"
