@@ -723,8 +723,7 @@ two bounds never hold each other.
 Until the channel skid buffer takes a ``first``, the tone ingress also holds the tone stream to
 ``FIRST_LEAD`` = 12 steps past an anchor, the first tone symbol opened after power-up or after a core
 reset. A core reset moves the anchor only if a channel ``first`` has been taken since it was set, so
-core resets with no channel symbol between them cannot move the tone stream on, and sources that
-restart their numbering at a core reset are held to 12 steps past their first tone symbol after it.
+core resets with no channel symbol between them cannot move the tone stream on.
 The checks are registered with the head's framing flags. They are formed for both skid slots and
 for the pins, against the reference that the registers will hold, and the next head picks one, so a
 ``first`` that is let in opens without a lost cycle and the throughput stays at one word a cycle.
@@ -736,7 +735,22 @@ The tone bound's reference and the anchor are kept across core resets and are cl
 ``clk``, is low as well. A core reset also keeps the tone ``first`` at the head of the skid buffer
 with the word behind it, or a ``first`` behind a head that is not one, moved to the head, and clears
 the skid slots' cancel masks. The tone source therefore never gets past a ``first`` that the bound
-holds back, and no number of core resets widens the distance between the streams. The sizes follow
+holds back, and no number of core resets widens the distance between the streams.
+
+Sources that restart their numbering at a core reset would leave the kept reference to judge
+symbols of the new numbering, which can hold the tone stream for good. The tone ingress therefore
+keeps the tags of the newest tone ``first`` taken at the pins as well, and after a core reset at
+which no tone ``first`` is kept, compares the first tone ``first`` that the pins take with them. A
+source that goes on with its numbering sends it at most ``RESUME_LEAD`` = 12 steps later, which is
+the next symbol of any carrier, also across a wrap. Any other ``first`` means a restart. The
+reference is then dropped and the anchor set to that ``first``, as after power-up, and the check
+for that ``first`` already counts them, so it opens without a lost cycle. The channel input takes no
+``first`` before this one reaches the head of the tone skid buffer, so no channel ``first`` of the
+old numbering comes between. A restart 0 to 12 steps after the last ``first`` reads as a source that
+goes on, and a kept ``first`` belongs to the old numbering, so in both cases the kept reference
+still judges the stream (*Upwelling-SLIC interface*, section Pairing).
+
+The sizes follow
 from the estimator's rule and the tag order in *Upwelling-SLIC interface*, sections Flow between the
 streams and Pairing. 16 steps let in the tones of symbol ``n+1`` once channel symbol ``n-3`` has been
 taken, which leaves room for two lost channel symbols of one carrier, 24 do the same across the 8
