@@ -743,8 +743,9 @@ keeps the tags of the newest tone ``first`` taken at the pins as well, and after
 which no tone ``first`` is kept, compares the first tone ``first`` that the pins take with them. A
 source that goes on with its numbering sends it at most ``RESUME_LEAD`` = 12 steps later, which is
 the next symbol of any carrier, also across a wrap. Any other ``first`` means a restart. The
-reference is then dropped and the anchor set to that ``first``, as after power-up, and the check
-for that ``first`` already counts them, so it opens without a lost cycle. The channel input takes no
+reference is then dropped and the anchor set to that ``first``, as after power-up. The head's check
+counts the restart from the next cycle, which keeps the tone pins out of the check's timing, so that
+``first`` waits one cycle longer at the head. The channel input takes no
 ``first`` before this one reaches the head of the tone skid buffer, so no channel ``first`` of the
 old numbering comes between. A restart 0 to 12 steps after the last ``first`` reads as a source that
 goes on, and a kept ``first`` belongs to the old numbering, so in both cases the kept reference
