@@ -455,20 +455,24 @@ discarded, and from then on the streams pair again.
 
 Sources that restart their numbering at a core reset leave the kept reference meaningless. The
 block tells a restart by the first tone ``first`` that it takes after a core reset at which the
-tone skid buffer keeps no ``first``. A source that goes on with its numbering sends that ``first``
-at most 12 steps after the newest tone ``first`` taken before the reset, which is the next symbol of
-any carrier, also across a wrap of the symbol numbers. Any other ``first`` restarts the tone bound as
-at power-up: the kept reference is dropped, and the anchor moves to that ``first`` and holds the tone
+tone skid buffer keeps no ``first``. A source that goes on with its numbering lowers the symbol
+number only at a wrap, and its next ``first`` then lies at most 12 steps after the newest tone
+``first`` taken before the reset, which covers the next symbol of any carrier. A ``first`` with a
+lower symbol number than that one and more than 12 steps after it restarts the tone bound as at
+power-up: the kept reference is dropped, and the anchor moves to that ``first`` and holds the tone
 stream to 12 steps past it until the channel input takes a ``first``. The channel input waits for
 the tone stream, so the two restarted streams stay within reach of each other and pair from the
-channel source's first symbol.
+channel source's first symbol. Any other ``first`` goes on with the kept reference, so tone symbols
+that a source going on has lost at the reset stay within reach as the next paragraphs give.
 
-A restarted ``first`` that lies 0 to 12 steps after the newest tone ``first`` before the reset cannot
-be told from a source that goes on, and the kept reference judges it. With one carrier numbered 0 to
-13 this is a restart at symbol 0 after symbol 13 or symbol 0. The restarted streams then pair as long
-as the newest channel ``first`` taken before the reset is at most 8 steps older than the newest tone
-``first``. A ``first`` that a core reset keeps belongs to the numbering before the reset, so the
-kept reference judges the stream after such a reset as well.
+A restart at a ``first`` 0 to 12 steps after the newest tone ``first`` before the reset cannot be told
+from a source that goes on, and the kept reference judges it. With one carrier numbered 0 to 13 this
+is a restart at symbol 0 after symbol 13 or symbol 0. The restarted streams then pair as long as the
+newest channel ``first`` taken before the reset is at most 8 steps older than the newest tone
+``first``. The other way round, a source that goes on across a wrap of its numbering and loses
+symbols at the reset, so that its next ``first`` lies more than 12 steps on, is taken as restarted.
+A ``first`` that a core reset keeps belongs to the numbering before the reset, so the kept reference
+judges the stream after such a reset as well.
 
 Symbols lost before the block stay within reach as long as the next ``first`` of the tone stream
 that arrives is at most 35 steps newer than the newest channel ``first`` taken, and the next of the

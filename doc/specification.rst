@@ -741,15 +741,18 @@ Sources that restart their numbering at a core reset would leave the kept refere
 symbols of the new numbering, which can hold the tone stream for good. The tone ingress therefore
 keeps the tags of the newest tone ``first`` taken at the pins as well, and after a core reset at
 which no tone ``first`` is kept, compares the first tone ``first`` that the pins take with them. A
-source that goes on with its numbering sends it at most ``RESUME_LEAD`` = 12 steps later, which is
-the next symbol of any carrier, also across a wrap. Any other ``first`` means a restart. The
+source that goes on with its numbering lowers the symbol number only at a wrap, and then sends it at
+most ``RESUME_LEAD`` = 12 steps later, which is the next symbol of any carrier. A lower symbol number
+further on means a restart. The
 reference is then dropped and the anchor set to that ``first``, as after power-up. The head's check
 counts the restart from the next cycle, which keeps the tone pins out of the check's timing, so that
 ``first`` waits one cycle longer at the head. The channel input takes no
 ``first`` before this one reaches the head of the tone skid buffer, so no channel ``first`` of the
 old numbering comes between. A restart 0 to 12 steps after the last ``first`` reads as a source that
 goes on, and a kept ``first`` belongs to the old numbering, so in both cases the kept reference
-still judges the stream (*Upwelling-SLIC interface*, section Pairing).
+still judges the stream. A source that goes on with a higher symbol number is never taken for a
+restart, however many symbols it has lost at the reset (*Upwelling-SLIC interface*, section
+Pairing).
 
 The sizes follow
 from the estimator's rule and the tag order in *Upwelling-SLIC interface*, sections Flow between the
