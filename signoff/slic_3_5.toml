@@ -193,7 +193,7 @@ says = "segment 15: 1800 of 8400 output words left in 20000 cycles"
 name = "reach_tone_wrap_ignored"
 patch = "tests/faults/reach_tone_wrap_ignored.patch"
 command = "make RELEASE=3.5 bench-run BENCH_RUN=late_channel"
-says = "segment 9: the tone input stopped at word 2 of 1152"
+says = "segment 11: the tone port took 290 words with 4 channel symbols sent, expected 362"
 
 [[fault]]
 name = "reach_tone_first_lead_short"
@@ -229,7 +229,7 @@ says = "case F: tone symbol 16 (carrier 0, symbol 0) RB 0 left cancelled with an
 name = "reach_anchor_ignored"
 patch = "tests/faults/reach_anchor_ignored.patch"
 command = "make RELEASE=3.5 bench-run BENCH_RUN=core_reset"
-says = "case E: 2 tone words taken after the last core reset never left"
+says = "case E: tone symbol 16 (carrier 0, symbol 0) RB 0 left cancelled with another channel than its own"
 
 [[fault]]
 name = "reach_channel_lead_unbounded"
@@ -242,6 +242,49 @@ name = "reach_channel_reference_opened"
 patch = "tests/faults/reach_channel_reference_opened.patch"
 command = "make RELEASE=3.5 bench-run BENCH_RUN=late_channel"
 says = "segment 8: the tone input stopped at word 2 of 1080, tone_in_ready 0, with 1 of 32 channel symbols sent"
+
+# Release 3.5's restart check taken back, or its rule moved
+[[fault]]
+name = "restart_ignored"
+patch = "tests/faults/restart_ignored.patch"
+command = "make RELEASE=3.5 bench-run BENCH_RUN=core_reset"
+says = "case I: the tone input stopped at word 2 of 288 after the core reset, tone_in_ready 0, with channel symbol 0 waiting for tone symbol 1"
+
+[[fault]]
+name = "restart_reference_kept"
+patch = "tests/faults/restart_reference_kept.patch"
+command = "make RELEASE=3.5 bench-run BENCH_RUN=core_reset"
+says = "case I: the tone input stopped at word 2 of 288 after the core reset, tone_in_ready 0, with channel symbol 0 waiting for tone symbol 1"
+
+[[fault]]
+name = "restart_anchor_kept"
+patch = "tests/faults/restart_anchor_kept.patch"
+command = "make RELEASE=3.5 bench-run BENCH_RUN=core_reset"
+says = "case M: the tone input stopped at word 2 of 288 after the core reset, tone_in_ready 0, with channel symbol 0 waiting for tone symbol 1"
+
+[[fault]]
+name = "restart_lead_wide"
+patch = "tests/faults/restart_lead_wide.patch"
+command = "make RELEASE=3.5 bench-run BENCH_RUN=core_reset"
+says = "case M: the tone input stopped at word 2 of 288 after the core reset, tone_in_ready 0, with channel symbol 0 waiting for tone symbol 1"
+
+[[fault]]
+name = "restart_lead_reach"
+patch = "tests/faults/restart_lead_reach.patch"
+command = "make RELEASE=3.5 bench-run BENCH_RUN=core_reset"
+says = "case I: the tone input stopped at word 2 of 288 after the core reset, tone_in_ready 0, with channel symbol 0 waiting for tone symbol 1"
+
+[[fault]]
+name = "restart_symbol_ignored"
+patch = "tests/faults/restart_symbol_ignored.patch"
+command = "make RELEASE=3.5 bench-run BENCH_RUN=core_reset"
+says = "case R: the tone port took 146 words in the 1000 cycles after the core reset before the channel source started, expected 2"
+
+[[fault]]
+name = "restart_kept_first"
+patch = "tests/faults/restart_kept_first.patch"
+command = "make RELEASE=3.5 bench-run BENCH_RUN=core_reset"
+says = "case S: the tone port took 398 words with channel symbols 0 to 2 sent, expected 254"
 
 # Release 3.3's held channel first shown before its check
 [[fault]]
