@@ -3,7 +3,7 @@ Upwelling-SLIC integration notes
 ================================
 
 Upwelling-SLIC is delivered to the modem as a flat hard macro, ``slic``, of 233.28 x 116.64 um,
-and in releases 3.0 to 3.4, the compact part, of 214.92 x 107.46 um (next four sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
+and in releases 3.0 to 3.5, the compact part, of 214.92 x 107.46 um (next four sections). It takes tones from the FFT and the interferer channel from the channel estimator on the north
 edge, sends the cleaned tones to the demodulator on the same edge, and is configured over APB from
 the west edge. Release 1.2 is eco-2, the routed layout of release 1.1 (eco-1) with one more
 engineering change. It adds the STALL status bit, built in metal alone from eleven of eco-1's spare
@@ -40,8 +40,9 @@ for the flow control between the tone and channel streams, which release 3.4 men
   reached the tone input's skid buffer head (*Upwelling-SLIC interface*, sections Flow between the
   streams, Pairing and Resets).
 - An estimator that keeps to the interface's rule is held for good by the bounds only once it loses
-  three channel symbols of one carrier in a row, and by the tone buffer when the tones it waits for
-  do not fit (with 100-RB symbols, one lost symbol).
+  three channel symbols of one carrier in a row, and by the tone buffer and the context FIFO's eight
+  closed symbols when the tones it waits for do not fit (with 100-RB symbols one lost symbol, with
+  four carriers nine).
 
 ``make handoff`` (release 3.4 is now the default) writes the views under ``build/handoff/3.4/``, with
 release 3.3's files. Release 3.4's timing models are raised where the model writer leaves out paths
