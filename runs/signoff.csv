@@ -143,6 +143,22 @@ slic_3_4,setup_slack_ns,0.078205
 slic_3_4,synth_cells,33615
 slic_3_4,timed_endpoints,33078
 slic_3_4,wire_length_um,276685
+slic_3_5,bench_cycles,6859
+slic_3_5,bench_tone_latency_cycles,12
+slic_3_5,bench_tones_per_cycle,2
+slic_3_5,cell_area_um2,6331.2
+slic_3_5,core_area_um2,21721.3
+slic_3_5,die_area_um2,23095.3
+slic_3_5,excepted_endpoints,928
+slic_3_5,exceptions,8
+slic_3_5,hold_slack_ns,0.013275
+slic_3_5,max_delays_ns,1
+slic_3_5,period_ns,1
+slic_3_5,power_mw,57.4336
+slic_3_5,setup_slack_ns,0.083901
+slic_3_5,synth_cells,33673
+slic_3_5,timed_endpoints,33110
+slic_3_5,wire_length_um,264875
 slic_compact,bench_cycles,6919
 slic_compact,bench_tone_latency_cycles,12
 slic_compact,bench_tones_per_cycle,2
