@@ -25,7 +25,7 @@ check_corner_libs = $(foreach flavour,LVT SLVT RVT,$(addprefix $(LIB_DIR)/asap7s
 SIGNOFF_OUTPUT ?= build/signoff/$(basename $(notdir $(CONFIG)))
 SIGNOFF_COPY := $(CHECK_DIR)/signoff
 SIGNOFF_TABLES := report.json power/power.tcl power/instances.tsv activity/activity.tcl \
-  $(foreach corner,SS TT FF,timing/func/$(corner)/sta.tsv)
+  $(foreach corner,SS TT FF,timing/func/$(corner)/sta.tsv timing/func/$(corner)/effective.sdc)
 
 .PHONY: signoff-tables
 

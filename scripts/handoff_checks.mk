@@ -93,13 +93,39 @@ handoff-budgets: $(HANDOFF_ARRIVAL_RUNS)
 # lists no path from an input at the end point of the block's worst path from it, its row for that
 # input is a later path (on pr-1 at SS, apb_addr[5]'s row ends at apb_rdata[1], 14.2 ps after its
 # path to apb_rdata[24], whose row starts at apb_addr[3]), and the model is held to the block.
+#
+# The hand-off constraints count the port delays from one register for all corners, while the
+# sign-off takes the register nearest the mean clock arrival at each corner. On rs-1 the two lay
+# 3.1 ps apart at SS, which showed as the model reading 3.1 ps above the sign-off at every input,
+# though the model and the routed block agreed within 0.1 ps. From release 3.5 on the model and the
+# block are therefore timed here from the sign-off's own reference register of each corner, so that
+# the comparison measures the model alone. The hand-off constraints themselves are held by their
+# read-back and by handoff-budgets.
+HANDOFF_SIGNOFF_REFERENCE_RELEASES := 3.5
+ifneq ($(filter $(RELEASE),$(HANDOFF_SIGNOFF_REFERENCE_RELEASES)),)
+handoff_model_sdc = $(HANDOFF_CHECK_DIR)/func_$(1).sdc
+handoff_model_arrivals = $(HANDOFF_CHECK_DIR)/arrivals_signoff_$(1).tsv
+else
+handoff_model_sdc = $(HANDOFF_CHECK_VIEWS)/$(TOP)_func.sdc
+handoff_model_arrivals = $(HANDOFF_CHECK_DIR)/arrivals_$(1).tsv
+endif
+
 check-handoff-liberty:
 	status=0; for corner in $(HANDOFF_CORNERS); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-handoff-liberty-$$corner || status=1; done; exit $$status
 
 $(HANDOFF_MODEL_CHECKS): check-handoff-liberty-%: handoff-arrivals-%
-	python3 scripts/handoff_timing.py pin-referred --sdc $(HANDOFF_CHECK_VIEWS)/$(TOP)_func.sdc \
-	  --arrivals $(HANDOFF_CHECK_DIR)/arrivals_$*.tsv --netlist $(HANDOFF_CHECK_VIEWS)/$(TOP).v \
+ifneq ($(filter $(RELEASE),$(HANDOFF_SIGNOFF_REFERENCE_RELEASES)),)
+	python3 scripts/handoff_timing.py rereferenced --sdc $(HANDOFF_CHECK_VIEWS)/$(TOP)_func.sdc \
+	  --signoff-sdc $(HANDOFF_CHECK_SIGNOFF)/$(CORNER_CODE_$*)/effective.sdc --out $(call handoff_model_sdc,$*)
+	@ARRIVAL_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" ARRIVAL_LAYOUT=$(HANDOFF_CHECK_LAYOUT) \
+	  ARRIVAL_SDC=$(call handoff_model_sdc,$*) ARRIVAL_SPEF=$(HANDOFF_CHECK_VIEWS)/$(TOP)_$*.spef \
+	  ARRIVAL_TABLE=$(call handoff_model_arrivals,$*) \
+	  $(ROUTER) $(ROUTER_FLAGS) scripts/handoff_arrivals.tcl > $(HANDOFF_CHECK_DIR)/arrivals_signoff_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK_DIR)/arrivals_signoff_$*.log; exit 1; }
+endif
+	python3 scripts/handoff_timing.py pin-referred --sdc $(call handoff_model_sdc,$*) \
+	  --arrivals $(call handoff_model_arrivals,$*) --netlist $(HANDOFF_CHECK_VIEWS)/$(TOP).v \
 	  --wrapper $(HANDOFF_CHECK_DIR)/model_$*.v --model-sdc $(HANDOFF_CHECK_DIR)/model_$*.sdc \
 	  --block-sdc $(HANDOFF_CHECK_DIR)/block_$*.sdc
 	@BLOCK_LIBS="$(call corner_libs,$(CORNER_CODE_$*))" BLOCK_LAYOUT=$(HANDOFF_CHECK_LAYOUT) \

@@ -148,6 +148,49 @@ def command_budgets(arguments):
     return 0
 
 
+# Port delays counted from the sign-off's reference registers
+
+def read_reference_pins(path):
+    """The one reference pin of each clock's port delays in a constraints file."""
+    pins = defaultdict(set)
+    for kind, side, clock, value, pin, port in read_port_delays(path):
+        if pin is None:
+            raise CheckError(f"{path}: port delay of {port} has no reference pin")
+        pins[clock].add(pin)
+    for clock, found in pins.items():
+        if len(found) != 1:
+            raise CheckError(f"{path}: clock {clock} has {len(found)} reference pins, one expected")
+    return {clock: found.pop() for clock, found in pins.items()}
+
+
+def command_rereferenced(arguments):
+    references = read_reference_pins(arguments.signoff_sdc)
+    delay = re.compile(r"^(set_(?:input|output)_delay .* -clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{)"
+                       r"(\S+)(\}\].*)$")
+    lines = []
+    moved = defaultdict(int)
+    with open(arguments.sdc) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            match = delay.match(line)
+            if match:
+                head, clock, _, tail = match.groups()
+                if clock not in references:
+                    raise CheckError(f"{arguments.signoff_sdc}: no port delay on clock {clock}")
+                line = head + references[clock] + tail
+                moved[clock] += 1
+            lines.append(line)
+    if not moved:
+        raise CheckError(f"{arguments.sdc}: no port delay with a reference pin")
+    note = (f"# Port delays of {arguments.sdc} counted from the reference pins of {arguments.signoff_sdc}, "
+            f"written by {sys.argv[0]}")
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join([note] + lines) + "\n")
+    for clock, count in sorted(moved.items()):
+        print(f"ok {clock}: {count} port delays counted from {references[clock]}")
+    return 0
+
+
 # Port delays counted from the clock pins, for the timing model and for the routed block
 
 def command_pin_referred(arguments):
@@ -362,6 +405,11 @@ def main():
     referred.add_argument("--model-sdc", required=True)
     referred.add_argument("--block-sdc", required=True)
 
+    rereferenced = commands.add_parser("rereferenced")
+    rereferenced.add_argument("--sdc", required=True)
+    rereferenced.add_argument("--signoff-sdc", required=True)
+    rereferenced.add_argument("--out", required=True)
+
     compare = commands.add_parser("compare")
     compare.add_argument("--model", required=True)
     compare.add_argument("--block", required=True)
@@ -372,7 +420,8 @@ def main():
                              help=f"ps by which the model's {check} slack may exceed the reference and fall short of it")
 
     arguments = parser.parse_args()
-    handlers = {"budgets": command_budgets, "pin-referred": command_pin_referred, "compare": command_compare}
+    handlers = {"budgets": command_budgets, "pin-referred": command_pin_referred, "rereferenced": command_rereferenced,
+                "compare": command_compare}
     try:
         return handlers[arguments.command](arguments)
     except (CheckError, OSError, ValueError, KeyError) as error:

@@ -528,6 +528,6 @@ command = "make RELEASE=3.5 check-handoff-liberty-slow LAYOUT_THREADS=4"
 says = "FAIL SS tone output setup: no port compared"
 needs = ["build/restart/layout/final.odb", "build/handoff/3.5/slic.v", "build/handoff/3.5/slic_slow.lib", "build/handoff/3.5/slic_fast.lib",
          "build/handoff/3.5/slic_slow.spef", "build/handoff/3.5/slic_func.sdc",
-         "build/checks/3.5/signoff/timing/func/SS/sta.tsv"]
+         "build/checks/3.5/signoff/timing/func/SS/sta.tsv", "build/checks/3.5/signoff/timing/func/SS/effective.sdc"]
 release = true
 
