@@ -18,6 +18,67 @@ release 1.2 in the next section. The design itself is described in *Upwelling-SL
 specification*, and what is seen at the ports and registers in *Upwelling-SLIC interface*.
 
 
+Release 3.5, release 3.4 with restarted numbering mended
+========================================================
+
+Release 3.5 is a drop-in replacement for release 3.4 in the modem's compact floorplan: the same die,
+pins, pin order, M9 power pins, spare cells, constraints and budgets, and the same function except
+after a core reset at which the sources restart their numbering, which release 3.5 mends.
+
+- In release 3.4 the tone bound judges the stream after a core reset against the newest channel
+  ``first`` taken before it. When both sources restart their numbering at the reset, the restarted
+  tone symbols could lie 17 to 35 steps past that reference, and with an estimator that sends the
+  channel of symbol ``n`` once the tones of ``n+1`` are taken both streams stopped for good (with
+  one carrier, after old symbols 8 to 10, for instance).
+- Release 3.5 tells a restart by the first tone ``first`` after a core reset at which no tone
+  ``first`` is kept: one with a lower symbol number than the newest tone ``first`` before the
+  reset, and more than 12 steps past it. The tone bound then drops the old reference and holds the
+  tone stream to 12 steps past that ``first`` until the channel input takes a ``first``, as after
+  power-up. A source that goes on is judged as in release 3.4. A restart 0 to 12 steps on, and a
+  reset that keeps a tone ``first``, are judged against the old reference (*Upwelling-SLIC
+  interface*, sections Pairing and Resets). The restarting ``first`` waits one cycle longer at the
+  head of the tone skid buffer.
+- An estimator that keeps to the interface's rule is held for good by the bounds only once it loses
+  three channel symbols of one carrier in a row, and by the tone buffer and the context FIFO's eight
+  closed symbols when the tones it waits for do not fit (with 100-RB symbols one lost symbol, with
+  four carriers nine).
+
+``make handoff`` (release 3.5 is now the default) writes the views under ``build/handoff/3.5/``, with
+release 3.4's files. Release 3.5's timing models are raised as release 3.4's where the model writer
+leaves out paths through a full adder's arc between its two outputs, 3 of 896 arcs at SS and 4 at TT and FF, at ``tone_in_carrier[1:0]`` and ``tone_in_symbol[2:1]``. The figures below
+come from the sign-off of rs-1, the release's layout, run once with ``--record`` before the
+release, and from the project's report named beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Release 3.5 against release 3.4
+   * - outline, signal and power pins
+     - The same: the sign-off holds the ports, pin shapes, pin order and outline to release 3.4's
+       routed block, and ``make check-abstract`` compares the LEF abstract with release 3.4's.
+       Static IR drop 2.06 mV (0.33%) at SS (sign-off), against 0.33%.
+   * - cells
+     - 39,859 placed cells (39,293) and 6,331.2 um2 of standard cells (6,265.4 um2), of which
+       3,245 hold buffers (2,655): 496 on scan paths (518), 219 at ports (292), 26 at SRAM inputs (46) and 2,504 elsewhere (1,799) (``scripts/hold_classes.py``). SLVT
+       1.5% of the cells (1.3%). The 331 spare cells stand as in release 3.4 (``make
+       check-spares``).
+   * - power at SS, TT and FF
+     - 57.43 mW on the sustained workload at SS (sign-off), against 57.43 mW; 59.78 and 64.73 mW
+       at TT and FF (``make final-report``), against 59.80 and 64.72 mW.
+   * - timing views
+     - The timing models, the two SDC files, the netlist, the SPEF and the GDS are release 3.5's
+       own and must be used with it. Worst setup slack +83.9 ps at SS (+209.7 at TT, +274.1 at FF)
+       and worst hold slack +13.3 ps at FF (+20.2 at TT, +35.9 at SS), the same in both modes
+       (sign-off), against +78.2 and +12.9 ps. Every port's model lies within the project check's
+       allowances at SS, TT and FF.
+   * - scan
+     - The same ports, clocks and polarity rules, with 7,790 flip-flops against 7,782, ordered on
+       the clock tree as in release 3.4; ``slic_scan.txt`` gives each chain's flip-flops in shift
+       order with their polarity. Test patterns of release 3.4 do not apply.
+
+
 Release 3.4, release 3.3 with its flow control mended
 =====================================================
 

@@ -70,9 +70,13 @@ sign-off and release, recorded with the faults, the tests and the runs in `relea
 <slic_3_3.png>`__. Run rh-1 is release 3.4, release 3.3's flow from synthesis on with the stream
 bounds' flow control mended in the RTL; it went to GDS, sign-off and release, recorded with the
 faults, the tests and the runs in `release_3.4.rst <release_3.4.rst>`__, and its picture is
-`slic_3_4.png <slic_3_4.png>`__. Figures that a run's record does not give stand as not recorded.
-The global-route rows give the flow's figures after repair at that stage (overflow as congested
-gcells left), and the routed rows of cp-c, rc-7, rl-1, pr-1 and rh-1 the sign-off's.
+`slic_3_4.png <slic_3_4.png>`__. Run rs-1 is release 3.5, release 3.4's flow from synthesis on
+with restarted numbering recognised after a core reset in the RTL; it went to GDS, sign-off and
+release, recorded with the fault, the tests and the runs in `release_3.5.rst <release_3.5.rst>`__,
+and its picture is `slic_3_5.png <slic_3_5.png>`__. Figures that a run's record does not give stand
+as not recorded. The global-route rows give the flow's figures after repair at that stage (overflow
+as congested gcells left), and the routed rows of cp-c, rc-7, rl-1, pr-1, rh-1 and rs-1 the
+sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +477,14 @@ gcells left), and the routed rows of cp-c, rc-7, rl-1, pr-1 and rh-1 the sign-of
      - 39,293
      - 69.8%
      - `release_3.4.rst <release_3.4.rst>`__
+   * - rs-1
+     - 7,790
+     - release 3.4's flow on release 3.5's RTL; GDS, whole sign-off, 57.43 mW
+     - +83.9
+     - 0
+     - +13.3
+     - 2
+     - 0
+     - 39,859
+     - 70.1%
+     - `release_3.5.rst <release_3.5.rst>`__
