@@ -1,8 +1,9 @@
 Release 3.5
 ===========
 
-Release 3.5 is release 3.4 with its handling of sources that restart their numbering at a core
-reset mended, a drop-in replacement for it.
+Release 3.5 is commit ``73d612f`` (``73d612fcffeff76cab520a138e564757cf766f93``), release 3.4 with
+its handling of sources that restart their numbering at a core reset mended, a drop-in replacement
+for it.
 
 The fault
 ---------
@@ -251,6 +252,27 @@ The runs
        of 53 planted faults); its figures became slic_3_5's rows of runs/signoff.csv. The
        project's model check failed at SS as above, and passed at SS, TT and FF after the change
        of ``60f5d6e``; checks-final, final-report, check-chains, sram-clocks, power-items,
-       check-abstract and check-spares passed, and the mutant proofs had passed releases 1.0 to
-       2.0 when the release commit was made
+       check-abstract and check-spares passed, and the run was stopped in the mutant proofs (releases
+       1.0 to 2.0 passed) once the release commit was made
      - 21 min to the verdict
+   * - ``make signoff SIGNOFF_FLAGS="-j 8"``
+     - clean clone of ``73d612f``, the release commit
+     - ``SIGNOFF PASS`` (31 checks passed; antenna, rebuilt and levels not applicable; 53 of 53
+       planted faults, record 18 of 18); rs-1's final DEF (sha256 ``93839935e58a``) and rh-1's
+       (``b87fbea4f241``) came out as in the working tree; every project check passed (mutant
+       proofs on all eleven releases, equivalence, hand-off views and models at SS, TT and FF,
+       abstract against release 3.4's, chains, spares, read window, SRAM enables, identities); the
+       target exited 0. The mutant draw left survivors 2 and 95, which the mutant proofs give as
+       equal
+     - 60 min 12 s, layouts and views built from scratch
+   * - ``signoff run signoff/slic_3_5.toml --release -j 6``
+     - the same clone, after the sign-off part of ``make signoff``
+     - ``SIGNOFF PASS`` (31 checks passed; antenna, rebuilt and levels not applicable; 57 of 57
+       planted faults, record 18 of 18)
+     - 24 min 27 s, beside the project checks
+   * - ``.ci/run`` (``make ci``), empty ``HOME`` and stripped environment
+     - clean clone of ``73d612f``
+     - passed: lock, design, bench, coverage and mutants on release 3.5's sources, their
+       four-state runs, the patches' identities, release 3.5's synthesis and placement, the
+       floorplan check, scan shift, the early sign-off and the equivalence of the placed netlist
+     - 5 min 25 s, beside the clean-clone sign-off
